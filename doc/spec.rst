@@ -134,7 +134,7 @@ neighbourhood of quarter pixel (n, k):
 
 The reciprocal comes from a fixed 64-entry table. With e = floor(log2 v),
 m = bits e-1 .. e-6 of v (zero-filled below bit 0 when e < 6) and
-RA[m] = round(2^19 / (64 + m)) (4,128 to 8,192):
+RA[m] = round(2^19 / (64 + m)) (8,192 down to 4,128):
 
 .. code-block:: text
 
@@ -198,11 +198,16 @@ bank of the stripe. For tap value x:
 
 When SW is zero the base is x0. Otherwise, with e = floor(log2 SW),
 f = bits e-1 .. e-7 of SW (zero-filled below bit 0) and
-RB[f] = round(2^23 / (128 + f)) (32,896 to 65,536):
+RB[f] = round(2^23 / (128 + f)) (65,536 down to 32,897, 17 bits):
 
 .. code-block:: text
 
    base = min(1023, (SWX * RB[f] + 2^(15 + e)) >> (16 + e))
+
+Because f drops the bits of SW below the seventh after its leading one, the
+base can exceed the weighted mean by up to 1/128. It is exact when SW has at
+most eight significant bits, as with the reset tables, so a flat area keeps
+its level.
 
 The filter evaluates BASE_TAPS taps per clock, in ceil(25 / BASE_TAPS)
 clocks per quarter pixel (at most 3 over the range 9 to 25).
@@ -213,7 +218,8 @@ clocks per quarter pixel (at most 3 over the range 9 to 25).
 Quarter row n is centred on full row 4n + 1.5. Output pixel (r, c) uses
 quarter rows n0 = floor((r - 2) / 4) and n0 + 1 and quarter columns
 k0 = floor((c - 2) / 4) and k0 + 1, each clamped to the stripe, with weights
-in eighths from the phases j = (r - 2) mod 4 and i = (c - 2) mod 4:
+in eighths from the phases j = (r + 2) mod 4 and i = (c + 2) mod 4. The
+floor is taken before clamping, so n0 is -1 for rows 0 and 1:
 
 .. code-block:: text
 
@@ -239,7 +245,8 @@ and gain are:
    target = detail ? 0 : (STRENGTH * mask) >> 8               (9 bits)
 
 The gain is smoothed along the row by a first-order recursion with the step
-GAIN_SHIFT. At column 0 the gain is the target. Then, for each later column:
+GAIN_SHIFT. At column 0 of every row the gain is the target. Then, for each
+later column:
 
 .. code-block:: text
 

@@ -1,0 +1,146 @@
+.. ============================================================================
+.. design_review.rst : Duisburg-PRS review findings and their cover
+.. ============================================================================
+
+==============================
+Duisburg-PRS Design Review
+==============================
+
+1. Findings
+===========
+
+The plan was reviewed before design work by working concrete cases through
+it. Each row below gives the failing case, its severity, the fix and the test
+or run that covers it. Rows R1 to R13 come from the review of the plan, rows
+S1 to S4 from a second reading of the plan against the requirements.
+
+.. list-table:: Review findings.
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - cover
+   * - R1
+     - With ``bready`` registered at the pin, a master that holds ready high
+       takes two write responses for one write, and one that raises ready a
+       cycle late can lose a pulsed response (same for R).
+     - high
+     - ``bready`` and ``rready`` feed the next state of ``bvalid`` and
+       ``rvalid`` directly.
+     - bench: ready tied high, ready one cycle late, random stalls, one
+       response per request assertion
+   * - R2
+     - Stripes sent back to back lose every second stripe when a vertical
+       gap of D rows is required, and the rate falls to 0.53 pixel per clock
+       for 64 x 16 stripes.
+     - high
+     - The flush runs with the next stripe's first rows, each pipeline
+       section carries its own context, and only a narrower stripe needs a
+       gap (spec 2.2).
+     - bench: workload of equal stripes with no gap (pixels_per_clock),
+       narrower stripe at the minimum gap and one cycle short
+   * - R3
+     - The taps were stated as rows r + D - 2 to r + D + 2, which are not yet
+       received, and the sharing of one SRAM by the arriving row and row
+       r - 2 was not ruled.
+     - medium
+     - Taps r - 2 to r + 2, D = 14, and read-before-write proved in spec 5.1.
+     - bench: overwrite assertion in the line SRAM model
+   * - R4
+     - The west column of the floorplan needed 210 um in a core at most
+       200.8 um tall.
+     - high
+     - Two 84 um tiers with a waist, partial-sum SRAM in the north tier.
+     - floorplan derivation, placement of the full design
+   * - R5
+     - Rows were 68% full before halos and scan, 76% with scan, leaving no
+       ECO room.
+     - high
+     - Utilization on the scan netlist over rows left after halos, logic in
+       the channels of its SRAMs, 100 um2 held below 60% for the ECO.
+     - floorplan check script, global-route overflow
+   * - R6
+     - Line channels were sized for 520 nets at their mouths, not the 320
+       left once write data and address are shared.
+     - medium
+     - Channel width from 320 nets and the tracks of M3, M5 and M7.
+     - global-route congestion per channel
+   * - R7
+     - A 700 ps stage budget assumed ideal clocks.
+     - medium
+     - Stages of about 590 ps, 100 ps of extra setup margin before the tree.
+     - placed slack at the slow corner
+   * - R8
+     - Clock pins on opposite edges gave about 200 ps between the trees at
+       the 2:1 transfers.
+     - medium
+     - Both clock pins side by side at the north edge, ``s_axil_aclk`` root
+       delayed to the mean arrival of ``clk``, skew measured across clocks.
+     - clock script on the routed database
+   * - R9
+     - A ``tuser`` pixel in the first cycle after reset met a sequencer still
+       in reset and was lost.
+     - medium
+     - Reset tree as deep as the input registers (two stages), first
+       accepted cycle stated in interface 5.1.
+     - bench: transfer in the first cycle after each reset
+   * - R10
+     - Inferred clock gates dropped a synchronous reset whose register's
+       enable was low.
+     - medium
+     - A gated register's reset is in its gate's enable.
+     - bench: each reset with enables low, gate-level simulation,
+       equivalence
+   * - R11
+     - A stripe start during the flush reloaded the active registers under
+       the old stripe, and separate register writes could fall on either
+       side of a stripe start.
+     - medium
+     - Per-section contexts and a commit bit.
+     - bench: commit before a stripe, writes without commit, stripe start
+       during the flush
+   * - R12
+     - The functional change needs six flip-flops, not three.
+     - medium
+     - Plan restated, trial patch counted.
+     - trial patch count
+   * - R13
+     - With stripes back to back the block is never idle, so tables could
+       never be written.
+     - medium
+     - Fixed reciprocal ROM, two ring-table banks, commit switches the bank.
+     - bench: table writes during a stripe, commit at the next start
+   * - S1
+     - With the flush free-running and the next stripe one cycle late, a
+       read and a write meet on one line SRAM at every word, and the two
+       stripes need the quarter window at once.
+     - high
+     - Memory ports with fixed priority (reads first, writes queued), jobs
+       with their own contexts and timers, and the first job of a stripe in
+       row 9. The new stripe never overtakes the flush (spec 5.4).
+     - bench: stripe starts at every gap modulo 24 and source pauses during
+       the flush
+   * - S2
+     - The host could write the idle bank while the predecessor's flush
+       still used it for its last quarter rows.
+     - medium
+     - COMMIT reads 1 until an overlapped flush ends, and table writes are
+       refused with SLVERR meanwhile.
+     - bench: table write while COMMIT reads 1
+   * - S3
+     - Row r in SRAM r mod 16 overwrote unread rows when the height was not
+       a multiple of 16.
+     - high
+     - Row and quarter-row rings continue across stripes (spec 5.5).
+     - bench: back-to-back stripes of heights 16, 20, 24 and 28
+   * - S4
+     - With only an upper limit on insertion delay, a tree of 150 ps changes
+       the output 200 ps before a 350 ps neighbour captures it, and output
+       hold fails.
+     - medium
+     - Open: the clock plan needs an arrival window agreed with the
+       neighbours (270 to 350 ps) and port checks against their latency.
+     - clock script and port hold at both corners, after the tree
