@@ -16,25 +16,75 @@
   ],
   "inc": [],
   "clocks": [
-    {"port": "clk", "period_ns": 0.8889, "target_ns": 0.8889},
-    {"port": "s_axil_aclk", "period_ns": 1.7778, "target_ns": 1.7778}
+    {
+      "port": "clk",
+      "period_ns": 0.8889,
+      "target_ns": 0.8889
+    },
+    {
+      "port": "s_axil_aclk",
+      "period_ns": 1.7778,
+      "target_ns": 1.7778
+    }
   ],
-  "reset": {"port": "rst_n", "active": "low", "sync": true},
-  "more_resets": [{"port": "s_axil_aresetn", "active": "low", "sync": true}],
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": true
+  },
+  "more_resets": [
+    {
+      "port": "s_axil_aresetn",
+      "active": "low",
+      "sync": true
+    }
+  ],
   "bench": {
     "top": "prs_tb",
-    "files": ["tb/fakeram_256x64.sv", "tb/fakeram_256x128.sv", "tb/prs_tb.sv"],
+    "files": [
+      "tb/prs_tb_pkg.sv",
+      "tb/fakeram_256x64.sv",
+      "tb/fakeram_256x128.sv",
+      "tb/prs_tb.sv"
+    ],
     "inc": [],
-    "data": ["tests/cases"],
-    "seconds": 40,
+    "data": [
+      "tests/cases"
+    ],
+    "seconds": 20,
     "timescale": "1ns/1ps",
-    "plusargs": ["+test=workload"]
+    "plusargs": [
+      "+test=workload",
+      "+test=edges",
+      "+test=framing",
+      "+test=overlap",
+      "+test=random",
+      "+test=commit",
+      "+test=registers",
+      "+test=reset_core",
+      "+test=reset_axi",
+      "+test=reset_both"
+    ]
   },
   "spec": "doc/spec.rst",
   "model": "model/prs_model.py",
-  "macros": ["fakeram_256x64", "fakeram_256x128"],
+  "macros": [
+    "fakeram_256x64",
+    "fakeram_256x128"
+  ],
   "platform": "asap7",
-  "flow": {"config": "flow/config.mk", "sdc": ["constraints/func.sdc"]},
-  "goal": {"figure": "bench_pixels_per_clock", "claimed": null},
-  "lineage": {"kind": "own", "documents": []}
+  "flow": {
+    "config": "flow/config.mk",
+    "sdc": [
+      "constraints/func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "bench_pixels_per_clock",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
 }

@@ -138,7 +138,8 @@ Output pixel (r, c) leaves ``m_axis`` exactly L = 24 cycles after the cycle
 of its output slot at the input pins. For r < H - 14 the slot is input pixel
 (r + 14, c). For the last 14 rows it is flush slot i = (r - H + 14) x W + c,
 whose cycle is i + 1 cycles after the cycle of the stripe's last input
-pixel. ``m_axis_tvalid`` is low in every other cycle.
+pixel. ``m_axis_tvalid`` is low in every other cycle, and ``m_axis_tdata``,
+``m_axis_tuser`` and ``m_axis_tlast`` are then zero.
 
 3. Registers
 ============
