@@ -70,31 +70,31 @@ module prs_blend (
   // k1 = floor((c - 2) / 4) + 1 advances. Pair 0 is read at the first slot of
   // a row and pair 1 in the next cycle. After that, the slot that first needs
   // pair j reads pair j + 1.
-  logic [1:0]  phase_last;
+  logic [1:0]  column_phase_last;
   logic [8:0]  right_last;
-  logic [1:0]  phase;
+  logic [1:0]  column_phase;
   logic        advance;
   logic [8:0]  right;
   logic        right_inside;
   logic        pair_ahead;
   logic        second_pair;
 
-  assign phase        = slot_start ? 2'd2 : phase_last + 2'd1;
-  assign advance      = !slot_start && (phase == 2'd0);
+  assign column_phase = slot_start ? 2'd2 : column_phase_last + 2'd1;
+  assign advance      = !slot_start && (column_phase == 2'd0);
   assign right        = slot_start ? 9'd0 : advance ? right_last + 9'd1 : right_last;
   assign right_inside = (right < out_width[10:2]);
   assign pair_ahead   = advance && !right[0] && ({1'b0, right} + 10'd2 < {1'b0, out_width[10:2]});
 
   always_ff @(posedge clk) begin
     if (reset) begin
-      phase_last  <= 2'd0;
-      right_last  <= 9'd0;
-      second_pair <= 1'b0;
-      coef_rd_en  <= 1'b0;
+      column_phase_last <= 2'd0;
+      right_last        <= 9'd0;
+      second_pair       <= 1'b0;
+      coef_rd_en        <= 1'b0;
     end else begin
       if (out_valid) begin
-        phase_last <= phase;
-        right_last <= right;
+        column_phase_last <= column_phase;
+        right_last        <= right;
       end
       second_pair <= out_valid && slot_start;
       coef_rd_en  <= (out_valid && (slot_start || pair_ahead)) || second_pair;
@@ -126,68 +126,90 @@ module prs_blend (
   assign bottom_sram = out_par_base ^ (row_top ? 1'b0 : row_bottom ? row_offset[2] : !row_offset[2]);
 
   // ==========================================================================
-  // Stage 1 to 3 carry
+  // Slot fields up to stage 4
   // ==========================================================================
 
-  logic [1:0]  vphase_s1, vphase_s2, vphase_s3, vphase_s4;
-  logic        top_sram_s1, top_sram_s2, top_sram_s3, top_sram_s4;
-  logic        bottom_sram_s1, bottom_sram_s2, bottom_sram_s3, bottom_sram_s4;
-  logic [1:0]  column_s1, column_s2, column_s3, column_s4;
-  logic        advance_s1, advance_s2, advance_s3, advance_s4;
-  logic        inside_s1, inside_s2, inside_s3, inside_s4;
-  logic [1:0]  phase_s1, phase_s2, phase_s3, phase_s4, phase_s5;
+  logic [1:0]  row_phase_s1;
+  logic [1:0]  row_phase_s2;
+  logic [1:0]  row_phase_s3;
+  logic [1:0]  row_phase_s4;
+  logic        top_sram_s1;
+  logic        top_sram_s2;
+  logic        top_sram_s3;
+  logic        top_sram_s4;
+  logic        bottom_sram_s1;
+  logic        bottom_sram_s2;
+  logic        bottom_sram_s3;
+  logic        bottom_sram_s4;
+  logic [1:0]  column_s1;
+  logic [1:0]  column_s2;
+  logic [1:0]  column_s3;
+  logic [1:0]  column_s4;
+  logic        advance_s1;
+  logic        advance_s2;
+  logic        advance_s3;
+  logic        advance_s4;
+  logic        inside_s1;
+  logic        inside_s2;
+  logic        inside_s3;
+  logic        inside_s4;
+  logic [1:0]  column_phase_s1;
+  logic [1:0]  column_phase_s2;
+  logic [1:0]  column_phase_s3;
+  logic [1:0]  column_phase_s4;
+  logic [1:0]  column_phase_s5;
 
   always_ff @(posedge clk) begin
     if (out_valid) begin
-      vphase_s1      <= row_offset[1:0];
-      top_sram_s1    <= top_sram;
-      bottom_sram_s1 <= bottom_sram;
-      column_s1      <= right[1:0];
-      advance_s1     <= advance;
-      inside_s1      <= right_inside;
-      phase_s1       <= phase;
+      row_phase_s1    <= row_offset[1:0];
+      top_sram_s1     <= top_sram;
+      bottom_sram_s1  <= bottom_sram;
+      column_s1       <= right[1:0];
+      advance_s1      <= advance;
+      inside_s1       <= right_inside;
+      column_phase_s1 <= column_phase;
     end
   end
 
   always_ff @(posedge clk) begin
     if (slot_valid[1]) begin
-      vphase_s2      <= vphase_s1;
-      top_sram_s2    <= top_sram_s1;
-      bottom_sram_s2 <= bottom_sram_s1;
-      column_s2      <= column_s1;
-      advance_s2     <= advance_s1;
-      inside_s2      <= inside_s1;
-      phase_s2       <= phase_s1;
+      row_phase_s2    <= row_phase_s1;
+      top_sram_s2     <= top_sram_s1;
+      bottom_sram_s2  <= bottom_sram_s1;
+      column_s2       <= column_s1;
+      advance_s2      <= advance_s1;
+      inside_s2       <= inside_s1;
+      column_phase_s2 <= column_phase_s1;
     end
   end
 
   always_ff @(posedge clk) begin
     if (slot_valid[2]) begin
-      vphase_s3      <= vphase_s2;
-      top_sram_s3    <= top_sram_s2;
-      bottom_sram_s3 <= bottom_sram_s2;
-      column_s3      <= column_s2;
-      advance_s3     <= advance_s2;
-      inside_s3      <= inside_s2;
-      phase_s3       <= phase_s2;
+      row_phase_s3    <= row_phase_s2;
+      top_sram_s3     <= top_sram_s2;
+      bottom_sram_s3  <= bottom_sram_s2;
+      column_s3       <= column_s2;
+      advance_s3      <= advance_s2;
+      inside_s3       <= inside_s2;
+      column_phase_s3 <= column_phase_s2;
     end
   end
 
   always_ff @(posedge clk) begin
     if (slot_valid[3]) begin
-      vphase_s4      <= vphase_s3;
-      top_sram_s4    <= top_sram_s3;
-      bottom_sram_s4 <= bottom_sram_s3;
-      column_s4      <= column_s3;
-      advance_s4     <= advance_s3;
-      inside_s4      <= inside_s3;
-      phase_s4       <= phase_s3;
+      row_phase_s4    <= row_phase_s3;
+      top_sram_s4     <= top_sram_s3;
+      bottom_sram_s4  <= bottom_sram_s3;
+      column_s4       <= column_s3;
+      advance_s4      <= advance_s3;
+      inside_s4       <= inside_s3;
+      column_phase_s4 <= column_phase_s3;
     end
   end
 
   always_ff @(posedge clk) begin
     if (slot_valid[4]) begin
-      phase_s5 <= phase_s4;
+      column_phase_s5 <= column_phase_s4;
     end
   end
 
@@ -245,19 +267,19 @@ module prs_blend (
   assign top_result    = (column_s4[0] && !slot_first_col[4]) ? top_pair[61:31] : top_pair[30:0];
   assign bottom_result = (column_s4[0] && !slot_first_col[4]) ? bottom_pair[61:31] : bottom_pair[30:0];
 
-  assign weight_top    = 4'sd7 - signed'({1'b0, vphase_s4, 1'b0});
-  assign weight_bottom = 4'sd1 + signed'({1'b0, vphase_s4, 1'b0});
+  assign weight_top    = 4'sd7 - signed'({1'b0, row_phase_s4, 1'b0});
+  assign weight_bottom = 4'sd1 + signed'({1'b0, row_phase_s4, 1'b0});
 
-  assign top_a         = top_result[9:0];
-  assign top_b         = top_result[20:10];
-  assign top_base      = top_result[30:21];
-  assign bottom_a      = bottom_result[9:0];
-  assign bottom_b      = bottom_result[20:10];
-  assign bottom_base   = bottom_result[30:21];
+  assign top_a       = top_result[9:0];
+  assign top_b       = top_result[20:10];
+  assign top_base    = top_result[30:21];
+  assign bottom_a    = bottom_result[9:0];
+  assign bottom_b    = bottom_result[20:10];
+  assign bottom_base = bottom_result[30:21];
 
-  assign column_base   = {10'd0, weight_top[2:0]} * {3'd0, top_base} + {10'd0, weight_bottom[2:0]} * {3'd0, bottom_base};
-  assign column_a      = weight_top * top_a + weight_bottom * bottom_a;
-  assign column_b      = weight_top * top_b + weight_bottom * bottom_b;
+  assign column_base = {10'd0, weight_top[2:0]} * {3'd0, top_base} + {10'd0, weight_bottom[2:0]} * {3'd0, bottom_base};
+  assign column_a    = weight_top * top_a + weight_bottom * bottom_a;
+  assign column_b    = weight_top * top_b + weight_bottom * bottom_b;
 
   logic [12:0]        left_base;
   logic signed [13:0] left_a;
@@ -301,8 +323,8 @@ module prs_blend (
   logic signed [17:0] round_a;
   logic signed [17:0] round_b;
 
-  assign weight_left  = 4'sd7 - signed'({1'b0, phase_s5, 1'b0});
-  assign weight_right = 4'sd1 + signed'({1'b0, phase_s5, 1'b0});
+  assign weight_left  = 4'sd7 - signed'({1'b0, column_phase_s5, 1'b0});
+  assign weight_right = 4'sd1 + signed'({1'b0, column_phase_s5, 1'b0});
   assign sum_base     = {13'd0, weight_left[2:0]} * {3'd0, left_base} + {13'd0, weight_right[2:0]} * {3'd0, right_base};
   assign sum_a        = weight_left * left_a + weight_right * right_a;
   assign sum_b        = weight_left * left_b + weight_right * right_b;

@@ -168,9 +168,24 @@ module prs_line_store (
   logic [15:0] read_mask;
 
   assign push_advance = ({1'b0, out_col} + 12'd3 <= {1'b0, out_width});
-  assign push_lane    = slot_start ? 3'd2 : !push_advance ? push_lane_last : (push_lane_last == 3'd5) ? 3'd0 : push_lane_last + 3'd1;
-  assign push_word    = slot_start ? 8'd0 : (push_advance && (push_lane_last == 3'd5)) ? push_word_last + 8'd1 : push_word_last;
-  assign read_ahead   = !slot_start && (push_lane == 3'd0) && ({1'b0, out_col} + 12'd8 < {1'b0, out_width});
+
+  always_comb begin
+    if (slot_start) begin
+      push_lane = 3'd2;
+      push_word = 8'd0;
+    end else if (!push_advance) begin
+      push_lane = push_lane_last;
+      push_word = push_word_last;
+    end else if (push_lane_last == 3'd5) begin
+      push_lane = 3'd0;
+      push_word = push_word_last + 8'd1;
+    end else begin
+      push_lane = push_lane_last + 3'd1;
+      push_word = push_word_last;
+    end
+  end
+
+  assign read_ahead = !slot_start && (push_lane == 3'd0) && ({1'b0, out_col} + 12'd8 < {1'b0, out_width});
 
   assign read_go   = (out_valid && (slot_start || read_ahead)) || second_read;
   assign read_addr = second_read ? 8'd1 : slot_start ? 8'd0 : push_word + 8'd1;
@@ -203,12 +218,12 @@ module prs_line_store (
   logic [59:0] line_word [16];
 
   always_comb begin
-    write_mask                        = 16'd0;
+    write_mask                         = 16'd0;
     write_mask[queue_slot[queue_head]] = 1'b1;
   end
 
-  // A read and a write never share a cycle, because every SRAM of the group
-  // takes the same address.
+  // Writes yield to every read, not only to reads of their own SRAM,
+  // because all sixteen SRAMs share one address.
   always_ff @(posedge clk) begin
     if (reset) begin
       sram_ce <= 16'd0;
@@ -367,7 +382,7 @@ module prs_line_store (
     end
   end
 
-  // replace rows outside the stripe by the edge row
+  // rows outside the stripe
   logic [2:0] source [5];
   logic [9:0] column_pixel [5];
   logic [9:0] tap_pixel [5];
