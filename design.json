@@ -43,8 +43,6 @@
     "top": "prs_tb",
     "files": [
       "tb/prs_tb_pkg.sv",
-      "tb/fakeram_256x64.sv",
-      "tb/fakeram_256x128.sv",
       "tb/prs_tb.sv"
     ],
     "inc": [],
@@ -58,9 +56,11 @@
       "+test=edges",
       "+test=framing",
       "+test=overlap",
-      "+test=random",
       "+test=commit",
-      "+test=registers",
+      "+test=random",
+      "+test=registers +ready=0",
+      "+test=registers +ready=1",
+      "+test=registers +ready=2",
       "+test=reset_core",
       "+test=reset_axi",
       "+test=reset_both"

@@ -1199,6 +1199,17 @@ module prs_tb;
     return old_value;
   endfunction
 
+  task automatic fill_idle_bank(input int step, input int offset);
+    logic [31:0] value;
+    for (int i = 0; i < 96; i++) begin
+      value = 32'((i * step + offset) & 9'h1ff);
+      write_reg(RING_ADDR + 12'(4 * i), value);
+      tables[active_bank ^ 1][i] = value[8:0];
+    end
+    for (int i = 0; i < 96; i++)
+      expect_reg(RING_ADDR + 12'(4 * i), 32'(tables[active_bank ^ 1][i]), 32'h1ff, "bank fill,");
+  endtask
+
   // Background reads while a reset may hit them. OKAY data must be right.
   bit traffic_stop = 1'b0;
 
@@ -1590,6 +1601,9 @@ module prs_tb;
     expect_reg(STATUS_ADDR, TUSER_ERR, 32'h7, "STATUS after writes of zeros,");
     check_status();
 
+    // every entry of the idle bank, with distinct values
+    fill_idle_bank(37, 11);
+
     // a stripe while registers and tables are written without commit
     fork
       run_stripes(0, stripe_count() - 1);
@@ -1618,6 +1632,11 @@ module prs_tb;
     join
     wait_quiet();
     check_status();
+
+    // the other bank, now idle
+    wait_commit_clear();
+    expect_bank("after the stripes,");
+    fill_idle_bank(53, 7);
   endtask
 
   // --------------------------------------------------------------------------
@@ -2059,7 +2078,6 @@ module prs_tb;
 
   initial begin
     string case_name;
-    longint limit;
     void'($value$plusargs("test=%s", test_name));
     void'($value$plusargs("ready=%d", ready_mode));
     trace = $test$plusargs("trace");

@@ -2,10 +2,6 @@
 # ============================================================================
 # run_bench.sh : builds the testbench and times every run
 # ============================================================================
-#
-# Usage: tb/run_bench.sh [plusargs of one run ...]
-# With no argument every run of the bench entry in design.json is made.
-# RTL="file ..." replaces the design's file list.
 
 set -eu
 cd "$(dirname "$0")/.."
@@ -13,6 +9,7 @@ cd "$(dirname "$0")/.."
 build=build/tb
 mkdir -p $build
 
+# RTL replaces the design's files, and NOBUILD reuses the last build.
 rtl=${RTL:-$(python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')}
 period=$(python3 -c 'import json; print(json.load(open("design.json"))["clocks"][0]["period_ns"])')
 
@@ -20,24 +17,26 @@ period=$(python3 -c 'import json; print(json.load(open("design.json"))["clocks"]
 # Build
 # ----------------------------------------------------------------------------
 
-[ -n "${NOBUILD:-}" ] || verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -Wno-UNOPTFLAT \
-  -Wno-MODDUP -Wno-ZERODLY --x-initial unique --x-assign unique -O1 \
-  --top-module prs_tb -Itb -Mdir $build/obj -o bench -j 4 \
-  tb/prs_tb_pkg.sv $rtl tb/fakeram_256x64.sv tb/fakeram_256x128.sv tb/prs_tb.sv \
-  > $build/build.log 2>&1 || { grep -m 5 -A 3 '%Error' $build/build.log; exit 1; }
+if [ -z "${NOBUILD:-}" ]; then
+  verilator --binary --timing --timescale 1ns/1ps -O1 -j 4 \
+    -Wno-fatal -Wno-lint -Wno-style -Wno-UNOPTFLAT -Wno-MODDUP -Wno-ZERODLY \
+    --x-initial unique --x-assign unique \
+    --top-module prs_tb -Itb -Mdir $build/obj -o bench \
+    tb/prs_tb_pkg.sv $rtl tb/fakeram_256x64.sv tb/fakeram_256x128.sv tb/prs_tb.sv \
+    > $build/build.log 2>&1 || { grep -m 5 -A 3 '%Error' $build/build.log; exit 1; }
+fi
 
 # ----------------------------------------------------------------------------
 # Runs
 # ----------------------------------------------------------------------------
 
+# Each argument is one run's plusargs, else every run of design.json
 if [ $# -gt 0 ]; then
   runs=$(printf '%s\n' "$@")
 else
   runs=$(python3 -c 'import json; print("\n".join(json.load(open("design.json"))["bench"]["plusargs"]))')
 fi
 
-failed=0
-total=0
 printf '%-36s %-6s %8s\n' run result seconds
 echo "$runs" | while read -r run; do
   [ -n "$run" ] || continue

@@ -1,0 +1,267 @@
+.. ============================================================================
+.. verification.rst : Duisburg-PRS testbench and test plan
+.. ============================================================================
+
+===============================
+Duisburg-PRS Verification
+===============================
+
+1. Testbench
+============
+
+The self-checking testbench ``prs_tb`` (``tb/prs_tb.sv``) drives ``prs_top``
+at its ports only. It is written from the specification and the interface
+description, not from the RTL. ``clk`` runs at the period given by
+``+period_ns`` and ``s_axil_aclk`` at twice that period, with rising edges in
+the same time step. Inputs change on the falling edge of ``clk``.
+
+Input pixels are not stored. The testbench computes each one with an integer
+function of the stripe's image kind, seed, row and column, and
+``tb/gen_cases.py`` computes the same images in Python and passes them through
+the reference model (``model/prs_model.py``). The generator writes three files
+per run into ``tests/cases/``: the stripe records, the register sets and the
+expected output pixels. Four image kinds are used: a portrait (skin ellipse
+with pores, hair and background), uniform noise, saturated blocks, and a flat
+field with impulses.
+
+Each register set holds the six programmed registers and the 96 ring-table
+entries. Before a stripe whose set differs from the committed one, the
+testbench waits for the previous stripe's start and for COMMIT to read 0,
+writes the fields that differ (tables into the idle bank) and sets COMMIT. A
+stripe starts at its gap after the predecessor's last pixel, or later when
+its commit needs time, which is reported as an error for a stripe whose gap
+must be exact.
+
+Both SRAM macros are replaced by behavioural models (``tb/fakeram_256x64.sv``
+and ``tb/fakeram_256x128.sv``). Read data is valid only in the cycle after a
+read, and any other cycle returns noise.
+
+2. Checks
+=========
+
+The following checks run in every run. Cycles are numbered by the rising edge
+of ``clk`` that samples a signal, so a pixel presented on the pins is in the
+cycle of the edge that samples it.
+
+.. list-table:: Checks of every run.
+   :header-rows: 1
+   :widths: 28 50 22
+
+   * - check
+     - rule
+     - source
+   * - output pixels
+     - Every output pixel equals the model, with ``m_axis_tuser`` at (0, 0) and
+       ``m_axis_tlast`` at column W - 1.
+     - spec 2, 3
+   * - output timing
+     - Pixel (r, c) appears exactly 24 cycles after its slot: input pixel
+       (r + 14, c), or flush slot i at i + 1 cycles after the last input
+       pixel. ``m_axis_tvalid`` is low in every other cycle, with data and
+       side bands zero.
+     - interface 2
+   * - line-store overwrite
+     - In every SRAM under ``u_line_store``, a word written before is read at
+       least once before it is written again. The history is dropped while
+       ``rst_n`` is asserted and for three cycles after.
+     - spec 5.1, R3
+   * - SRAM pins
+     - ``ce_in`` is never unknown, nor ``we_in`` and ``addr_in`` while
+       ``ce_in`` is asserted.
+     - spec 5
+   * - one response per request
+     - No B or R handshake without an outstanding write or read, and every
+       request is answered within 4,000 cycles of ``s_axil_aclk``.
+     - R1
+   * - AXI4-Lite handshakes
+     - ``bvalid`` and ``rvalid`` stay high with a stable payload until
+       ready, and the testbench's own requests obey the same rule.
+     - R1
+   * - core reset
+     - ``m_axis_tvalid`` is low from cycle k0 + 3 when ``rst_n`` is first
+       sampled low in cycle k0. No output of a pixel taken before the reset
+       appears after it, and no AXI4-Lite transfer is taken from the sixth
+       cycle of the reset on.
+     - interface 5.1
+   * - register interface reset
+     - ``bvalid``, ``rvalid`` and ``irq`` are low from cycle j0 + 3 of
+       ``s_axil_aclk`` through the first cycle after the reset, and nothing
+       is taken in the cycle that first samples the reset high.
+     - interface 5.2
+   * - watchdog
+     - A run ends with BENCH FAIL after 600,000 cycles of ``clk``.
+     -
+
+3. Runs
+=======
+
+The sign-off command runs the bench once for each of the following plusargs.
+Each run ends with a line that gives the pixels checked and the transfers
+answered, then ``BENCH PASS``. The workload run prints
+``FIGURE pixels_per_clock``, the output pixels divided by the cycles from the
+first output pixel to the last, inclusive, and gives the activity for power.
+
+.. list-table:: Runs.
+   :header-rows: 1
+   :widths: 22 56 22
+
+   * - plusargs
+     - content
+     - cover
+   * - ``+test=workload``
+     - Four portrait stripes of 1,536 x 16 sent back to back with no gap.
+     - R2, throughput
+   * - ``+test=edges``
+     - Stripes of 64 x 28, 24, 20 and 16 back to back; 1,536 x 16 after 64
+       with no gap; 64 x 16 after 1,536 at exactly the minimum gap; pauses
+       inside rows and between rows; 64 after 128 at the minimum gap and one
+       cycle short of it (refused, GAP_ERR, the predecessor's flush still
+       checked); recovery after the refused stripe.
+     - R2, S3, spec 2.2
+   * - ``+test=framing``
+     - ``tuser`` inside a stripe, ``tlast`` early and missing, a pixel
+       without ``tuser`` during a flush and while idle, ``tuser`` inside a
+       stripe while a commit is pending (not taken), a refused stripe
+       followed by its own pixels up to the next ``tuser``. STATUS and
+       ``irq`` are read after each case and cleared.
+     - spec 2.3
+   * - ``+test=overlap``
+     - Stripe starts during the flush at gaps 0 to 23 (every residue modulo
+       24), at 100 and 450, at the last flush slot and right after the
+       flush, wider stripes during the flush, and source pauses in the new
+       stripe's first rows.
+     - S1, R11, spec 5.4
+   * - ``+test=commit``
+     - Table and register writes to the idle bank during a stripe with no
+       effect on it or on the next one; COMMIT during a stripe taken by the
+       next start; writes refused with SLVERR while COMMIT reads 1; COMMIT
+       held until the overlapped predecessor's flush ends; BANK, FLUSH and
+       RECEIVING; a commit while idle taken by the next start.
+     - R11, R13, S2, spec 6
+   * - ``+test=random``
+     - Ten stripes of random size with random registers and tables (zero,
+       full, sparse and falling tables), ENABLE = 0 once, each committed
+       during its predecessor; random ready stalls and address/data skew.
+     - spec 3
+   * - ``+test=registers +ready=N``
+     - Reset values, the read-only ID, every register by word and by byte
+       strobes, reserved SHIFTS bits, invalid and extreme STRIPE values,
+       unmapped addresses, COMMIT written with 0, reads and writes
+       together on one address and on two, STATUS and ``irq``, writes
+       without commit during a stripe. N = 0 ties the ready inputs high, 1
+       raises them one cycle after valid, 2 stalls them at random.
+     - R1, interface 3, 4
+   * - ``+test=reset_core``
+     - ``rst_n`` at its minimum length in mid-traffic with a write under way
+       and ``tuser`` pixels on the input, a default stripe starting in the
+       first cycle ``rst_n`` is sampled high and a read offered right away;
+       random starts and lengths with reads under way; a reset with every
+       enable low after setting STATUS, ``irq``, a pending commit and the
+       other bank; ``rst_n`` swept over every cycle of a write and of a
+       read.
+     - R9, R10, interface 5.1
+   * - ``+test=reset_axi``
+     - ``s_axil_aresetn`` in mid-traffic with a write under way (all or
+       nothing, no response), the core running on, STATUS and IRQ_ENABLE
+       kept and ``irq`` restored; minimum length; a request offered in the
+       first cycle after the reset, taken exactly one cycle later; the reset
+       swept over every cycle of a write and of a read; random starts.
+     - R9, R10, interface 5.2
+   * - ``+test=reset_both``
+     - Both resets at their minimum length in mid-traffic; ending in either
+       order, each followed by a stripe in the first cycle and a request
+       right away; both swept over every cycle of a write; random start.
+     - R9, R10, interface 5.3
+
+After a core reset the STRIPE register holds 1,536 x 1,080, and nothing can
+be programmed before the first cycle after it. Those stripes are sent for 16
+rows only, which settle output rows 0 and 1, because output row r depends on
+input rows up to r + 13.
+
+4. Running
+==========
+
+``tb/run_bench.sh`` builds the testbench with Verilator under ``build/tb``
+and makes every run of the bench entry in ``design.json``, or the runs given
+as arguments, printing the result and time of each. ``+trace`` prints stripe
+starts, commits and resets. ``tb/gen_cases.py`` rewrites ``tests/cases/``
+and must be run after a change of the model or of a case.
+
+5. Results
+==========
+
+All runs pass on the full RTL. The following table gives each run's size
+with the default seed and its time on one core of the development machine,
+built with Verilator 5.046 at -O1. Together the runs take about 5.5 s.
+
+.. list-table:: Runs on the full RTL.
+   :header-rows: 1
+   :widths: 30 18 18 18 16
+
+   * - run
+     - cycles of clk
+     - pixels checked
+     - AXI4-Lite transfers
+     - seconds
+   * - workload
+     - 119,929
+     - 98,304
+     - 4
+     - 1.1
+   * - edges
+     - 63,929
+     - 38,656
+     - 482
+     - 0.6
+   * - framing
+     - 26,499
+     - 16,640
+     - 101
+     - 0.3
+   * - overlap
+     - 89,169
+     - 62,464
+     - 11
+     - 0.8
+   * - commit
+     - 13,841
+     - 7,936
+     - 505
+     - 0.1
+   * - random
+     - 44,835
+     - 30,464
+     - 1,270
+     - 0.5
+   * - registers (each of three)
+     - 14,283 to 19,891
+     - 2,048
+     - 887
+     - 0.1 to 0.2
+   * - reset_core
+     - 71,765
+     - 12,910
+     - 997
+     - 0.6
+   * - reset_axi
+     - 15,767
+     - 8,192
+     - 352
+     - 0.2
+   * - reset_both
+     - 87,299
+     - 13,568
+     - 582
+     - 0.8
+
+The workload gives ``FIGURE pixels_per_clock 1.0000``: 98,304 output pixels
+in 98,304 cycles.
+
+6. Limits
+=========
+
+Verilator simulates two states, so the checks for unknown values act only
+in a four-state simulator and in gate-level runs with random initial values.
+The overwrite rule is applied by instance name, so a netlist that loses the
+name ``u_line_store`` is not checked for it. Scan is not exercised by this
+testbench.
