@@ -3,7 +3,7 @@
 // ============================================================================
 
 module prs_top #(
-  parameter int BASE_TAPS = 25
+  parameter int BASE_TAPS = 9
 ) (
   // core clock and reset
   input  logic        clk,
