@@ -136,8 +136,9 @@ module prs_base_filter #(
           tap_value[i] = window[10 * (p * BASE_TAPS + i) +: 10];
         end
       end
+      // Both differences in parallel, so the absolute value costs one carry chain
       tap_difference[i] = 11'(tap_value[i]) - 11'(centre);
-      tap_magnitude[i]  = tap_difference[i][10] ? 10'(-tap_difference[i]) : tap_difference[i][9:0];
+      tap_magnitude[i]  = tap_difference[i][10] ? 10'(centre - tap_value[i]) : tap_difference[i][9:0];
       tap_shifted[i]    = tap_magnitude[i] >> ctx_range_shift;
       tap_index[i]      = (tap_shifted[i] > 10'd15) ? 4'd15 : tap_shifted[i][3:0];
     end

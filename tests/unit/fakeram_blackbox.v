@@ -1,0 +1,25 @@
+// ============================================================================
+// fakeram_blackbox.v : SRAM macro stubs for unit synthesis
+// ============================================================================
+
+(* blackbox *)
+module fakeram_256x64 (
+  input         clk,
+  input         ce_in,
+  input         we_in,
+  input  [7:0]  addr_in,
+  input  [63:0] wd_in,
+  output [63:0] rd_out
+);
+endmodule
+
+(* blackbox *)
+module fakeram_256x128 (
+  input          clk,
+  input          ce_in,
+  input          we_in,
+  input  [7:0]   addr_in,
+  input  [127:0] wd_in,
+  output [127:0] rd_out
+);
+endmodule
