@@ -55,19 +55,19 @@ module prs_mask_refiner (
   // Event tags
   // --------------------------------------------------------------------------
 
-  logic       step_valid [1:16];
-  logic [9:0] step_col [1:16];
-  logic       step_first [1:16];
-  logic       step_final [1:16];
+  logic       step_valid [1:17];
+  logic [9:0] step_col [1:17];
+  logic       step_first [1:17];
+  logic       step_final [1:17];
 
   always_ff @(posedge clk) begin
     if (reset) begin
-      for (int i = 1; i <= 16; i++) begin
+      for (int i = 1; i <= 17; i++) begin
         step_valid[i] <= 1'b0;
       end
     end else begin
       step_valid[1] <= ev_valid;
-      for (int i = 2; i <= 16; i++) begin
+      for (int i = 2; i <= 17; i++) begin
         step_valid[i] <= step_valid[i - 1];
       end
     end
@@ -77,7 +77,7 @@ module prs_mask_refiner (
     step_col[1]   <= ev_col;
     step_first[1] <= ev_first;
     step_final[1] <= ev_final;
-    for (int i = 2; i <= 16; i++) begin
+    for (int i = 2; i <= 17; i++) begin
       step_col[i]   <= step_col[i - 1];
       step_first[i] <= step_first[i - 1];
       step_final[i] <= step_final[i - 1];
@@ -247,55 +247,84 @@ module prs_mask_refiner (
   // Coefficient a
   // --------------------------------------------------------------------------
 
-  // cov81 * RA[m] as four 12 x 7 partial products over three stages
-  logic [18:0]        part_low_low_8;
-  logic [18:0]        part_low_high_8;
-  logic signed [19:0] part_high_low_8;
-  logic signed [19:0] part_high_high_8;
+  // cov81 * RA[m] as four 12 x 7 partial products, each built from a 12 x 4
+  // and a 12 x 3 product, then summed over two more stages
+  logic [15:0]        digit_low_low_8;
+  logic [14:0]        digit_low_low_upper_8;
+  logic [15:0]        digit_low_high_8;
+  logic [14:0]        digit_low_high_upper_8;
+  logic signed [15:0] digit_high_low_8;
+  logic signed [14:0] digit_high_low_upper_8;
+  logic signed [15:0] digit_high_high_8;
+  logic signed [14:0] digit_high_high_upper_8;
   logic [4:0]         exponent_8;
   logic               zero_8;
   logic [7:0]         mean_i_8;
   logic [7:0]         mean_p_8;
 
   always_ff @(posedge clk) begin
-    part_low_low_8   <= 19'(covariance_7[11:0]) * 19'(reciprocal_7[6:0]);
-    part_low_high_8  <= 19'(covariance_7[11:0]) * 19'(reciprocal_7[13:7]);
-    part_high_low_8  <= 20'($signed(covariance_7[23:12])) * $signed({13'd0, reciprocal_7[6:0]});
-    part_high_high_8 <= 20'($signed(covariance_7[23:12])) * $signed({13'd0, reciprocal_7[13:7]});
-    exponent_8       <= exponent_7;
-    zero_8           <= zero_7;
-    mean_i_8         <= mean_i_7;
-    mean_p_8         <= mean_p_7;
+    digit_low_low_8         <= 16'(covariance_7[11:0]) * 16'(reciprocal_7[3:0]);
+    digit_low_low_upper_8   <= 15'(covariance_7[11:0]) * 15'(reciprocal_7[6:4]);
+    digit_low_high_8        <= 16'(covariance_7[11:0]) * 16'(reciprocal_7[10:7]);
+    digit_low_high_upper_8  <= 15'(covariance_7[11:0]) * 15'(reciprocal_7[13:11]);
+    digit_high_low_8        <= 16'($signed(covariance_7[23:12])) * $signed({12'd0, reciprocal_7[3:0]});
+    digit_high_low_upper_8  <= 15'($signed(covariance_7[23:12])) * $signed({12'd0, reciprocal_7[6:4]});
+    digit_high_high_8       <= 16'($signed(covariance_7[23:12])) * $signed({12'd0, reciprocal_7[10:7]});
+    digit_high_high_upper_8 <= 15'($signed(covariance_7[23:12])) * $signed({12'd0, reciprocal_7[13:11]});
+    exponent_8              <= exponent_7;
+    zero_8                  <= zero_7;
+    mean_i_8                <= mean_i_7;
+    mean_p_8                <= mean_p_7;
   end
 
-  logic [25:0]        part_low_9;
-  logic signed [26:0] part_high_9;
+  logic [18:0]        part_low_low_9;
+  logic [18:0]        part_low_high_9;
+  logic signed [19:0] part_high_low_9;
+  logic signed [19:0] part_high_high_9;
   logic [4:0]         exponent_9;
   logic               zero_9;
   logic [7:0]         mean_i_9;
   logic [7:0]         mean_p_9;
 
   always_ff @(posedge clk) begin
-    part_low_9  <= 26'(part_low_low_8) + (26'(part_low_high_8) << 7);
-    part_high_9 <= 27'(part_high_low_8) + (27'(part_high_high_8) <<< 7);
-    exponent_9  <= exponent_8;
-    zero_9      <= zero_8;
-    mean_i_9    <= mean_i_8;
-    mean_p_9    <= mean_p_8;
+    part_low_low_9   <= 19'(digit_low_low_8) + (19'(digit_low_low_upper_8) << 4);
+    part_low_high_9  <= 19'(digit_low_high_8) + (19'(digit_low_high_upper_8) << 4);
+    part_high_low_9  <= 20'(digit_high_low_8) + (20'(digit_high_low_upper_8) <<< 4);
+    part_high_high_9 <= 20'(digit_high_high_8) + (20'(digit_high_high_upper_8) <<< 4);
+    exponent_9       <= exponent_8;
+    zero_9           <= zero_8;
+    mean_i_9         <= mean_i_8;
+    mean_p_9         <= mean_p_8;
   end
 
-  logic signed [39:0] product_10;
+  logic [25:0]        part_low_10;
+  logic signed [26:0] part_high_10;
   logic [4:0]         exponent_10;
   logic               zero_10;
   logic [7:0]         mean_i_10;
   logic [7:0]         mean_p_10;
 
   always_ff @(posedge clk) begin
-    product_10  <= (40'(part_high_9) <<< 12) + $signed(40'(part_low_9));
-    exponent_10 <= exponent_9;
-    zero_10     <= zero_9;
-    mean_i_10   <= mean_i_9;
-    mean_p_10   <= mean_p_9;
+    part_low_10  <= 26'(part_low_low_9) + (26'(part_low_high_9) << 7);
+    part_high_10 <= 27'(part_high_low_9) + (27'(part_high_high_9) <<< 7);
+    exponent_10  <= exponent_9;
+    zero_10      <= zero_9;
+    mean_i_10    <= mean_i_9;
+    mean_p_10    <= mean_p_9;
+  end
+
+  logic signed [39:0] product_11;
+  logic [4:0]         exponent_11;
+  logic               zero_11;
+  logic [7:0]         mean_i_11;
+  logic [7:0]         mean_p_11;
+
+  always_ff @(posedge clk) begin
+    product_11  <= (40'(part_high_10) <<< 12) + $signed(40'(part_low_10));
+    exponent_11 <= exponent_10;
+    zero_11     <= zero_10;
+    mean_i_11   <= mean_i_10;
+    mean_p_11   <= mean_p_10;
   end
 
   // Shift by e + 5 and saturate to Q2.8
@@ -303,8 +332,8 @@ module prs_mask_refiner (
   logic signed [9:0]  coefficient;
 
   always_comb begin
-    scaled = product_10 >>> (exponent_10 + 5'd5);
-    if (zero_10) begin
+    scaled = product_11 >>> (exponent_11 + 5'd5);
+    if (zero_11) begin
       coefficient = '0;
     end else if (scaled > 40'sd511) begin
       coefficient = 10'sd511;
@@ -315,54 +344,54 @@ module prs_mask_refiner (
     end
   end
 
-  logic signed [9:0]  a_11;
-  logic [7:0]         mean_i_11;
-  logic [7:0]         mean_p_11;
+  logic signed [9:0]  a_12;
+  logic [7:0]         mean_i_12;
+  logic [7:0]         mean_p_12;
 
   always_ff @(posedge clk) begin
-    a_11      <= coefficient;
-    mean_i_11 <= mean_i_10;
-    mean_p_11 <= mean_p_10;
+    a_12      <= coefficient;
+    mean_i_12 <= mean_i_11;
+    mean_p_12 <= mean_p_11;
   end
 
   // --------------------------------------------------------------------------
   // Coefficient b
   // --------------------------------------------------------------------------
 
-  logic signed [9:0]  a_12;
-  logic signed [18:0] a_mean_12;
-  logic [7:0]         mean_p_12;
+  logic signed [9:0]  a_13;
+  logic signed [18:0] a_mean_13;
+  logic [7:0]         mean_p_13;
 
   always_ff @(posedge clk) begin
-    a_12      <= a_11;
-    a_mean_12 <= 19'(a_11) * $signed({11'd0, mean_i_11});
-    mean_p_12 <= mean_p_11;
+    a_13      <= a_12;
+    a_mean_13 <= 19'(a_12) * $signed({11'd0, mean_i_12});
+    mean_p_13 <= mean_p_12;
   end
 
   logic signed [18:0] a_mean_shifted;
 
-  assign a_mean_shifted = a_mean_12 >>> 8;
+  assign a_mean_shifted = a_mean_13 >>> 8;
 
   always_ff @(posedge clk) begin
     if (reset) begin
       ab_valid <= 1'b0;
     end else begin
-      ab_valid <= step_valid[12] && !step_first[12] && !step_final[12];
+      ab_valid <= step_valid[13] && !step_first[13] && !step_final[13];
     end
   end
 
   always_ff @(posedge clk) begin
-    ab_col <= 9'(step_col[12] - 10'd1);
-    ab_a   <= a_12;
-    ab_b   <= 11'(signed'({3'd0, mean_p_12}) - 11'(a_mean_shifted));
+    ab_col <= 9'(step_col[13] - 10'd1);
+    ab_a   <= a_13;
+    ab_b   <= 11'(signed'({3'd0, mean_p_13}) - 11'(a_mean_shifted));
   end
 
   // --------------------------------------------------------------------------
   // Stored rows n - 3 and n - 2
   // --------------------------------------------------------------------------
 
-  // Word j (columns 2j and 2j + 1) is requested seven cycles after event
-  // 2j + 1 and used thirteen cycles after events 2j + 1 and 2j + 2. The
+  // Word j (columns 2j and 2j + 1) is requested eight cycles after event
+  // 2j + 1 and used fourteen cycles after events 2j + 1 and 2j + 2. The
   // request may wait up to three cycles behind blend reads, and the next
   // request cannot overwrite the word before its last use.
   logic        word_pending;
@@ -374,7 +403,7 @@ module prs_mask_refiner (
       job_rd_req   <= 1'b0;
       word_pending <= 1'b0;
     end else begin
-      job_rd_req <= step_valid[6] && step_col[6][0] && !step_final[6];
+      job_rd_req <= step_valid[7] && step_col[7][0] && !step_final[7];
       if (job_rd_req) begin
         word_pending <= 1'b1;
       end else if (job_rd_valid) begin
@@ -384,8 +413,8 @@ module prs_mask_refiner (
   end
 
   always_ff @(posedge clk) begin
-    if (step_valid[6] && step_col[6][0] && !step_final[6]) begin
-      job_rd_addr <= step_col[6][8:1];
+    if (step_valid[7] && step_col[7][0] && !step_final[7]) begin
+      job_rd_addr <= step_col[7][8:1];
     end
     if (job_rd_valid) begin
       stored_ab3 <= job_rd_ab3;
@@ -406,7 +435,7 @@ module prs_mask_refiner (
 
   // Rows outside 0 .. Q - 1 take the nearest stored row
   always_comb begin
-    stored_half = step_col[13][0] ^ 1'b1;
+    stored_half = step_col[14][0] ^ 1'b1;
     middle_ab   = stored_half ? stored_ab2[41:21] : stored_ab2[20:0];
     older_ab    = stored_half ? stored_ab3[41:21] : stored_ab3[20:0];
     newer_ab    = {ab_b, ab_a};
@@ -427,13 +456,13 @@ module prs_mask_refiner (
 
   // Event 1 fills the window (left edge), the final event repeats column K - 1
   always_ff @(posedge clk) begin
-    if (step_valid[13] && !step_first[13]) begin
+    if (step_valid[14] && !step_first[14]) begin
       for (int c = 0; c < 2; c++) begin
-        window_a[c]    <= (step_col[13] == 10'd1) ? column_a  : window_a[c + 1];
-        window_b[c]    <= (step_col[13] == 10'd1) ? column_b  : window_b[c + 1];
-        window_keep[c] <= (step_col[13] == 10'd1) ? middle_ab : window_keep[c + 1];
+        window_a[c]    <= (step_col[14] == 10'd1) ? column_a  : window_a[c + 1];
+        window_b[c]    <= (step_col[14] == 10'd1) ? column_b  : window_b[c + 1];
+        window_keep[c] <= (step_col[14] == 10'd1) ? middle_ab : window_keep[c + 1];
       end
-      if (!step_final[13]) begin
+      if (!step_final[14]) begin
         window_a[2]    <= column_a;
         window_b[2]    <= column_b;
         window_keep[2] <= middle_ab;
@@ -441,49 +470,49 @@ module prs_mask_refiner (
     end
   end
 
-  logic signed [13:0] sum_a_15;
-  logic signed [14:0] sum_b_15;
-  logic [20:0]        keep_15;
-
-  always_ff @(posedge clk) begin
-    sum_a_15 <= 14'(window_a[0]) + 14'(window_a[1]) + 14'(window_a[2]);
-    sum_b_15 <= 15'(window_b[0]) + 15'(window_b[1]) + 15'(window_b[2]);
-    keep_15  <= window_keep[1];
-  end
-
-  logic signed [27:0] mean_a_upper_16;
-  logic signed [27:0] mean_a_lower_16;
-  logic signed [28:0] mean_b_upper_16;
-  logic signed [28:0] mean_b_lower_16;
+  logic signed [13:0] sum_a_16;
+  logic signed [14:0] sum_b_16;
   logic [20:0]        keep_16;
 
   always_ff @(posedge clk) begin
-    mean_a_upper_16 <= (28'(sum_a_15) <<< 13) - (28'(sum_a_15) <<< 10) + (28'(sum_a_15) <<< 7);
-    mean_a_lower_16 <= 28'sd32768 + (28'(sum_a_15) <<< 1) - (28'(sum_a_15) <<< 4);
-    mean_b_upper_16 <= (29'(sum_b_15) <<< 13) - (29'(sum_b_15) <<< 10) + (29'(sum_b_15) <<< 7);
-    mean_b_lower_16 <= 29'sd32768 + (29'(sum_b_15) <<< 1) - (29'(sum_b_15) <<< 4);
-    keep_16         <= keep_15;
+    sum_a_16 <= 14'(window_a[0]) + 14'(window_a[1]) + 14'(window_a[2]);
+    sum_b_16 <= 15'(window_b[0]) + 15'(window_b[1]) + 15'(window_b[2]);
+    keep_16  <= window_keep[1];
+  end
+
+  logic signed [27:0] mean_a_upper_17;
+  logic signed [27:0] mean_a_lower_17;
+  logic signed [28:0] mean_b_upper_17;
+  logic signed [28:0] mean_b_lower_17;
+  logic [20:0]        keep_17;
+
+  always_ff @(posedge clk) begin
+    mean_a_upper_17 <= (28'(sum_a_16) <<< 13) - (28'(sum_a_16) <<< 10) + (28'(sum_a_16) <<< 7);
+    mean_a_lower_17 <= 28'sd32768 + (28'(sum_a_16) <<< 1) - (28'(sum_a_16) <<< 4);
+    mean_b_upper_17 <= (29'(sum_b_16) <<< 13) - (29'(sum_b_16) <<< 10) + (29'(sum_b_16) <<< 7);
+    mean_b_lower_17 <= 29'sd32768 + (29'(sum_b_16) <<< 1) - (29'(sum_b_16) <<< 4);
+    keep_17         <= keep_16;
   end
 
   logic signed [27:0] mean_a_sum;
   logic signed [28:0] mean_b_sum;
 
-  assign mean_a_sum = mean_a_upper_16 + mean_a_lower_16;
-  assign mean_b_sum = mean_b_upper_16 + mean_b_lower_16;
+  assign mean_a_sum = mean_a_upper_17 + mean_a_lower_17;
+  assign mean_b_sum = mean_b_upper_17 + mean_b_lower_17;
 
   always_ff @(posedge clk) begin
     if (reset) begin
       mean_valid <= 1'b0;
     end else begin
-      mean_valid <= step_valid[16] && step_col[16] >= 10'd2;
+      mean_valid <= step_valid[17] && step_col[17] >= 10'd2;
     end
   end
 
   always_ff @(posedge clk) begin
-    mean_col  <= 9'(step_col[16] - 10'd2);
+    mean_col  <= 9'(step_col[17] - 10'd2);
     mean_a    <= mean_a_sum[25:16];
     mean_b    <= mean_b_sum[26:16];
-    mean_keep <= keep_16;
+    mean_keep <= keep_17;
   end
 
   // --------------------------------------------------------------------------
@@ -492,7 +521,7 @@ module prs_mask_refiner (
 
   always @(posedge clk) begin
     if (!reset) begin
-      assert (!(step_valid[13] && step_col[13][0] && !step_final[13] && word_pending))
+      assert (!(step_valid[14] && step_col[14][0] && !step_final[14] && word_pending))
         else $error("prs_mask_refiner: stored a, b arrived late");
     end
   end
