@@ -112,7 +112,9 @@ first output pixel to the last, inclusive, and gives the activity for power.
      - Four portrait stripes of 1,536 x 16 sent back to back with no gap.
      - R2, throughput
    * - ``+test=edges``
-     - Stripes of 64 x 28, 24, 20 and 16 back to back; 1,536 x 16 after 64
+     - Stripes of 64 x 16, 20, 24 and 28 back to back, where the 20-row
+       stripe (odd quarter-row count) has a smooth image so that its flush
+       rows depend on the coefficient SRAM choice; 1,536 x 16 after 64
        with no gap; 64 x 16 after 1,536 at exactly the minimum gap; pauses
        inside rows and between rows; 64 after 128 at the minimum gap and one
        cycle short of it (refused, GAP_ERR, the predecessor's flush still
@@ -129,14 +131,18 @@ first output pixel to the last, inclusive, and gives the activity for power.
      - Stripe starts during the flush at gaps 0 to 23 (every residue modulo
        24), at 100 and 450, at the last flush slot and right after the
        flush, wider stripes during the flush, and source pauses in the new
-       stripe's first rows.
+       stripe's first rows. A 72 x 16 stripe after 64 with no gap and a
+       120 x 16 stripe after 128 at the minimum gap receive their rows 3
+       and 7 while the flush's own-timer jobs run.
      - S1, R11, spec 5.4
    * - ``+test=commit``
      - Table and register writes to the idle bank during a stripe with no
        effect on it or on the next one; COMMIT during a stripe taken by the
        next start; writes refused with SLVERR while COMMIT reads 1; COMMIT
        held until the overlapped predecessor's flush ends; BANK, FLUSH and
-       RECEIVING; a commit while idle taken by the next start.
+       RECEIVING; a commit while idle taken by the next start; every entry of
+       the idle bank written with distinct values, read back and used by a
+       last stripe.
      - R11, R13, S2, spec 6
    * - ``+test=random``
      - Ten stripes of random size with random registers and tables (zero,
@@ -148,7 +154,9 @@ first output pixel to the last, inclusive, and gives the activity for power.
        strobes, reserved SHIFTS bits, invalid and extreme STRIPE values,
        unmapped addresses, COMMIT written with 0, reads and writes
        together on one address and on two, STATUS and ``irq``, writes
-       without commit during a stripe. N = 0 ties the ready inputs high, 1
+       without commit during a stripe. Every entry of each bank is written
+       with distinct values and read back, and a stripe runs on each bank
+       with exactly those tables. N = 0 ties the ready inputs high, 1
        raises them one cycle after valid, 2 stalls them at random.
      - R1, interface 3, 4
    * - ``+test=reset_core``
@@ -192,7 +200,7 @@ and must be run after a change of the model or of a case.
 
 All runs pass on the full RTL. The following table gives each run's size
 with the default seed and its time on one core of the development machine,
-built with Verilator 5.046 at -O1. Together the runs take about 5.5 s.
+built with Verilator 5.046 at -O1. Together the runs take about 5.6 s.
 
 .. list-table:: Runs on the full RTL.
    :header-rows: 1
@@ -219,14 +227,14 @@ built with Verilator 5.046 at -O1. Together the runs take about 5.5 s.
      - 101
      - 0.3
    * - overlap
-     - 89,169
-     - 62,464
-     - 11
-     - 0.8
+     - 98,197
+     - 68,608
+     - 213
+     - 0.9
    * - commit
-     - 13,841
-     - 7,936
-     - 505
+     - 15,803
+     - 8,960
+     - 703
      - 0.1
    * - random
      - 44,835
@@ -234,10 +242,10 @@ built with Verilator 5.046 at -O1. Together the runs take about 5.5 s.
      - 1,270
      - 0.5
    * - registers (each of three)
-     - 14,283 to 19,891
-     - 2,048
-     - 887
-     - 0.1 to 0.2
+     - 15,003 to 20,043
+     - 3,072
+     - 797 to 798
+     - 0.2
    * - reset_core
      - 71,765
      - 12,910

@@ -139,6 +139,11 @@ def random_tables(rng, style):
     return [[rng.randrange(512) for _ in range(16)] for _ in range(6)]
 
 
+def filled_tables(step, offset):
+    """Distinct entries, equal to fill_idle_bank() in prs_tb.sv."""
+    return [[((16 * ring + index) * step + offset) & 511 for index in range(16)] for ring in range(6)]
+
+
 def random_config(rng, width, height, enable=1, tables_style="random"):
     return Config(width=width, height=height, enable=enable,
                   strength=rng.choice((0, 511, rng.randrange(512), rng.randrange(512))),
@@ -226,9 +231,12 @@ def edges():
     case = Case("edges")
     seed = iter(range(100, 200))
 
-    # heights of every residue, back to back
+    # Heights of every residue, back to back. The 20-row stripe has an odd
+    # quarter-row count and a smooth image, so its flush rows show a new
+    # stripe that picks the wrong coefficient SRAM.
+    kinds = (NOISE, IMPULSES, PORTRAIT, NOISE)
     for index, height in enumerate((16, 20, 24, 28)):
-        case.add(Config(width=64, height=height), kind=NOISE, seed=next(seed),
+        case.add(Config(width=64, height=height), kind=kinds[index], seed=next(seed),
                  gap=QUIET if index == 0 else 0, flags=0 if index == 0 else EXACT)
 
     # widest after narrowest, then narrowest at the minimum gap
@@ -309,6 +317,14 @@ def overlap():
         case.add(wide, kind=NOISE, seed=next(seed), gap=gap, flags=EXACT,
                  pause=0 if gap != 13 else pauses(mid=0, row=0))
     case.add(Config(width=1536, height=16, strength=300), kind=PORTRAIT, seed=next(seed), gap=17)
+
+    # Slightly wider, then slightly narrower at the minimum gap: the new
+    # stripe's rows 3 and 7 arrive while the flush's own-timer jobs run.
+    case.add(narrow, kind=IMPULSES, seed=next(seed), gap=QUIET)
+    case.add(Config(width=72, height=16, strength=300), kind=PORTRAIT, seed=next(seed), flags=EXACT)
+    case.add(wide, kind=IMPULSES, seed=next(seed), gap=QUIET)
+    case.add(Config(width=120, height=16, strength=300), kind=PORTRAIT, seed=next(seed),
+             gap=14 * (128 - 120), flags=EXACT)
     return case
 
 
@@ -336,6 +352,10 @@ def commit():
 
     # commit while idle takes the next start
     case.add(Config(width=128, height=16, enable=0), kind=NOISE, seed=506, gap=QUIET)
+
+    # every entry of the idle bank written and used
+    case.add(Config(width=64, height=16, strength=400, range_shift=0, tables=filled_tables(29, 3)),
+             kind=PORTRAIT, seed=507, gap=QUIET)
     return case
 
 
@@ -357,8 +377,14 @@ def randomized():
 
 def registers():
     case = Case("registers")
-    case.add(Config(width=64, height=16, strength=200), kind=PORTRAIT, seed=701, gap=QUIET)
-    case.add(Config(width=64, height=16, strength=200), kind=NOISE, seed=702)
+
+    # Both banks filled with distinct entries by the testbench. A range
+    # shift of 0 spreads the taps over most entries of every ring.
+    first = Config(width=64, height=16, strength=400, range_shift=0, tables=filled_tables(37, 11))
+    second = Config(width=64, height=16, strength=400, range_shift=0, tables=filled_tables(53, 7))
+    case.add(first, kind=PORTRAIT, seed=701, gap=QUIET)
+    case.add(first, kind=PORTRAIT, seed=702)
+    case.add(second, kind=PORTRAIT, seed=703, gap=QUIET)
     return case
 
 

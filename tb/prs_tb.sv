@@ -1345,7 +1345,7 @@ module prs_tb;
     fork
       begin
         send_stripes(0, 2);
-        send_stripes(3, 5);
+        send_stripes(3, 6);
       end
       begin
         // s0 and s1 run the first set
@@ -1441,6 +1441,10 @@ module prs_tb;
         active_bank ^= 1;
         commit_pending = 1'b0;
         expect_bank("after the idle commit,");
+
+        // s6 uses every entry written here
+        fill_idle_bank(29, 3);
+        configure_stripes(6, 6);
       end
     join
     wait_quiet();
@@ -1606,7 +1610,7 @@ module prs_tb;
 
     // a stripe while registers and tables are written without commit
     fork
-      run_stripes(0, stripe_count() - 1);
+      run_stripes(0, 1);
       begin
         wait_started(0, 8);
         wait_commit_clear();
@@ -1633,10 +1637,13 @@ module prs_tb;
     wait_quiet();
     check_status();
 
-    // the other bank, now idle
+    // the other bank, now idle, then a stripe that uses it
     wait_commit_clear();
     expect_bank("after the stripes,");
     fill_idle_bank(53, 7);
+    run_stripes(2, 2);
+    wait_quiet();
+    check_status();
   endtask
 
   // --------------------------------------------------------------------------
