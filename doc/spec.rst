@@ -451,3 +451,21 @@ domain and what it does at the ports are given in ``interface.rst``.
 Clock gates are ``ICGx1_ASAP7_75t_R`` cells inferred by synthesis, with
 ``scan_en`` on the test enable. A register with a synchronous reset has the
 reset in its gate's enable.
+
+8. Functional change
+====================
+
+The functional change raises the variance threshold with the local mean
+luma, so that pores in highlights survive. It is kept as ``eco/mean_threshold.patch``
+on the frozen RTL and applied as a script on the routed database. In the
+changed revision SHIFTS[10:8] is the programmed field MEAN_SHIFT (reset 0),
+and the detail test of section 3.6 becomes:
+
+.. code-block:: text
+
+   detail = ((25 * S2 - S1 * S1) >> 8) > VAR_THRESH + ((S1 >> 3) >> MEAN_SHIFT)
+
+S1 >> 3 is 25/32 of the 5x5 mean of Y. The field has a programmed and an
+active copy and travels with the output context, like the other blend
+fields. In the base revision the field reads zero and the threshold is
+VAR_THRESH alone.
