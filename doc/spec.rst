@@ -196,7 +196,8 @@ bank of the stripe. For tap value x:
    SW  = sum w                 (14 bits)
    SWX = sum w * x             (24 bits)
 
-When SW is zero the base is x0. Otherwise, with e = floor(log2 SW),
+Ring 0 is the centre tap, whose difference is always zero, so only its entry
+0 is ever used. When SW is zero the base is x0. Otherwise, with e = floor(log2 SW),
 f = bits e-1 .. e-7 of SW (zero-filled below bit 0) and
 RB[f] = round(2^23 / (128 + f)) (65,536 down to 32,897, 17 bits):
 
