@@ -177,20 +177,25 @@ module prs_base_filter #(
   // Ring weights
   // --------------------------------------------------------------------------
 
-  logic [863:0] table_bank;
-  logic [8:0]   tap_weight [BASE_TAPS];
+  // The bank select comes last, so the lookup does not wait for the
+  // bank's fanout tree.
+  logic [8:0] weight_bank0 [BASE_TAPS];
+  logic [8:0] weight_bank1 [BASE_TAPS];
+  logic [8:0] tap_weight [BASE_TAPS];
 
   always_comb begin
-    table_bank = ctx_bank ? ring_table1 : ring_table0;
     for (int i = 0; i < BASE_TAPS; i++) begin
-      tap_weight[i] = '0;
+      weight_bank0[i] = '0;
+      weight_bank1[i] = '0;
       for (int p = 0; p < PASSES; p++) begin
         for (int entry = 0; entry < 16; entry++) begin
           if (index_pass == 2'(p) && p * BASE_TAPS + i < 25 && index_tap[i] == 4'(entry)) begin
-            tap_weight[i] = table_bank[9 * (16 * ring_of(p * BASE_TAPS + i) + entry) +: 9];
+            weight_bank0[i] = ring_table0[9 * (16 * ring_of(p * BASE_TAPS + i) + entry) +: 9];
+            weight_bank1[i] = ring_table1[9 * (16 * ring_of(p * BASE_TAPS + i) + entry) +: 9];
           end
         end
       end
+      tap_weight[i] = ctx_bank ? weight_bank1[i] : weight_bank0[i];
     end
   end
 
