@@ -1,0 +1,164 @@
+# ============================================================================
+# Makefile : prs_top build, flow stages and checks
+# ============================================================================
+
+FLOW_HOME ?= /opt/orfs/flow
+OPENROAD  ?= openroad
+SIGNOFF   ?= signoff
+
+.PHONY: all
+all: place
+
+# ============================================================================
+# Flow
+# ============================================================================
+
+RUN       ?= base
+RUN_DIR    = build/flow/$(RUN)
+RESULTS    = $(RUN_DIR)/results
+REPORTS    = $(RUN_DIR)/reports
+STAMPS     = $(RUN_DIR)/stamps
+NUM_CORES  = 8
+
+# The platform overwrites the design's DONT_USE_CELLS, so the list is given
+# on the command line. DFFHQx4 has no scan twin.
+DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
+
+ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+  FLOW_HOME=$(FLOW_HOME) \
+  DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
+  WORK_HOME=$(CURDIR)/$(RUN_DIR) \
+  RESULTS_DIR=$(CURDIR)/$(RESULTS) \
+  REPORTS_DIR=$(CURDIR)/$(REPORTS) \
+  LOG_DIR=$(CURDIR)/$(RUN_DIR)/logs \
+  OBJECTS_DIR=$(CURDIR)/$(RUN_DIR)/objects \
+  PRS_RTL_DIR=$(CURDIR)/$(RUN_DIR)/rtl \
+  NUM_CORES=$(NUM_CORES) \
+  DONT_USE_CELLS="$(DONT_USE)"
+
+# ----------------------------------------------------------------------------
+# Stage inputs
+# ----------------------------------------------------------------------------
+
+# A stage is redone when the content of its inputs changes: its scripts and
+# its own section of flow/config.mk. Removing its first result makes ORFS
+# rebuild it and every later stage. Synthesis reads a copy of rtl/ taken
+# then, so that edits during a run do not restart it.
+SYNTH_INPUTS     = $(sort $(wildcard rtl/*.sv)) flow/synth.tcl flow/synth_macros.tcl flow/prs_top.sdc \
+                   $(wildcard constraints/*.sdc)
+FLOORPLAN_INPUTS = flow/outline.tcl flow/scan_replace.tcl flow/floorplan.tcl \
+                   flow/tapcell.tcl flow/pdn.tcl
+PLACE_INPUTS     = flow/scan_stitch.tcl
+CTS_INPUTS       = flow/cts.tcl
+ROUTE_INPUTS     =
+
+SYNTH_SECTIONS     = Design "Libraries and corners" Synthesis
+FLOORPLAN_SECTIONS = Floorplan
+PLACE_SECTIONS     = Placement
+CTS_SECTIONS       = "Clock tree"
+ROUTE_SECTIONS     = Routing
+
+SYNTH_FIRST     = 1_1_yosys_canonicalize.rtlil
+FLOORPLAN_FIRST = 2_1_floorplan.odb
+PLACE_FIRST     = 3_1_place_gp_skip_io.odb
+CTS_FIRST       = 4_1_cts.odb
+ROUTE_FIRST     = 5_1_grt.odb
+
+# $(call refresh,STAGE)
+define refresh
+	@mkdir -p $(STAMPS)
+	@sum=$$( { cat $($(1)_INPUTS) /dev/null; \
+	  for section in $($(1)_SECTIONS); do \
+	    awk -v want="$$section" '/^# -----/ { rule = 1; next } \
+	      rule && /^# / { name = substr($$0, 3); rule = 0; next } \
+	      { rule = 0 } name == want' flow/config.mk; \
+	  done; echo '$(DONT_USE)'; } | sha256sum | cut -c1-16 ); \
+	if [ "$$sum" != "$$(cat $(STAMPS)/$(1) 2>/dev/null)" ] || [ ! -d $(RUN_DIR)/rtl ]; then \
+	  echo "$(1) inputs changed, redoing the stage"; \
+	  rm -f $(RESULTS)/$($(1)_FIRST); \
+	  $(if $(filter SYNTH,$(1)),rm -rf $(RUN_DIR)/rtl; mkdir -p $(RUN_DIR)/rtl; cp -p rtl/*.sv $(RUN_DIR)/rtl/;) \
+	  echo $$sum > $(STAMPS)/$(1); \
+	fi
+endef
+
+# ----------------------------------------------------------------------------
+# Stages
+# ----------------------------------------------------------------------------
+
+.PHONY: synth floorplan place cts route finish
+
+synth:
+	$(call refresh,SYNTH)
+	$(ORFS) synth
+
+floorplan:
+	$(call refresh,SYNTH)
+	$(call refresh,FLOORPLAN)
+	$(ORFS) floorplan
+	$(call flow_checks,2_floorplan)
+
+# Through global placement with the chains stitched, as CI runs it.
+place:
+	$(call refresh,SYNTH)
+	$(call refresh,FLOORPLAN)
+	$(call refresh,PLACE)
+	$(ORFS) floorplan
+	$(call flow_checks,2_floorplan)
+	$(ORFS) 3_3_place_gp
+	$(call flow_checks,3_3_place_gp)
+
+cts: place
+	$(call refresh,CTS)
+	$(ORFS) cts
+
+route: cts
+	$(call refresh,ROUTE)
+	$(ORFS) route
+
+finish: route
+	$(ORFS) finish
+
+# ============================================================================
+# Checks
+# ============================================================================
+
+# Each mode's constraints are read in a session of their own.
+# $(call flow_checks,STAGE)
+define flow_checks
+	for mode in func shift; do \
+	  CHECK_DATABASE=$(CURDIR)/$(RESULTS)/$(1).odb CHECK_SDC=constraints/$$mode.sdc \
+	  CHECK_REPORT=$(CURDIR)/$(REPORTS)/checks_$(1)_$$mode.txt \
+	  $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/checks.tcl RUN_LOG_NAME_STEM=checks_$(1)_$$mode \
+	  || exit 1; \
+	done
+endef
+
+.PHONY: check-floorplan check-floorplan-test early image
+
+check-floorplan:
+	CHECK_DATABASE=$(RESULTS)/3_3_place_gp.odb CHECK_SETTINGS=flow/config.mk \
+	  $(OPENROAD) -exit -no_splash -no_init scripts/check_floorplan.tcl
+
+# The check must reject settings with a wider halo and routing up to M9.
+check-floorplan-test:
+	! CHECK_DATABASE=$(RESULTS)/3_3_place_gp.odb CHECK_SETTINGS=tests/cases/floorplan_bad_settings.mk \
+	  $(OPENROAD) -exit -no_splash -no_init scripts/check_floorplan.tcl
+
+early:
+	$(SIGNOFF) run signoff/prs_top.toml --early $(RESULTS)/3_3_place_gp.odb
+
+# Picture of the placed design, without the power grid
+image:
+	printf 'read_db %s\nwrite_def %s\n' $(RESULTS)/3_3_place_gp.odb $(RESULTS)/3_3_place_gp.def \
+	  > $(RUN_DIR)/write_def.tcl
+	$(OPENROAD) -exit -no_splash -no_init $(RUN_DIR)/write_def.tcl
+	IMAGE_DEF=$(RESULTS)/3_3_place_gp.def IMAGE_FILE=doc/placement.png FLOW_HOME=$(FLOW_HOME) \
+	  klayout -zz -r flow/image.py
+
+# ============================================================================
+# Cleaning
+# ============================================================================
+
+.PHONY: clean-flow
+clean-flow:
+	rm -rf $(RUN_DIR)
