@@ -156,6 +156,29 @@ image:
 	  klayout -zz -r flow/image.py
 
 # ============================================================================
+# Function: model, bench, mutants and coverage
+# ============================================================================
+
+SIGNOFF_OUT = build/signoff
+
+.PHONY: model-test bench function ci
+
+model-test:
+	python3 model/test_model.py
+
+bench:
+	tb/run_bench.sh
+
+function:
+	$(SIGNOFF) run signoff/prs_top.toml --only lock,design,bench,mutants,coverage --out $(SIGNOFF_OUT)/function
+
+# ============================================================================
+# Continuous integration
+# ============================================================================
+
+ci: model-test function place check-floorplan check-floorplan-test early
+
+# ============================================================================
 # Cleaning
 # ============================================================================
 
