@@ -177,25 +177,67 @@ module prs_base_filter #(
   // Ring weights
   // --------------------------------------------------------------------------
 
-  // The bank select comes last, so the lookup does not wait for the
-  // bank's fanout tree.
-  logic [8:0] weight_bank0 [BASE_TAPS];
-  logic [8:0] weight_bank1 [BASE_TAPS];
+  // The lookup takes two stages: each tap first reads the entry of every
+  // ring it can meet in a pass, and the pass then picks one of them.
+  logic [8:0] candidate_weight [BASE_TAPS][PASSES];
+
+  always_comb begin
+    for (int i = 0; i < BASE_TAPS; i++) begin
+      for (int p = 0; p < PASSES; p++) begin
+        candidate_weight[i][p] = '0;
+        if (p * BASE_TAPS + i < 25) begin
+          for (int entry = 0; entry < 16; entry++) begin
+            if (index_tap[i] == 4'(entry)) begin
+              candidate_weight[i][p] = ctx_bank ? ring_table1[9 * (16 * ring_of(p * BASE_TAPS + i) + entry) +: 9]
+                                                : ring_table0[9 * (16 * ring_of(p * BASE_TAPS + i) + entry) +: 9];
+            end
+          end
+        end
+      end
+    end
+  end
+
+  logic        lookup_valid;
+  logic        lookup_first;
+  logic        lookup_last;
+  logic [1:0]  lookup_pass;
+  logic [9:0]  lookup_centre;
+  logic [9:0]  lookup_col;
+  logic [9:0]  lookup_value [BASE_TAPS];
+  logic [8:0]  lookup_weight [BASE_TAPS][PASSES];
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      lookup_valid <= 1'b0;
+    end else begin
+      lookup_valid <= index_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    lookup_first  <= index_first;
+    lookup_last   <= index_last;
+    lookup_pass   <= index_pass;
+    lookup_centre <= index_centre;
+    lookup_col    <= index_col;
+    for (int i = 0; i < BASE_TAPS; i++) begin
+      lookup_value[i] <= index_value[i];
+      for (int p = 0; p < PASSES; p++) begin
+        lookup_weight[i][p] <= candidate_weight[i][p];
+      end
+    end
+  end
+
   logic [8:0] tap_weight [BASE_TAPS];
 
   always_comb begin
     for (int i = 0; i < BASE_TAPS; i++) begin
-      weight_bank0[i] = '0;
-      weight_bank1[i] = '0;
+      tap_weight[i] = '0;
       for (int p = 0; p < PASSES; p++) begin
-        for (int entry = 0; entry < 16; entry++) begin
-          if (index_pass == 2'(p) && p * BASE_TAPS + i < 25 && index_tap[i] == 4'(entry)) begin
-            weight_bank0[i] = ring_table0[9 * (16 * ring_of(p * BASE_TAPS + i) + entry) +: 9];
-            weight_bank1[i] = ring_table1[9 * (16 * ring_of(p * BASE_TAPS + i) + entry) +: 9];
-          end
+        if (lookup_pass == 2'(p)) begin
+          tap_weight[i] = lookup_weight[i][p];
         end
       end
-      tap_weight[i] = ctx_bank ? weight_bank1[i] : weight_bank0[i];
     end
   end
 
@@ -211,17 +253,17 @@ module prs_base_filter #(
     if (reset) begin
       weight_valid <= 1'b0;
     end else begin
-      weight_valid <= index_valid;
+      weight_valid <= lookup_valid;
     end
   end
 
   always_ff @(posedge clk) begin
-    weight_first  <= index_first;
-    weight_last   <= index_last;
-    weight_centre <= index_centre;
-    weight_col    <= index_col;
+    weight_first  <= lookup_first;
+    weight_last   <= lookup_last;
+    weight_centre <= lookup_centre;
+    weight_col    <= lookup_col;
     for (int i = 0; i < BASE_TAPS; i++) begin
-      weight_value[i] <= index_value[i];
+      weight_value[i] <= lookup_value[i];
       weight[i]       <= tap_weight[i];
     end
   end

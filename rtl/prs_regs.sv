@@ -243,6 +243,10 @@ module prs_regs (
   localparam logic [31:0] BLOCK_ID        = 32'h5052_5301;
 
   logic [2:0]  status_errors;
+  logic [11:0] wr_addr_core;
+  logic [31:0] wr_data_core;
+  logic [3:0]  wr_strb_core;
+  logic [11:0] rd_addr_core;
   logic        wr_armed;
   logic        rd_armed;
   logic [2:0]  irq_enable;
@@ -263,24 +267,35 @@ module prs_regs (
   logic [8:0]  table_read;
   logic [8:0]  table_merged;
 
+  // The held address and data are registered on clk before any decode, so
+  // the decode and the 1,728 table enables get a whole clk period. They are
+  // held from the handshake on, at least one s_axil_aclk cycle before the
+  // request rises.
+  always_ff @(posedge clk) begin
+    wr_addr_core <= wr_addr;
+    wr_data_core <= wr_data;
+    wr_strb_core <= wr_strb;
+    rd_addr_core <= rd_addr;
+  end
+
   assign locked      = commit_pending || bank_hold;
-  assign byte_mask   = {{8{wr_strb[3]}}, {8{wr_strb[2]}}, {8{wr_strb[1]}}, {8{wr_strb[0]}}};
+  assign byte_mask   = {{8{wr_strb_core[3]}}, {8{wr_strb_core[2]}}, {8{wr_strb_core[1]}}, {8{wr_strb_core[0]}}};
   assign wr_do       = wr_req && !wr_ack && wr_armed;
   assign rd_do       = rd_req && !rd_ack && rd_armed;
-  assign wr_table    = (wr_addr[11:9] == 3'b010) && (wr_addr[8:2] < 7'd96);
-  assign rd_table    = (rd_addr[11:9] == 3'b010) && (rd_addr[8:2] < 7'd96);
-  assign wr_index    = wr_addr[8:2];
-  assign rd_index    = rd_addr[8:2];
+  assign wr_table    = (wr_addr_core[11:9] == 3'b010) && (wr_addr_core[8:2] < 7'd96);
+  assign rd_table    = (rd_addr_core[11:9] == 3'b010) && (rd_addr_core[8:2] < 7'd96);
+  assign wr_index    = wr_addr_core[8:2];
+  assign rd_index    = rd_addr_core[8:2];
 
   assign stripe_word   = {4'd0, prog_height, 5'd0, prog_width};
-  assign stripe_merged = (stripe_word & ~byte_mask) | (wr_data & byte_mask);
+  assign stripe_merged = (stripe_word & ~byte_mask) | (wr_data_core & byte_mask);
   assign stripe_valid  = (stripe_merged[2:0] == 3'd0) && (stripe_merged[10:0] >= 11'd64) && (stripe_merged[10:0] <= 11'd1536)
                          && (stripe_merged[17:16] == 2'd0) && (stripe_merged[27:16] >= 12'd16) && (stripe_merged[27:16] <= 12'd4092);
 
   // write decode and response
   always_comb begin
     wr_ok = 1'b0;
-    case (wr_addr)
+    case (wr_addr_core)
       ADDR_CTRL, ADDR_STRENGTH, ADDR_VAR_THRESH, ADDR_EPS, ADDR_SHIFTS: begin
         wr_ok = !locked;
       end
@@ -309,10 +324,10 @@ module prs_regs (
       prog_gain_shift  <= 3'd2;
       irq_enable       <= 3'd0;
     end else if (wr_do && wr_ok) begin
-      case (wr_addr)
+      case (wr_addr_core)
         ADDR_CTRL: begin
-          if (wr_strb[0]) begin
-            prog_enable <= wr_data[0];
+          if (wr_strb_core[0]) begin
+            prog_enable <= wr_data_core[0];
           end
         end
         ADDR_STRIPE: begin
@@ -320,40 +335,40 @@ module prs_regs (
           prog_height <= stripe_merged[27:16];
         end
         ADDR_STRENGTH: begin
-          if (wr_strb[0]) begin
-            prog_strength[7:0] <= wr_data[7:0];
+          if (wr_strb_core[0]) begin
+            prog_strength[7:0] <= wr_data_core[7:0];
           end
-          if (wr_strb[1]) begin
-            prog_strength[8] <= wr_data[8];
+          if (wr_strb_core[1]) begin
+            prog_strength[8] <= wr_data_core[8];
           end
         end
         ADDR_VAR_THRESH: begin
-          if (wr_strb[0]) begin
-            prog_var_thresh[7:0] <= wr_data[7:0];
+          if (wr_strb_core[0]) begin
+            prog_var_thresh[7:0] <= wr_data_core[7:0];
           end
-          if (wr_strb[1]) begin
-            prog_var_thresh[15:8] <= wr_data[15:8];
+          if (wr_strb_core[1]) begin
+            prog_var_thresh[15:8] <= wr_data_core[15:8];
           end
         end
         ADDR_EPS: begin
-          if (wr_strb[0]) begin
-            prog_eps[7:0] <= wr_data[7:0];
+          if (wr_strb_core[0]) begin
+            prog_eps[7:0] <= wr_data_core[7:0];
           end
-          if (wr_strb[1]) begin
-            prog_eps[15:8] <= wr_data[15:8];
+          if (wr_strb_core[1]) begin
+            prog_eps[15:8] <= wr_data_core[15:8];
           end
         end
         ADDR_SHIFTS: begin
-          if (wr_strb[0]) begin
-            prog_range_shift <= wr_data[2:0];
+          if (wr_strb_core[0]) begin
+            prog_range_shift <= wr_data_core[2:0];
           end
-          if (wr_strb[0]) begin
-            prog_gain_shift <= wr_data[6:4];
+          if (wr_strb_core[0]) begin
+            prog_gain_shift <= wr_data_core[6:4];
           end
         end
         ADDR_IRQ_ENABLE: begin
-          if (wr_strb[0]) begin
-            irq_enable <= wr_data[2:0];
+          if (wr_strb_core[0]) begin
+            irq_enable <= wr_data_core[2:0];
           end
         end
         default: begin
@@ -368,7 +383,7 @@ module prs_regs (
       commit_pending <= 1'b0;
     end else if (commit_taken) begin
       commit_pending <= 1'b0;
-    end else if (wr_do && (wr_addr == ADDR_COMMIT) && wr_strb[0] && wr_data[0] && !locked) begin
+    end else if (wr_do && (wr_addr_core == ADDR_COMMIT) && wr_strb_core[0] && wr_data_core[0] && !locked) begin
       commit_pending <= 1'b1;
     end
   end
@@ -378,8 +393,8 @@ module prs_regs (
     if (reset) begin
       status_errors <= 3'd0;
     end else begin
-      if (wr_do && (wr_addr == ADDR_STATUS) && wr_strb[0]) begin
-        status_errors <= (status_errors & ~wr_data[2:0]) | {error_gap, error_tlast, error_tuser};
+      if (wr_do && (wr_addr_core == ADDR_STATUS) && wr_strb_core[0]) begin
+        status_errors <= (status_errors & ~wr_data_core[2:0]) | {error_gap, error_tlast, error_tuser};
       end else begin
         status_errors <= status_errors | {error_gap, error_tlast, error_tuser};
       end
@@ -402,7 +417,7 @@ module prs_regs (
   logic [8:0] bank1 [96];
 
   assign table_read   = active_bank ? bank0[wr_index] : bank1[wr_index];
-  assign table_merged = {wr_strb[1] ? wr_data[8] : table_read[8], wr_strb[0] ? wr_data[7:0] : table_read[7:0]};
+  assign table_merged = {wr_strb_core[1] ? wr_data_core[8] : table_read[8], wr_strb_core[0] ? wr_data_core[7:0] : table_read[7:0]};
 
   for (genvar entry = 0; entry < 96; entry++) begin : g_entry
     always_ff @(posedge clk) begin
@@ -448,7 +463,7 @@ module prs_regs (
   always_comb begin
     rd_word = 32'd0;
     rd_ok   = 1'b1;
-    case (rd_addr)
+    case (rd_addr_core)
       ADDR_ID:         rd_word = BLOCK_ID;
       ADDR_CTRL:       rd_word = {31'd0, prog_enable};
       ADDR_COMMIT:     rd_word = {31'd0, locked};
