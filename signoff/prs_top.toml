@@ -47,6 +47,44 @@ stage  = "layout"
 reason = "scan flip-flops are swapped in after floorplan and stitched after global placement"
 
 # ============================================================================
+# Ports the locked budgets leave out
+# ============================================================================
+
+[[timing.port]]                 # core reset, beside the pixel input
+name     = "rst_n"
+input_ns = [0.0, 0.400]
+
+[[timing.port]]                 # interrupt, on s_axil_aclk
+name      = "irq"
+output_ns = [0.0, 0.890]
+
+[[timing.port]]                 # scan chains, south edge
+name      = "scan_*"
+input_ns  = [0.0, 0.400]
+output_ns = [0.0, 0.355]
+
+[[timing.port]]                 # shift mode keeps the functional budgets
+name     = "s_axis_*"
+modes    = ["shift"]
+input_ns = [0.0, 0.400]
+
+[[timing.port]]
+name      = "m_axis_*"
+modes     = ["shift"]
+output_ns = [0.0, 0.355]
+
+[[timing.port]]
+name      = "s_axil_*"
+modes     = ["shift"]
+input_ns  = [0.0, 0.890]
+output_ns = [0.0, 0.890]
+
+[[timing.port]]                 # drivers and loads of every port
+name    = "*"
+driver  = "BUFx4_ASAP7_75t_R"
+load_ff = 4
+
+# ============================================================================
 # Power
 # ============================================================================
 
