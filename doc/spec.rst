@@ -470,3 +470,26 @@ S1 >> 3 is 25/32 of the 5x5 mean of Y. The field has a programmed and an
 active copy and travels with the output context, like the other blend
 fields. In the base revision the field reads zero and the threshold is
 VAR_THRESH alone.
+
+9. Floorplan and clocks
+=======================
+
+The 21 macros stand in two 84 um tiers flush with the north and south core
+edges, with the logic waist between them. The north tier holds the
+quarter-row pair, the partial-sum SRAM with its own channel and line SRAMs
+0 to 7, and the south tier the coefficient pair, a logic bay and line SRAMs
+8 to 15. Pin faces border channels of 14.04 um of row that open into the
+waist, and the north tier is flipped so that address, control and clock
+pins come to the channel mouths. The derivation of the widths, the outline
+from the cell area, the pins, the grid and the scan chains is given in
+``floorplan_notes.rst``.
+
+Both clock pins stand side by side at the north edge, at the mouth of the
+partial-sum channel. The plan for the tree is one register tree per clock,
+with the macro clock pins on the register tree, wire RC of the tree's
+layer, the ``s_axil_aclk`` root delayed to the mean arrival of ``clk`` and
+skew within 80 ps within and across the clocks. Because the neighbouring
+stages take the stream without synchronizers and are balanced to 350 ps,
+the insertion delay of both trees must also stay within an arrival window
+of 270 to 350 ps agreed with them, and port hold must be checked against
+their latency at both corners (review S4). The tree is not built yet.
