@@ -136,12 +136,14 @@ endef
 .PHONY: check-floorplan check-floorplan-test early image
 
 check-floorplan:
-	CHECK_DATABASE=$(RESULTS)/3_3_place_gp.odb CHECK_SETTINGS=flow/config.mk \
+	CHECK_DATABASE=$(RESULTS)/3_3_place_gp.odb CHECK_NETLIST_DATABASE=$(RESULTS)/2_floorplan.odb \
+	  CHECK_SETTINGS=flow/config.mk \
 	  $(OPENROAD) -exit -no_splash -no_init scripts/check_floorplan.tcl
 
 # The check must reject settings with a wider halo and routing up to M9.
 check-floorplan-test:
-	! CHECK_DATABASE=$(RESULTS)/3_3_place_gp.odb CHECK_SETTINGS=tests/cases/floorplan_bad_settings.mk \
+	! CHECK_DATABASE=$(RESULTS)/3_3_place_gp.odb CHECK_NETLIST_DATABASE=$(RESULTS)/2_floorplan.odb \
+	  CHECK_SETTINGS=tests/cases/floorplan_bad_settings.mk \
 	  $(OPENROAD) -exit -no_splash -no_init scripts/check_floorplan.tcl
 
 early:

@@ -63,23 +63,22 @@ in ``flow/outline.tcl`` from ``PRS_CELL_AREA`` in ``flow/config.mk``, which is
 fixed at RTL freeze. The aspect ratio must stay at or below 1.3, which caps
 the cell area at about 12,900 um2 for this width.
 
-The first synthesis of the full design gave the figures in the following
-table.
+The outline is set from the netlist at floorplan, as shown in the following
+table. The RTL was still changing, so the figures must be taken again at RTL
+freeze.
 
 ===============================================  ==============
 Figure                                           Value
 ===============================================  ==============
-Standard cells                                   94,379
-Standard-cell area                               11,852 um2
-Flip-flops (DFFHQNx1, all LVT)                   12,047
+Standard cells after synthesis                   86,340
+Standard-cell area after synthesis               10,726 um2
+Flip-flops (DFFHQNx1, all LVT)                   10,915
 Clock gates (ICGx1)                              305
-SLVT share of cells                              19.8%
-Scan flip-flop area added (0.0729 um2 each)      878 um2
-Taps and end caps                                about 170 um2
-Cell area for the outline                        12,900 um2
-Core (width x height)                            180.792 x 234.36 um
-Aspect ratio                                     1.296
-Waist                                            66.4 um
+SLVT share of cells                              27.1%
+Cell area at floorplan, scan and taps included   11,609 um2
+Core (width x height)                            180.792 x 220.86 um
+Aspect ratio                                     1.22
+Waist                                            52.86 um
 ===============================================  ==============
 
 1.3 Pins

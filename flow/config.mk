@@ -53,7 +53,7 @@ export ABC_AREA                = 1
 
 # Standard-cell area with scan flip-flops and taps, from the last synthesis
 # of the full design. The outline is derived from it and frozen with the RTL.
-export PRS_CELL_AREA    = 10914
+export PRS_CELL_AREA    = 11609
 export PRS_UTILIZATION  = 0.52
 export PRS_CHANNEL_ROWS = 14.04
 export PRS_MACRO_HALO   = 1.08

@@ -152,11 +152,7 @@ set reserve_y      [expr {($waist_south + $waist_north - $reserve_height) / 2}]
 # Pins
 # ----------------------------------------------------------------------------
 
-set die        [$block getDieArea]
-set die_west   [expr {double([$die xMin]) / $units}]
-set die_east   [expr {double([$die xMax]) / $units}]
-set die_north  [expr {double([$die yMax]) / $units}]
-set die_south  [expr {double([$die yMin]) / $units}]
+set die_north [expr {double([[$block getDieArea] yMax]) / $units}]
 
 # Pixel ports in the waist
 set_io_pin_constraint -region left:[expr {$waist_south + 1}]-[expr {$waist_north - 1}] \

@@ -111,3 +111,6 @@ foreach {clock numbers} $chains {
     puts "scan: chain $number on $clock, [llength $order] flip-flops"
   }
 }
+
+# Buffers from timing-driven placement have no supply connections yet.
+global_connect

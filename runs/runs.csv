@@ -2,3 +2,4 @@ run,rtl,stage,wns_ps,tns_ps,hold_ps,overflow,drc,cell_area_um2,cells,note
 001-stub-floorplan,port stub,global place (diverged),,,,0.50,not routed,182,150,outline from the 7000 um2 estimate
 002-full-rtl-placement,second netlist,global place,-232.7,-128138,-12.8,0.0985,not routed,11609,86340,sign-off func constraints; flow constraints -332.7 ps
 003-base-taps,full RTL (8594266),synthesis,,,,,,10028,80076,BASE_TAPS 25 gives 94400 cells; 9 chosen; ECO trial 80621 cells
+004-outline-from-netlist,third netlist,global place,27.1,0,-12.6,0.0995,not routed,12108,91672,sign-off func constraints; flow constraints -135.8 ps

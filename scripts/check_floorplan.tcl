@@ -54,15 +54,22 @@ set core_area  [expr {($core_east - $core_west) * ($core_north - $core_south)}]
 
 set macros {}
 set macro_area 0.0
-set cell_area  0.0
 foreach inst [$block getInsts] {
-  set master [$inst getMaster]
-  set area [expr {[microns [$master getWidth]] * [microns [$master getHeight]]}]
-  if {[$master isBlock]} {
+  if {[[$inst getMaster] isBlock]} {
     lappend macros $inst
-    set macro_area [expr {$macro_area + $area}]
-  } else {
-    set cell_area [expr {$cell_area + $area}]
+    set macro_area [expr {$macro_area + [microns [[$inst getMaster] getWidth]] * [microns [[$inst getMaster] getHeight]]}]
+  }
+}
+
+# Utilization is measured on the netlist at floorplan, before placement
+# adds its repair buffers.
+set netlist_db [odb::dbDatabase_create]
+odb::read_db $netlist_db $::env(CHECK_NETLIST_DATABASE)
+set cell_area 0.0
+foreach inst [[[$netlist_db getChip] getBlock] getInsts] {
+  set master [$inst getMaster]
+  if {![$master isBlock]} {
+    set cell_area [expr {$cell_area + [microns [$master getWidth]] * [microns [$master getHeight]]}]
   }
 }
 

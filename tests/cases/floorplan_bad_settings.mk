@@ -12,7 +12,8 @@ export PRS_ROOT
 export DESIGN_NAME      = prs_top
 export DESIGN_NICKNAME  = prs_top
 export PLATFORM         = asap7
-export VERILOG_FILES    = $(sort $(wildcard $(PRS_ROOT)/rtl/*.sv))
+PRS_RTL_DIR            ?= $(PRS_ROOT)/rtl
+export VERILOG_FILES    = $(sort $(wildcard $(PRS_RTL_DIR)/*.sv))
 export SDC_FILE         = $(PRS_ROOT)/flow/prs_top.sdc
 export ADDITIONAL_LEFS  = $(PLATFORM_DIR)/lef/fakeram_256x64.lef \
                           $(PLATFORM_DIR)/lef/fakeram_256x128.lef
@@ -42,6 +43,9 @@ export SYNTH_MINIMUM_KEEP_SIZE = 0
 export SYNTH_ARGS              = -noabc
 export ADDER_MAP_FILE          =
 export ABC_CLOCK_PERIOD_IN_PS  = 590
+# The area script maps with 'map -D', which honours the period; the speed
+# script left 26-bit adders as ripple chains of 613 ps.
+export ABC_AREA                = 1
 
 # ----------------------------------------------------------------------------
 # Floorplan
@@ -49,7 +53,7 @@ export ABC_CLOCK_PERIOD_IN_PS  = 590
 
 # Standard-cell area with scan flip-flops and taps, from the last synthesis
 # of the full design. The outline is derived from it and frozen with the RTL.
-export PRS_CELL_AREA    = 7000
+export PRS_CELL_AREA    = 11609
 export PRS_UTILIZATION  = 0.52
 export PRS_CHANNEL_ROWS = 14.04
 export PRS_MACRO_HALO   = 2.16
@@ -72,8 +76,6 @@ export PDN_TCL             = $(PRS_ROOT)/flow/pdn.tcl
 
 export PLACE_DENSITY          = 0.62
 export POST_GLOBAL_PLACE_TCL  = $(PRS_ROOT)/flow/scan_stitch.tcl
-export IO_PLACER_H            = M4
-export IO_PLACER_V            = M5
 
 # ----------------------------------------------------------------------------
 # Clock tree
