@@ -273,3 +273,14 @@ in a four-state simulator and in gate-level runs with random initial values.
 The overwrite rule is applied by instance name, so a netlist that loses the
 name ``u_line_store`` is not checked for it. Scan is not exercised by this
 testbench.
+
+Known survivor
+--------------
+
+One mutant of the sign-off draw survives: bit 10 of the term
+(sum_a << 13) - (sum_a << 10) in ``prs_mask_refiner`` stuck at 0. That bit
+equals bit 0 of the sum, and clearing it subtracts 1,024 from a value of
+which only bits 16 and up are kept. Over every value of the 14-bit sum the
+low 16 bits of sum x 7282 + 32768 are at least 1,822 for odd sums, so the
+borrow never reaches bit 16 and the mutant equals the design. No test can
+catch it, and it is listed rather than answered.

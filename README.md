@@ -32,7 +32,7 @@ and ideal clocks.
 | static IR drop | at most 3% per rail | not judged | | open |
 | functional change | at most 300 instances | synthesis trial 80,076 to 80,621 cells, within the run-to-run noise of unchanged modules | 003 | open |
 | coverage | 90% of lines and branches | 99.9% lines, 99.4% branches | CI function stage on 3b3ce54 | met |
-| mutants | 26 of 30, 14 of 20 in control | 29 of 30 (96.7%), 20 of 20 in control; one survivor in the mask refiner's mean_a product | CI function stage on 3b3ce54 | met; survivor open |
+| mutants | 26 of 30, 14 of 20 in control | 29 of 30 (96.7%), 20 of 20 in control | CI function stage on 3b3ce54 | met; one survivor listed below |
 
 
 ## What is closed and what is open
@@ -53,7 +53,15 @@ planned 50,000 and the utilization is 54.1% against 52%, because the outline
 was derived from an older netlist. The arrival window that the neighbours'
 hold needs (review S4) is in the clock plan but not yet built. The
 functional change exists as `eco/mean_threshold.patch` and has not been
-applied to a routed database. `make place` takes about 32 minutes, so CI
+applied to a routed database.
+
+The mutation check leaves one survivor: bit 10 of the partial product
+7 x 1024 x sum in the mask refiner's division of sum a by 9, stuck at 0.
+An exhaustive script over all 16,384 values of the 14-bit sum found that the
+lowered bit never carries into the bits kept (the smallest low remainder is
+1,822, against the 1,024 that the mutant subtracts), so no input can show it.
+The tool did not prove this within its time limit, and it stays a listed
+survivor. `make place` takes about 32 minutes, so CI
 runs past its 20-minute aim.
 
 
