@@ -62,7 +62,8 @@ lowered bit never carries into the bits kept (the smallest low remainder is
 1,822, against the 1,024 that the mutant subtracts), so no input can show it.
 The tool did not prove this within its time limit, and it stays a listed
 survivor. `make place` takes about 32 minutes, so CI
-runs past its 20-minute aim.
+runs past its 20-minute aim: `.ci/run` on a clean checkout of 3b3ce54 took
+39 minutes and passed.
 
 
 ## Layout of the repository
