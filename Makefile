@@ -49,7 +49,7 @@ SYNTH_INPUTS     = $(sort $(wildcard rtl/*.sv)) flow/synth.tcl flow/synth_macros
 FLOORPLAN_INPUTS = flow/outline.tcl flow/scan_replace.tcl flow/floorplan.tcl \
                    flow/tapcell.tcl flow/pdn.tcl
 PLACE_INPUTS     = flow/scan_stitch.tcl
-CTS_INPUTS       = flow/cts.tcl
+CTS_INPUTS       = flow/cts_pre.tcl flow/clock_gates.tcl flow/cts.tcl
 ROUTE_INPUTS     =
 
 SYNTH_SECTIONS     = Design "Libraries and corners" Synthesis
@@ -85,7 +85,7 @@ endef
 # Stages
 # ----------------------------------------------------------------------------
 
-.PHONY: synth floorplan place cts route finish
+.PHONY: synth floorplan place cts grt route finish
 
 synth:
 	$(call refresh,SYNTH)
@@ -111,8 +111,12 @@ cts: place
 	$(call refresh,CTS)
 	$(ORFS) cts
 
-route: cts
+# Global route alone, to judge overflow and slack before detailed routing
+grt: cts
 	$(call refresh,ROUTE)
+	$(ORFS) grt
+
+route: grt
 	$(ORFS) route
 
 finish: route
@@ -122,10 +126,13 @@ finish: route
 # Checks
 # ============================================================================
 
-# Each mode's constraints are read in a session of their own.
+# Each mode's constraints are read in a session of their own. A passed
+# report newer than the database it read is kept.
 # $(call flow_checks,STAGE)
 define flow_checks
 	for mode in func shift; do \
+	  report=$(REPORTS)/checks_$(1)_$$mode.txt; \
+	  if [ $$report -nt $(RESULTS)/$(1).odb ] && grep -q "CHECKS PASS" $$report; then continue; fi; \
 	  CHECK_DATABASE=$(CURDIR)/$(RESULTS)/$(1).odb CHECK_SDC=constraints/$$mode.sdc \
 	  CHECK_REPORT=$(CURDIR)/$(REPORTS)/checks_$(1)_$$mode.txt \
 	  $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/checks.tcl RUN_LOG_NAME_STEM=checks_$(1)_$$mode \
@@ -156,6 +163,26 @@ image:
 	$(OPENROAD) -exit -no_splash -no_init $(RUN_DIR)/write_def.tcl
 	IMAGE_DEF=$(RESULTS)/3_3_place_gp.def IMAGE_FILE=doc/placement.png FLOW_HOME=$(FLOW_HOME) \
 	  klayout -zz -r flow/image.py
+
+# ============================================================================
+# Sign-off
+# ============================================================================
+
+# Own checks as KEY=TARGET; a failing one must stand in signoff/pending.
+OWN_CHECKS = scan_shift=scan-shift four_state=four-state \
+             clock_tree=check-clock-tree cells=check-cells
+
+.PHONY: signoff own-checks
+
+# From a clean checkout: every stage to GDS, the command, then the own checks
+signoff: finish
+	status=0; \
+	$(SIGNOFF) run signoff/prs_top.toml || status=1; \
+	scripts/own_checks.sh $(OWN_CHECKS) || status=1; \
+	exit $$status
+
+own-checks:
+	scripts/own_checks.sh $(OWN_CHECKS)
 
 # ============================================================================
 # Function: model, bench, mutants and coverage

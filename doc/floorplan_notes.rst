@@ -180,3 +180,32 @@ registers (``at_mean_arrival``). In the functional mode ``scan_en`` is held
 low by case analysis. The flow's own constraints (``flow/prs_top.sdc``) leave
 ``scan_en`` free so that the shift paths get hold repair, and add 100 ps of
 setup uncertainty until the clock tree is built.
+
+5. Clock tree
+=============
+
+Synthesis gives one ICG to each enable, 305 in all, and some of them gate
+over 250 flip-flops spread across the waist. The stock tree builder treats
+gates as macro sinks and builds a second tree below each one, which gave a
+mean insertion delay of 482 ps and a spread of 113 ps at the slow corner.
+The tree is therefore built in the following steps (``flow/cts_pre.tcl``,
+``flow/clock_gates.tcl`` and ``flow/cts.tcl``).
+
+1. Each clock gate is cloned until every copy drives at most 12 flip-flops
+   whose box measures at most 20 um in width plus height. The copies are
+   ICGx2 SLVT and drive their flip-flops directly.
+2. The SRAM clock pins are taken off the net, so that the builder does not
+   put them on a macro tree of their own.
+3. Trees are built on the two root nets only, with SLVT BUFx16f, BUFx12 and
+   BUFx6f and clock wires estimated on M5. The gates are sinks of the tree.
+4. Each SRAM clock pin joins the nearest leaf net of the ungated tree.
+5. Each clock pin gets a BUFx12 SLVT beside it, which takes the root wire
+   off the outside driver. BUFx2 delay buffers are then added between the
+   pin and that buffer until the mean arrival at the slow corner reaches
+   305 ps for ``clk`` and the mean of ``clk`` for ``s_axil_aclk``.
+6. The constraints are read again on the built tree, and setup and hold are
+   repaired at both corners.
+
+Gated flip-flops sit one gate deeper than free ones, which accounts for
+most of the remaining spread. The target of 305 ps lies 35 ps inside the
+upper end of the arrival window of 270 to 350 ps.

@@ -53,7 +53,7 @@ export ABC_AREA                = 1
 
 # Standard-cell area with scan flip-flops and taps, from the last synthesis
 # of the full design. The outline is derived from it and frozen with the RTL.
-export PRS_CELL_AREA    = 11609
+export PRS_CELL_AREA    = 12108
 export PRS_UTILIZATION  = 0.52
 export PRS_CHANNEL_ROWS = 14.04
 export PRS_MACRO_HALO   = 1.08
@@ -81,6 +81,21 @@ export POST_GLOBAL_PLACE_TCL  = $(PRS_ROOT)/flow/scan_stitch.tcl
 # Clock tree
 # ----------------------------------------------------------------------------
 
+export PRE_CTS_TCL            = $(PRS_ROOT)/flow/cts_pre.tcl
+export PRS_GATE_CELL          = ICGx2_ASAP7_75t_SL
+export PRS_GATE_FANOUT        = 12
+export PRS_GATE_SPAN          = 20
+export PRS_CLOCK_MEAN         = 305
+export PRS_PORT_CELL          = BUFx12_ASAP7_75t_SL
+export PRS_DELAY_CELL         = BUFx2_ASAP7_75t_L
+
+# Trees only on the two root nets: the split clock gates drive their
+# flip-flops directly. SLVT buffers keep the skew of the long branches
+# inside 80 ps, and the roots are delayed into the window afterwards.
+export CTS_ARGS               = -sink_clustering_enable -repair_clock_nets \
+                                -buf_list {BUFx16f_ASAP7_75t_SL BUFx12_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL} \
+                                -clk_nets {clk s_axil_aclk} \
+                                -macro_clustering_size 10 -macro_clustering_max_diameter 30
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL           = $(PRS_ROOT)/flow/cts.tcl
 export HOLD_SLACK_MARGIN      = 20

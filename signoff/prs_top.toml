@@ -91,3 +91,7 @@ load_ff = 4
 [power]
 mode     = "func"
 workload = "test=workload"
+# Bump feed points on the M9 mesh, 50 um apart for each rail, written by
+# scripts/power_sources.tcl from the floorplan database.
+sources.VDD = [["M9", 8.280, 14.075], ["M9", 8.280, 64.075], ["M9", 8.280, 114.075], ["M9", 8.280, 164.075], ["M9", 8.280, 214.075], ["M9", 58.280, 14.075], ["M9", 58.280, 64.075], ["M9", 58.280, 114.075], ["M9", 58.280, 164.075], ["M9", 58.280, 214.075], ["M9", 108.280, 14.075], ["M9", 108.280, 64.075], ["M9", 108.280, 114.075], ["M9", 108.280, 164.075], ["M9", 108.280, 214.075], ["M9", 158.280, 14.075], ["M9", 158.280, 64.075], ["M9", 158.280, 114.075], ["M9", 158.280, 164.075], ["M9", 158.280, 214.075]]
+sources.VSS = [["M9", 30.080, 14.075], ["M9", 30.080, 64.075], ["M9", 30.080, 114.075], ["M9", 30.080, 164.075], ["M9", 30.080, 214.075], ["M9", 80.080, 14.075], ["M9", 80.080, 64.075], ["M9", 80.080, 114.075], ["M9", 80.080, 164.075], ["M9", 80.080, 214.075], ["M9", 130.080, 14.075], ["M9", 130.080, 64.075], ["M9", 130.080, 114.075], ["M9", 130.080, 164.075], ["M9", 130.080, 214.075], ["M9", 180.080, 14.075], ["M9", 180.080, 64.075], ["M9", 180.080, 114.075], ["M9", 180.080, 164.075], ["M9", 180.080, 214.075]]
