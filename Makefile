@@ -49,7 +49,7 @@ SYNTH_INPUTS     = $(sort $(wildcard rtl/*.sv)) flow/synth.tcl flow/synth_macros
 FLOORPLAN_INPUTS = flow/outline.tcl flow/scan_replace.tcl flow/floorplan.tcl \
                    flow/tapcell.tcl flow/pdn.tcl
 PLACE_INPUTS     = flow/scan_stitch.tcl
-CTS_INPUTS       = flow/cts_pre.tcl flow/clock_gates.tcl flow/cts.tcl
+CTS_INPUTS       = flow/cts_pre.tcl flow/clock_gates.tcl flow/clock_branches.tcl flow/cts.tcl
 ROUTE_INPUTS     =
 
 SYNTH_SECTIONS     = Design "Libraries and corners" Synthesis
@@ -163,6 +163,45 @@ image:
 	$(OPENROAD) -exit -no_splash -no_init $(RUN_DIR)/write_def.tcl
 	IMAGE_DEF=$(RESULTS)/3_3_place_gp.def IMAGE_FILE=doc/placement.png FLOW_HOME=$(FLOW_HOME) \
 	  klayout -zz -r flow/image.py
+
+# ----------------------------------------------------------------------------
+# Scan shift and four-state simulations
+# ----------------------------------------------------------------------------
+
+SCAN_NETLIST       ?= $(RESULTS)/6_final.v
+FOUR_STATE_NETLIST ?= $(RESULTS)/6_final.v
+
+.PHONY: scan-shift scan-shift-test four-state four-state-test
+
+scan-shift:
+	scripts/scan_shift.sh $(SCAN_NETLIST)
+
+# A clock gate on chain 2 loses scan_en and scan_in[5] is left open. The
+# check must fail on both.
+scan-shift-test:
+	mkdir -p build/scan_sim
+	FLOW_HOME=$(FLOW_HOME) FAULT_NETLIST=$(SCAN_NETLIST) FAULT_OUTPUT=build/scan_sim/scan_faults.v \
+	  $(OPENROAD) -exit -no_splash -no_init tests/cases/scan_shift_faults.tcl
+	if scripts/scan_shift.sh build/scan_sim/scan_faults.v > build/scan_sim/scan_faults.log; then \
+	  cat build/scan_sim/scan_faults.log; echo "scan-shift-test: the faults were not found"; exit 1; \
+	fi
+	cat build/scan_sim/scan_faults.log
+	grep -q '^scan_chains: FAIL chain 5 ' build/scan_sim/scan_faults.log
+	grep -q '^2 .*FAIL$$' build/scan_sim/scan_faults.log
+
+four-state:
+	scripts/four_state.sh $(FOUR_STATE_NETLIST)
+
+# The s_axil_bvalid register loses its reset. The check must report it.
+four-state-test:
+	mkdir -p build/four_state
+	FLOW_HOME=$(FLOW_HOME) FAULT_NETLIST=$(FOUR_STATE_NETLIST) FAULT_OUTPUT=build/four_state/no_reset.v \
+	  $(OPENROAD) -exit -no_splash -no_init tests/cases/four_state_no_reset.tcl
+	if scripts/four_state.sh build/four_state/no_reset.v > build/four_state/no_reset.log; then \
+	  cat build/four_state/no_reset.log; echo "four-state-test: the register without reset was not found"; exit 1; \
+	fi
+	cat build/four_state/no_reset.log
+	grep -q '^s_axil_bvalid .*FAIL$$' build/four_state/no_reset.log
 
 # ============================================================================
 # Sign-off

@@ -189,7 +189,7 @@ over 250 flip-flops spread across the waist. The stock tree builder treats
 gates as macro sinks and builds a second tree below each one, which gave a
 mean insertion delay of 482 ps and a spread of 113 ps at the slow corner.
 The tree is therefore built in the following steps (``flow/cts_pre.tcl``,
-``flow/clock_gates.tcl`` and ``flow/cts.tcl``).
+``flow/clock_gates.tcl``, ``flow/clock_branches.tcl`` and ``flow/cts.tcl``).
 
 1. Each clock gate is cloned until every copy drives at most 12 flip-flops
    whose box measures at most 20 um in width plus height. The copies are
@@ -198,14 +198,18 @@ The tree is therefore built in the following steps (``flow/cts_pre.tcl``,
    put them on a macro tree of their own.
 3. Trees are built on the two root nets only, with SLVT BUFx16f, BUFx12 and
    BUFx6f and clock wires estimated on M5. The gates are sinks of the tree.
-4. Each SRAM clock pin joins the nearest leaf net of the ungated tree.
-5. Each clock pin gets a BUFx12 SLVT beside it, which takes the root wire
+4. The builder stops its H-tree at regions of 15 clusters and drives the
+   last level as one star of up to 17 leaf buffers, whose far leaves saw
+   110 ps of wire. Every tree net with more than 8 buffer loads is split
+   into local groups of at most 8 behind an SLVT BUFx16f each.
+5. Each SRAM clock pin joins the nearest leaf net of the ungated tree.
+6. Each clock pin gets a BUFx12 SLVT beside it, which takes the root wire
    off the outside driver. BUFx2 delay buffers are then added between the
    pin and that buffer until the mean arrival at the slow corner reaches
-   305 ps for ``clk`` and the mean of ``clk`` for ``s_axil_aclk``.
-6. The constraints are read again on the built tree, and setup and hold are
+   310 ps for ``clk`` and the mean of ``clk`` for ``s_axil_aclk``.
+7. The constraints are read again on the built tree, and setup and hold are
    repaired at both corners.
 
 Gated flip-flops sit one gate deeper than free ones, which accounts for
-most of the remaining spread. The target of 305 ps lies 35 ps inside the
-upper end of the arrival window of 270 to 350 ps.
+most of the remaining spread. The target of 310 ps is the middle of the
+arrival window of 270 to 350 ps.

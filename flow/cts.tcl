@@ -4,6 +4,9 @@
 
 set block [ord::get_db_block]
 
+# Buffered branches under the wide last level of the H-tree
+source $::env(PRS_ROOT)/flow/clock_branches.tcl
+
 # Walks from a buffer input back to the clock port through buffers only.
 # A clock gate on the way gives an empty name.
 proc ungated_port {inst} {
