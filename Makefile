@@ -156,12 +156,15 @@ check-floorplan-test:
 early:
 	$(SIGNOFF) run signoff/prs_top.toml --early $(RESULTS)/3_3_place_gp.odb
 
-# Picture of the placed design, without the power grid
+# Picture of a stage, without the power grid
+IMAGE_STAGE ?= 6_final
+IMAGE_FILE  ?= doc/layout.png
+
 image:
-	printf 'read_db %s\nwrite_def %s\n' $(RESULTS)/3_3_place_gp.odb $(RESULTS)/3_3_place_gp.def \
+	printf 'read_db %s\nwrite_def %s\n' $(RESULTS)/$(IMAGE_STAGE).odb $(RESULTS)/$(IMAGE_STAGE)_image.def \
 	  > $(RUN_DIR)/write_def.tcl
 	$(OPENROAD) -exit -no_splash -no_init $(RUN_DIR)/write_def.tcl
-	IMAGE_DEF=$(RESULTS)/3_3_place_gp.def IMAGE_FILE=doc/placement.png FLOW_HOME=$(FLOW_HOME) \
+	IMAGE_DEF=$(RESULTS)/$(IMAGE_STAGE)_image.def IMAGE_FILE=$(IMAGE_FILE) FLOW_HOME=$(FLOW_HOME) \
 	  klayout -zz -r flow/image.py
 
 # ----------------------------------------------------------------------------

@@ -87,6 +87,7 @@ export PRS_GATE_FANOUT        = 12
 export PRS_GATE_SPAN          = 20
 export PRS_BRANCH_LOADS       = 8
 export PRS_BRANCH_CELL        = BUFx16f_ASAP7_75t_SL
+export PRS_MACRO_CLOCK_CELL   = BUFx12_ASAP7_75t_SL
 export PRS_CLOCK_MEAN         = 310
 export PRS_PORT_CELL          = BUFx12_ASAP7_75t_SL
 export PRS_DELAY_CELL         = BUFx2_ASAP7_75t_L

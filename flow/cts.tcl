@@ -66,11 +66,14 @@ foreach inst [$block getInsts] {
 }
 
 # ----------------------------------------------------------------------------
-# Macro clock pins onto the nearest leaf
+# Macro clock pins beside the nearest leaf
 # ----------------------------------------------------------------------------
 
-# Each SRAM joins the closest leaf net of its own clock, so that it is
-# clocked with the flip-flops around its channel.
+# Each SRAM gets a buffer of its own at its clock pin, fed from the net
+# that feeds the nearest leaf buffer of its clock. It is then clocked one
+# buffer below that net, as the flip-flops of the leaf are, without the
+# wire of a far leaf net or the load of its pin on the leaf.
+set clock_cell [[ord::get_db] findMaster $::env(PRS_MACRO_CLOCK_CELL)]
 foreach entry $::prs_macro_clock_pins {
   lassign $entry pin old_name
   set old_net [$block findNet $old_name]
@@ -92,10 +95,27 @@ foreach entry $::prs_macro_clock_pins {
       set best_distance $distance
     }
   }
-  $pin connect $best
-  puts [format "cts: %s/clk on %s, %.1f um away" [[$pin getInst] getName] [$best getName] \
-    [expr {$best_distance / double([$block getDbUnitsPerMicron])}]]
+  foreach iterm [$best getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set leaf_buffer [$iterm getInst]
+    }
+  }
+  set feed [[$leaf_buffer findITerm A] getNet]
+
+  set macro [$pin getInst]
+  set name "[$macro getName]_clock"
+  set buffer [odb::dbInst_create $block $clock_cell $name]
+  set net [odb::dbNet_create $block $name]
+  $net setSigType CLOCK
+  [$buffer findITerm A] connect $feed
+  [$buffer findITerm Y] connect $net
+  $pin connect $net
+  $buffer setLocation [expr {int($px)}] [expr {int($py)}]
+  $buffer setPlacementStatus PLACED
+  puts [format "cts: %s/clk behind %s, fed from %s, %.1f um from that leaf" [$macro getName] \
+    $name [$feed getName] [expr {$best_distance / double([$block getDbUnitsPerMicron])}]]
 }
+global_connect
 
 # ----------------------------------------------------------------------------
 # Root delays
