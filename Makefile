@@ -206,6 +206,51 @@ four-state-test:
 	cat build/four_state/no_reset.log
 	grep -q '^s_axil_bvalid .*FAIL$$' build/four_state/no_reset.log
 
+# ----------------------------------------------------------------------------
+# Clock tree and cells
+# ----------------------------------------------------------------------------
+
+FINAL_DB  = $(RESULTS)/6_final.odb
+CHECK_OUT = build/clock_check
+
+.PHONY: check-clock-tree check-clock-tree-test check-cells check-cells-test
+
+# Limits are judged at the slow corner, the fast corner is reported.
+check-clock-tree:
+	mkdir -p $(CHECK_OUT)
+	status=0; \
+	for corner in slow fast; do \
+	  CHECK_DATABASE=$(FINAL_DB) CHECK_CORNER=$$corner CHECK_OUTPUT=$(CHECK_OUT) \
+	  timeout 3600 $(OPENROAD) -exit -no_splash -no_init scripts/check_clock_tree.tcl || status=1; \
+	done; \
+	exit $$status
+
+# A chain of buffers ahead of one flip-flop must break its insertion and skew.
+check-clock-tree-test:
+	mkdir -p $(CHECK_OUT)
+	CHECK_DATABASE=$(FINAL_DB) CHECK_OUTPUT=$(CHECK_OUT) CHECK_EDIT=tests/cases/clock_tree_late_flop.tcl \
+	  timeout 3600 $(OPENROAD) -exit -no_splash -no_init scripts/check_clock_tree.tcl \
+	  > $(CHECK_OUT)/late_flop.log 2>&1; \
+	status=$$?; cat $(CHECK_OUT)/late_flop.log; test $$status -eq 1
+	flop=$$(sed -n 's/^clock_tree_late_flop: .* ahead of //p' $(CHECK_OUT)/late_flop.log); \
+	  test -n "$$flop" && \
+	  grep 'FAIL clk insertion' $(CHECK_OUT)/late_flop.log | grep -qF "at $$flop" && \
+	  grep 'FAIL clk skew' $(CHECK_OUT)/late_flop.log | grep -qF "to $$flop"
+
+check-cells:
+	CHECK_DATABASE=$(FINAL_DB) CHECK_NETLIST_DATABASE=$(RESULTS)/2_floorplan.odb \
+	  timeout 600 $(OPENROAD) -exit -no_splash -no_init scripts/check_cells.tcl
+
+# SLVT twins swapped in until 40% of the cells are SLVT
+check-cells-test:
+	mkdir -p $(CHECK_OUT)
+	CHECK_DATABASE=$(FINAL_DB) CHECK_NETLIST_DATABASE=$(RESULTS)/2_floorplan.odb \
+	  CHECK_EDIT=tests/cases/cells_slvt_swap.tcl \
+	  timeout 600 $(OPENROAD) -exit -no_splash -no_init scripts/check_cells.tcl \
+	  > $(CHECK_OUT)/slvt_swap.log 2>&1; \
+	status=$$?; cat $(CHECK_OUT)/slvt_swap.log; test $$status -eq 1
+	grep -q 'FAIL SLVT share, final' $(CHECK_OUT)/slvt_swap.log
+
 # ============================================================================
 # Sign-off
 # ============================================================================
