@@ -111,6 +111,12 @@ export SETUP_SLACK_MARGIN     = 0
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
 
+# The incremental route after repair at global route stopped with GRT-0232
+# although the first route had no overflow, and that repair mostly sized
+# clock gates for the free scan enable of the flow constraints. Setup met
+# after the tree, so repair waits for the routed database (flow/eco.tcl).
+export SKIP_INCREMENTAL_REPAIR = 1
+
 # ----------------------------------------------------------------------------
 # Reports
 # ----------------------------------------------------------------------------

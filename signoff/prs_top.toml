@@ -7,6 +7,10 @@ name     = "prs_top-$variant"
 design   = "design.json"
 patience = 4
 
+# One ISP source gives both clocks at 2:1 with aligned rising edges, and
+# the SDC times every transfer between them.
+related_clocks = [["clk", "s_axil_aclk"]]
+
 [vars]
 variant = "base"
 run     = "build/flow/base"
