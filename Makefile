@@ -292,7 +292,12 @@ function:
 # Continuous integration
 # ============================================================================
 
-ci: model-test function place check-floorplan check-floorplan-test early
+ci: model-test function place check-floorplan check-floorplan-test ci-four-state early
+
+# The four-state check on the synthesized netlist, with its failing case
+.PHONY: ci-four-state
+ci-four-state:
+	$(MAKE) --no-print-directory four-state four-state-test FOUR_STATE_NETLIST=$(RESULTS)/1_2_yosys.v
 
 # ============================================================================
 # Cleaning

@@ -265,14 +265,45 @@ built with Verilator 5.046 at -O1. Together the runs take about 5.6 s.
 The workload gives ``FIGURE pixels_per_clock 1.0000``: 98,304 output pixels
 in 98,304 cycles.
 
-6. Limits
+6. Netlist checks
+=================
+
+Two scripts check what the testbench cannot see on the netlist. Each has a
+test that builds a broken netlist from the good one and must see it fail.
+
+.. list-table:: Netlist checks.
+   :header-rows: 1
+   :widths: 22 50 28
+
+   * - check
+     - rule
+     - failing case
+   * - ``make scan-shift``
+     - The chains are traced from ``scan_in[n]`` to ``scan_out[n]``, and
+       every scan flip-flop must lie in one chain of its own clock. With
+       ``scan_en`` high and both resets released, a pseudo-random sequence
+       twice the longest chain is shifted through all eight chains in
+       Verilator, and each output must follow with the traced length and
+       polarity.
+     - ``make scan-shift-test``: a clock gate of chain 2 loses ``scan_en``
+       and ``scan_in[5]`` is left open
+   * - ``make four-state``
+     - In Icarus, with every flip-flop starting unknown, both resets are
+       applied for their minimum length with ``scan_en`` low. No control
+       output and no output data is unknown at any ``clk`` edge of the
+       400 idle cycles that follow.
+     - ``make four-state-test``: the ``s_axil_bvalid`` register loses its
+       reset
+
+7. Limits
 =========
 
 Verilator simulates two states, so the checks for unknown values act only
 in a four-state simulator and in gate-level runs with random initial values.
 The overwrite rule is applied by instance name, so a netlist that loses the
 name ``u_line_store`` is not checked for it. Scan is not exercised by this
-testbench.
+testbench, only by the scan shift check, which simulates two states and so
+finds an open chain input as a mismatch, not as an unknown.
 
 Known survivor
 --------------
