@@ -122,6 +122,13 @@ route: grt
 finish: route
 	$(ORFS) finish
 
+# Net names that clash with instance names, which simulators reject. Run
+# 006 needed it on its final database, and later trees name their nets apart.
+.PHONY: rename-nets
+rename-nets:
+	RENAME_DATABASE=$(RESULTS)/6_final.odb FLOW_HOME=$(FLOW_HOME) \
+	  $(OPENROAD) -exit -no_splash -no_init flow/rename_nets.tcl
+
 # ============================================================================
 # Checks
 # ============================================================================

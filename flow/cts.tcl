@@ -105,7 +105,7 @@ foreach entry $::prs_macro_clock_pins {
   set macro [$pin getInst]
   set name "[$macro getName]_clock"
   set buffer [odb::dbInst_create $block $clock_cell $name]
-  set net [odb::dbNet_create $block $name]
+  set net [odb::dbNet_create $block ${name}_net]
   $net setSigType CLOCK
   [$buffer findITerm A] connect $feed
   [$buffer findITerm Y] connect $net
