@@ -141,6 +141,8 @@ S1 to S4 from a second reading of the plan against the requirements.
        the output 200 ps before a 350 ps neighbour captures it, and output
        hold fails.
      - medium
-     - Open: the clock plan needs an arrival window agreed with the
-       neighbours (270 to 350 ps) and port checks against their latency.
+     - Open: the tree now targets a mean arrival of 310 ps and the clock
+       script judges the window, which run 006 missed at one SRAM pin
+       (352.2 ps). Port hold against the neighbours' latency is not
+       checked yet.
      - clock script and port hold at both corners, after the tree

@@ -492,4 +492,5 @@ skew within 80 ps within and across the clocks. Because the neighbouring
 stages take the stream without synchronizers and are balanced to 350 ps,
 the insertion delay of both trees must also stay within an arrival window
 of 270 to 350 ps agreed with them, and port hold must be checked against
-their latency at both corners (review S4). The tree is not built yet.
+their latency at both corners (review S4). The tree is built as
+``floorplan_notes.rst`` section 5 describes.

@@ -82,3 +82,66 @@ net, which Verilator and Icarus reject in the netlist. The 21 nets were
 renamed on the final database by ``flow/rename_nets.tcl`` (``make
 rename-nets``), which writes the netlist and parasitics again, and
 ``flow/cts.tcl`` now names the nets apart.
+
+Sign-off
+========
+
+The full ``signoff run signoff/prs_top.toml -j 11 --record`` on the final
+database took 16 minutes and ended in SIGNOFF FAIL, with 22 checks passed
+and rtl, structure, routing, ir, slack and electrical failed:
+
+.. code-block:: text
+
+   fail setup/func/SS: -0.034375 ns (at least 0), u_regs/wr_addr_core[2]$_DFF_P_/QN to u_regs/bank0[5][4]$_SDFFCE_PN1P_/D; 307 of 24729 endpoints miss
+   fail hold/func/FF: -0.040745 ns (at least 0), scan_in[2] to u_blend/coef_bank[1][0]$_DFFE_PP_/SI; 555 of 24729 endpoints miss
+   fail slew/func/SS: 596 pins over; worst u_blend/_32685__split17/ENA 0.747 ns (at most 0.2)
+   fail drop/VDD: 9.8891 % (at most 3), 69.2 mV at u_line_store/g_line[14].u_sram/u_macro
+   fail rules/Metal_Spacing/M4: 8 in routing/violations.txt
+   error run: read_slang: yosys exited with -9: no output
+
+The setup misses are in the register-table write decode, a path of 22
+levels from the core-side write address to the bank flip-flops, and the
+hold misses at the scan inputs, whose first flip-flops are clocked up to
+60 ps after the mean arrival that the input delay counts from. The slew
+misses are on the enables of the split clock gates, which carry up to
+ten times their former load and got no repair_design after the split.
+The IR drop is judged at 115.4 mW, 89.6 mW of it in the macros (Liberty
+power plus the 0.9 and 1.6 mW each of the limits). The rtl check's Yosys
+grew to 35 GB and was ended by the kernel while ten other jobs ran, and
+was started again alone. The structure check failed on four constant and
+four unread AXI4-Lite bits, which are now listed under ``[[allow]]``; a
+run of its own then passed.
+
+DRC (88 of 437 windows, no judged marker), LVS, equivalence, crossings,
+clocks (skew over the flip-flops 56.2 ps, latency 316 ps, port skew
+29.9 ps), constraints, exceptions, power, gatesim (24 of 24), mutants and
+coverage passed. The own checks on the same database gave the following
+results.
+
+=========================  ============================================  ======
+Check                      Figure                                        Result
+=========================  ============================================  ======
+``make check-cells``       utilization 52.0% at floorplan, aspect 1.25,  pass
+                           SLVT 24.6% of 106,818 cells
+``make check-clock-tree``  clk 291 to 352.2 ps, skew 80.3 ps at SS;      fail
+                           s_axil_aclk 308 to 332.3 ps; FF reported
+``make scan-shift``        8 of 8 chains, 122 s                          pass
+``make four-state``        12 of 12 outputs known, 34 s                  pass
+=========================  ============================================  ======
+
+The figures before and after the clock work, on the database that each
+stage wrote, are given in the following table.
+
+=================================  =============  =============
+Figure                             Run 004        Run 006
+=================================  =============  =============
+Cells placed                       91,672 (GP)    106,818
+Setup WNS, sign-off func SS (ps)   +27.1 (GP)     -34.4 (routed)
+Hold WNS (ps)                      -12.6 (GP)     -45.8 (routed)
+Clock latency, slow (ps)           ideal          316 (mean)
+Global route overflow              .              0
+Router markers                     .              8
+=================================  =============  =============
+
+Not run: repair on the routed database, which is the next step for setup,
+hold and slew, the functional change, and the hand-off views.

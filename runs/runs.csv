@@ -3,3 +3,5 @@ run,rtl,stage,wns_ps,tns_ps,hold_ps,overflow,drc,cell_area_um2,cells,note
 002-full-rtl-placement,second netlist,global place,-232.7,-128138,-12.8,0.0985,not routed,11609,86340,sign-off func constraints; flow constraints -332.7 ps
 003-base-taps,full RTL (8594266),synthesis,,,,,,10028,80076,BASE_TAPS 25 gives 94400 cells; 9 chosen; ECO trial 80621 cells
 004-outline-from-netlist,third netlist,global place,27.1,0,-12.6,0.0995,not routed,12108,91672,sign-off func constraints; flow constraints -135.8 ps
+005-clock-tree,frozen RTL (79dbc25),clock tree trials,,,,,not routed,,,stock builder 482 ps mean; split gates and branch buffers 245-295 ps at the flip-flops
+006-first-full-pass,frozen RTL (79dbc25),GDS,-34.4,-2953,-45.8,0,8 router (deck 0),13465,106818,sign-off func SDC; IR drop 9.9%; clock 352.2 ps and skew 80.3 ps

@@ -51,6 +51,25 @@ stage  = "layout"
 reason = "scan flip-flops are swapped in after floorplan and stitched after global placement"
 
 # ============================================================================
+# Constant and unread ports
+# ============================================================================
+
+[[allow]]
+what   = "constant_output"
+names  = ["s_axil_bresp[0]", "s_axil_rresp[0]"]
+reason = "the engine answers OKAY or SLVERR only, whose low bit is 0"
+
+[[allow]]
+what   = "constant_output"
+names  = ["s_axil_rdata[29]", "s_axil_rdata[31]"]
+reason = "no register has a field at bits 29 or 31, and the ID value has both at 0"
+
+[[allow]]
+what   = "unread_input"
+names  = ["s_axil_wdata[28]", "s_axil_wdata[29]", "s_axil_wdata[30]", "s_axil_wdata[31]"]
+reason = "no writable field lies above bit 27 (the end of STRIPE HEIGHT)"
+
+# ============================================================================
 # Ports the locked budgets leave out
 # ============================================================================
 

@@ -18,9 +18,37 @@ whole flow, and its misses stand in `signoff/pending`.
 
 ## Targets and results
 
-The figures below come from commit @COMMIT@ and the runs named (see `runs/`).
+The figures below come from run 006 (see `runs/`), built from the flow of commit 21f960f, with the net rename of a384aba applied to its final database.
 
-@TABLE@
+"Sign-off" is the full `signoff run signoff/prs_top.toml` on run 006, and
+"clock script" is `make check-clock-tree` on the same routed database.
+
+| target | specification | measured | source | status |
+|---|---|---|---|---|
+| throughput | 1 pixel per clock | 1.0000 pixels per clock over 4 back-to-back stripes | bench, workload | met |
+| setup at 888.9 ps | slack not negative at SS, 5% OCV, 27 ps uncertainty | -34.4 ps, 307 of 24,729 endpoints (register-table write decode) | sign-off, run 006 | open |
+| hold | slack not negative at every corner, 8 ps uncertainty | -45.8 ps at SS, -40.7 ps at FF, at the scan inputs | sign-off, run 006 | open |
+| shift mode | timed at 10 ns | setup +8.85 ns; hold as above | sign-off, run 006 | open (hold) |
+| clock insertion | at most 350 ps on both clocks | clk 352.2 ps (one SRAM pin), s_axil_aclk 332.3 ps, at SS | clock script, run 006 | open |
+| clock skew | at most 80 ps, within and across clocks | clk 80.3 ps, s_axil_aclk 24.8 ps, across 80.3 ps; 56.2 ps over the flip-flops alone (sign-off) | clock script, run 006 | open |
+| arrival window | 270 to 350 ps (review S4) | one sink outside (352.2 ps) | clock script, run 006 | open |
+| slew, capacitance | Liberty and 200 ps | 596 pins over 200 ps at SS (split clock-gate enables), 1 pin over capacitance | sign-off, run 006 | open |
+| utilization at start | 52% | 52.0% (12,111 um2 of cells on 23,301 um2) | `check_cells.tcl`, run 006 | met |
+| aspect ratio | at most 1.3 | 1.25 (core 180.792 x 225.990 um) | `check_cells.tcl`, run 006 | met |
+| SLVT share | at most 35% of cells | 24.6% (26,260 of 106,818) | `check_cells.tcl`, run 006 | met |
+| cell count | about 50,000 | 91,672 after synthesis, 106,818 placed | run 006 | open: no setting reaches it |
+| signal layers | M1 to M7 | M2 to M7 used, nothing above M7 | sign-off, run 006 | met |
+| routing | no marker | 8 M4 spacing markers at the SRAM stack joints | sign-off, run 006 | open |
+| DRC and LVS | no class of error beyond a stock block's | DRC 0 judged markers on 88 of 437 windows; LVS clean | sign-off, run 006 | met |
+| static IR drop | at most 3% per rail | VDD 9.9%, VSS 8.0% at 115.4 mW | sign-off, run 006 | open |
+| equivalence, netlist | final netlist equal to synthesis | proved | sign-off, run 006 | met |
+| RTL against netlist | proof or random cycles | did not run (out of memory) | sign-off, run 006 | open |
+| gate-level bench | every run on both netlists | 24 of 24 | sign-off, run 006 | met |
+| scan | every chain shifts | 8 of 8 chains (1,564 to 1,565 and 162 flip-flops) | `make scan-shift`, run 006 | met |
+| reset | no control output unknown after reset | 12 of 12 outputs known | `make four-state`, run 006 | met |
+| coverage | 90% of lines and branches | 99.9% lines, 99.4% branches | sign-off, run 006 | met |
+| mutants | 85% of 30, 70% of 20 in control | 29 of 30, 20 of 20 | sign-off, run 006 | met; one survivor listed below |
+| functional change | at most 300 instances, signed off again | not applied to the routed database | | open |
 
 ## RTL freeze and outline
 
@@ -38,7 +66,32 @@ netlist (12,108 um2 of cells, scan flip-flops and taps at floorplan), with
 
 ## What is closed and what is open
 
-@STATUS@
+Closed: the specification, interface and review table, the bit-exact
+model, the full RTL (frozen), and the self-checking testbench, whose
+twelve runs pass with coverage and mutants at their bars. Run 006 takes
+the design through synthesis, the designed floorplan, scan insertion,
+placement, the clock tree of `doc/floorplan_notes.rst` section 5, routing
+and GDS. The full sign-off run on it passes 22 checks, among them DRC,
+LVS, equivalence, the gate-level bench, crossings, clocks, constraints
+and exceptions. The structure check failed there on eight AXI4-Lite bits
+that no register uses, which now stand under `[[allow]]` with their
+reasons, and it passed in a run of its own (`--only structure`). The
+scan shift and four-state checks pass on its netlist,
+and the utilization, aspect and SLVT targets are met.
+
+Open, each with its figure in `signoff/pending`: setup (-34.4 ps) and
+hold (-45.8 ps at the scan inputs), slew at the split clock-gate
+enables, the 8 routing markers at the SRAM stack joints, static IR drop
+(9.9%), the clock script's insertion (352.2 ps) and skew (80.3 ps), and
+the RTL-to-netlist check, which ran out of memory. Timing repair on the
+routed database, the functional change as an ECO, the hand-off views
+(LEF, Liberty) and port hold against the neighbours' latency (review S4)
+have not been done. `make signoff` has not yet been run from a clean
+checkout; its stages were run one by one on the build of run 006. The
+cell count is 1.8 times the planned 50,000.
+
+CI (`make ci`) runs the flow through global placement, which takes about
+30 minutes, so it runs past its 20-minute aim.
 
 The mutation check leaves one survivor: bit 10 of the partial product
 7 x 1024 x sum in the mask refiner's division of sum a by 9, stuck at 0.
