@@ -123,7 +123,7 @@ Check                      Figure                                        Result
 =========================  ============================================  ======
 ``make check-cells``       utilization 52.0% at floorplan, aspect 1.25,  pass
                            SLVT 24.6% of 106,818 cells
-``make check-clock-tree``  clk 291 to 352.2 ps, skew 80.3 ps at SS;      fail
+``make check-clock-tree``  clk 272.0 to 352.2 ps, skew 80.3 ps at SS;    fail
                            s_axil_aclk 308 to 332.3 ps; FF reported
 ``make scan-shift``        8 of 8 chains, 122 s                          pass
 ``make four-state``        12 of 12 outputs known, 34 s                  pass
