@@ -108,7 +108,7 @@ ten times their former load and got no repair_design after the split.
 The IR drop is judged at 115.4 mW, 89.6 mW of it in the macros (Liberty
 power plus the 0.9 and 1.6 mW each of the limits). The rtl check's Yosys
 grew to 35 GB and was ended by the kernel while ten other jobs ran, and
-was started again alone. The structure check failed on four constant and
+again at 41 GB in a run of its own (``--only rtl``). The structure check failed on four constant and
 four unread AXI4-Lite bits, which are now listed under ``[[allow]]``; a
 run of its own then passed.
 
@@ -128,6 +128,12 @@ Check                      Figure                                        Result
 ``make scan-shift``        8 of 8 chains, 122 s                          pass
 ``make four-state``        12 of 12 outputs known, 34 s                  pass
 =========================  ============================================  ======
+
+``make own-checks`` then gave PASS for scan_shift, four_state and cells and
+OPEN for clock_tree, which stands in ``signoff/pending``. On the same
+database ``make scan-shift-test``, ``make check-clock-tree-test`` and
+``make check-cells-test`` saw their checks fail on the broken inputs, as
+did ``scripts/own_checks.sh`` on a target that does not exist.
 
 The figures before and after the clock work, on the database that each
 stage wrote, are given in the following table.

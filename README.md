@@ -83,7 +83,12 @@ Open, each with its figure in `signoff/pending`: setup (-34.4 ps) and
 hold (-45.8 ps at the scan inputs), slew at the split clock-gate
 enables, the 8 routing markers at the SRAM stack joints, static IR drop
 (9.9%), the clock script's insertion (352.2 ps) and skew (80.3 ps), and
-the RTL-to-netlist check, which ran out of memory. Timing repair on the
+the RTL-to-netlist check. That check's Yosys was ended by the kernel's
+out-of-memory killer at 41 GB even in a run of its own on this 47 GB
+machine, so its row starts with `tool:`. In its place stand the command's
+own proof of the final netlist against the synthesized one and the bench
+on both netlists, which pass; the project has no RTL-to-netlist proof of
+its own. Timing repair on the
 routed database, the functional change as an ECO, the hand-off views
 (LEF, Liberty) and port hold against the neighbours' latency (review S4)
 have not been done. `make signoff` has not yet been run from a clean
