@@ -32,7 +32,7 @@ The figures below come from run 006 (see `runs/`), built from the flow of commit
 | clock insertion | at most 350 ps on both clocks | clk 352.2 ps (one SRAM pin), s_axil_aclk 332.3 ps, at SS | clock script, run 006 | open |
 | clock skew | at most 80 ps, within and across clocks | clk 80.3 ps, s_axil_aclk 24.8 ps, across 80.3 ps; 56.2 ps over the flip-flops alone (sign-off) | clock script, run 006 | open |
 | arrival window | 270 to 350 ps (review S4) | one sink outside (352.2 ps) | clock script, run 006 | open |
-| slew, capacitance | Liberty and 200 ps | 596 pins over 200 ps at SS (split clock-gate enables), 1 pin over capacitance | sign-off, run 006 | open |
+| slew, capacitance, port buffers | Liberty and 200 ps, a buffer at every port | 596 pins over 200 ps at SS (split clock-gate enables), 1 pin over capacitance, 4 scan outputs without a buffer | sign-off, run 006 | open |
 | utilization at start | 52% | 52.0% (12,111 um2 of cells on 23,301 um2) | `check_cells.tcl`, run 006 | met |
 | aspect ratio | at most 1.3 | 1.25 (core 180.792 x 225.990 um) | `check_cells.tcl`, run 006 | met |
 | SLVT share | at most 35% of cells | 24.6% (26,260 of 106,818) | `check_cells.tcl`, run 006 | met |
@@ -81,7 +81,7 @@ and the utilization, aspect and SLVT targets are met.
 
 Open, each with its figure in `signoff/pending`: setup (-34.4 ps) and
 hold (-45.8 ps at the scan inputs), slew at the split clock-gate
-enables, the 8 routing markers at the SRAM stack joints, static IR drop
+enables, four scan outputs without a port buffer, the 8 routing markers at the SRAM stack joints, static IR drop
 (9.9%), the clock script's insertion (352.2 ps) and skew (80.3 ps), and
 the RTL-to-netlist check. That check's Yosys was ended by the kernel's
 out-of-memory killer at 41 GB even in a run of its own on this 47 GB
