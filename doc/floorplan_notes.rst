@@ -63,22 +63,22 @@ in ``flow/outline.tcl`` from ``PRS_CELL_AREA`` in ``flow/config.mk``, which is
 fixed at RTL freeze. The aspect ratio must stay at or below 1.3, which caps
 the cell area at about 12,900 um2 for this width.
 
-The outline is set from the netlist at floorplan, as shown in the following
-table. The RTL was still changing, so the figures must be taken again at RTL
-freeze.
+The outline is set from the frozen netlist at floorplan, as shown in the
+following table (run 006).
 
 ===============================================  ==============
 Figure                                           Value
 ===============================================  ==============
-Standard cells after synthesis                   86,340
-Standard-cell area after synthesis               10,726 um2
-Flip-flops (DFFHQNx1, all LVT)                   10,915
-Clock gates (ICGx1)                              305
-SLVT share of cells                              27.1%
-Cell area at floorplan, scan and taps included   11,609 um2
-Core (width x height)                            180.792 x 220.86 um
-Aspect ratio                                     1.22
-Waist                                            52.86 um
+Standard cells after synthesis                   91,672
+Flip-flops                                       11,284
+Clock gates from synthesis (ICGx1)               305
+SLVT share of cells at floorplan                 30.6%
+Cell area at floorplan, scan and taps included   12,108 um2
+Core (width x height)                            180.792 x 225.99 um
+Die (width x height)                             182.952 x 228.15 um
+Aspect ratio                                     1.25
+Waist                                            57.99 um
+Utilization at floorplan                         52.0%
 ===============================================  ==============
 
 1.3 Pins
