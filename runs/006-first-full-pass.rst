@@ -149,5 +149,9 @@ Global route overflow              .              0
 Router markers                     .              8
 =================================  =============  =============
 
+With the pending list in place, ``signoff run --only
+slack,electrical,ir,routing,structure`` on the same database gave the
+same figures, with structure passing and the other four OPEN.
+
 Not run: repair on the routed database, which is the next step for setup,
 hold and slew, the functional change, and the hand-off views.

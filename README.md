@@ -95,8 +95,10 @@ have not been done. `make signoff` has not yet been run from a clean
 checkout; its stages were run one by one on the build of run 006. The
 cell count is 1.8 times the planned 50,000.
 
-CI (`make ci`) runs the flow through global placement, which takes about
-30 minutes, so it runs past its 20-minute aim.
+With the pending list in place, a run of the failed groups on the same
+database ends with structure passed and slack, electrical, ir and routing
+OPEN. CI (`make ci`) runs the flow through global placement, which takes
+about 30 minutes on a clean checkout, so it runs past its 20-minute aim.
 
 The mutation check leaves one survivor: bit 10 of the partial product
 7 x 1024 x sum in the mask refiner's division of sum a by 9, stuck at 0.
