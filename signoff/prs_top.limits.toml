@@ -4,7 +4,7 @@
 
 kind  = "block"
 kit   = "asap7"
-cells = 100000                  # ceiling: twice the planned 50,000 instances
+cells = 184000                  # ceiling: twice the corrected estimate of 92,000 at BASE_TAPS 9
 
 [limits]
 ir_drop_pct = 3.0
@@ -65,3 +65,7 @@ output_ns = [0.0, 0.890]
 [[goal]]                        # FIGURE pixels_per_clock of the workload run
 figure = "bench_pixels_per_clock"
 min    = 1.0
+
+[[goal]]                        # outline fixed at RTL freeze, 52% utilization
+figure = "die_area_um2"
+max    = 41741
