@@ -3,6 +3,7 @@
   "files": [
     "rtl/prs_sram_256x64.sv",
     "rtl/prs_sram_256x128.sv",
+    "rtl/prs_clock_gate.sv",
     "rtl/prs_stripe_seq.sv",
     "rtl/prs_regs.sv",
     "rtl/prs_decimator.sv",

@@ -4,6 +4,7 @@
 
 module prs_coef_store (
   input  logic         clk,
+  input  logic         scan_en,
   input  logic         reset,
 
   // job context
@@ -95,12 +96,13 @@ module prs_coef_store (
     assign write_go[s] = write_valid[s] && !read_any;
 
     prs_sram_256x128 u_sram (
-      .clk   (clk),
-      .ce    (read_any || write_go[s]),
-      .we    (write_go[s]),
-      .addr  (coef_rd_en ? coef_rd_addr : job_go ? job_rd_addr : write_addr[s]),
-      .wdata (write_data[s]),
-      .rdata (sram_rdata[s])
+      .clk     (clk),
+      .scan_en (scan_en),
+      .ce      (read_any || write_go[s]),
+      .we      (write_go[s]),
+      .addr    (coef_rd_en ? coef_rd_addr : job_go ? job_rd_addr : write_addr[s]),
+      .wdata   (write_data[s]),
+      .rdata   (sram_rdata[s])
     );
 
     always_ff @(posedge clk) begin

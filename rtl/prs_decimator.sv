@@ -4,6 +4,7 @@
 
 module prs_decimator (
   input  logic        clk,
+  input  logic        scan_en,
   input  logic        reset,
 
   input  logic        in_valid,
@@ -86,12 +87,13 @@ module prs_decimator (
   assign psum_read = in_valid && in_col[2:0] == 3'd2 && in_row[1:0] != 2'd0;
 
   prs_sram_256x64 u_psum_sram (
-    .clk   (clk),
-    .ce    (psum_read || write_pending),
-    .we    (write_pending),
-    .addr  (write_pending ? write_addr : in_col[10:3]),
-    .wdata ({12'd0, odd_mask, odd_luma, even_mask, even_luma}),
-    .rdata (psum_rdata)
+    .clk     (clk),
+    .scan_en (scan_en),
+    .ce      (psum_read || write_pending),
+    .we      (write_pending),
+    .addr    (write_pending ? write_addr : in_col[10:3]),
+    .wdata   ({12'd0, odd_mask, odd_luma, even_mask, even_luma}),
+    .rdata   (psum_rdata)
   );
 
   always_ff @(posedge clk) begin

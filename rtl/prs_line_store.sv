@@ -4,6 +4,7 @@
 
 module prs_line_store (
   input  logic          clk,
+  input  logic          scan_en,
   input  logic          reset,
 
   // input stream
@@ -252,12 +253,13 @@ module prs_line_store (
     logic [59:0] read_word;
 
     prs_sram_256x64 u_sram (
-      .clk   (clk),
-      .ce    (sram_ce[i]),
-      .we    (sram_we),
-      .addr  (sram_addr),
-      .wdata ({4'd0, sram_wdata}),
-      .rdata (rdata)
+      .clk     (clk),
+      .scan_en (scan_en),
+      .ce      (sram_ce[i]),
+      .we      (sram_we),
+      .addr    (sram_addr),
+      .wdata   ({4'd0, sram_wdata}),
+      .rdata   (rdata)
     );
 
     always_ff @(posedge clk) begin

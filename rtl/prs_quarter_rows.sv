@@ -4,6 +4,7 @@
 
 module prs_quarter_rows (
   input  logic        clk,
+  input  logic        scan_en,
   input  logic        reset,
 
   // decimator output
@@ -226,14 +227,15 @@ module prs_quarter_rows (
     assign write_go[h]        = write_valid[h] && !timer_read_half[h] && !arrival_read[h];
 
     prs_sram_256x128 u_sram (
-      .clk   (clk),
-      .ce    (timer_read_half[h] || arrival_read[h] || write_go[h]),
-      .we    (write_go[h]),
-      .addr  (timer_read_half[h] ? timer_col[8:1] :
-              !arrival_read[h]   ? write_addr[h] :
-              pending_valid[h]   ? pending_col[h][8:1] : dec_col[8:1]),
-      .wdata (write_data[h]),
-      .rdata (sram_rdata[h])
+      .clk     (clk),
+      .scan_en (scan_en),
+      .ce      (timer_read_half[h] || arrival_read[h] || write_go[h]),
+      .we      (write_go[h]),
+      .addr    (timer_read_half[h] ? timer_col[8:1] :
+                !arrival_read[h]   ? write_addr[h] :
+                pending_valid[h]   ? pending_col[h][8:1] : dec_col[8:1]),
+      .wdata   (write_data[h]),
+      .rdata   (sram_rdata[h])
     );
 
     always_ff @(posedge clk) begin

@@ -266,6 +266,14 @@ module prs_regs (
   logic        rd_ok;
   logic [8:0]  table_read;
   logic [8:0]  table_merged;
+  logic        wr_busy;
+  logic        wr_apply;
+  logic        wr_ok_q;
+  logic        wr_bank0_q;
+  logic        wr_bank1_q;
+  logic        wr_commit_q;
+  logic [95:0] wr_entry_q;
+  logic [8:0]  wr_value_q;
 
   // The held address and data are registered on clk before any decode, so
   // the decode and the 1,728 table enables get a whole clk period. They are
@@ -280,7 +288,7 @@ module prs_regs (
 
   assign locked      = commit_pending || bank_hold;
   assign byte_mask   = {{8{wr_strb_core[3]}}, {8{wr_strb_core[2]}}, {8{wr_strb_core[1]}}, {8{wr_strb_core[0]}}};
-  assign wr_do       = wr_req && !wr_ack && wr_armed;
+  assign wr_do       = wr_req && !wr_ack && !wr_busy && wr_armed;
   assign rd_do       = rd_req && !rd_ack && rd_armed;
   assign wr_table    = (wr_addr_core[11:9] == 3'b010) && (wr_addr_core[8:2] < 7'd96);
   assign rd_table    = (rd_addr_core[11:9] == 3'b010) && (rd_addr_core[8:2] < 7'd96);
@@ -323,7 +331,7 @@ module prs_regs (
       prog_range_shift <= 3'd2;
       prog_gain_shift  <= 3'd2;
       irq_enable       <= 3'd0;
-    end else if (wr_do && wr_ok) begin
+    end else if (wr_apply && wr_ok_q) begin
       case (wr_addr_core)
         ADDR_CTRL: begin
           if (wr_strb_core[0]) begin
@@ -383,7 +391,7 @@ module prs_regs (
       commit_pending <= 1'b0;
     end else if (commit_taken) begin
       commit_pending <= 1'b0;
-    end else if (wr_do && (wr_addr_core == ADDR_COMMIT) && wr_strb_core[0] && wr_data_core[0] && !locked) begin
+    end else if (wr_commit_q) begin
       commit_pending <= 1'b1;
     end
   end
@@ -393,7 +401,7 @@ module prs_regs (
     if (reset) begin
       status_errors <= 3'd0;
     end else begin
-      if (wr_do && (wr_addr_core == ADDR_STATUS) && wr_strb_core[0]) begin
+      if (wr_apply && (wr_addr_core == ADDR_STATUS) && wr_strb_core[0]) begin
         status_errors <= (status_errors & ~wr_data_core[2:0]) | {error_gap, error_tlast, error_tuser};
       end else begin
         status_errors <= status_errors | {error_gap, error_tlast, error_tuser};
@@ -419,20 +427,50 @@ module prs_regs (
   assign table_read   = active_bank ? bank0[wr_index] : bank1[wr_index];
   assign table_merged = {wr_strb_core[1] ? wr_data_core[8] : table_read[8], wr_strb_core[0] ? wr_data_core[7:0] : table_read[7:0]};
 
+  // Table writes take a second core cycle: the first registers the entry
+  // select and the merged value, the second writes the bank and raises the
+  // acknowledge, so the 1,728 table enables start from flip-flops. A write
+  // is refused while locked, and the lock cannot end in that cycle, because
+  // only a commit releases it and no commit is taken while it is pending.
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      wr_busy     <= 1'b0;
+      wr_ok_q     <= 1'b0;
+      wr_commit_q <= 1'b0;
+      wr_bank0_q  <= 1'b0;
+      wr_bank1_q  <= 1'b0;
+    end else begin
+      wr_busy     <= wr_do;
+      wr_ok_q     <= wr_ok;
+      wr_commit_q <= wr_do && (wr_addr_core == ADDR_COMMIT) && wr_strb_core[0] && wr_data_core[0] && !locked;
+      wr_bank0_q  <= wr_do && wr_ok && wr_table && active_bank;
+      wr_bank1_q  <= wr_do && wr_ok && wr_table && !active_bank;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    wr_value_q <= table_merged;
+    for (int entry = 0; entry < 96; entry++) begin
+      wr_entry_q[entry] <= wr_index == 7'(entry);
+    end
+  end
+
+  assign wr_apply = wr_busy;
+
   for (genvar entry = 0; entry < 96; entry++) begin : g_entry
     always_ff @(posedge clk) begin
       if (reset) begin
         bank0[entry] <= ring_default(entry);
-      end else if (wr_do && wr_ok && wr_table && active_bank && (wr_index == 7'(entry))) begin
-        bank0[entry] <= table_merged;
+      end else if (wr_bank0_q && wr_entry_q[entry]) begin
+        bank0[entry] <= wr_value_q;
       end
     end
 
     always_ff @(posedge clk) begin
       if (reset) begin
         bank1[entry] <= ring_default(entry);
-      end else if (wr_do && wr_ok && wr_table && !active_bank && (wr_index == 7'(entry))) begin
-        bank1[entry] <= table_merged;
+      end else if (wr_bank1_q && wr_entry_q[entry]) begin
+        bank1[entry] <= wr_value_q;
       end
     end
 
@@ -489,9 +527,9 @@ module prs_regs (
       rd_resp  <= RESP_OKAY;
       rd_value <= 32'd0;
     end else begin
-      if (wr_do) begin
+      if (wr_apply) begin
         wr_ack  <= 1'b1;
-        wr_resp <= wr_ok ? RESP_OKAY : RESP_SLVERR;
+        wr_resp <= wr_ok_q ? RESP_OKAY : RESP_SLVERR;
       end else if (!wr_req) begin
         wr_ack <= 1'b0;
       end

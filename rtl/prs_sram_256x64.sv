@@ -4,6 +4,7 @@
 
 module prs_sram_256x64 (
   input  logic        clk,
+  input  logic        scan_en,
   input  logic        ce,
   input  logic        we,
   input  logic [7:0]  addr,
@@ -11,8 +12,18 @@ module prs_sram_256x64 (
   output logic [63:0] rdata
 );
 
+  logic macro_clk;
+
+  // The macro charges its clock pin on every edge, enabled or not.
+  prs_clock_gate u_clock_gate (
+    .clk         (clk),
+    .enable      (ce),
+    .test_enable (scan_en),
+    .gated_clk   (macro_clk)
+  );
+
   fakeram_256x64 u_macro (
-    .clk     (clk),
+    .clk     (macro_clk),
     .ce_in   (ce),
     .we_in   (we),
     .addr_in (addr),

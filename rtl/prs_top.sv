@@ -307,6 +307,7 @@ module prs_top #(
 
   prs_decimator u_decimator (
     .clk         (clk),
+    .scan_en     (scan_en),
     .reset       (reset_quarter),
     .in_valid    (in_valid),
     .in_luma     (in_luma),
@@ -323,6 +324,7 @@ module prs_top #(
 
   prs_quarter_rows u_quarter_rows (
     .clk             (clk),
+    .scan_en         (scan_en),
     .reset           (reset_quarter),
     .dec_valid       (dec_valid),
     .dec_col         (dec_col),
@@ -406,6 +408,7 @@ module prs_top #(
 
   prs_coef_store u_coef_store (
     .clk           (clk),
+    .scan_en       (scan_en),
     .reset         (reset_coef),
     .ctx_row       (ctx_row),
     .ctx_par_base  (ctx_par_base),
@@ -446,6 +449,7 @@ module prs_top #(
 
   prs_line_store u_line_store (
     .clk           (clk),
+    .scan_en       (scan_en),
     .reset         (reset_line),
     .in_valid      (in_valid),
     .in_luma       (in_luma),

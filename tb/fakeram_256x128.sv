@@ -15,6 +15,7 @@ module fakeram_256x128 (
   bit           written [256];
   bit           read_since_write [256];
   bit           line_store;
+  int unsigned  reset_cycles_seen = 0;
   logic [63:0]  scramble;
 
   // Overwrite rule applies to line SRAMs only
@@ -34,9 +35,12 @@ module fakeram_256x128 (
     if (ce_in === 1'b1 && $isunknown({we_in, addr_in}))
       $error("%m: we_in or addr_in unknown while ce_in is asserted");
 
-    if (prs_tb_pkg::core_reset_held) begin
-      written          = '{default: 1'b0};
-      read_since_write = '{default: 1'b0};
+    // The clock is gated by the chip enable, so a core reset can pass
+    // between two edges of this macro.
+    if (prs_tb_pkg::core_reset_held || reset_cycles_seen != prs_tb_pkg::core_reset_cycles) begin
+      written           = '{default: 1'b0};
+      read_since_write  = '{default: 1'b0};
+      reset_cycles_seen = prs_tb_pkg::core_reset_cycles;
     end
 
     // Output is valid only in the cycle after a read. Other cycles return
