@@ -65,6 +65,19 @@ module prs_base_filter #(
     endcase
   endfunction
 
+  // Ring of each tap slot, 3 bits per slot. The lookup reads this constant
+  // rather than calling ring_of() in its loop, which Yosys elaborates as
+  // logic with a 32-bit shifter on every table slice.
+  function automatic logic [3*PASSES*BASE_TAPS-1:0] tap_ring_table();
+    logic [3*PASSES*BASE_TAPS-1:0] entries;
+    for (int tap = 0; tap < PASSES * BASE_TAPS; tap++) begin
+      entries[3 * tap +: 3] = 3'(ring_of(tap));
+    end
+    return entries;
+  endfunction
+
+  localparam logic [3*PASSES*BASE_TAPS-1:0] TAP_RING = tap_ring_table();
+
   // Normalizer table, RB[f] = round(2^23 / (128 + f))
   function automatic logic [128*17-1:0] reciprocal_table();
     logic [128*17-1:0] entries;
@@ -188,8 +201,8 @@ module prs_base_filter #(
         if (p * BASE_TAPS + i < 25) begin
           for (int entry = 0; entry < 16; entry++) begin
             if (index_tap[i] == 4'(entry)) begin
-              candidate_weight[i][p] = ctx_bank ? ring_table1[9 * (16 * ring_of(p * BASE_TAPS + i) + entry) +: 9]
-                                                : ring_table0[9 * (16 * ring_of(p * BASE_TAPS + i) + entry) +: 9];
+              candidate_weight[i][p] = ctx_bank ? ring_table1[9 * (16 * TAP_RING[3 * (p * BASE_TAPS + i) +: 3] + entry) +: 9]
+                                                : ring_table0[9 * (16 * TAP_RING[3 * (p * BASE_TAPS + i) +: 3] + entry) +: 9];
             end
           end
         end
