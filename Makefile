@@ -48,21 +48,24 @@ SYNTH_INPUTS     = $(sort $(wildcard rtl/*.sv)) flow/synth.tcl flow/synth_macros
                    $(wildcard constraints/*.sdc)
 FLOORPLAN_INPUTS = flow/outline.tcl flow/scan_replace.tcl flow/floorplan.tcl \
                    flow/tapcell.tcl flow/pdn.tcl
-PLACE_INPUTS     = flow/scan_stitch.tcl
-CTS_INPUTS       = flow/cts_pre.tcl flow/clock_gates.tcl flow/clock_branches.tcl flow/cts.tcl
+PLACE_INPUTS     = flow/place_post.tcl flow/clock_gates.tcl flow/scan_stitch.tcl
+CTS_INPUTS       = flow/cts_pre.tcl flow/clock_branches.tcl flow/cts.tcl
 ROUTE_INPUTS     =
+REPAIR_INPUTS    = flow/repair.tcl
 
 SYNTH_SECTIONS     = Design "Libraries and corners" Synthesis
 FLOORPLAN_SECTIONS = Floorplan
 PLACE_SECTIONS     = Placement
 CTS_SECTIONS       = "Clock tree"
 ROUTE_SECTIONS     = Routing
+REPAIR_SECTIONS    = Repair
 
 SYNTH_FIRST     = 1_1_yosys_canonicalize.rtlil
 FLOORPLAN_FIRST = 2_1_floorplan.odb
 PLACE_FIRST     = 3_1_place_gp_skip_io.odb
 CTS_FIRST       = 4_1_cts.odb
 ROUTE_FIRST     = 5_1_grt.odb
+REPAIR_FIRST    = 5_2_repair.odb
 
 # $(call refresh,STAGE)
 define refresh
@@ -85,7 +88,7 @@ endef
 # Stages
 # ----------------------------------------------------------------------------
 
-.PHONY: synth floorplan place cts grt route finish
+.PHONY: synth floorplan place cts grt route repair finish
 
 synth:
 	$(call refresh,SYNTH)
@@ -116,10 +119,25 @@ grt: cts
 	$(call refresh,ROUTE)
 	$(ORFS) grt
 
+# Detailed routing alone. Its database is kept as 5_2_detail.odb, because
+# the repair stage writes its result over 5_2_route.odb for the fill and
+# finish steps of ORFS.
 route: grt
-	$(ORFS) route
+	$(ORFS) $(CURDIR)/$(RESULTS)/5_2_route.odb
+	if [ ! -f $(RESULTS)/5_2_detail.odb ] || [ $(RUN_DIR)/logs/5_2_route.log -nt $(RESULTS)/5_2_detail.odb ]; then \
+	  cp -p $(RESULTS)/5_2_route.odb $(RESULTS)/5_2_detail.odb; \
+	fi
 
-finish: route
+# Timing and electrical repair on the routed database, then reroute
+repair: route
+	$(call refresh,REPAIR)
+	if [ ! -f $(RESULTS)/5_2_repair.odb ] || [ $(RESULTS)/5_2_detail.odb -nt $(RESULTS)/5_2_repair.odb ]; then \
+	  $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/repair.tcl RUN_LOG_NAME_STEM=5_2_repair; \
+	  [ $(RESULTS)/5_2_repair.odb -nt $(RESULTS)/5_2_detail.odb ] || { echo "repair: no new database"; exit 1; }; \
+	  cp -p $(RESULTS)/5_2_repair.odb $(RESULTS)/5_2_route.odb; \
+	fi
+
+finish: repair
 	$(ORFS) finish
 
 # Net names that clash with instance names, which simulators reject. Run

@@ -113,25 +113,95 @@ beside the variance test, is held below 60% density for the functional ECO.
 =============
 
 The grid in ``flow/pdn.tcl`` is laid out as shown in the following table.
-Signal routing uses M2 to M7.
+Width is that of one strap, pitch that of a VDD and VSS pair. Signal routing
+uses M2 to M7, and a track counts as taken where a signal wire on it would
+come closer to a strap than the wide-wire spacing of 0.072 um.
 
-=====  ==========  ==========  ==========  ====================================
-Layer  Width (um)  Pitch (um)  Direction   Use
-=====  ==========  ==========  ==========  ====================================
-M1     0.018       0.54        rows        rails
-M2     0.018       0.54        rows        rails
-M5     0.12        5.4         vertical    straps, over the macros too
-M6     0.288       5.4         horizontal  straps
-M7     0.544       10.8        vertical    mesh
-M8     1.6         25.0        horizontal  mesh
-M9     1.6         25.0        vertical    mesh, block pins
-=====  ==========  ==========  ==========  ====================================
+=====  ==========  ==========  ==========  ============  =======================
+Layer  Width (um)  Pitch (um)  Direction   Tracks taken  Use
+=====  ==========  ==========  ==========  ============  =======================
+M1     0.018       0.54        rows        .             rails
+M2     0.018       0.54        rows        .             rails
+M5     0.12        5.4         vertical    10 of 112     straps, over the macros
+M6     0.288       10.8        horizontal  13 of 169     straps, over the macros
+M7     0.544       21.6        vertical    25 of 338     mesh
+M8     1.8         6.0         horizontal  .             mesh
+M9     1.8         6.0         vertical    .             mesh, block pins
+=====  ==========  ==========  ==========  ============  =======================
 
-The fakeram supply pins are horizontal M4 bars, which the M5 straps reach by
-a via at every crossing. The M6 to M7 vias use a cut pitch of 0.34 x 0.08 um
-and the M8 to M9 vias 0.114 um, because the default via arrays break the
-spacing rules of the DRC deck. M8 and M9 get a resistance of 8.4 and
-8.9 mohm per square for the flow's own drop analysis.
+The grid takes 8.9% of the M5 tracks, 7.7% of M6 and 7.4% of M7. M8 and M9
+carry no signals and are filled close to the deck's limits for those layers
+(a wire at most 2 um wide, and 1 um of space beside a wire of 1 um or more).
+The M6 to M7 vias use a cut pitch of 0.34 x 0.08 um and the M8 to M9 vias
+0.114 um, because the default via arrays break the spacing rules of the DRC
+deck.
+
+2.1 Macros
+----------
+
+The fakeram supply pins are horizontal M4 bars, 0.096 um wide, VDD and VSS
+alternating at 0.384 um. Every core M5 strap that crosses a macro drops a
+via onto each bar it crosses, so each macro is reached by three M5 straps per
+rail over its 16.72 um width, on every pair of its bars. The M6 straps pass
+over the macros at their own pitch, three or four pairs on a 42 um macro
+and seven or eight on an 84 um one.
+
+2.2 Bumps
+---------
+
+The grid is fed by the bumps of the Duisburg-PRS Portrait Retouch Smoother
+specification, section 9. ``scripts/power_sources.tcl`` writes their feed
+points into the ``[power]`` sources of the sign-off configuration. The bumps
+of each rail stand on a 50 um square grid, with the VDD and VSS columns
+staggered by 25 um and the array centred on the core (VDD columns at
+x = 3.976 + 50k um, rows at y = 14.075 + 50j um). The solver has its nodes
+at the M8 to M9 vias, so a bump feeds its rail at each crossing of that
+rail's M9 and M8 straps under its 16 um pad. That gives 130 points for VDD
+and 126 for VSS, from two to nine per bump, the fewest at the west and east
+columns, whose pads stand partly outside the core. The sources must be
+generated again whenever the grid changes.
+
+2.3 Static drop
+---------------
+
+The specification's 3% limit is shared out as about 1% from the bump
+through M9 and M8, 1% through M7 to M5 and the via stacks, and 1% in the
+rails and the macro bars. ``scripts/drop_layers.tcl`` splits the drop at the worst load by layer, from
+the solver's own voltages near that load. Run 006 lost almost all of its
+drop in the 1.6 um M8 and M9 straps at a 25 um pitch, which spread each
+bump's current over 25 um of strap, and even at the lower power of the SRAM
+clock gates that grid stays above the limit. The split is given in the
+following table, for run 006, for its grid at the expected power and for
+the present grid.
+
+================================  =========  =========  =========  =========  =========  =========
+Part of the drop (mV)             Run 006    Run 006    Old grid   Old grid   Grid       Grid
+                                  VDD        VSS        VDD        VSS        VDD        VSS
+================================  =========  =========  =========  =========  =========  =========
+Bump, M9 and M8                   65.15      48.54      26.01      24.21      1.04       1.08
+M7 to M5 and via stacks           4.07       7.34       7.13       6.61       7.87       9.06
+Rails (M1, M2), macro bars (M4)   0.00       0.03       0.00       0.03       0.04       0.03
+Total                             69.22      55.92      33.14      30.85      8.95       10.16
+Share of 0.7 V                    9.89%      7.99%      4.73%      4.41%      1.28%      1.45%
+================================  =========  =========  =========  =========  =========  =========
+
+The run 006 figures are those of its sign-off check, at 115.4 mW. The
+other figures are estimates at 58.7 mW, made with OpenROAD's solver on the
+run 006 placement and the sign-off's layer resistances (0.401 ohm per
+square on M7 to M9). The old grid is fed at the run 006 points and the
+present grid as section 2.2 describes. The estimates take the run 006
+instance powers, with the macro clock power scaled to the enable rate of
+each macro (one cycle in 16 for a line SRAM and one in 4 for the others),
+and the specification's macro figures added. The sign-off check of the next
+full run is the measure.
+
+The worst load of both rails is a clock buffer of the register tree, and
+most of the remaining drop lies in the M2 to M5 via stacks under it (about
+5 mV). This takes the middle part past its 1% share, to 1.1% on VDD and
+1.3% on VSS, which the total leaves room for. The solver joins all supply
+bars of a macro at the macro's pin, so the bars themselves show no drop.
+``flow/layer_rc.tcl`` gives M8 and M9 8.4 and 8.9 mohm per square for the
+flow's own analysis only.
 
 3. Scan
 =======

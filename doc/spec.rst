@@ -20,7 +20,7 @@ range-weighted base filter) decides how much to smooth. A full-resolution path
 The block is one flat level, ``prs_top``, in ASAP7 with 21 fakeram macros. The
 core clock ``clk`` runs at 1.125 GHz (888.9 ps). The register clock
 ``s_axil_aclk`` runs at 562.5 MHz, synchronous 2:1 with ``clk``. Ports and
-registers are specified in ``interface.rst``.
+registers are specified in the Duisburg-PRS Interface.
 
 The window generation follows the line-buffer structure of "Parallel
 convolution line buffer and MAC blocks on FPGA" (sections "Line Buffer" and
@@ -333,7 +333,12 @@ All memories are single-port fakeram macros behind ``prs_sram_256x64`` and
 ``prs_sram_256x128``. Read data appears in the cycle after the read. A read
 and a write never fall in the same cycle. Each port has a fixed priority:
 reads of the output stream first, reads of quarter jobs next, and writes
-last, from a small queue. The following table lists the memories.
+last, from a small queue. Each wrapper clocks its macro through a
+``prs_clock_gate`` whose enable is the macro's chip enable and whose test
+enable is ``scan_en``, because the fakeram view charges its clock pin on
+every edge, enabled or not (3.0 mW per macro at 1.125 GHz). The read data
+of a cycle without a read is never used, so the gate changes no result. The
+following table lists the memories.
 
 .. list-table:: Memory use.
    :header-rows: 1
@@ -428,6 +433,12 @@ until the flush ends, because the flush's last jobs still use the old bank.
 While COMMIT reads 1, writes to programmed registers and to the tables are
 refused with SLVERR, so a commit always takes a complete set.
 
+A register write takes two ``clk`` cycles in the core. The first decodes
+the address and registers the entry select, the bank and the merged value,
+and the second writes the register and raises the acknowledge. The write
+response therefore never leaves before the write has taken effect, and a
+read or a commit that the host issues after it sees the new value.
+
 The sequencer keeps two contexts: the input context (the stripe being
 received) and the output context (the stripe whose rows leave the block). The
 output context is loaded from the input context with the stripe's first
@@ -447,11 +458,14 @@ asynchronous clocks.
 Both resets are synchronous and registered at the boundary. ``rst_n`` goes
 through two register stages, which equals the depth of the pixel input
 registers, so the first pixel after a reset is accepted. The reset of each
-domain and what it does at the ports are given in ``interface.rst``.
+domain and what it does at the ports are given in the Duisburg-PRS Interface, section 5.
 
 Clock gates are ``ICGx1_ASAP7_75t_R`` cells inferred by synthesis, with
 ``scan_en`` on the test enable. A register with a synchronous reset has the
-reset in its gate's enable.
+reset in its gate's enable. The SRAM clocks pass the gates of their
+wrappers (section 5). Each of these gates stands beside its macro's clock
+pin and is a sink of the register tree, and the macro pin behind it must
+still lie inside the arrival window of section 9.
 
 8. Functional change
 ====================
@@ -474,23 +488,36 @@ VAR_THRESH alone.
 9. Floorplan and clocks
 =======================
 
-The 21 macros stand in two 84 um tiers flush with the north and south core
-edges, with the logic waist between them. The north tier holds the
+The 21 macros stand in two tiers flush with the north and south core
+edges, with the logic waist between them. A tier is 84.24 um tall, because
+the two line SRAMs of a stack stand 0.24 um (five M4 tracks) apart so that
+the pin access of the upper macro clears the obstruction of the lower
+one. The north tier holds the
 quarter-row pair, the partial-sum SRAM with its own channel and line SRAMs
 0 to 7, and the south tier the coefficient pair, a logic bay and line SRAMs
 8 to 15. Pin faces border channels of 14.04 um of row that open into the
 waist, and the north tier is flipped so that address, control and clock
 pins come to the channel mouths. The derivation of the widths, the outline
 from the cell area, the pins, the grid and the scan chains is given in
-``floorplan_notes.rst``.
+the Duisburg-PRS Floorplan Notes.
 
 Both clock pins stand side by side at the north edge, at the mouth of the
 partial-sum channel. The plan for the tree is one register tree per clock,
-with the macro clock pins on the register tree, wire RC of the tree's
+with the SRAM clock gates on the register tree, wire RC of the tree's
 layer, the ``s_axil_aclk`` root delayed to the mean arrival of ``clk`` and
 skew within 80 ps within and across the clocks. Because the neighbouring
 stages take the stream without synchronizers and are balanced to 350 ps,
 the insertion delay of both trees must also stay within an arrival window
 of 270 to 350 ps agreed with them, and port hold must be checked against
-their latency at both corners (review S4). The tree is built as
-``floorplan_notes.rst`` section 5 describes.
+their latency at both corners (review S4). The trees aim at a mean
+arrival of 310 ps at the slow corner, the centre of the window. The tree is
+built as the Duisburg-PRS Floorplan Notes, section 5, describe.
+
+The supplies enter from above through one bump per rail every 50 um, with
+the VDD and VSS columns staggered by 25 um. Each bump is taken to stand on a
+pad of 16 um square, which connects to the M9 straps of its rail beneath it.
+Micro-bump pads at a 50 um pitch are usually 20 to 25 um across, so the
+smaller pad gives the sign-off drop some margin against the package. The
+static drop must stay within 3% of the 0.7 V supply on each rail, with 0.9 mW
+per 256x64 and 1.6 mW per 256x128 macro added to the macros' own power. The grid and its drop budget are given in the
+Duisburg-PRS Floorplan Notes, section 2.

@@ -15,6 +15,10 @@ if {$gate_master eq "NULL"} {
 }
 
 set span [expr {$::env(PRS_GATE_SPAN) * [$block getDbUnitsPerMicron]}]
+set macro_gate_master [[ord::get_db] findMaster $::env(PRS_MACRO_GATE_CELL)]
+if {$macro_gate_master eq "NULL"} {
+  error "clock_gates: no master $::env(PRS_MACRO_GATE_CELL)"
+}
 
 # Splits a list of {iterm x y} across its wider side until each group has
 # at most fanout sinks within a box of the given width plus height.
@@ -42,6 +46,7 @@ foreach inst [$block getInsts] {
 }
 
 set clones 0
+set macro_gates 0
 foreach gate $gates {
   set output [[$gate findITerm GCLK] getNet]
   set sinks {}
@@ -53,6 +58,27 @@ foreach gate $gates {
   }
   $gate swapMaster $gate_master
   set groups [split_group $sinks $fanout $span]
+
+  # A gate in front of an SRAM stands just outside the macro, level with
+  # its clock pin, in place of the macro's own clock buffer.
+  if {[llength $sinks] == 1} {
+    lassign [lindex $sinks 0] iterm x y
+    set macro [$iterm getInst]
+    if {[[$macro getMaster] isBlock]} {
+      $gate swapMaster $macro_gate_master
+      set box [$macro getBBox]
+      set gap [expr {int(($::env(PRS_MACRO_HALO) + 0.5) * [$block getDbUnitsPerMicron])}]
+      set gate_width [[$gate getMaster] getWidth]
+      if {$x - [$box xMin] < [$box xMax] - $x} {
+        set x [expr {[$box xMin] - $gap - $gate_width}]
+      } else {
+        set x [expr {[$box xMax] + $gap}]
+      }
+      $gate setLocation [expr {int($x)}] [expr {int($y)}]
+      incr macro_gates
+      continue
+    }
+  }
 
   # The first group stays on the original gate and net.
   set index 0
@@ -84,4 +110,4 @@ foreach gate $gates {
     incr clones
   }
 }
-puts "clock_gates: [llength $gates] gates, $clones clones, at most $fanout flip-flops within $::env(PRS_GATE_SPAN) um each"
+puts "clock_gates: [llength $gates] gates, $clones clones, at most $fanout flip-flops within $::env(PRS_GATE_SPAN) um each, $macro_gates beside SRAM clock pins"

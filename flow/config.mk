@@ -58,6 +58,9 @@ export PRS_UTILIZATION  = 0.52
 export PRS_CHANNEL_ROWS = 14.04
 export PRS_MACRO_HALO   = 1.08
 export PRS_DIE_MARGIN   = 1.08
+# Stacked line SRAMs stand five M4 tracks apart, so that the pin access
+# of the upper macro clears the obstruction of the lower one.
+export PRS_STACK_GAP    = 0.240
 
 PRS_OUTLINE := $(shell tclsh $(PRS_ROOT)/flow/outline.tcl $(PRS_CELL_AREA) \
   $(PRS_UTILIZATION) $(PRS_CHANNEL_ROWS) $(PRS_MACRO_HALO) $(PRS_DIE_MARGIN) \
@@ -75,19 +78,20 @@ export PDN_TCL             = $(PRS_ROOT)/flow/pdn.tcl
 # ----------------------------------------------------------------------------
 
 export PLACE_DENSITY          = 0.62
-export POST_GLOBAL_PLACE_TCL  = $(PRS_ROOT)/flow/scan_stitch.tcl
+export POST_GLOBAL_PLACE_TCL  = $(PRS_ROOT)/flow/place_post.tcl
+export PRS_GATE_CELL          = ICGx2_ASAP7_75t_SL
+export PRS_GATE_FANOUT        = 12
+export PRS_GATE_SPAN          = 20
+# The fakeram clock pin takes 25 fF
+export PRS_MACRO_GATE_CELL    = ICGx5_ASAP7_75t_SL
 
 # ----------------------------------------------------------------------------
 # Clock tree
 # ----------------------------------------------------------------------------
 
 export PRE_CTS_TCL            = $(PRS_ROOT)/flow/cts_pre.tcl
-export PRS_GATE_CELL          = ICGx2_ASAP7_75t_SL
-export PRS_GATE_FANOUT        = 12
-export PRS_GATE_SPAN          = 20
 export PRS_BRANCH_LOADS       = 8
 export PRS_BRANCH_CELL        = BUFx16f_ASAP7_75t_SL
-export PRS_MACRO_CLOCK_CELL   = BUFx12_ASAP7_75t_SL
 export PRS_CLOCK_MEAN         = 310
 export PRS_PORT_CELL          = BUFx12_ASAP7_75t_SL
 export PRS_DELAY_CELL         = BUFx2_ASAP7_75t_L
@@ -101,7 +105,7 @@ export CTS_ARGS               = -sink_clustering_enable -repair_clock_nets \
                                 -macro_clustering_size 10 -macro_clustering_max_diameter 30
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL           = $(PRS_ROOT)/flow/cts.tcl
-export HOLD_SLACK_MARGIN      = 20
+export HOLD_SLACK_MARGIN      = 10
 export SETUP_SLACK_MARGIN     = 0
 
 # ----------------------------------------------------------------------------
@@ -116,6 +120,15 @@ export MAX_ROUTING_LAYER = M7
 # clock gates for the free scan enable of the flow constraints. Setup met
 # after the tree, so repair waits for the routed database (flow/eco.tcl).
 export SKIP_INCREMENTAL_REPAIR = 1
+
+# ----------------------------------------------------------------------------
+# Repair
+# ----------------------------------------------------------------------------
+
+# Repair on the routed database with extracted parasitics. The margins
+# cover the difference between this extraction and sign-off's.
+export PRS_REPAIR_SETUP_MARGIN = 5
+export PRS_REPAIR_HOLD_MARGIN  = 10
 
 # ----------------------------------------------------------------------------
 # Reports

@@ -1,121 +1,50 @@
 # ============================================================================
-# cts.tcl : macros onto the register tree, root delay, repair
+# cts.tcl : tree branches, root delays, repair
 # ============================================================================
 
 set block [ord::get_db_block]
 
 # Buffered branches under the wide last level of the H-tree
 source $::env(PRS_ROOT)/flow/clock_branches.tcl
-
-# Walks from a buffer input back to the clock port through buffers only.
-# A clock gate on the way gives an empty name.
-proc ungated_port {inst} {
-  for {set depth 0} {$depth < 40} {incr depth} {
-    set net [[$inst findITerm A] getNet]
-    if {$net eq "NULL"} {
-      return ""
-    }
-    foreach bterm [$net getBTerms] {
-      return [$bterm getName]
-    }
-    set driver ""
-    foreach iterm [$net getITerms] {
-      if {[$iterm isOutputSignal]} {
-        set driver [$iterm getInst]
-      }
-    }
-    if {$driver eq "" || ![string match BUF* [[$driver getMaster] getName]]} {
-      return ""
-    }
-    set inst $driver
-  }
-  return ""
-}
-
-# ----------------------------------------------------------------------------
-# Leaf buffers of the ungated register trees
-# ----------------------------------------------------------------------------
-
-set leaves {}
-foreach inst [$block getInsts] {
-  if {![string match BUF* [[$inst getMaster] getName]]} {
-    continue
-  }
-  set net [[$inst findITerm Y] getNet]
-  if {$net eq "NULL"} {
-    continue
-  }
-  set flops 0
-  foreach iterm [$net getITerms] {
-    set master [[$iterm getInst] getMaster]
-    if {[[$iterm getMTerm] getName] eq "CLK" && [string match {*DFF*} [$master getName]]} {
-      incr flops
-    }
-    if {[[$iterm getMTerm] getName] eq "CLK" && [string match {SDF*} [$master getName]]} {
-      incr flops
-    }
-  }
-  if {$flops == 0} {
-    continue
-  }
-  set port [ungated_port $inst]
-  if {$port ne ""} {
-    lassign [$inst getLocation] x y
-    dict lappend leaves $port [list $net $x $y]
-  }
-}
-
-# ----------------------------------------------------------------------------
-# Macro clock pins beside the nearest leaf
-# ----------------------------------------------------------------------------
-
-# Each SRAM gets a buffer of its own at its clock pin, fed from the net
-# that feeds the nearest leaf buffer of its clock. It is then clocked one
-# buffer below that net, as the flip-flops of the leaf are, without the
-# wire of a far leaf net or the load of its pin on the leaf.
-set clock_cell [[ord::get_db] findMaster $::env(PRS_MACRO_CLOCK_CELL)]
-foreach entry $::prs_macro_clock_pins {
-  lassign $entry pin old_name
-  set old_net [$block findNet $old_name]
-  set port ""
-  foreach bterm [$old_net getBTerms] {
-    set port [$bterm getName]
-  }
-  if {![dict exists $leaves $port]} {
-    error "cts: no ungated leaf of '$port' for [[$pin getInst] getName]"
-  }
-  lassign [$pin getAvgXY] found px py
-  set best ""
-  set best_distance 1e18
-  foreach leaf [dict get $leaves $port] {
-    lassign $leaf net x y
-    set distance [expr {abs($x - $px) + abs($y - $py)}]
-    if {$distance < $best_distance} {
-      set best $net
-      set best_distance $distance
-    }
-  }
-  foreach iterm [$best getITerms] {
-    if {[$iterm isOutputSignal]} {
-      set leaf_buffer [$iterm getInst]
-    }
-  }
-  set feed [[$leaf_buffer findITerm A] getNet]
-
-  set macro [$pin getInst]
-  set name "[$macro getName]_clock"
-  set buffer [odb::dbInst_create $block $clock_cell $name]
-  set net [odb::dbNet_create $block ${name}_net]
-  $net setSigType CLOCK
-  [$buffer findITerm A] connect $feed
-  [$buffer findITerm Y] connect $net
-  $pin connect $net
-  $buffer setLocation [expr {int($px)}] [expr {int($py)}]
-  $buffer setPlacementStatus PLACED
-  puts [format "cts: %s/clk behind %s, fed from %s, %.1f um from that leaf" [$macro getName] \
-    $name [$feed getName] [expr {$best_distance / double([$block getDbUnitsPerMicron])}]]
-}
 global_connect
+
+# ----------------------------------------------------------------------------
+# SRAM clock gates
+# ----------------------------------------------------------------------------
+
+# The macro pin takes 25 fF behind its gate and has 50 ps of hold time on
+# every input. Each SRAM gate is therefore fed from the input net of its
+# leaf buffer, so that the macro pin arrives with the flip-flops that
+# launch its inputs rather than a gate delay after them.
+set raised 0
+foreach inst [$block getInsts] {
+  if {![string match ICG* [[$inst getMaster] getName]]} {
+    continue
+  }
+  set macro_pin ""
+  foreach iterm [[[$inst findITerm GCLK] getNet] getITerms] {
+    if {[[[$iterm getInst] getMaster] isBlock]} {
+      set macro_pin $iterm
+    }
+  }
+  if {$macro_pin eq ""} {
+    continue
+  }
+  set leaf ""
+  foreach iterm [[[$inst findITerm CLK] getNet] getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set leaf [$iterm getInst]
+    }
+  }
+  if {$leaf eq "" || ![string match BUF* [[$leaf getMaster] getName]]} {
+    error "cts: the clock gate of [[$macro_pin getInst] getName] has no leaf buffer"
+  }
+  set feed [[$leaf findITerm A] getNet]
+  [$inst findITerm CLK] disconnect
+  [$inst findITerm CLK] connect $feed
+  incr raised
+}
+puts "cts: $raised SRAM clock gates fed one level above their leaf"
 
 # ----------------------------------------------------------------------------
 # Root delays
@@ -170,7 +99,9 @@ read_sdc $::env(PRS_ROOT)/flow/prs_top.sdc
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
-# Setup and hold repair at both corners
+# Setup and hold repair at both corners. The hold buffers of the kit are
+# on the flow's list of weak cells, but they are made for this.
+unset_dont_use [get_lib_cells {*/HB1xp67_* */HB2xp67_* */HB3xp67_* */HB4xp67_*}]
 repair_timing_helper
 detailed_placement
 check_placement -verbose

@@ -13,6 +13,7 @@ set core_north [expr {double([$core yMax]) / $units}]
 
 set halo    $::env(PRS_MACRO_HALO)
 set channel $::env(PRS_CHANNEL_ROWS)
+set gap     $::env(PRS_STACK_GAP)
 
 # ----------------------------------------------------------------------------
 # Macros by master and instance name
@@ -81,18 +82,18 @@ proc place_sram {inst x y face tier} {
 # past one. Both tiers step inside the core to the nearest such place.
 set pitch       48
 set south_base  [expr {(int(ceil($core_south * $units / $pitch))) * $pitch / double($units)}]
-set north_base  [expr {(int(floor(($core_north - $tier_height) * $units / $pitch - 0.5)) * $pitch + $pitch / 2) / double($units)}]
+set north_base  [expr {(int(floor(($core_north - $tier_height - $gap) * $units / $pitch - 0.5)) * $pitch + $pitch / 2) / double($units)}]
 
 # A pair is two columns facing each other across a channel. Each column is
 # one 256x128 SRAM or a stack of two 256x64 SRAMs.
 proc place_pair {west_column east_column x tier} {
-  global macro_width halo channel south_base north_base line_height
+  global macro_width halo channel south_base north_base line_height gap
   set east_x [expr {$x + $macro_width + 2 * $halo + $channel}]
   foreach column [list $west_column $east_column] column_x [list $x $east_x] face {east west} {
     set y [expr {$tier eq "south" ? $south_base : $north_base}]
     foreach inst $column {
       place_sram $inst $column_x $y $face $tier
-      set y [expr {$y + $line_height}]
+      set y [expr {$y + $line_height + $gap}]
     }
   }
 }
@@ -115,8 +116,8 @@ place_pair [lrange $line_srams 12 13] [lrange $line_srams 14 15] $east_line_pair
 # Blockages
 # ----------------------------------------------------------------------------
 
-set waist_south [expr {$core_south + $tier_height}]
-set waist_north [expr {$core_north - $tier_height}]
+set waist_south [expr {$core_south + $tier_height + $gap}]
+set waist_north [expr {$core_north - $tier_height - $gap}]
 
 proc blockage {x1 y1 x2 y2} {
   global block units

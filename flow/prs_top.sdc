@@ -12,3 +12,9 @@ unset_case_analysis [get_ports scan_en]
 if {![info exists ::clock_tree_built] || !$::clock_tree_built} {
   set_clock_uncertainty -setup 127 [all_clocks]
 }
+
+# The free scan enable is static in functional operation and shifts at
+# 10 ns, so its setup paths to 25,000 scan and gate pins are dropped here to
+# keep repair from building a fast tree for them. Hold on them is kept, and
+# the sign-off constraints time both modes in full.
+set_false_path -setup -from [get_ports scan_en]

@@ -43,44 +43,120 @@ proc clock_port {pin} {
   return ""
 }
 
-set flops [dict create clk {} s_axil_aclk {}]
+# Each flip-flop joins the group of the split clock gate that drives it.
+# A free flip-flop is a group of its own.
+set groups [dict create clk {} s_axil_aclk {}]
+set members [dict create]
 foreach inst [$block getInsts] {
   if {![string match SDFH* [[$inst getMaster] getName]]} {
     continue
   }
   set clock [clock_port [$inst findITerm CLK]]
-  if {![dict exists $flops $clock]} {
+  if {![dict exists $groups $clock]} {
     error "scan: [$inst getName] is clocked from '$clock', which has no chain"
   }
+  set key [$inst getName]
+  foreach iterm [[[$inst findITerm CLK] getNet] getITerms] {
+    if {[$iterm isOutputSignal] && [string match ICG* [[[$iterm getInst] getMaster] getName]]} {
+      set key [[$iterm getInst] getName]
+    }
+  }
+  if {![dict exists $members $key]} {
+    dict lappend groups $clock $key
+  }
   lassign [$inst getLocation] x y
-  dict lappend flops $clock [list $inst $x $y]
+  dict lappend members $key [list $inst $x $y]
+}
+
+# Centre and size of each group
+proc group_entry {key flops} {
+  set xs [lmap flop $flops {lindex $flop 1}]
+  set ys [lmap flop $flops {lindex $flop 2}]
+  set count [llength $flops]
+  return [list $key [expr {[tcl::mathop::+ {*}$xs] / $count}] [expr {[tcl::mathop::+ {*}$ys] / $count}] $count]
+}
+
+# Cuts a list of groups, sorted along one axis, into parts of about equal
+# flip-flop count.
+proc cut_groups {entries parts} {
+  set total [tcl::mathop::+ {*}[lmap entry $entries {lindex $entry 3}]]
+  set result {}
+  set part {}
+  set seen 0
+  set index 1
+  foreach entry $entries {
+    lappend part $entry
+    incr seen [lindex $entry 3]
+    if {$index < $parts && $seen >= $index * $total / double($parts)} {
+      lappend result $part
+      set part {}
+      incr index
+    }
+  }
+  lappend result $part
+  while {[llength $result] < $parts} {
+    lappend result {}
+  }
+  return $result
+}
+
+# ----------------------------------------------------------------------------
+# Port cells
+# ----------------------------------------------------------------------------
+
+set port_master  [[ord::get_db] findMaster BUFx2_ASAP7_75t_R]
+set delay_master [[ord::get_db] findMaster HB4xp67_ASAP7_75t_L]
+
+proc port_location {bterm} {
+  set box [$bterm getBBox]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+# Puts a cell on a net and returns the net that it drives.
+proc add_cell {master name net location} {
+  set block [ord::get_db_block]
+  set inst [odb::dbInst_create $block $master $name]
+  set output [odb::dbNet_create $block ${name}_net]
+  [$inst findITerm A] connect $net
+  [$inst findITerm Y] connect $output
+  $inst setLocation {*}$location
+  $inst setPlacementStatus PLACED
+  return $output
 }
 
 # ----------------------------------------------------------------------------
 # Chains
 # ----------------------------------------------------------------------------
 
-# Each chain takes a vertical stripe of equal count, runs north through its
-# west half and back south through its east half, so that it starts and
-# ends near the scan pins on the south edge.
+# Each chain takes a vertical stripe of about equal count, runs north
+# through its west half and back south through its east half, so that it
+# starts and ends near the scan pins on the south edge. The flip-flops of
+# one clock gate stay together, so that most hops share a leaf of the tree.
 foreach {clock numbers} $chains {
-  set members [lsort -integer -index 1 [dict get $flops $clock]]
-  set total [llength $members]
-  set count [llength $numbers]
-  foreach number $numbers position [lsearch -all $numbers *] {
-    set stripe [lrange $members [expr {$position * $total / $count}] \
-      [expr {($position + 1) * $total / $count - 1}]]
-    set half [expr {[llength $stripe] / 2}]
-    set order [concat \
-      [lsort -integer -increasing -index 2 [lrange $stripe 0 [expr {$half - 1}]]] \
-      [lsort -integer -decreasing -index 2 [lrange $stripe $half end]]]
+  set entries [lmap key [dict get $groups $clock] {group_entry $key [dict get $members $key]}]
+  set stripes [cut_groups [lsort -real -index 1 $entries] [llength $numbers]]
+  foreach number $numbers stripe $stripes {
+    lassign [cut_groups [lsort -real -index 1 $stripe] 2] west east
+    set order {}
+    foreach entry [lsort -real -increasing -index 2 $west] {
+      lappend order {*}[lsort -integer -increasing -index 2 [dict get $members [lindex $entry 0]]]
+    }
+    foreach entry [lsort -real -decreasing -index 2 $east] {
+      lappend order {*}[lsort -integer -decreasing -index 2 [dict get $members [lindex $entry 0]]]
+    }
 
+    # The first flip-flop is clocked up to 60 ps after the mean arrival
+    # that the input budget counts from, so each scan input passes a port
+    # buffer and a delay cell.
     set scan_in [$block findBTerm "scan_in\[$number\]"]
     set net [$scan_in getNet]
     if {$net eq "NULL"} {
       set net [odb::dbNet_create $block "scan_in\[$number\]"]
       $scan_in connect $net
     }
+    set location [port_location $scan_in]
+    set net [add_cell $port_master "scan_in_${number}_port" $net $location]
+    set net [add_cell $delay_master "scan_in_${number}_delay" $net $location]
     foreach entry $order {
       set inst [lindex $entry 0]
       [$inst findITerm SI] disconnect
@@ -107,6 +183,8 @@ foreach {clock numbers} $chains {
         odb::dbNet_destroy $tied
       }
     }
+    set location [port_location $scan_out]
+    set net [add_cell $port_master "scan_out_${number}_port" $net $location]
     $scan_out connect $net
     puts "scan: chain $number on $clock, [llength $order] flip-flops"
   }

@@ -32,7 +32,7 @@ foreach line [split [read $channel] \n] {
 }
 close $channel
 
-foreach name {PRS_UTILIZATION PRS_MACRO_HALO PRS_CHANNEL_ROWS MIN_ROUTING_LAYER MAX_ROUTING_LAYER} {
+foreach name {PRS_UTILIZATION PRS_MACRO_HALO PRS_CHANNEL_ROWS PRS_STACK_GAP MIN_ROUTING_LAYER MAX_ROUTING_LAYER} {
   if {![dict exists $settings $name]} {
     fail "setting $name is missing"
     dict set settings $name 0
@@ -40,6 +40,7 @@ foreach name {PRS_UTILIZATION PRS_MACRO_HALO PRS_CHANNEL_ROWS MIN_ROUTING_LAYER 
 }
 set halo    [dict get $settings PRS_MACRO_HALO]
 set channel [dict get $settings PRS_CHANNEL_ROWS]
+set stack_gap [dict get $settings PRS_STACK_GAP]
 
 # ----------------------------------------------------------------------------
 # Outline and utilization
@@ -163,6 +164,26 @@ foreach inst $macros {
   if {$back_gap > $tolerance && $back_gap < $channel - 0.06} {
     fail [format "%s has a gap of %.2f um behind it" $name $back_gap]
   }
+}
+
+# Stacked SRAMs stand the gap apart
+set stacks 0
+foreach lower $columns {
+  lassign $lower x1 y1 x2 y2
+  foreach upper $columns {
+    lassign $upper u1 v1 u2 v2
+    if {$u1 >= $x2 - 0.01 || $u2 <= $x1 + 0.01 || $v1 < $y2 - 0.01 || $v1 - $y2 > $channel} {
+      continue
+    }
+    incr stacks
+    if {abs($v1 - $y2 - $stack_gap) > 0.001} {
+      fail [format "SRAMs at (%.2f, %.2f) and (%.2f, %.2f) are stacked %.3f um apart, expected %.3f um" \
+        $x1 $y1 $u1 $v1 [expr {$v1 - $y2}] $stack_gap]
+    }
+  }
+}
+if {$stacks != 8} {
+  fail "found $stacks stacked SRAM pairs, expected 8"
 }
 
 if {$core_north - [tcl::mathfunc::max {*}$north_tops] > $tolerance ||

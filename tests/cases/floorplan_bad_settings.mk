@@ -1,5 +1,5 @@
 # ============================================================================
-# floorplan_bad_settings.mk : flow settings with a wrong halo and top layer
+# floorplan_bad_settings.mk : wrong halo, stack gap and top layer
 # ============================================================================
 
 PRS_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))..)
@@ -58,6 +58,7 @@ export PRS_UTILIZATION  = 0.52
 export PRS_CHANNEL_ROWS = 14.04
 export PRS_MACRO_HALO   = 2.16
 export PRS_DIE_MARGIN   = 1.08
+export PRS_STACK_GAP    = 0.960
 
 PRS_OUTLINE := $(shell tclsh $(PRS_ROOT)/flow/outline.tcl $(PRS_CELL_AREA) \
   $(PRS_UTILIZATION) $(PRS_CHANNEL_ROWS) $(PRS_MACRO_HALO) $(PRS_DIE_MARGIN) \
