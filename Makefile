@@ -51,7 +51,7 @@ FLOORPLAN_INPUTS = flow/outline.tcl flow/scan_replace.tcl flow/floorplan.tcl \
 PLACE_INPUTS     = flow/place_post.tcl flow/clock_gates.tcl flow/scan_stitch.tcl
 CTS_INPUTS       = flow/cts_pre.tcl flow/clock_branches.tcl flow/cts.tcl
 ROUTE_INPUTS     =
-REPAIR_INPUTS    = flow/repair.tcl
+REPAIR_INPUTS    = flow/repair.tcl flow/repair.sdc
 
 SYNTH_SECTIONS     = Design "Libraries and corners" Synthesis
 FLOORPLAN_SECTIONS = Floorplan
@@ -238,7 +238,7 @@ four-state-test:
 FINAL_DB  = $(RESULTS)/6_final.odb
 CHECK_OUT = build/clock_check
 
-.PHONY: check-clock-tree check-clock-tree-test check-cells check-cells-test
+.PHONY: check-clock-tree check-clock-tree-test check-port-hold check-port-hold-test check-cells check-cells-test
 
 # Limits are judged at the slow corner, the fast corner is reported.
 check-clock-tree:
@@ -262,6 +262,26 @@ check-clock-tree-test:
 	  grep 'FAIL clk insertion' $(CHECK_OUT)/late_flop.log | grep -qF "at $$flop" && \
 	  grep 'FAIL clk skew' $(CHECK_OUT)/late_flop.log | grep -qF "to $$flop"
 
+# Port hold against neighbours at either end of the clock window, both corners
+check-port-hold:
+	mkdir -p $(CHECK_OUT)
+	status=0; \
+	for corner in slow fast; do \
+	  CHECK_DATABASE=$(FINAL_DB) CHECK_CORNER=$$corner CHECK_OUTPUT=$(CHECK_OUT) \
+	  timeout 3600 $(OPENROAD) -exit -no_splash -no_init scripts/check_port_hold.tcl || status=1; \
+	done; \
+	exit $$status
+
+# A window of 150 to 470 ps must break input and output hold.
+check-port-hold-test:
+	mkdir -p $(CHECK_OUT)
+	CHECK_DATABASE=$(FINAL_DB) CHECK_CORNER=fast CHECK_OUTPUT=$(CHECK_OUT) CHECK_WINDOW="150 470" \
+	  timeout 3600 $(OPENROAD) -exit -no_splash -no_init scripts/check_port_hold.tcl \
+	  > $(CHECK_OUT)/wide_window.log 2>&1; \
+	status=$$?; cat $(CHECK_OUT)/wide_window.log; test $$status -eq 1
+	awk '$$1 == "inputs" && $$4 > 0 { found = 1 } END { exit !found }' $(CHECK_OUT)/wide_window.log
+	awk '$$1 == "outputs" && $$4 > 0 { found = 1 } END { exit !found }' $(CHECK_OUT)/wide_window.log
+
 check-cells:
 	CHECK_DATABASE=$(FINAL_DB) CHECK_NETLIST_DATABASE=$(RESULTS)/2_floorplan.odb \
 	  timeout 600 $(OPENROAD) -exit -no_splash -no_init scripts/check_cells.tcl
@@ -282,7 +302,7 @@ check-cells-test:
 
 # Own checks as KEY=TARGET; a failing one must stand in signoff/pending.
 OWN_CHECKS = scan_shift=scan-shift four_state=four-state \
-             clock_tree=check-clock-tree cells=check-cells
+             clock_tree=check-clock-tree port_hold=check-port-hold cells=check-cells
 
 .PHONY: signoff own-checks
 

@@ -5,7 +5,6 @@
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design 5_2_detail.odb 5_1_grt.sdc
 set block [ord::get_db_block]
-set_propagated_clock [all_clocks]
 
 # ----------------------------------------------------------------------------
 # Extracted parasitics
@@ -18,6 +17,12 @@ write_spef $spef
 foreach corner $::env(CORNERS) {
   read_spef -corner $corner $spef
 }
+
+# The port budgets count from the mean arrival of the routed tree.
+set ::clock_tree_built 1
+source /opt/signoff/sdc.tcl
+read_sdc $::env(PRS_ROOT)/flow/repair.sdc
+set_propagated_clock [all_clocks]
 
 proc report_state {label} {
   puts "repair: $label"
