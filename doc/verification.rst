@@ -32,6 +32,14 @@ stripe starts at its gap after the predecessor's last pixel, or later when
 its commit needs time, which is reported as an error for a stripe whose gap
 must be exact.
 
+A scoreboard keeps a copy of every register and of both table banks. Every
+write answered OKAY updates it, and every read answered OKAY must match it.
+A read that overlaps a write of its address may return the old or the new
+value, as section 4 of the Duisburg-PRS Interface allows. A write that met
+a reset may or may not have acted, so the word keeps both values until a
+read settles it. While a commit is pending the idle bank is not known, and a
+table read may then return the entry of either bank.
+
 Both SRAM macros are replaced by behavioural models (``tb/fakeram_256x64.sv``
 and ``tb/fakeram_256x128.sv``). Read data is valid only in the cycle after a
 read, and any other cycle returns noise.
@@ -69,6 +77,11 @@ cycle of the edge that samples it.
      - ``ce_in`` is never unknown, nor ``we_in`` and ``addr_in`` while
        ``ce_in`` is asserted.
      - spec 5
+   * - register scoreboard
+     - Every read answered OKAY matches the scoreboard. Once COMMIT has read
+       0, STATUS.BANK names the bank of the last commit. A STRIPE write
+       answered OKAY leaves a valid size.
+     - interface 3, 4
    * - one response per request
      - No B or R handshake without an outstanding write or read, and every
        request is answered within 4,000 cycles of ``s_axil_aclk``.
@@ -142,8 +155,14 @@ first output pixel to the last, inclusive, and gives the activity for power.
        held until the overlapped predecessor's flush ends; BANK, FLUSH and
        RECEIVING; a commit while idle taken by the next start; every entry of
        the idle bank written with distinct values, read back and used by a
-       last stripe.
-     - R11, R13, S2, spec 6
+       stripe. Then six stripes of 64 x 16, the last five back to back,
+       each with ring tables of its own. The host polls COMMIT from each
+       start and, as soon as it reads 0, writes three entries of the idle
+       bank and COMMIT, two at a time with the second write offered as soon
+       as the first is accepted. COMMIT must read 1 until the predecessor's
+       flush ends, each COMMIT write must be answered before the start that
+       takes it, and STATUS.BANK must then name the bank just written.
+     - R11, R13, S2, D1, spec 6
    * - ``+test=random``
      - Ten stripes of random size with random registers and tables (zero,
        full, sparse and falling tables), ENABLE = 0 once, each committed
@@ -152,11 +171,15 @@ first output pixel to the last, inclusive, and gives the activity for power.
    * - ``+test=registers +ready=N``
      - Reset values, the read-only ID, every register by word and by byte
        strobes, reserved SHIFTS bits, invalid and extreme STRIPE values,
-       unmapped addresses, COMMIT written with 0, reads and writes
-       together on one address and on two, STATUS and ``irq``, writes
-       without commit during a stripe. Every entry of each bank is written
-       with distinct values and read back, and a stripe runs on each bank
-       with exactly those tables. N = 0 ties the ready inputs high, 1
+       a STRIPE height of 19 written through its byte strobe, unmapped
+       addresses, COMMIT written with 0, reads and writes together on one
+       address and on two, STATUS and ``irq``, writes without commit during
+       a stripe. Twelve write pairs, in which the second write is offered
+       as soon as the first is accepted, change a byte of the entry just
+       written, STRIPE by halves, and a field and then an entry, and each is
+       read back. Every entry of each bank is written with distinct values
+       and read back, and a stripe runs on each bank with exactly those
+       tables. N = 0 ties the ready inputs high, 1
        raises them one cycle after valid, 2 stalls them at random.
      - R1, interface 3, 4
    * - ``+test=reset_core``
@@ -181,6 +204,18 @@ first output pixel to the last, inclusive, and gives the activity for power.
        right away; both swept over every cycle of a write; random start.
      - R9, R10, interface 5.3
 
+The generator refuses a set of commit stripes in which any back-to-back
+stripe differs in fewer than 32 output pixels from the same stripe run with
+the set that it replaces in the idle bank or with its predecessor's set, or
+in which the last eight rows of the stripe two earlier, whose flush still
+reads that bank, differ in fewer than 32 pixels when run with the new set.
+So a stale bank, a commit taken one start late and a write during the flush
+each change the checked output.
+
+A STRIPE height that is not a multiple of 4 is refused in every registers
+run: as a whole word (0x0012_0040, height 18, among the invalid sizes) and
+through the byte strobe of the height alone.
+
 After a core reset the STRIPE register holds 1,536 x 1,080, and nothing can
 be programmed before the first cycle after it. Those stripes are sent for 16
 rows only, which settle output rows 0 and 1, because output row r depends on
@@ -189,9 +224,10 @@ input rows up to r + 13.
 4. Running
 ==========
 
-``tb/run_bench.sh`` builds the testbench with Verilator under ``build/tb``
-and makes every run of the bench entry in ``design.json``, or the runs given
-as arguments, printing the result and time of each. ``+trace`` prints stripe
+``tb/run_bench.sh`` builds the testbench with Verilator under ``build/tb``,
+or under ``$BENCH_BUILD`` when it is set, and makes every run of the bench
+entry in ``design.json``, or the runs given as arguments, printing the
+result and time of each. ``+trace`` prints stripe
 starts, commits and resets. ``tb/gen_cases.py`` rewrites ``tests/cases/``
 and must be run after a change of the model or of a case.
 
@@ -200,7 +236,7 @@ and must be run after a change of the model or of a case.
 
 All runs pass on the full RTL. The following table gives each run's size
 with the default seed and its time on one core of the development machine,
-built with Verilator 5.046 at -O1. Together the runs take about 5.6 s.
+built with Verilator 5.046 at -O1. Together the runs take about 6.0 s.
 
 .. list-table:: Runs on the full RTL.
    :header-rows: 1
@@ -212,17 +248,17 @@ built with Verilator 5.046 at -O1. Together the runs take about 5.6 s.
      - AXI4-Lite transfers
      - seconds
    * - workload
-     - 119,929
+     - 119,933
      - 98,304
      - 4
-     - 1.1
+     - 1.2
    * - edges
-     - 63,929
+     - 63,955
      - 38,656
-     - 482
-     - 0.6
+     - 481
+     - 0.7
    * - framing
-     - 26,499
+     - 26,531
      - 16,640
      - 101
      - 0.3
@@ -230,40 +266,84 @@ built with Verilator 5.046 at -O1. Together the runs take about 5.6 s.
      - 98,197
      - 68,608
      - 213
-     - 0.9
+     - 1.0
    * - commit
-     - 15,803
-     - 8,960
-     - 703
-     - 0.1
+     - 24,873
+     - 15,104
+     - 1,148
+     - 0.3
    * - random
-     - 44,835
+     - 45,783
      - 30,464
-     - 1,270
-     - 0.5
+     - 1,273
+     - 0.4
    * - registers (each of three)
-     - 15,003 to 20,043
+     - 17,273 to 22,661
      - 3,072
-     - 797 to 798
+     - 918 to 919
      - 0.2
    * - reset_core
-     - 71,765
-     - 12,910
-     - 997
-     - 0.6
+     - 73,121
+     - 13,122
+     - 1,037
+     - 0.7
    * - reset_axi
-     - 15,767
+     - 17,625
      - 8,192
-     - 352
+     - 424
      - 0.2
    * - reset_both
-     - 87,299
+     - 87,799
      - 13,568
-     - 582
+     - 583
      - 0.8
 
 The workload gives ``FIGURE pixels_per_clock 1.0000``: 98,304 output pixels
 in 98,304 cycles.
+
+5.1 Checks shown failing
+------------------------
+
+Each check added for the commit race and the order of register writes was
+run on a copy of ``prs_regs`` and ``prs_stripe_seq`` with faults that
+plusargs of the copy switch on, built with ``RTL`` set to the copy and
+``BENCH_BUILD`` to a folder of its own. The copy is not kept. Every run
+passes on it with no fault switched on. The following table gives the
+fault, the run and the line of the check.
+
+.. list-table:: Faults and the checks that find them.
+   :header-rows: 1
+   :widths: 26 30 44
+
+   * - fault
+     - plusargs
+     - failing line
+   * - COMMIT ignores the bank hold, so it reads 0 at an overlapped start
+     - ``+test=commit +fault_lock``
+     - ``COMMIT read 0 at cycle 17961, before the hold for stripe 8 ended
+       at 18822``, then pixels of stripe 7 from row 6 on
+   * - starts from cycle 18,000 on keep the old bank
+     - ``+test=commit +fault_bank_from=18000``
+     - ``stripe 8 started with STATUS.BANK 1, its tables are in bank 0``,
+       then pixels of stripe 8
+   * - no start switches the bank
+     - ``+test=commit +fault_bank_from=0``
+     - ``STATUS.BANK 0 after the last commit cleared, expected 1``
+   * - a table entry is written 11 cycles after the acknowledge
+     - ``+test=registers +ready=N +fault_late=11``, N = 0, 1, 2
+     - ``read of 420 returned 00000078, the scoreboard holds 00000178``
+       (N = 0), after a write pair that changes one byte of the entry
+   * - STRENGTH reads the field of 13 cycles earlier
+     - ``+test=registers +ready=0 +fault_stale=13``
+     - ``read of 018 returned 00000100, the scoreboard holds 000000af``
+   * - the height of STRIPE is not checked for a multiple of 4
+     - ``+test=registers +ready=0 +fault_height``
+     - ``write 00120040 strobes 1111 to 014: response 00, expected 10``,
+       and for the height of 19 by strobe ``write 00130000 strobes 0100
+       to STRIPE answered OKAY, leaving 00130040``
+
+With ``+fault_late=10`` and ``+fault_stale=12`` every registers run passes,
+because a request that follows the response is decoded only after that delay.
 
 6. Netlist checks
 =================
@@ -297,6 +377,12 @@ test that builds a broken netlist from the good one and must see it fail.
 
 7. Limits
 =========
+
+Write ordering is judged at the ports only, because the testbench does not
+reach inside the design and the same runs are repeated on netlists. A write
+whose table entry or field changes after its response but before the next
+request is decoded cannot be seen there. With the fastest master that is
+about ten ``clk`` cycles after the acknowledge (section 5.1).
 
 Verilator simulates two states, so the checks for unknown values act only
 in a four-state simulator and in gate-level runs with random initial values.

@@ -356,7 +356,51 @@ def commit():
     # every entry of the idle bank written and used
     case.add(Config(width=64, height=16, strength=400, range_shift=0, tables=filled_tables(29, 3)),
              kind=PORTRAIT, seed=507, gap=QUIET)
+
+    # New ring tables at every start of back-to-back 64 x 16 stripes. Between
+    # COMMIT clearing at the end of a flush and the next start there are only
+    # two rows, so each set changes three entries of the set that the idle
+    # bank then holds: the one of two stripes earlier, or for the second
+    # stripe the set of s6.
+    race = dict(width=64, height=16, strength=511, var_thresh=65535, range_shift=5, gain_shift=1)
+    sets = [random_tables(rng, "random")]
+    for index in range(1, RACE_STRIPES):
+        before = sets[index - 2] if index >= 2 else filled_tables(29, 3)
+        tables = [ring[:] for ring in before]
+        for ring, entry in rng.sample(RACE_ENTRIES, 3):
+            tables[ring][entry] = (tables[ring][entry] + 128 + rng.randrange(256)) % 512
+        sets.append(tables)
+    for index, tables in enumerate(sets):
+        case.add(Config(tables=tables, **race), kind=NOISE, seed=510 + index,
+                 gap=QUIET if index == 0 else 0, flags=0 if index == 0 else EXACT)
+    check_race(Config(**race).regs, sets, seeds=range(510, 510 + RACE_STRIPES))
     return case
+
+
+# Entries that noise images at RANGE_SHIFT 5 use often
+RACE_STRIPES = 6
+RACE_ENTRIES = [(0, 0)] + [(ring, entry) for ring in range(1, 6) for entry in range(4)]
+
+
+def check_race(regs, sets, seeds):
+    """Each race stripe must show a stale set, a missed commit and an early write.
+
+    A stripe is compared with the set that it replaces in the idle bank and
+    with its predecessor's set. The last eight rows of the stripe two earlier,
+    whose flush still reads that bank when the host writes it, are compared
+    with the new set.
+    """
+    def output(index, tables):
+        luma, mask = image(NOISE, seeds[index], regs["height"], regs["width"])
+        return prs_model.process_stripe(luma, mask, regs, tables)
+
+    for index in range(2, len(sets)):
+        own = output(index, sets[index])
+        stale = np.count_nonzero(own != output(index, sets[index - 2]))
+        missed = np.count_nonzero(own != output(index, sets[index - 1]))
+        early = np.count_nonzero((output(index - 2, sets[index - 2]) != output(index - 2, sets[index]))[8:])
+        if min(stale, missed, early) < 32:
+            sys.exit("commit race stripe %d: only %d, %d and %d pixels differ" % (index, stale, missed, early))
 
 
 def randomized():

@@ -368,12 +368,14 @@ module prs_tb;
       if (core_low_run == 0) begin
         core_low_at = cycle;
         reset_mirror();
+        board_reset_event(1'b1);
         if (trace)
           $display("trace cycle %0d: rst_n sampled low", cycle);
       end
       core_low_run++;
     end else if (core_low_run != 0) begin
       core_high_at = cycle;
+      board_reset_event(1'b0);
       if (trace)
         $display("trace cycle %0d: rst_n sampled high", cycle);
       core_low_run = 0;
@@ -475,6 +477,7 @@ module prs_tb;
     if (s_axil_aresetn !== 1'b1) begin
       if (axi_low_run == 0) begin
         axi_low_at    = aclk_cycle;
+        board_reset_event(1'b0);
         axi_low_cycle = cycle;
         aw_count = 0;
         w_count  = 0;
@@ -494,6 +497,7 @@ module prs_tb;
     end
     if (axi_low_run != 0) begin
       axi_high_at = aclk_cycle;
+      board_reset_event(1'b0);
       axi_low_run = 0;
       axi_armed   = 1'b1;
     end
@@ -566,7 +570,239 @@ module prs_tb;
     if (s_axil_aclk)
       monitor_axi();
     prs_tb_pkg::core_reset_held = rst_n !== 1'b1 || (core_high_at >= 0 && cycle <= core_high_at + 3);
+    if (prs_tb_pkg::core_reset_held)
+      prs_tb_pkg::core_reset_cycles++;
   end
+
+  // ==========================================================================
+  // Register scoreboard
+  // ==========================================================================
+
+  // Every write answered OKAY updates this copy of the registers and of both
+  // table banks, and every read answered OKAY is compared with it, in every
+  // run. A word keeps each value that it may hold: a write that met a reset
+  // may or may not have acted, and a read then settles it. A read that
+  // overlaps a write of its address may return the value before or after it.
+  // While a commit is pending the idle bank is not known, so a table read
+  // may return the entry of either bank.
+  localparam int BOARD_FIELDS = 10;
+  localparam int BOARD_KEYS   = BOARD_FIELDS + 2 * 96;
+
+  typedef struct {
+    logic [11:0] addr;
+    logic [31:0] data;
+    logic [3:0]  strb;
+  } flight_t;
+
+  logic [31:0] board        [BOARD_KEYS][$];
+  logic [31:0] board_before [BOARD_KEYS][$];
+  longint      board_at     [BOARD_KEYS];
+  flight_t     flights[$];
+  int          board_idle;
+  bit          board_pending;
+  bit          board_unsure;
+  longint      board_commit_at;
+  int          reset_epoch = 0;
+
+  function automatic bit board_table(logic [11:0] addr);
+    return addr >= RING_ADDR && addr < RING_ADDR + 12'h180;
+  endfunction
+
+  function automatic logic [31:0] board_mask(logic [11:0] addr);
+    if (addr[1:0] != 2'd0)
+      return 32'h0;
+    if (board_table(addr))
+      return 32'h1ff;
+    if (addr == ID_ADDR)
+      return 32'hffff_ffff;
+    if (addr == IRQ_ENABLE_ADDR)
+      return 32'h7;
+    for (int i = 0; i < PROGRAMMED; i++)
+      if (addr == PROG_ADDR[i])
+        return PROG_MASK[i];
+    return 32'h0;
+  endfunction
+
+  function automatic int board_key(logic [11:0] addr, int bank);
+    if (board_table(addr))
+      return BOARD_FIELDS + 96 * bank + int'((addr - RING_ADDR) >> 2);
+    return int'(addr >> 2);
+  endfunction
+
+  function automatic bit board_has(logic [31:0] values[$], logic [31:0] value);
+    foreach (values[i])
+      if (values[i] === value)
+        return 1'b1;
+    return 1'b0;
+  endfunction
+
+  function automatic void board_reset();
+    for (int key = 0; key < BOARD_KEYS; key++) begin
+      board[key].delete();
+      board_before[key].delete();
+      board_at[key] = -1;
+    end
+    board[ID_ADDR >> 2].push_back(ID_VALUE);
+    board[IRQ_ENABLE_ADDR >> 2].push_back(32'h0);
+    for (int i = 0; i < PROGRAMMED; i++)
+      board[PROG_ADDR[i] >> 2].push_back(PROG_RESET[i]);
+    for (int i = 0; i < 96; i++) begin
+      board[BOARD_FIELDS + i].push_back(32'(default_entry(i)));
+      board[BOARD_FIELDS + 96 + i].push_back(32'(default_entry(i)));
+    end
+    board_idle      = 1;
+    board_pending   = 1'b0;
+    board_unsure    = 1'b0;
+    board_commit_at = -1;
+  endfunction
+
+  // Both edges of either reset start a new epoch, and a request that spans
+  // two epochs met a reset. A core reset clears the registers.
+  function automatic void board_reset_event(bit core_low);
+    reset_epoch++;
+    if (core_low)
+      board_reset();
+  endfunction
+
+  function automatic bit board_met_reset(int epoch);
+    return epoch != reset_epoch || rst_n !== 1'b1 || s_axil_aresetn !== 1'b1;
+  endfunction
+
+  function automatic bit board_commit_flying();
+    foreach (flights[f])
+      if (flights[f].addr == COMMIT_ADDR)
+        return 1'b1;
+    return 1'b0;
+  endfunction
+
+  function automatic bit board_bank_known();
+    return !board_pending && !board_unsure && !board_commit_flying();
+  endfunction
+
+  // A programmed write answered OKAY shows that COMMIT read 0 when it was
+  // decoded, so a pending commit has switched the banks.
+  function automatic void board_commit_done();
+    if (!board_pending)
+      return;
+    board_pending   = 1'b0;
+    board_commit_at = cycle;
+    if (!board_unsure)
+      board_idle ^= 1;
+  endfunction
+
+  // Called once per write, when it is answered or when a reset drops it.
+  // `acted` is 1 when the write took effect, 0 when it did not and 2 when
+  // either is possible.
+  function automatic void board_write(logic [11:0] addr, logic [31:0] data, logic [3:0] strb, int acted);
+    logic [31:0] mask;
+    logic [31:0] merged;
+    logic [31:0] values[$];
+    int          keys[$];
+    if (acted == 0)
+      return;
+    if (addr == COMMIT_ADDR) begin
+      if (strb[0] && data[0]) begin
+        if (board_pending || acted == 2)
+          board_unsure = 1'b1;
+        board_pending   = 1'b1;
+        board_commit_at = cycle;
+      end
+      return;
+    end
+    mask = board_mask(addr);
+    if (mask == 0 || addr == ID_ADDR)
+      return;
+    if (addr != IRQ_ENABLE_ADDR && acted == 1)
+      board_commit_done();
+    if (board_table(addr) && !board_bank_known()) begin
+      keys.push_back(board_key(addr, 0));
+      keys.push_back(board_key(addr, 1));
+    end else begin
+      keys.push_back(board_key(addr, board_idle));
+    end
+    foreach (keys[k]) begin
+      values.delete();
+      foreach (board[keys[k]][i]) begin
+        merged = merge(board[keys[k]][i], data, strb) & mask;
+        if (addr == STRIPE_ADDR && acted == 1 && !valid_stripe(merged))
+          continue;
+        if (!board_has(values, merged))
+          values.push_back(merged);
+      end
+      if (values.size() == 0) begin
+        fail($sformatf("write %08x strobes %b to STRIPE answered OKAY, leaving %08x", data, strb, merged));
+        values.push_back(merged);
+      end
+      if (acted == 2 || keys.size() > 1)
+        foreach (board[keys[k]][i])
+          if (!board_has(values, board[keys[k]][i]))
+            values.push_back(board[keys[k]][i]);
+      board_before[keys[k]] = board[keys[k]];
+      board[keys[k]]        = values;
+      board_at[keys[k]]     = cycle;
+    end
+  endfunction
+
+  // Called once per read answered OKAY that met no reset.
+  function automatic void board_read(logic [11:0] addr, logic [31:0] data, longint accepted_at);
+    logic [31:0] mask;
+    logic [31:0] allowed[$];
+    int          keys[$];
+    bit          settled;
+    if (addr == COMMIT_ADDR || addr == STATUS_ADDR) begin
+      if (accepted_at <= board_commit_at || board_commit_flying())
+        return;
+      if (addr == COMMIT_ADDR && data[0] === 1'b0)
+        board_commit_done();
+      if (addr == COMMIT_ADDR && data[0] === 1'b1 && !board_pending) begin
+        board_pending = 1'b1;
+        board_unsure  = 1'b1;
+      end
+      if (addr == STATUS_ADDR && board_bank_known() && data[8] !== 1'(board_idle ^ 1))
+        fail($sformatf("STATUS.BANK %b after the last commit cleared, expected %0d", data[8], board_idle ^ 1));
+      if (addr == STATUS_ADDR && !board_pending && board_unsure) begin
+        board_idle   = data[8] ? 0 : 1;
+        board_unsure = 1'b0;
+      end
+      return;
+    end
+    mask = board_mask(addr);
+    if (mask == 0)
+      return;
+    if (board_table(addr) && !board_bank_known()) begin
+      keys.push_back(board_key(addr, 0));
+      keys.push_back(board_key(addr, 1));
+    end else begin
+      keys.push_back(board_key(addr, board_table(addr) ? board_idle : 0));
+    end
+    settled = keys.size() == 1;
+    foreach (keys[k]) begin
+      foreach (board[keys[k]][i])
+        if (!board_has(allowed, board[keys[k]][i]))
+          allowed.push_back(board[keys[k]][i]);
+      if (board_at[keys[k]] >= accepted_at) begin
+        settled = 1'b0;
+        foreach (board_before[keys[k]][i])
+          if (!board_has(allowed, board_before[keys[k]][i]))
+            allowed.push_back(board_before[keys[k]][i]);
+      end
+      foreach (flights[f])
+        if (flights[f].addr == addr) begin
+          settled = 1'b0;
+          foreach (board[keys[k]][i])
+            allowed.push_back(merge(board[keys[k]][i], flights[f].data, flights[f].strb) & mask);
+        end
+    end
+    if (board_has(allowed, data & mask)) begin
+      if (settled && allowed.size() > 1) begin
+        board[keys[0]].delete();
+        board[keys[0]].push_back(data & mask);
+      end
+      return;
+    end
+    fail($sformatf("read of %03x returned %08x, the scoreboard holds %08x%s", addr, data & mask, allowed[0],
+                   allowed.size() > 1 ? $sformatf(" and %0d more", allowed.size() - 1) : ""));
+  endfunction
 
   // ==========================================================================
   // AXI4-Lite master
@@ -624,6 +860,7 @@ module prs_tb;
     int  w_wait;
     int  waited;
     int  generation;
+    int  epoch;
     bit  aw_done;
     bit  w_done;
     axi_step();
@@ -640,6 +877,8 @@ module prs_tb;
     waited     = 0;
     last_write_accepted = -1;
     last_write_response = -1;
+    epoch = reset_epoch;
+    flights.push_back('{addr, data, strb});
 
     // address and data
     while (!(aw_done && w_done) && generation == axi_generation) begin
@@ -700,6 +939,11 @@ module prs_tb;
         break;
       end
     end
+    void'(flights.pop_front());
+    if (responded)
+      board_write(addr, data, strb, resp !== OKAY ? 0 : board_met_reset(epoch) ? 2 : 1);
+    else
+      board_write(addr, data, strb, aw_done && w_done ? 2 : 0);
     write_busy = 1'b0;
   endtask
 
@@ -708,6 +952,7 @@ module prs_tb;
     int ar_wait;
     int waited;
     int generation;
+    int epoch;
     bit ar_done;
     axi_step();
     while (read_busy || axi_low_run != 0)
@@ -722,6 +967,7 @@ module prs_tb;
     waited    = 0;
     last_read_accepted = -1;
     last_read_response = -1;
+    epoch = reset_epoch;
 
     while (!ar_done && generation == axi_generation) begin
       if (!s_axil_arvalid) begin
@@ -765,7 +1011,73 @@ module prs_tb;
         break;
       end
     end
+    if (responded && resp === OKAY && !board_met_reset(epoch))
+      board_read(addr, data, last_read_accepted);
     read_busy = 1'b0;
+  endtask
+
+  // The second write is offered as soon as the first is accepted, so the
+  // engine takes it at the earliest cycle that it allows, before or with the
+  // first response. The scoreboard and the reads that follow then show
+  // whether the first write was complete by then.
+  task automatic write_pair(input logic [11:0] first_addr, input logic [31:0] first_data,
+                            input logic [3:0] first_strb, input logic [11:0] second_addr,
+                            input logic [31:0] second_data, input logic [3:0] second_strb);
+    logic [11:0] addr [2];
+    logic [31:0] data [2];
+    logic [3:0]  strb [2];
+    int          aw_sent;
+    int          w_sent;
+    int          answered;
+    int          waited;
+    addr = '{first_addr, second_addr};
+    data = '{first_data, second_data};
+    strb = '{first_strb, second_strb};
+    axi_step();
+    while (write_busy || axi_low_run != 0)
+      axi_step();
+    write_busy = 1'b1;
+    for (int i = 0; i < 2; i++)
+      flights.push_back('{addr[i], data[i], strb[i]});
+    aw_sent  = 0;
+    w_sent   = 0;
+    answered = 0;
+    waited   = 0;
+    s_axil_awvalid = 1'b1;
+    s_axil_awaddr  = addr[0];
+    s_axil_wvalid  = 1'b1;
+    s_axil_wdata   = data[0];
+    s_axil_wstrb   = strb[0];
+    while (answered < 2 && waited < 2 * AXI_TIMEOUT) begin
+      axi_step();
+      waited++;
+      if (s_axil_awvalid && smp.aw_hs) begin
+        aw_sent++;
+        s_axil_awvalid = aw_sent < 2;
+        s_axil_awaddr  = aw_sent < 2 ? addr[1] : 12'($urandom);
+      end
+      if (s_axil_wvalid && smp.w_hs) begin
+        w_sent++;
+        s_axil_wvalid = w_sent < 2;
+        s_axil_wdata  = w_sent < 2 ? data[1] : $urandom;
+        s_axil_wstrb  = w_sent < 2 ? strb[1] : 4'($urandom);
+      end
+      if (smp.b_hs) begin
+        if (smp.bresp !== OKAY)
+          fail($sformatf("write %0d of a pair to %03x: response %b", answered, addr[answered], smp.bresp));
+        void'(flights.pop_front());
+        board_write(addr[answered], data[answered], strb[answered], smp.bresp === OKAY ? 1 : 0);
+        if (trace)
+          $display("trace cycle %0d: write %0d of a pair answered, %0d addresses and %0d data taken", cycle,
+                   answered, aw_sent, w_sent);
+        write_count++;
+        last_write_response = cycle;
+        answered++;
+      end
+    end
+    if (answered < 2)
+      fail($sformatf("write pair to %03x and %03x got %0d responses", addr[0], addr[1], answered));
+    write_busy = 1'b0;
   endtask
 
   // --------------------------------------------------------------------------
@@ -845,9 +1157,10 @@ module prs_tb;
   endtask
 
   // Writes what differs from the mirror, then commits.
-  task automatic program_config(input int config_index);
+  task automatic program_config(input int config_index, input bit poll = 1'b1);
     logic [31:0] value;
-    wait_commit_clear();
+    if (poll)
+      wait_commit_clear();
     for (int i = 0; i < PROGRAMMED && !abandon; i++) begin
       value = config_word(config_index, i);
       if (value != programmed[i]) begin
@@ -1295,6 +1608,17 @@ module prs_tb;
                  low_at, high_at, last_write_response);
       return value;
     end
+    // The engine still takes a handshake in the first cycles of rst_n, since
+    // the reset is registered. Such a write reaches the core after its reset
+    // and is served normally, so only its response tells which case it was.
+    if (last_write_accepted >= low_at) begin
+      if (resp === OKAY)
+        return value;
+      if (resp !== SLVERR)
+        fail($sformatf("write accepted at %0d during rst_n (%0d to %0d) responded %b", last_write_accepted, low_at,
+                       high_at, resp));
+      return reset_value;
+    end
     if (last_write_response < low_at && resp !== OKAY)
       fail($sformatf("write completed before rst_n responded %b", resp));
     if (last_write_response >= low_at + 8 && resp !== SLVERR)
@@ -1449,6 +1773,95 @@ module prs_tb;
     join
     wait_quiet();
     check_status();
+
+    // s7 on: new tables at every back-to-back start
+    fork
+      send_stripes(7, stripe_count() - 1);
+      commit_race(7, stripe_count() - 1);
+    join
+    wait_quiet();
+    check_status();
+  endtask
+
+  // Writes the entries that differ from the idle bank and then COMMIT, two
+  // at a time. The programmed fields are the same in every set of the race.
+  task automatic race_program(input int config_index);
+    logic [11:0] addr[$];
+    logic [31:0] data[$];
+    logic [31:0] value;
+    for (int i = 0; i < PROGRAMMED; i++)
+      if (config_word(config_index, i) != programmed[i])
+        fail($sformatf("configuration %0d changes register %03x in the race", config_index, PROG_ADDR[i]));
+    for (int i = 0; i < 96; i++) begin
+      value = config_word(config_index, PROGRAMMED + i);
+      if (value[8:0] != tables[active_bank ^ 1][i]) begin
+        addr.push_back(RING_ADDR + 12'(4 * i));
+        data.push_back(value);
+        tables[active_bank ^ 1][i] = value[8:0];
+      end
+    end
+    addr.push_back(COMMIT_ADDR);
+    data.push_back(32'h1);
+    for (int k = 0; k + 1 < addr.size(); k += 2)
+      write_pair(addr[k], data[k], 4'hf, addr[k + 1], data[k + 1], 4'hf);
+    if (addr.size() % 2 == 1)
+      write_reg(addr[addr.size() - 1], data[data.size() - 1]);
+    commit_pending   = 1'b1;
+    committed_config = config_index;
+    if (trace)
+      $display("trace cycle %0d: configuration %0d committed", cycle, config_index);
+  endtask
+
+  // The host polls COMMIT from each start on and writes the idle bank as
+  // soon as it reads 0. A start during the predecessor's flush holds COMMIT
+  // until the flush ends, because the flush still reads the old bank.
+  task automatic commit_race(input int first, input int last);
+    logic [31:0] data;
+    longint      hold_end;
+    longint      committed_at [MAX_STRIPES];
+    program_config(config_of(first));
+    committed_at[first]    = last_write_response;
+    config_ready_at[first] = cycle;
+    config_ready[first]    = 1'b1;
+    for (int s = first + 1; s <= last + 1 && !abandon; s++) begin
+      // the previous stripe took its commit and the bank written for it
+      wait_started(s - 1, 4);
+      if (committed_at[s - 1] >= started_at[s - 1])
+        fail($sformatf("COMMIT for stripe %0d answered at cycle %0d, not before its start at %0d", s - 1,
+                       committed_at[s - 1], started_at[s - 1]));
+      read_reg(STATUS_ADDR, data);
+      if (data[8] !== 1'(active_bank ^ 1))
+        fail($sformatf("stripe %0d started with STATUS.BANK %b, its tables are in bank %0d", s - 1, data[8],
+                       active_bank ^ 1));
+
+      hold_end = s - 1 > first ? last_pixel_at[s - 2] + FLUSH_ROWS * width_of(s - 2) : started_at[s - 1];
+      data = 32'h1;
+      for (int poll = 0; poll < 200 && data[0] !== 1'b0; poll++) begin
+        read_reg(COMMIT_ADDR, data);
+        if (data[0] === 1'b0 && last_read_response <= hold_end)
+          fail($sformatf("COMMIT read 0 at cycle %0d, before the hold for stripe %0d ended at %0d",
+                         last_read_response, s - 1, hold_end));
+        if (data[0] !== 1'b0 && last_read_accepted > hold_end + LATENCY + 16) begin
+          fail($sformatf("COMMIT still set at cycle %0d, the hold for stripe %0d ended at %0d",
+                         last_read_accepted, s - 1, hold_end));
+          break;
+        end
+      end
+      if (data[0] !== 1'b0)
+        break;
+      active_bank ^= 1;
+      commit_pending = 1'b0;
+      if (trace)
+        $display("trace cycle %0d: COMMIT read 0, %0d cycles after the hold for stripe %0d ended", cycle,
+                 cycle - hold_end, s - 1);
+      if (s > last)
+        break;
+
+      race_program(config_of(s));
+      committed_at[s]    = last_write_response;
+      config_ready_at[s] = cycle;
+      config_ready[s]    = 1'b1;
+    end
   endtask
 
   // --------------------------------------------------------------------------
@@ -1465,6 +1878,7 @@ module prs_tb;
     bit          responded;
     int          index;
     int          other;
+    int          field;
     logic [31:0] invalid_sizes [10] = '{32'h0010_0000, 32'h0010_0038, 32'h0010_0044, 32'h0010_0608,
                                         32'h0010_07f8, 32'h0000_0040, 32'h000c_0040, 32'h0012_0040,
                                         32'h0ffe_0040, 32'h0ffc_0601};
@@ -1539,6 +1953,8 @@ module prs_tb;
       write_reg(STRIPE_ADDR, invalid_sizes[i], 4'hf, SLVERR);
       expect_reg(STRIPE_ADDR, programmed[1], PROG_MASK[1], "invalid STRIPE,");
     end
+    write_reg(STRIPE_ADDR, 32'h0013_0000, 4'b0100, SLVERR);
+    expect_reg(STRIPE_ADDR, programmed[1], PROG_MASK[1], "STRIPE height 19 by strobe,");
     foreach (extreme_sizes[i]) begin
       write_reg(STRIPE_ADDR, extreme_sizes[i]);
       programmed[1] = extreme_sizes[i];
@@ -1557,6 +1973,35 @@ module prs_tb;
     expect_reg(IRQ_ENABLE_ADDR, irq_enable, 32'h7, "after unmapped writes,");
     for (int i = 0; i < 96; i += 7)
       expect_reg(RING_ADDR + 12'(4 * i), 32'(tables[active_bank ^ 1][i]), 32'h1ff, "after unmapped writes,");
+
+    // back-to-back writes: a byte of the entry just written, the other half
+    // of STRIPE, and a second entry or field
+    for (int n = 0; n < 12; n++) begin
+      index  = $urandom_range(0, 95);
+      value  = $urandom & 32'h1ff;
+      strb   = n % 2 == 0 ? 4'b0001 : 4'b0010;
+      data   = $urandom & 32'h1ff;
+      merged = merge(value, data, strb) & 32'h1ff;
+      write_pair(RING_ADDR + 12'(4 * index), value, 4'hf, RING_ADDR + 12'(4 * index), data, strb);
+      tables[active_bank ^ 1][index] = merged[8:0];
+      expect_reg(RING_ADDR + 12'(4 * index), merged, 32'h1ff, $sformatf("entry after a write and strobes %b,", strb));
+
+      value = 32'(8 * $urandom_range(8, 192));
+      data  = 32'(4 * $urandom_range(4, 1023)) << 16;
+      write_pair(STRIPE_ADDR, value, 4'b0011, STRIPE_ADDR, data, 4'b1100);
+      programmed[1] = (data | value) & PROG_MASK[1];
+      expect_reg(STRIPE_ADDR, programmed[1], PROG_MASK[1], "STRIPE written by halves,");
+
+      field = 2 + n % 2;
+      other = (index + $urandom_range(1, 95)) % 96;
+      value = random_field(field);
+      data  = $urandom & 32'h1ff;
+      write_pair(PROG_ADDR[field], value, 4'hf, RING_ADDR + 12'(4 * other), data, 4'hf);
+      programmed[field] = value;
+      tables[active_bank ^ 1][other] = data[8:0];
+      expect_reg(PROG_ADDR[field], value, PROG_MASK[field], "field before an entry,");
+      expect_reg(RING_ADDR + 12'(4 * other), data, 32'h1ff, "entry after a field,");
+    end
 
     // COMMIT is write-one-to-set
     write_reg(COMMIT_ADDR, 32'h0);
@@ -1800,6 +2245,8 @@ module prs_tb;
     bit     ar_done;
     bit     got_b;
     bit     got_r;
+    int     epoch;
+    longint read_accepted;
     axi_reset(length, now);
     write_busy = 1'b1;
     read_busy  = 1'b1;
@@ -1812,6 +2259,8 @@ module prs_tb;
     s_axil_arvalid = 1'b1;
     s_axil_araddr  = ID_ADDR;
     released = aclk_cycle + 1;
+    epoch    = reset_epoch;
+    flights.push_back('{IRQ_ENABLE_ADDR, irq_enable, 4'hf});
     aw_done  = 1'b0;
     w_done   = 1'b0;
     ar_done  = 1'b0;
@@ -1828,6 +2277,7 @@ module prs_tb;
       if (s_axil_arvalid && smp.ar_hs) begin
         ar_done = 1'b1;
         s_axil_arvalid = 1'b0;
+        read_accepted  = cycle;
       end
       if (prompt && aclk_cycle == released && (aw_done || w_done || ar_done))
         fail($sformatf("request offered as s_axil_aresetn ended taken without waiting (aw %b w %b ar %b)",
@@ -1844,15 +2294,23 @@ module prs_tb;
         got_b = 1'b1;
         if (smp.bresp !== OKAY)
           fail($sformatf("write right after s_axil_aresetn responded %b", smp.bresp));
+        void'(flights.pop_front());
+        board_write(IRQ_ENABLE_ADDR, irq_enable, 4'hf, smp.bresp !== OKAY ? 0 : board_met_reset(epoch) ? 2 : 1);
       end
       if (smp.r_hs) begin
         got_r = 1'b1;
         if (smp.rresp !== OKAY || smp.rdata !== ID_VALUE)
           fail($sformatf("read right after s_axil_aresetn returned %08x %b", smp.rdata, smp.rresp));
+        if (smp.rresp === OKAY && !board_met_reset(epoch))
+          board_read(ID_ADDR, smp.rdata, read_accepted);
       end
     end
     if (!(got_b && got_r))
       fail("no response to the requests offered right after s_axil_aresetn");
+    if (!got_b) begin
+      void'(flights.pop_front());
+      board_write(IRQ_ENABLE_ADDR, irq_enable, 4'hf, 2);
+    end
     write_busy = 1'b0;
     read_busy  = 1'b0;
   endtask
@@ -2100,6 +2558,7 @@ module prs_tb;
       config_ready_at[s] = 0;
     end
     reset_mirror();
+    board_reset();
     smp = '{default: '0};
 
     case (test_name)

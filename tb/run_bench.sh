@@ -6,7 +6,7 @@
 set -eu
 cd "$(dirname "$0")/.."
 
-build=build/tb
+build=${BENCH_BUILD:-build/tb}
 mkdir -p $build
 
 # RTL replaces the design's files, and NOBUILD reuses the last build.
@@ -17,12 +17,15 @@ period=$(python3 -c 'import json; print(json.load(open("design.json"))["clocks"]
 # Build
 # ----------------------------------------------------------------------------
 
+# The SRAM wrappers instantiate the kit's clock gate.
 if [ -z "${NOBUILD:-}" ]; then
+  scripts/sim_cells.sh $build/cells verilator || exit 1
   verilator --binary --timing --timescale 1ns/1ps -O1 -j 4 \
     -Wno-fatal -Wno-lint -Wno-style -Wno-UNOPTFLAT -Wno-MODDUP -Wno-ZERODLY \
     --x-initial unique --x-assign unique \
     --top-module prs_tb -Itb -Mdir $build/obj -o bench \
     tb/prs_tb_pkg.sv $rtl tb/fakeram_256x64.sv tb/fakeram_256x128.sv tb/prs_tb.sv \
+    $build/cells/asap7sc7p5t_SEQ_RVT_TT_220101_R.v tb/asap7_primitives.v \
     > $build/build.log 2>&1 || { grep -m 5 -A 3 '%Error' $build/build.log; exit 1; }
 fi
 
