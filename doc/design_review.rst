@@ -12,7 +12,10 @@ Duisburg-PRS Design Review
 The plan was reviewed before design work by working concrete cases through
 it. Each row below gives the failing case, its severity, the fix and the test
 or run that covers it. Rows R1 to R13 come from the review of the plan, rows
-S1 to S4 from a second reading of the plan against the requirements.
+S1 to S4 from a second reading of the plan against the requirements, and
+rows D1 to D4 from the review of the plan's revision after the first full
+pass (run 006). Row S5 is a case of the second reading that the table
+lacked.
 
 .. list-table:: Review findings.
    :header-rows: 1
@@ -146,3 +149,47 @@ S1 to S4 from a second reading of the plan against the requirements.
        (352.2 ps). Port hold against the neighbours' latency is not
        checked yet.
      - clock script and port hold at both corners, after the tree
+   * - S5
+     - A STRIPE height that is not a multiple of 4 would leave a partial
+       quarter row that no job completes.
+     - medium
+     - STRIPE writes with such a height are refused with SLVERR and leave
+       the register unchanged (interface 3).
+     - bench: registers runs write height 18 as a whole word and height 19
+       through the height's byte strobe alone
+   * - D1
+     - Stripes A and B arrive back to back with bank Y committed. If COMMIT
+       cleared at B's first pixel, a host that polls it and writes the idle
+       bank X for stripe C would change the weights of A's last quarter
+       rows, which are filtered during B's first rows.
+     - high
+     - COMMIT reads 1, and table and field writes are refused, until the
+       last section that uses the old bank has switched (S2).
+     - bench: the commit run's six back-to-back stripes, with the host
+       writing the idle bank and COMMIT as soon as COMMIT reads 0
+   * - D2
+     - With only a programmed and an active copy, the new MEAN_SHIFT field
+       of a stripe followed with no gap is applied to the predecessor's
+       last rows, or the successor runs with a value written for the
+       stripe after it.
+     - high
+     - The field has a copy in each stripe context up to the blend, like
+       every blend field, at about twelve flip-flops.
+     - bench of the changed revision: MEAN_SHIFT changed at every
+       back-to-back stripe start, and the ECO's instance count
+   * - D3
+     - A tree aimed at a mean of 300 ps sits 10 ps below the centre of the
+       270 to 350 ps window, so a spread of 76 ps that is within the skew
+       limit still falls under the floor.
+     - medium
+     - The trees aim at a mean of 310 ps at the slow corner, and each run
+       record gives the earliest and latest sink of each clock.
+     - clock script on every routed run
+   * - D4
+     - Chains stitched by clock gate before the gates are split into local
+       groups cross leaves of the tree again, so the hops need hold
+       buffers.
+     - low
+     - The gates are split right after global placement, and the chains
+       are then stitched group by group in the order of the split gates.
+     - hold-buffer count of the closure runs against run 006's 7,316

@@ -114,7 +114,8 @@ load_ff = 4
 [power]
 mode     = "func"
 workload = "test=workload"
-# Bump feed points on the M9 mesh, 50 um apart for each rail, written by
-# scripts/power_sources.tcl from the floorplan database.
-sources.VDD = [["M9", 8.280, 14.075], ["M9", 8.280, 64.075], ["M9", 8.280, 114.075], ["M9", 8.280, 164.075], ["M9", 8.280, 214.075], ["M9", 58.280, 14.075], ["M9", 58.280, 64.075], ["M9", 58.280, 114.075], ["M9", 58.280, 164.075], ["M9", 58.280, 214.075], ["M9", 108.280, 14.075], ["M9", 108.280, 64.075], ["M9", 108.280, 114.075], ["M9", 108.280, 164.075], ["M9", 108.280, 214.075], ["M9", 158.280, 14.075], ["M9", 158.280, 64.075], ["M9", 158.280, 114.075], ["M9", 158.280, 164.075], ["M9", 158.280, 214.075]]
-sources.VSS = [["M9", 30.080, 14.075], ["M9", 30.080, 64.075], ["M9", 30.080, 114.075], ["M9", 30.080, 164.075], ["M9", 30.080, 214.075], ["M9", 80.080, 14.075], ["M9", 80.080, 64.075], ["M9", 80.080, 114.075], ["M9", 80.080, 164.075], ["M9", 80.080, 214.075], ["M9", 130.080, 14.075], ["M9", 130.080, 64.075], ["M9", 130.080, 114.075], ["M9", 130.080, 164.075], ["M9", 130.080, 214.075], ["M9", 180.080, 14.075], ["M9", 180.080, 64.075], ["M9", 180.080, 114.075], ["M9", 180.080, 164.075], ["M9", 180.080, 214.075]]
+# Feed points at the M8/M9 strap crossings under each 16 um bump pad, one
+# bump per rail every 50 um, written by scripts/power_sources.tcl from the
+# floorplan database.
+sources.VDD = [["M9", 101.080, 107.080], ["M9", 101.080, 11.080], ["M9", 101.080, 113.080], ["M9", 101.080, 119.080], ["M9", 101.080, 161.080], ["M9", 101.080, 167.080], ["M9", 101.080, 17.080], ["M9", 101.080, 209.080], ["M9", 101.080, 215.080], ["M9", 101.080, 221.080], ["M9", 101.080, 59.080], ["M9", 101.080, 65.080], ["M9", 101.080, 71.080], ["M9", 107.080, 107.080], ["M9", 107.080, 11.080], ["M9", 107.080, 113.080], ["M9", 107.080, 119.080], ["M9", 107.080, 161.080], ["M9", 107.080, 167.080], ["M9", 107.080, 17.080], ["M9", 107.080, 209.080], ["M9", 107.080, 215.080], ["M9", 107.080, 221.080], ["M9", 107.080, 59.080], ["M9", 107.080, 65.080], ["M9", 107.080, 71.080], ["M9", 11.080, 107.080], ["M9", 11.080, 11.080], ["M9", 11.080, 113.080], ["M9", 11.080, 119.080], ["M9", 11.080, 161.080], ["M9", 11.080, 167.080], ["M9", 11.080, 17.080], ["M9", 11.080, 209.080], ["M9", 11.080, 215.080], ["M9", 11.080, 221.080], ["M9", 11.080, 59.080], ["M9", 11.080, 65.080], ["M9", 11.080, 71.080], ["M9", 149.080, 107.080], ["M9", 149.080, 11.080], ["M9", 149.080, 113.080], ["M9", 149.080, 119.080], ["M9", 149.080, 161.080], ["M9", 149.080, 167.080], ["M9", 149.080, 17.080], ["M9", 149.080, 209.080], ["M9", 149.080, 215.080], ["M9", 149.080, 221.080], ["M9", 149.080, 59.080], ["M9", 149.080, 65.080], ["M9", 149.080, 71.080], ["M9", 155.080, 107.080], ["M9", 155.080, 11.080], ["M9", 155.080, 113.080], ["M9", 155.080, 119.080], ["M9", 155.080, 161.080], ["M9", 155.080, 167.080], ["M9", 155.080, 17.080], ["M9", 155.080, 209.080], ["M9", 155.080, 215.080], ["M9", 155.080, 221.080], ["M9", 155.080, 59.080], ["M9", 155.080, 65.080], ["M9", 155.080, 71.080], ["M9", 161.080, 107.080], ["M9", 161.080, 11.080], ["M9", 161.080, 113.080], ["M9", 161.080, 119.080], ["M9", 161.080, 161.080], ["M9", 161.080, 167.080], ["M9", 161.080, 17.080], ["M9", 161.080, 209.080], ["M9", 161.080, 215.080], ["M9", 161.080, 221.080], ["M9", 161.080, 59.080], ["M9", 161.080, 65.080], ["M9", 161.080, 71.080], ["M9", 47.080, 107.080], ["M9", 47.080, 11.080], ["M9", 47.080, 113.080], ["M9", 47.080, 119.080], ["M9", 47.080, 161.080], ["M9", 47.080, 167.080], ["M9", 47.080, 17.080], ["M9", 47.080, 209.080], ["M9", 47.080, 215.080], ["M9", 47.080, 221.080], ["M9", 47.080, 59.080], ["M9", 47.080, 65.080], ["M9", 47.080, 71.080], ["M9", 5.080, 107.080], ["M9", 5.080, 11.080], ["M9", 5.080, 113.080], ["M9", 5.080, 119.080], ["M9", 5.080, 161.080], ["M9", 5.080, 167.080], ["M9", 5.080, 17.080], ["M9", 5.080, 209.080], ["M9", 5.080, 215.080], ["M9", 5.080, 221.080], ["M9", 5.080, 59.080], ["M9", 5.080, 65.080], ["M9", 5.080, 71.080], ["M9", 53.080, 107.080], ["M9", 53.080, 11.080], ["M9", 53.080, 113.080], ["M9", 53.080, 119.080], ["M9", 53.080, 161.080], ["M9", 53.080, 167.080], ["M9", 53.080, 17.080], ["M9", 53.080, 209.080], ["M9", 53.080, 215.080], ["M9", 53.080, 221.080], ["M9", 53.080, 59.080], ["M9", 53.080, 65.080], ["M9", 53.080, 71.080], ["M9", 59.080, 107.080], ["M9", 59.080, 11.080], ["M9", 59.080, 113.080], ["M9", 59.080, 119.080], ["M9", 59.080, 161.080], ["M9", 59.080, 167.080], ["M9", 59.080, 17.080], ["M9", 59.080, 209.080], ["M9", 59.080, 215.080], ["M9", 59.080, 221.080], ["M9", 59.080, 59.080], ["M9", 59.080, 65.080], ["M9", 59.080, 71.080]]
+sources.VSS = [["M9", 122.080, 110.080], ["M9", 122.080, 116.080], ["M9", 122.080, 14.080], ["M9", 122.080, 158.080], ["M9", 122.080, 164.080], ["M9", 122.080, 170.080], ["M9", 122.080, 20.080], ["M9", 122.080, 206.080], ["M9", 122.080, 212.080], ["M9", 122.080, 218.080], ["M9", 122.080, 56.080], ["M9", 122.080, 62.080], ["M9", 122.080, 68.080], ["M9", 122.080, 8.080], ["M9", 128.080, 110.080], ["M9", 128.080, 116.080], ["M9", 128.080, 14.080], ["M9", 128.080, 158.080], ["M9", 128.080, 164.080], ["M9", 128.080, 170.080], ["M9", 128.080, 20.080], ["M9", 128.080, 206.080], ["M9", 128.080, 212.080], ["M9", 128.080, 218.080], ["M9", 128.080, 56.080], ["M9", 128.080, 62.080], ["M9", 128.080, 68.080], ["M9", 128.080, 8.080], ["M9", 134.080, 110.080], ["M9", 134.080, 116.080], ["M9", 134.080, 14.080], ["M9", 134.080, 158.080], ["M9", 134.080, 164.080], ["M9", 134.080, 170.080], ["M9", 134.080, 20.080], ["M9", 134.080, 206.080], ["M9", 134.080, 212.080], ["M9", 134.080, 218.080], ["M9", 134.080, 56.080], ["M9", 134.080, 62.080], ["M9", 134.080, 68.080], ["M9", 134.080, 8.080], ["M9", 176.080, 110.080], ["M9", 176.080, 116.080], ["M9", 176.080, 14.080], ["M9", 176.080, 158.080], ["M9", 176.080, 164.080], ["M9", 176.080, 170.080], ["M9", 176.080, 20.080], ["M9", 176.080, 206.080], ["M9", 176.080, 212.080], ["M9", 176.080, 218.080], ["M9", 176.080, 56.080], ["M9", 176.080, 62.080], ["M9", 176.080, 68.080], ["M9", 176.080, 8.080], ["M9", 26.080, 110.080], ["M9", 26.080, 116.080], ["M9", 26.080, 14.080], ["M9", 26.080, 158.080], ["M9", 26.080, 164.080], ["M9", 26.080, 170.080], ["M9", 26.080, 20.080], ["M9", 26.080, 206.080], ["M9", 26.080, 212.080], ["M9", 26.080, 218.080], ["M9", 26.080, 56.080], ["M9", 26.080, 62.080], ["M9", 26.080, 68.080], ["M9", 26.080, 8.080], ["M9", 32.080, 110.080], ["M9", 32.080, 116.080], ["M9", 32.080, 14.080], ["M9", 32.080, 158.080], ["M9", 32.080, 164.080], ["M9", 32.080, 170.080], ["M9", 32.080, 20.080], ["M9", 32.080, 206.080], ["M9", 32.080, 212.080], ["M9", 32.080, 218.080], ["M9", 32.080, 56.080], ["M9", 32.080, 62.080], ["M9", 32.080, 68.080], ["M9", 32.080, 8.080], ["M9", 74.080, 110.080], ["M9", 74.080, 116.080], ["M9", 74.080, 14.080], ["M9", 74.080, 158.080], ["M9", 74.080, 164.080], ["M9", 74.080, 170.080], ["M9", 74.080, 20.080], ["M9", 74.080, 206.080], ["M9", 74.080, 212.080], ["M9", 74.080, 218.080], ["M9", 74.080, 56.080], ["M9", 74.080, 62.080], ["M9", 74.080, 68.080], ["M9", 74.080, 8.080], ["M9", 80.080, 110.080], ["M9", 80.080, 116.080], ["M9", 80.080, 14.080], ["M9", 80.080, 158.080], ["M9", 80.080, 164.080], ["M9", 80.080, 170.080], ["M9", 80.080, 20.080], ["M9", 80.080, 206.080], ["M9", 80.080, 212.080], ["M9", 80.080, 218.080], ["M9", 80.080, 56.080], ["M9", 80.080, 62.080], ["M9", 80.080, 68.080], ["M9", 80.080, 8.080], ["M9", 86.080, 110.080], ["M9", 86.080, 116.080], ["M9", 86.080, 14.080], ["M9", 86.080, 158.080], ["M9", 86.080, 164.080], ["M9", 86.080, 170.080], ["M9", 86.080, 20.080], ["M9", 86.080, 206.080], ["M9", 86.080, 212.080], ["M9", 86.080, 218.080], ["M9", 86.080, 56.080], ["M9", 86.080, 62.080], ["M9", 86.080, 68.080], ["M9", 86.080, 8.080]]
