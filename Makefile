@@ -334,10 +334,59 @@ function:
 	$(SIGNOFF) run signoff/prs_top.toml --only lock,design,bench,mutants,coverage --out $(SIGNOFF_OUT)/function
 
 # ============================================================================
+# Functional change
+# ============================================================================
+
+# The change is applied to a copy, so that the base revision rebuilds as it
+# was frozen. Context lines must match exactly (no fuzz), because a patch
+# that is moved by fuzz onto changed code can compile and be wrong.
+ECO_DIR   = build/eco
+ECO_PATCH = eco/mean_threshold.patch
+
+.PHONY: eco-patch eco-cases eco-bench eco-synth
+
+eco-patch:
+	rm -rf $(ECO_DIR)/rtl $(ECO_DIR)/tb
+	mkdir -p $(ECO_DIR)
+	cp -rp rtl tb $(ECO_DIR)/
+	patch -d $(ECO_DIR) -p1 -s --fuzz=0 --dry-run < $(ECO_PATCH) || \
+	  { echo "eco-patch: FAIL $(ECO_PATCH) does not apply to rtl/ and tb/"; exit 1; }
+	patch -d $(ECO_DIR) -p1 -s --fuzz=0 --no-backup-if-mismatch < $(ECO_PATCH)
+	python3 eco/design_json.py > $(ECO_DIR)/design.json
+
+eco-cases:
+	python3 tb/gen_eco_cases.py
+
+eco-bench: eco-patch
+	DESIGN=$(ECO_DIR)/design.json BENCH_BUILD=$(ECO_DIR)/bench tb/run_bench.sh > $(ECO_DIR)/bench.txt; \
+	  status=$$?; cat $(ECO_DIR)/bench.txt; \
+	  test $$status -eq 0 && ! grep -qw FAIL $(ECO_DIR)/bench.txt
+
+# The netlist that the ECO on the base database is proved against
+eco-synth: RUN = eco
+eco-synth: NUM_CORES = 4
+eco-synth: eco-patch
+	rm -rf $(RUN_DIR)/rtl
+	mkdir -p $(RUN_DIR)/rtl
+	cp -p $(ECO_DIR)/rtl/*.sv $(RUN_DIR)/rtl/
+	rm -f $(RESULTS)/$(SYNTH_FIRST)
+	$(ORFS) synth
+
+# ============================================================================
 # Continuous integration
 # ============================================================================
 
-ci: model-test function place check-floorplan check-floorplan-test ci-four-state early
+# The function checks and the flow through placement share nothing, so
+# they run side by side.
+.PHONY: ci ci-function ci-flow
+ci:
+	$(MAKE) --no-print-directory -j2 ci-function ci-flow
+
+ci-function: model-test function
+
+ci-flow:
+	$(MAKE) --no-print-directory place
+	$(MAKE) --no-print-directory check-floorplan check-floorplan-test ci-four-state early
 
 # The four-state check on the synthesized netlist, with its failing case
 .PHONY: ci-four-state
