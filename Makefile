@@ -21,10 +21,11 @@ STAMPS     = $(RUN_DIR)/stamps
 NUM_CORES  = 8
 
 # The platform overwrites the design's DONT_USE_CELLS, so the list is given
-# on the command line. DFFHQx4 has no scan twin.
+# on the command line. ORFS runs serially, since its stage rules race under
+# a parallel make. DFFHQx4 has no scan twin.
 DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
 
-ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+ORFS = $(MAKE) --no-print-directory -j1 -f $(FLOW_HOME)/Makefile \
   FLOW_HOME=$(FLOW_HOME) \
   DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
   WORK_HOME=$(CURDIR)/$(RUN_DIR) \
