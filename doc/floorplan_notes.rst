@@ -9,8 +9,13 @@ Duisburg-PRS Floorplan Notes
 1. Floorplan
 ============
 
-The 21 macros stand in two tiers of 84 um, flush with the north and south
-core edges, with a horizontal waist of logic between them. Every fakeram has
+The 21 macros stand in two tiers of 84.24 um, flush with the north and
+south core edges, with a horizontal waist of logic between them. The two
+line SRAMs of a stack stand 0.240 um (five M4 tracks, ``PRS_STACK_GAP``)
+apart, because the router could not reach the lowest pin of the upper
+macro past the obstruction of the lower one when they abutted (eight M4
+spacing markers in run 006). The gap adds to each tier and is taken from
+the waist. Every fakeram has
 all its pins on one vertical M4 edge, with address, control and clock at the
 top of that edge in R0. The west macro of a pair faces east and the east one
 faces west. The north tier is flipped (R180 and MX), so the address end of
@@ -208,18 +213,24 @@ flow's own analysis only.
 
 Every flip-flop is swapped for an SDFH of the same drive and threshold after
 floorplan, keeping its name, and each clock gate takes ``scan_en`` on its test
-enable. The chains are stitched by location after global placement, one set
-per clock, as shown in the following table.
+enable. The clock gates are split into local groups right after global
+placement (section 5), and the chains are then stitched one set per clock,
+with the flip-flops of one split gate kept together, as shown in the
+following table.
 
-=======  ===============  ==============================================
+=======  ===============  ==================================================
 Chains   Clock            Order
-=======  ===============  ==============================================
-0 to 6   ``clk``          vertical stripes of equal count, west to east
+=======  ===============  ==================================================
+0 to 6   ``clk``          vertical stripes of gate groups, about equal count
 7        ``s_axil_aclk``  one stripe over the whole register domain
-=======  ===============  ==============================================
+=======  ===============  ==================================================
 
 Each chain runs north through the west half of its stripe and back south
-through the east half, so it starts and ends near the scan pins. ASAP7 scan
+through the east half, so it starts and ends near the scan pins. Most hops
+therefore share a leaf of the tree and need no hold buffer (1,709 hold
+buffers in run 008 against 7,316 in run 006). Each scan input passes a
+BUFx2 port buffer and an HB4xp67 delay cell before the first flip-flop, and
+each scan output leaves through a BUFx2 port buffer. ASAP7 scan
 flip-flops have only QN and the SI of each stage takes the QN of the one
 before, so the data inverts at every stage of a chain.
 
@@ -248,8 +259,13 @@ Ports                                 Clock             Input max   Output max
 Every minimum delay is 0. All delays count from the mean clock arrival at the
 registers (``at_mean_arrival``). In the functional mode ``scan_en`` is held
 low by case analysis. The flow's own constraints (``flow/prs_top.sdc``) leave
-``scan_en`` free so that the shift paths get hold repair, and add 100 ps of
-setup uncertainty until the clock tree is built.
+``scan_en`` free so that the shift paths get hold repair, drop the setup
+paths from ``scan_en``, which is static in functional operation and shifts
+at 10 ns, and add 100 ps of setup uncertainty until the clock tree is
+built. The repair stage on the routed database reads ``flow/repair.sdc``,
+which moves every minimum port delay by 40 ps, so that port hold holds
+against a neighbour at either end of the 270 to 350 ps window (review S4,
+checked by ``scripts/check_port_hold.tcl``).
 
 5. Clock tree
 =============
@@ -258,27 +274,31 @@ Synthesis gives one ICG to each enable, 305 in all, and some of them gate
 over 250 flip-flops spread across the waist. The stock tree builder treats
 gates as macro sinks and builds a second tree below each one, which gave a
 mean insertion delay of 482 ps and a spread of 113 ps at the slow corner.
-The tree is therefore built in the following steps (``flow/cts_pre.tcl``,
-``flow/clock_gates.tcl``, ``flow/clock_branches.tcl`` and ``flow/cts.tcl``).
+The tree is therefore built in the following steps (``flow/clock_gates.tcl``
+after global placement, then ``flow/cts_pre.tcl``, ``flow/clock_branches.tcl``
+and ``flow/cts.tcl``).
 
 1. Each clock gate is cloned until every copy drives at most 12 flip-flops
    whose box measures at most 20 um in width plus height. The copies are
-   ICGx2 SLVT and drive their flip-flops directly.
-2. The SRAM clock pins are taken off the net, so that the builder does not
-   put them on a macro tree of their own.
-3. Trees are built on the two root nets only, with SLVT BUFx16f, BUFx12 and
+   ICGx2 SLVT and drive their flip-flops directly. The gate of each SRAM
+   wrapper becomes an ICGx5 SLVT, for the 25 fF macro clock pin, and
+   stands outside the macro beside that pin.
+2. Trees are built on the two root nets only, with SLVT BUFx16f, BUFx12 and
    BUFx6f and clock wires estimated on M5. The gates are sinks of the tree.
-4. The builder stops its H-tree at regions of 15 clusters and drives the
+3. The builder stops its H-tree at regions of 15 clusters and drives the
    last level as one star of up to 17 leaf buffers, whose far leaves saw
    110 ps of wire. Every tree net with more than 8 buffer loads is split
    into local groups of at most 8 behind an SLVT BUFx16f each.
-5. Each SRAM clock pin joins the nearest leaf net of the ungated tree.
-6. Each clock pin gets a BUFx12 SLVT beside it, which takes the root wire
+4. Each SRAM gate is moved from its leaf net to the input net of its leaf
+   buffer. The fakeram view has 50 ps of hold time on every input, and
+   with the gate on the leaf the macro pin arrived one gate delay after
+   the flip-flops that launch its inputs (run 007: 10,971 hold buffers).
+5. Each clock pin gets a BUFx12 SLVT beside it, which takes the root wire
    off the outside driver. BUFx2 delay buffers are then added between the
    pin and that buffer until the mean arrival at the slow corner reaches
    310 ps for ``clk`` and the mean of ``clk`` for ``s_axil_aclk``.
-7. The constraints are read again on the built tree, and setup and hold are
-   repaired at both corners.
+6. The constraints are read again on the built tree, and setup and hold are
+   repaired at both corners, with the kit's hold buffers allowed.
 
 Gated flip-flops sit one gate deeper than free ones, which accounts for
 most of the remaining spread. The target of 310 ps is the middle of the
