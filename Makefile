@@ -358,10 +358,10 @@ eco-patch:
 eco-cases:
 	python3 tb/gen_eco_cases.py
 
+# Every run of the changed revision, as CI runs the base bench. For the
+# time of each run: DESIGN=$(ECO_DIR)/design.json tb/run_bench.sh
 eco-bench: eco-patch
-	DESIGN=$(ECO_DIR)/design.json BENCH_BUILD=$(ECO_DIR)/bench tb/run_bench.sh > $(ECO_DIR)/bench.txt; \
-	  status=$$?; cat $(ECO_DIR)/bench.txt; \
-	  test $$status -eq 0 && ! grep -qw FAIL $(ECO_DIR)/bench.txt
+	$(SIGNOFF) run signoff/prs_top_eco.toml --only lock,design,bench --out $(SIGNOFF_OUT)/eco-bench
 
 # The netlist that the ECO on the base database is proved against
 eco-synth: RUN = eco
@@ -383,7 +383,7 @@ eco-synth: eco-patch
 ci:
 	$(MAKE) --no-print-directory -j2 ci-function ci-flow
 
-ci-function: model-test function
+ci-function: model-test function eco-bench
 
 ci-flow:
 	$(MAKE) --no-print-directory place

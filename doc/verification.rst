@@ -226,8 +226,8 @@ input rows up to r + 13.
 
 ``tb/run_bench.sh`` builds the testbench with Verilator under ``build/tb``,
 or under ``$BENCH_BUILD`` when it is set, and makes every run of the bench
-entry in ``design.json``, or the runs given as arguments, printing the
-result and time of each. ``+trace`` prints stripe
+entry in ``design.json`` (or in the file that ``$DESIGN`` names), or the runs
+given as arguments, printing the result and time of each. ``+trace`` prints stripe
 starts, commits and resets. ``tb/gen_cases.py`` rewrites ``tests/cases/``
 and must be run after a change of the model or of a case.
 
@@ -401,3 +401,137 @@ which only bits 16 and up are kept. Over every value of the 14-bit sum the
 low 16 bits of sum x 7282 + 32768 are at least 1,822 for odd sums, so the
 borrow never reaches bit 16 and the mutant equals the design. No test can
 catch it, and it is listed rather than answered.
+
+8. Changed revision
+===================
+
+The changed revision adds the mean term of specification section 8 and the
+field MEAN_SHIFT (SHIFTS[10:8]). Its RTL and testbench changes are kept in
+``eco/mean_threshold.patch``. ``make eco-patch`` copies ``rtl/`` and ``tb/``
+to ``build/eco``, applies the patch with no fuzz and fails when any hunk
+does not apply, so the base revision always builds from its own sources.
+It then writes ``build/eco/design.json`` with ``eco/design_json.py``.
+``make eco-bench`` runs the sign-off checks lock, design and bench on
+``signoff/prs_top_eco.toml``, as CI does for the base revision.
+``tb/run_bench.sh`` with ``DESIGN=build/eco/design.json`` gives the time of
+each run.
+``make eco-cases`` rewrites ``tests/cases/eco`` and must be run after a
+change of the model or of a case. ``make eco-synth`` synthesizes the
+patched RTL with the flow settings of the base revision into
+``build/flow/eco``, which gives the netlist that the ECO is proved against.
+
+8.1 Design description
+----------------------
+
+The changed revision has a design description of its own, because the
+description names the RTL and testbench files, the case folder and at most
+twelve runs, and the base one already holds twelve. The file is generated
+from ``design.json``, so that both revisions keep the same clocks, resets,
+macros and flow settings, and only the files, the data folder
+(``tests/cases/eco``) and the runs differ. ``signoff/prs_top_eco.toml``
+reads it.
+
+8.2 Testbench changes
+---------------------
+
+The patched testbench reads its cases from ``tests/cases/eco``. SHIFTS
+has the mask 0x777 in the scoreboard and in the register mirror, so every
+read of SHIFTS checks MEAN_SHIFT. The registers run writes 0xFFFF to SHIFTS
+and reads 0x777 back, then writes MEAN_SHIFT alone through byte strobe 1.
+Image kind 4 is a highlight: luma from 697 to 1,015 in steps of 5 along
+rows and columns, one pixel in 32 a pore whose depth is spread from 2 to
+480 on a log scale, and mask 200 to 231.
+
+``tb/gen_eco_cases.py`` writes the cases again with the model of the
+changed revision. Every register set but the reset one gets a MEAN_SHIFT
+from 1 to 7, and sets with equal registers keep equal values, so the commit
+race still changes the tables alone. The run ``mean_shift`` is added. The
+generator refuses it when a stripe changes in fewer than 32 output pixels
+with the value of the stripe before or after it, or when output rows 0 and
+1 of the stripe after the core reset change in fewer than 32 pixels with
+any value from 1 to 7.
+
+The following table gives the runs of the changed revision.
+
+.. list-table:: Runs of the changed revision.
+   :header-rows: 1
+   :widths: 30 48 22
+
+   * - plusargs
+     - content
+     - cover
+   * - ``+test=workload`` to ``+test=random``, ``+test=reset_core``,
+       ``+test=reset_axi``, ``+test=reset_both``
+     - As in section 3, with the expected outputs of the changed revision
+       and MEAN_SHIFT set with the other fields.
+     - spec 8
+   * - ``+test=registers +ready=N``, N = 0 and 2
+     - As in section 3, with MEAN_SHIFT read back and written by its byte
+       strobe. N = 1 is left out, because the patch does not change the
+       AXI4-Lite engine.
+     - spec 8
+   * - ``+test=mean_shift``
+     - Reset value of SHIFTS. Ten highlight stripes of 128 x 16 with
+       MEAN_SHIFT 0, 7, 1, 6, 2, 5, 3, 4, 4 and 1, the first eight with a
+       new value at every start and back to back from the second on. The
+       host writes 1 without a commit during the flush of the eighth, reads
+       it back, and the ninth stripe keeps 4. The tenth takes 1 by a commit
+       alone. After a core reset a highlight stripe on the reset registers
+       (1,536 wide, 16 rows sent) shows the reset value 0.
+     - spec 8, D2
+
+8.3 Results
+-----------
+
+All twelve runs pass on the patched RTL. In ``make eco-bench`` they take
+4.9 s, and the bench check with its build 92 s. The following table gives
+the run that the base revision does not have.
+
+.. list-table:: Run of the changed revision alone.
+   :header-rows: 1
+   :widths: 30 18 18 18 16
+
+   * - run
+     - cycles of clk
+     - pixels checked
+     - AXI4-Lite transfers
+     - seconds
+   * - mean_shift
+     - 47,455
+     - 23,552
+     - 827
+     - 0.3
+
+8.4 Checks shown failing
+------------------------
+
+The run ``mean_shift`` was made on a copy of the patched RTL with faults
+that plusargs of the copy switch on, built as in section 5.1. The copy is
+not kept, and the run passes on it with no fault switched on. The
+following table gives each fault and the first failing line.
+
+.. list-table:: Faults of the changed revision and the lines that find them.
+   :header-rows: 1
+   :widths: 40 60
+
+   * - fault
+     - failing line
+   * - the detail test reads the active copy, with no output-context copy
+       and no copy in ``u_blend`` (review D2)
+     - ``stripe 0 pixel (1, 125): expected 306 ... seen 309``
+   * - the detail test reads the programmed copy
+     - ``stripe 0 pixel (0, 11): expected 347 ... seen 34c``
+   * - the active and output-context copies reset to 4
+     - ``stripe 10 pixel (0, 91): expected 2e8 ... seen 2e9``
+   * - the threshold takes the mean one stage early
+     - ``stripe 2 pixel (0, 35): expected 336 ... seen 332``
+   * - the write of SHIFTS clears MEAN_SHIFT bit 0
+     - ``stripe 1 pixel (0, 69): expected 327 ... seen 323``, and in
+       ``registers +ready=0`` ``read of 024 returned 00000205, the
+       scoreboard holds 00000305``
+
+The output-context copy alone cannot be seen at the ports. ``u_blend``
+loads its own copy in the first output slot of a stripe, when the active
+and output-context copies are equal, so a design that reads the active copy
+there passes every run. The same holds for the other blend fields.
+

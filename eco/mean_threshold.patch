@@ -1,6 +1,5 @@
-diff -ru a/rtl/prs_blend.sv b/rtl/prs_blend.sv
---- a/rtl/prs_blend.sv	2026-12-23 15:49:01.132395884 +0000
-+++ b/rtl/prs_blend.sv	2026-12-23 16:02:10.454408718 +0000
+--- a/rtl/prs_blend.sv
++++ b/rtl/prs_blend.sv
 @@ -19,6 +19,7 @@
    input  logic [8:0]    out_strength,
    input  logic [15:0]   out_var_thresh,
@@ -28,7 +27,7 @@ diff -ru a/rtl/prs_blend.sv b/rtl/prs_blend.sv
      end
    end
  
-+  // The threshold rises with the local mean, so pores in highlights survive.
++  // mean term of the detail threshold
 +  always_ff @(posedge clk) begin
 +    if (slot_valid[8]) begin
 +      mean_s9 <= sum1_s8[12:3];
@@ -47,9 +46,8 @@ diff -ru a/rtl/prs_blend.sv b/rtl/prs_blend.sv
        band_s11 <= band_s10;
        luma_s11 <= luma_s10;
      end
-diff -ru a/rtl/prs_regs.sv b/rtl/prs_regs.sv
---- a/rtl/prs_regs.sv	2026-12-23 15:49:01.132042183 +0000
-+++ b/rtl/prs_regs.sv	2026-12-23 15:49:01.329052112 +0000
+--- a/rtl/prs_regs.sv
++++ b/rtl/prs_regs.sv
 @@ -39,6 +39,7 @@
    output logic [15:0]  prog_eps,
    output logic [2:0]   prog_range_shift,
@@ -58,25 +56,25 @@ diff -ru a/rtl/prs_regs.sv b/rtl/prs_regs.sv
    output logic [863:0] ring_table0,
    output logic [863:0] ring_table1,
  
-@@ -307,6 +308,7 @@
+@@ -330,6 +331,7 @@
        prog_eps         <= 16'd1296;
        prog_range_shift <= 3'd2;
        prog_gain_shift  <= 3'd2;
 +      prog_mean_shift  <= 3'd0;
        irq_enable       <= 3'd0;
-     end else if (wr_do && wr_ok) begin
-       case (wr_addr)
-@@ -350,6 +352,9 @@
-           if (wr_strb[0]) begin
-             prog_gain_shift <= wr_data[6:4];
+     end else if (wr_apply && wr_ok_q) begin
+       case (wr_addr_core)
+@@ -373,6 +375,9 @@
+           if (wr_strb_core[0]) begin
+             prog_gain_shift <= wr_data_core[6:4];
            end
-+          if (wr_strb[1]) begin
-+            prog_mean_shift <= wr_data[10:8];
++          if (wr_strb_core[1]) begin
++            prog_mean_shift <= wr_data_core[10:8];
 +          end
          end
          ADDR_IRQ_ENABLE: begin
-           if (wr_strb[0]) begin
-@@ -458,7 +463,7 @@
+           if (wr_strb_core[0]) begin
+@@ -511,7 +516,7 @@
        ADDR_STRENGTH:   rd_word = {23'd0, prog_strength};
        ADDR_VAR_THRESH: rd_word = {16'd0, prog_var_thresh};
        ADDR_EPS:        rd_word = {16'd0, prog_eps};
@@ -85,9 +83,8 @@ diff -ru a/rtl/prs_regs.sv b/rtl/prs_regs.sv
        default: begin
          rd_ok   = rd_table;
          rd_word = rd_table ? {23'd0, active_bank ? bank0[rd_index] : bank1[rd_index]} : 32'd0;
-diff -ru a/rtl/prs_stripe_seq.sv b/rtl/prs_stripe_seq.sv
---- a/rtl/prs_stripe_seq.sv	2026-12-23 15:49:01.131986155 +0000
-+++ b/rtl/prs_stripe_seq.sv	2026-12-23 15:49:01.329498261 +0000
+--- a/rtl/prs_stripe_seq.sv
++++ b/rtl/prs_stripe_seq.sv
 @@ -23,6 +23,7 @@
    input  logic [15:0] prog_eps,
    input  logic [2:0]  prog_range_shift,
@@ -160,9 +157,8 @@ diff -ru a/rtl/prs_stripe_seq.sv b/rtl/prs_stripe_seq.sv
  
    // ==========================================================================
    // Job start
-diff -ru a/rtl/prs_top.sv b/rtl/prs_top.sv
---- a/rtl/prs_top.sv	2026-12-23 15:49:01.132453885 +0000
-+++ b/rtl/prs_top.sv	2026-12-23 15:49:01.329791028 +0000
+--- a/rtl/prs_top.sv
++++ b/rtl/prs_top.sv
 @@ -106,6 +106,7 @@
    logic [15:0]  prog_eps;
    logic [2:0]   prog_range_shift;
@@ -203,7 +199,7 @@ diff -ru a/rtl/prs_top.sv b/rtl/prs_top.sv
      .job_start        (job_start),
      .job_arrival      (job_arrival),
      .job_row          (job_row),
-@@ -476,6 +481,7 @@
+@@ -480,6 +485,7 @@
      .out_strength   (out_strength),
      .out_var_thresh (out_var_thresh),
      .out_gain_shift (out_gain_shift),
@@ -211,3 +207,120 @@ diff -ru a/rtl/prs_top.sv b/rtl/prs_top.sv
      .win_luma       (win_luma),
      .coef_rd_en     (coef_rd_en),
      .coef_rd_addr   (coef_rd_addr),
+--- a/tb/prs_tb.sv
++++ b/tb/prs_tb.sv
+@@ -59,7 +59,7 @@
+   // programmed registers, in configuration word order
+   localparam int PROGRAMMED = 6;
+   localparam logic [11:0] PROG_ADDR  [PROGRAMMED] = '{12'h004, 12'h014, 12'h018, 12'h01c, 12'h020, 12'h024};
+-  localparam logic [31:0] PROG_MASK  [PROGRAMMED] = '{32'h1, 32'h0fff_07ff, 32'h1ff, 32'hffff, 32'hffff, 32'h77};
++  localparam logic [31:0] PROG_MASK  [PROGRAMMED] = '{32'h1, 32'h0fff_07ff, 32'h1ff, 32'hffff, 32'hffff, 32'h777};
+   localparam logic [31:0] PROG_RESET [PROGRAMMED] = '{32'h1, 32'h0438_0600, 32'h100, 32'hc8, 32'h510, 32'h22};
+ 
+   // ==========================================================================
+@@ -303,6 +303,13 @@
+         luma  = block[0] ? 1023 : block[1] ? 0 : int'((block >> 2) & 1023);
+         mask  = block[12] ? 255 : block[13] ? 0 : int'((block >> 14) & 255);
+       end
++      4: begin
++        luma = 1012 - 5 * int'((32'(r >> 1) + 32'(c >> 3) + 32'(seed)) & 63);
++        luma = luma + int'(hash & 3);
++        if (((hash >> 9) & 31) == 0)
++          luma -= int'(((8 + ((hash >> 17) & 7)) << ((hash >> 14) & 7)) >> 2);
++        mask = 200 + int'((hash >> 20) & 31);
++      end
+       default: begin
+         if ((hash & 31) == 0)
+           luma = hash[5] ? 1023 : 0;
+@@ -1492,7 +1499,7 @@
+     case (index)
+       0: return 32'($urandom_range(0, 1));
+       1: return (32'(4 * $urandom_range(4, 1023)) << 16) | 32'(8 * $urandom_range(8, 192));
+-      5: return $urandom & 32'h77;
++      5: return $urandom & 32'h777;
+       default: return $urandom & PROG_MASK[index];
+     endcase
+   endfunction
+@@ -1943,10 +1950,13 @@
+     write_reg(IRQ_ENABLE_ADDR, 32'h7, strb);
+     expect_reg(IRQ_ENABLE_ADDR, irq_enable, 32'h7, "IRQ_ENABLE strobes 1110,");
+ 
+-    // reserved SHIFTS bits read zero
+-    write_reg(SHIFTS_ADDR, 32'h0000_0777);
+-    programmed[5] = 32'h77;
+-    expect_reg(SHIFTS_ADDR, 32'h77, 32'h777, "SHIFTS reserved bits,");
++    // MEAN_SHIFT alone by its strobe, reserved SHIFTS bits read zero
++    write_reg(SHIFTS_ADDR, 32'h0000_ffff);
++    programmed[5] = 32'h777;
++    expect_reg(SHIFTS_ADDR, 32'h777, 32'hffff, "SHIFTS reserved bits,");
++    write_reg(SHIFTS_ADDR, 32'h0000_0200, 4'b0010);
++    programmed[5] = 32'h277;
++    expect_reg(SHIFTS_ADDR, 32'h277, 32'hffff, "MEAN_SHIFT by strobe,");
+ 
+     // invalid and extreme stripe sizes
+     foreach (invalid_sizes[i]) begin
+@@ -2537,6 +2547,43 @@
+     check_status();
+   endtask
+ 
++  // --------------------------------------------------------------------------
++  // MEAN_SHIFT
++  // --------------------------------------------------------------------------
++
++  // The second last stripe keeps the active value while the host has written
++  // the next one, and the last stripe starts with rst_n high again.
++  task automatic test_mean_shift();
++    logic [31:0] value;
++    int          last;
++    last = stripe_count() - 1;
++    power_up();
++    expect_defaults("after power-up,");
++
++    // a new value at every back-to-back start
++    run_stripes(0, last - 3);
++
++    // programmed apart from active, taken by a commit alone
++    wait_commit_clear();
++    value = config_word(config_of(last - 1), 5);
++    write_reg(SHIFTS_ADDR, value);
++    programmed[5] = value;
++    expect_reg(SHIFTS_ADDR, value, 32'hffff, "programmed MEAN_SHIFT,");
++    run_stripes(last - 2, last - 1);
++    wait_quiet();
++
++    // reset value in every copy
++    stop_driver();
++    core_reset_into(2, last);
++    abandon = 1'b0;
++    expect_defaults("after rst_n,");
++    wait_quiet();
++    stop_driver();
++    core_reset_into(2, -1);
++    abandon = 1'b0;
++    check_status();
++  endtask
++
+   // ==========================================================================
+   // Start
+   // ==========================================================================
+@@ -2548,9 +2595,9 @@
+     trace = $test$plusargs("trace");
+     master_mode = ready_mode == 2 ? 2 : 0;
+     case_name = test_name;
+-    $readmemh({"tests/cases/", case_name, "_stripes.hex"}, stripe_words);
+-    $readmemh({"tests/cases/", case_name, "_configs.hex"}, config_words);
+-    $readmemh({"tests/cases/", case_name, "_expected.hex"}, expected_words);
++    $readmemh({"tests/cases/eco/", case_name, "_stripes.hex"}, stripe_words);
++    $readmemh({"tests/cases/eco/", case_name, "_configs.hex"}, config_words);
++    $readmemh({"tests/cases/eco/", case_name, "_expected.hex"}, expected_words);
+     for (int s = 0; s < MAX_STRIPES; s++) begin
+       started_at[s]      = -1;
+       last_pixel_at[s]   = -1;
+@@ -2576,6 +2623,7 @@
+       "reset_core": test_reset_core();
+       "reset_axi":  test_reset_axi();
+       "reset_both": test_reset_both();
++      "mean_shift": test_mean_shift();
+       default: begin
+         fail($sformatf("unknown test %s", test_name));
+       end

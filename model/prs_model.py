@@ -27,7 +27,10 @@ RB = np.array([(2**24 + 128 + f) // (2 * (128 + f)) for f in range(128)],
               dtype=np.int64)
 
 REGISTER_FIELDS = ("enable", "strength", "var_thresh", "eps",
-                   "range_shift", "gain_shift", "width", "height")
+                   "range_shift", "gain_shift", "mean_shift", "width", "height")
+
+# The base revision has no mean term, and its MEAN_SHIFT bits read zero.
+REVISIONS = ("base", "eco")
 
 
 def default_regs():
@@ -38,6 +41,7 @@ def default_regs():
         "eps":         1296,
         "range_shift": 2,
         "gain_shift":  2,
+        "mean_shift":  0,
         "width":       1536,
         "height":      1080,
     }
@@ -154,7 +158,7 @@ def upsample(field, rows, cols):
     return (total + 32) >> 6
 
 
-def blend(luma, base_up, a_up, b_up, regs):
+def blend(luma, base_up, a_up, b_up, regs, revision="base"):
     guide = luma >> 2
     mask = np.clip(((a_up * guide + 128) >> 8) + b_up, 0, 255)
 
@@ -168,7 +172,10 @@ def blend(luma, base_up, a_up, b_up, regs):
     for _, _, tap in window_taps(guide, 2):
         sum_1 += tap
         sum_2 += tap * tap
-    detail = ((25 * sum_2 - sum_1 * sum_1) >> 8) > regs["var_thresh"]
+    threshold = regs["var_thresh"]
+    if revision == "eco":
+        threshold = threshold + ((sum_1 >> 3) >> regs["mean_shift"])
+    detail = ((25 * sum_2 - sum_1 * sum_1) >> 8) > threshold
     target = np.where(detail, 0, (regs["strength"] * mask) >> 8)
 
     # Row recursion, vectorized across rows
@@ -185,7 +192,7 @@ def blend(luma, base_up, a_up, b_up, regs):
 # Stripe
 # ============================================================================
 
-def process_stripe(luma, mask, regs, tables):
+def process_stripe(luma, mask, regs, tables, revision="base"):
     luma = np.asarray(luma, dtype=np.int64)
     mask = np.asarray(mask, dtype=np.int64)
     tables = np.asarray(tables, dtype=np.int64)
@@ -197,6 +204,10 @@ def process_stripe(luma, mask, regs, tables):
                          % (cols, rows, regs["width"], regs["height"]))
     if cols % 8 or not 64 <= cols <= 1536 or rows % 4 or not 16 <= rows <= 4092:
         raise ValueError("invalid stripe size %d x %d" % (cols, rows))
+    if revision not in REVISIONS:
+        raise ValueError("unknown revision %s" % revision)
+    if revision == "base" and regs.get("mean_shift", 0):
+        raise ValueError("MEAN_SHIFT %d in the base revision" % regs["mean_shift"])
 
     if not regs["enable"]:
         return luma.copy()
@@ -209,7 +220,7 @@ def process_stripe(luma, mask, regs, tables):
     base_up = upsample(base, rows, cols)
     a_up = upsample(mean_a, rows, cols)
     b_up = upsample(mean_b, rows, cols)
-    return blend(luma, base_up, a_up, b_up, regs)
+    return blend(luma, base_up, a_up, b_up, regs, revision)
 
 
 # ============================================================================
@@ -228,6 +239,8 @@ def main(argv=None):
     parser.add_argument("--out", dest="output", required=True,
                         help="output luma in hex")
     parser.add_argument("--tables", help="96 ring entries in hex, ring major")
+    parser.add_argument("--revision", choices=REVISIONS, default="base",
+                        help="base, or eco with the mean term of MEAN_SHIFT")
     parser.add_argument("--set", nargs="*", default=[], metavar="FIELD=VALUE",
                         help="register fields, for example width=64 height=16")
     args = parser.parse_args(argv)
@@ -249,7 +262,8 @@ def main(argv=None):
                      % (args.input, pixels.size, regs["width"], regs["height"]))
     pixels = pixels.reshape(regs["height"], regs["width"])
 
-    result = process_stripe(pixels & 0x3FF, (pixels >> 10) & 0xFF, regs, tables)
+    result = process_stripe(pixels & 0x3FF, (pixels >> 10) & 0xFF, regs, tables,
+                            args.revision)
     with open(args.output, "w") as stream:
         stream.writelines("%03x\n" % value for value in result.ravel())
     return 0

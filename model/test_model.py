@@ -91,7 +91,7 @@ def scalar_quarter(luma, mask, regs, tables):
     return mean_a, mean_b, base
 
 
-def scalar_stripe(luma, mask, regs, tables):
+def scalar_stripe(luma, mask, regs, tables, revision="base"):
     rows, cols = len(luma), len(luma[0])
     if not regs["enable"]:
         return [list(line) for line in luma]
@@ -118,7 +118,10 @@ def scalar_stripe(luma, mask, regs, tables):
                       for dy in range(-2, 3) for dx in range(-2, 3)]
             s1 = sum(window)
             s2 = sum(x * x for x in window)
-            if (25 * s2 - s1 * s1) // 256 > regs["var_thresh"]:
+            threshold = regs["var_thresh"]
+            if revision == "eco":
+                threshold += s1 // 8 // 2**regs["mean_shift"]
+            if (25 * s2 - s1 * s1) // 256 > threshold:
                 target = 0
             else:
                 target = regs["strength"] * refined // 256
@@ -145,6 +148,13 @@ def random_image(rng, rows, cols, maximum):
     amplitude = int(rng.choice([0, 2, 8, 40, maximum]))
     noise = rng.integers(-amplitude, amplitude + 1, size=(rows, cols))
     return np.clip(smooth + noise, 0, maximum)
+
+
+def highlight_image(rng, rows, cols):
+    level = 1023 - rng.integers(0, 200) - rng.integers(0, 8, size=(rows, cols))
+    pores = rng.integers(0, 20, size=(rows, cols)) == 0
+    depth = np.exp2(rng.uniform(2, 9, size=(rows, cols))).astype(np.int64)
+    return np.clip(level - np.where(pores, depth, 0), 0, 1023)
 
 
 def random_regs(rng, rows, cols):
@@ -250,13 +260,48 @@ def check_quarter(rng):
     return None
 
 
+def check_mean(rng):
+    # Every MEAN_SHIFT value against the scalar form, on highlights with
+    # pores, where the term decides many detail tests.
+    for shift in range(8):
+        rows, cols = ((16, 64), (20, 72))[shift % 2]
+        regs = random_regs(rng, rows, cols)
+        regs.update(strength=400, var_thresh=int(rng.integers(0, 8)),
+                    gain_shift=int(rng.integers(0, 3)), mean_shift=shift)
+        tables = rng.integers(0, 512, size=(6, 16))
+        luma = highlight_image(rng, rows, cols)
+        mask = 200 + rng.integers(0, 56, size=(rows, cols))
+        eco = prs_model.process_stripe(luma, mask, regs, tables, "eco")
+        scalar = np.array(scalar_stripe(luma.tolist(), mask.tolist(), regs,
+                                        tables.tolist(), "eco"))
+        if not np.array_equal(eco, scalar):
+            return ("MEAN_SHIFT %d: %d pixels differ from the scalar form"
+                    % (shift, np.count_nonzero(eco != scalar)))
+        base = prs_model.process_stripe(luma, mask, dict(regs, mean_shift=0), tables)
+        if np.array_equal(eco, base):
+            return "MEAN_SHIFT %d: the mean term changed no pixel" % shift
+
+    # The base revision has no field, and a flat image keeps its level
+    try:
+        prs_model.process_stripe(luma, mask, regs, tables)
+        return "the base revision took MEAN_SHIFT %d" % regs["mean_shift"]
+    except ValueError:
+        pass
+    flat = np.full((16, 64), 1000, dtype=np.int64)
+    regs = dict(prs_model.default_regs(), width=64, height=16)
+    if not np.array_equal(prs_model.process_stripe(flat, flat >> 2, regs,
+                                                   prs_model.default_tables(), "eco"), flat):
+        return "a flat highlight changed"
+    return None
+
+
 def main():
     seed = int(sys.argv[1]) if len(sys.argv) > 1 else 1
     rng = np.random.default_rng(seed)
     failures = 0
     for name, check in (("flat", check_flat), ("disabled", check_disabled),
                         ("scalar", check_scalar),
-                        ("quarter", check_quarter)):
+                        ("quarter", check_quarter), ("mean", check_mean)):
         error = check(rng)
         print("%-8s %s" % (name, "PASS" if error is None else "FAIL " + error))
         failures += error is not None

@@ -9,9 +9,12 @@ cd "$(dirname "$0")/.."
 build=${BENCH_BUILD:-build/tb}
 mkdir -p $build
 
-# RTL replaces the design's files, and NOBUILD reuses the last build.
-rtl=${RTL:-$(python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')}
-period=$(python3 -c 'import json; print(json.load(open("design.json"))["clocks"][0]["period_ns"])')
+# DESIGN names another design description, RTL replaces its files, and
+# NOBUILD reuses the last build.
+design=${DESIGN:-design.json}
+rtl=${RTL:-$(python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $design)}
+bench=$(python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["bench"]["files"]))' $design)
+period=$(python3 -c 'import json, sys; print(json.load(open(sys.argv[1]))["clocks"][0]["period_ns"])' $design)
 
 # ----------------------------------------------------------------------------
 # Build
@@ -24,7 +27,7 @@ if [ -z "${NOBUILD:-}" ]; then
     -Wno-fatal -Wno-lint -Wno-style -Wno-UNOPTFLAT -Wno-MODDUP -Wno-ZERODLY \
     --x-initial unique --x-assign unique \
     --top-module prs_tb -Itb -Mdir $build/obj -o bench \
-    tb/prs_tb_pkg.sv $rtl tb/fakeram_256x64.sv tb/fakeram_256x128.sv tb/prs_tb.sv \
+    $bench $rtl tb/fakeram_256x64.sv tb/fakeram_256x128.sv \
     $build/cells/asap7sc7p5t_SEQ_RVT_TT_220101_R.v tb/asap7_primitives.v \
     > $build/build.log 2>&1 || { grep -m 5 -A 3 '%Error' $build/build.log; exit 1; }
 fi
@@ -33,11 +36,11 @@ fi
 # Runs
 # ----------------------------------------------------------------------------
 
-# Each argument is one run's plusargs, else every run of design.json
+# Each argument is one run's plusargs, else every run of the design
 if [ $# -gt 0 ]; then
   runs=$(printf '%s\n' "$@")
 else
-  runs=$(python3 -c 'import json; print("\n".join(json.load(open("design.json"))["bench"]["plusargs"]))')
+  runs=$(python3 -c 'import json, sys; print("\n".join(json.load(open(sys.argv[1]))["bench"]["plusargs"]))' $design)
 fi
 
 printf '%-36s %-6s %8s\n' run result seconds
