@@ -341,11 +341,25 @@ foreach {number clock} {0 clk 1 clk 2 clk 3 clk 4 clk 5 clk 6 clk 7 s_axil_aclk}
       }
     }
     if {$next eq "NULL"} {
-      # Port buffers may stand between the last flip-flop and scan_out.
+      # Port buffers, delay cells and hold buffers may stand in the chain.
+      # A flip-flop output that also drives logic may reach buffers of
+      # that logic too, so the one that reaches the port comes first.
+      set buffered {}
       foreach iterm [$net getITerms] {
-        if {[$iterm isInputSignal] && [string match BUF* [[[$iterm getInst] getMaster] getName]]} {
-          set next [[[$iterm getInst] findITerm Y] getNet]
+        if {[$iterm isInputSignal] && [regexp {^(BUF|HB)} [[[$iterm getInst] getMaster] getName]]} {
+          set output [[[$iterm getInst] findITerm Y] getNet]
+          if {$output eq "NULL"} {
+            continue
+          }
+          if {[lsearch -exact [lmap term [$output getBTerms] {$term getName}] "scan_out\[$number\]"] >= 0} {
+            set buffered [list $output]
+            break
+          }
+          lappend buffered $output
         }
+      }
+      if {[llength $buffered] == 1} {
+        set next [lindex $buffered 0]
       }
     }
     set net $next
