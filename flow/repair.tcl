@@ -43,9 +43,14 @@ foreach inst [$block getInsts] {
   dict set locations [$inst getName] [$inst getLocation]
   dict set masters [$inst getName] [[$inst getMaster] getName]
 }
+proc net_pins {net} {
+  return [lsort [lmap iterm [$net getITerms] {
+    concat [[$iterm getInst] getName] [[$iterm getMTerm] getName]
+  }]]
+}
 set nets_before [dict create]
 foreach net [$block getNets] {
-  dict set nets_before [$net getName] [llength [$net getITerms]]
+  dict set nets_before [$net getName] [net_pins $net]
 }
 
 global_route -start_incremental
@@ -65,8 +70,9 @@ global_connect
 # Reroute of the changed nets
 # ----------------------------------------------------------------------------
 
-# A net loses its wires when its pins changed or one of its cells moved
-# or changed size.
+# A net loses its wires when its set of pins changed or one of its cells
+# moved or changed size. Hold buffers keep the pin count of the net they
+# split, so the pins themselves are compared.
 set added 0
 set resized 0
 set moved 0
@@ -91,7 +97,7 @@ foreach inst [$block getInsts] {
 }
 foreach net [$block getNets] {
   set name [$net getName]
-  if {![dict exists $nets_before $name] || [dict get $nets_before $name] != [llength [$net getITerms]]} {
+  if {![dict exists $nets_before $name] || [dict get $nets_before $name] ne [net_pins $net]} {
     dict set touched $name 1
   }
 }
