@@ -11,7 +11,7 @@ platform = os.path.join(os.environ["FLOW_HOME"], "platforms", "asap7", "lef")
 
 options = pya.LoadLayoutOptions()
 options.lefdef_config.macro_resolution_mode = 1
-options.lefdef_config.produce_special_routing = False
+options.lefdef_config.produce_special_routing = os.environ.get("IMAGE_GRID", "0") == "1"
 options.lefdef_config.lef_files = [os.path.join(platform, "asap7_tech_1x_201209.lef")] + sorted(
     glob.glob(os.path.join(platform, "asap7sc7p5t_28_*_1x_220121a.lef"))
 ) + [os.path.join(platform, name) for name in ("fakeram_256x64.lef", "fakeram_256x128.lef")]
@@ -21,5 +21,14 @@ view.load_layout(os.environ["IMAGE_DEF"], options, True)
 view.max_hier()
 view.set_config("background-color", "#ffffff")
 view.set_config("grid-visible", "false")
+# The M8 and M9 straps cover half the die, so they are drawn as outlines.
+iterator = view.begin_layers()
+while not iterator.at_end():
+    node = iterator.current()
+    if node.source_layer in (26, 27, 28):
+        node.dither_pattern = 1
+        node.transparent = True
+    iterator.next()
+
 view.zoom_fit()
 view.save_image(os.environ["IMAGE_FILE"], 1000, 1200)

@@ -37,23 +37,11 @@ report_state "before"
 # Repair
 # ----------------------------------------------------------------------------
 
-set locations [dict create]
-set masters [dict create]
+set instances_before [dict create]
 foreach inst [$block getInsts] {
-  dict set locations [$inst getName] [$inst getLocation]
-  dict set masters [$inst getName] [[$inst getMaster] getName]
-}
-proc net_pins {net} {
-  return [lsort [lmap iterm [$net getITerms] {
-    concat [[$iterm getInst] getName] [[$iterm getMTerm] getName]
-  }]]
-}
-set nets_before [dict create]
-foreach net [$block getNets] {
-  dict set nets_before [$net getName] [net_pins $net]
+  dict set instances_before [$inst getName] [[$inst getMaster] getName]
 }
 
-global_route -start_incremental
 set_dont_use $::env(DONT_USE_CELLS)
 unset_dont_use [get_lib_cells {*/HB1xp67_* */HB2xp67_* */HB3xp67_* */HB4xp67_*}]
 
@@ -66,53 +54,35 @@ detailed_placement
 check_placement -verbose
 global_connect
 
-# ----------------------------------------------------------------------------
-# Reroute of the changed nets
-# ----------------------------------------------------------------------------
-
-# A net loses its wires when its set of pins changed or one of its cells
-# moved or changed size. Hold buffers keep the pin count of the net they
-# split, so the pins themselves are compared.
 set added 0
 set resized 0
-set moved 0
-set touched [dict create]
 foreach inst [$block getInsts] {
   set name [$inst getName]
-  if {![dict exists $locations $name]} {
+  if {![dict exists $instances_before $name]} {
     incr added
-  } elseif {[dict get $masters $name] ne [[$inst getMaster] getName]} {
+  } elseif {[dict get $instances_before $name] ne [[$inst getMaster] getName]} {
     incr resized
-  } elseif {[dict get $locations $name] ne [$inst getLocation]} {
-    incr moved
-  } else {
-    continue
-  }
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if {$net ne "NULL" && ![$net isSpecial]} {
-      dict set touched [$net getName] 1
-    }
   }
 }
-foreach net [$block getNets] {
-  set name [$net getName]
-  if {![dict exists $nets_before $name] || [dict get $nets_before $name] ne [net_pins $net]} {
-    dict set touched $name 1
-  }
-}
-set rerouted 0
-foreach name [dict keys $touched] {
-  set net [$block findNet $name]
-  if {$net ne "NULL" && [$net getWire] ne "NULL"} {
-    odb::dbWire_destroy [$net getWire]
-    incr rerouted
-  }
-}
-puts "repair: $added cells added, $resized resized, $moved moved, $rerouted nets rerouted"
+puts "repair: $added cells added, $resized resized"
 
-global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/repair_congestion.rpt
-detailed_route -output_drc $::env(REPORTS_DIR)/repair_drc.rpt -verbose 1
+# ----------------------------------------------------------------------------
+# Routing again
+# ----------------------------------------------------------------------------
+
+# An incremental detailed route of the touched nets stopped with DRT-0206
+# (broken connectivity on some 12,000 nets) in run 009, so every signal
+# net is routed again from a new global route.
+foreach net [$block getNets] {
+  if {![$net isSpecial] && [$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+  }
+}
+pin_access
+global_route -congestion_report_file $::env(REPORTS_DIR)/repair_congestion.rpt \
+  -congestion_iterations 30 -congestion_report_iter_step 5 -verbose
+detailed_route -output_drc $::env(REPORTS_DIR)/repair_drc.rpt -output_maze $::env(RESULTS_DIR)/repair_maze.log \
+  -droute_end_iter 64 -verbose 1 -drc_report_iter_step 5
 
 # ----------------------------------------------------------------------------
 # Result
