@@ -22,6 +22,13 @@ core clock ``clk`` runs at 1.125 GHz (888.9 ps). The register clock
 ``s_axil_aclk`` runs at 562.5 MHz, synchronous 2:1 with ``clk``. Ports and
 registers are specified in the Duisburg-PRS Interface.
 
+The planned size is about 92,000 cells after synthesis at BASE_TAPS 9, the
+smallest setting of the base filter (run 003 of the project). The early
+estimate of 50,000 cells cannot be reached by any setting, because the
+line store's rotator and word banks, the blend and the 1,728 table
+flip-flops of the register file already take about 40,000 cells without
+the base filter. The function is neither cut nor padded to meet it.
+
 The window generation follows the line-buffer structure of "Parallel
 convolution line buffer and MAC blocks on FPGA" (sections "Line Buffer" and
 "Discusión"): a window that would straddle two rows is invalid, and its
