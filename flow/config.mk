@@ -125,9 +125,10 @@ export SKIP_INCREMENTAL_REPAIR = 1
 # Repair
 # ----------------------------------------------------------------------------
 
-# Repair on the routed database with extracted parasitics. The margins
-# cover the difference between this extraction and sign-off's.
-export PRS_REPAIR_SETUP_MARGIN = 5
+# Repair on the routed database with extracted parasitics. The whole block
+# is routed again after it, which moved the worst setup path by 34 ps in
+# run 009, so the setup margin covers that.
+export PRS_REPAIR_SETUP_MARGIN = 25
 export PRS_REPAIR_HOLD_MARGIN  = 10
 
 # ----------------------------------------------------------------------------

@@ -45,7 +45,7 @@ foreach inst [$block getInsts] {
 set_dont_use $::env(DONT_USE_CELLS)
 unset_dont_use [get_lib_cells {*/HB1xp67_* */HB2xp67_* */HB3xp67_* */HB4xp67_*}]
 
-repair_design -slew_margin 10 -cap_margin 10
+repair_design -slew_margin 20 -cap_margin 10
 repair_timing -setup -setup_margin $::env(PRS_REPAIR_SETUP_MARGIN) -skip_pin_swap
 repair_timing -hold -hold_margin $::env(PRS_REPAIR_HOLD_MARGIN)
 
@@ -88,11 +88,13 @@ detailed_route -output_drc $::env(REPORTS_DIR)/repair_drc.rpt -output_maze $::en
 # Result
 # ----------------------------------------------------------------------------
 
+# The database is written before the extraction, which drops the router's
+# patches (run 009: 28,252 V1 enclosure and 6,801 corner spacing markers).
+orfs_write_db $::env(RESULTS_DIR)/5_2_repair.odb
+
 extract_parasitics -ext_model_file $::env(RCX_RULES)
 write_spef $::env(RESULTS_DIR)/5_2_repair.spef
 foreach corner $::env(CORNERS) {
   read_spef -corner $corner $::env(RESULTS_DIR)/5_2_repair.spef
 }
 report_state "after"
-
-orfs_write_db $::env(RESULTS_DIR)/5_2_repair.odb
