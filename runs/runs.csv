@@ -7,3 +7,4 @@ run,rtl,stage,wns_ps,tns_ps,hold_ps,overflow,drc,cell_area_um2,cells,note
 006-first-full-pass,frozen RTL (79dbc25),GDS,-34.4,-2953,-45.8,0,8 router (deck 0),13465,106818,sign-off func SDC; IR drop 9.9%; clock 352.2 ps and skew 80.3 ps
 007-closure-trials,17889b5,clock tree,met,0,-34.7,0,not routed,,105644,SRAM gates ICGx2 on a leaf; 10971 hold buffers; clk 268.2-392.3 ps (placement estimate)
 008-closure-trials,17889b5,clock tree,1.3,0,10.0,,not routed,,96580,SRAM gates ICGx5 one level up; 1709 hold buffers; clk 269.5-342.1 ps (placement estimate)
+009-closure,17889b5,GDS,-15.8,-61.5,3.5,0,6801 router (patches lost),12786,92422,sign-off func SDC; IR drop VDD 1.44% VSS 1.26% at 53.9 mW; clk 251.9-325.2 ps; 1947 hold buffers
