@@ -144,10 +144,12 @@ lacked.
        the output 200 ps before a 350 ps neighbour captures it, and output
        hold fails.
      - medium
-     - Open: the tree now targets a mean arrival of 310 ps and the clock
-       script judges the window, which run 006 missed at one SRAM pin
-       (352.2 ps). Port hold against the neighbours' latency is not
-       checked yet.
+     - Open on the window: the tree targets a mean arrival of 310 ps and
+       the clock script judges the window. Run 009 has 205 sinks below
+       270 ps (mean 293.4 ps on the routed tree). Port hold against a
+       neighbour at either end of the window is repaired with
+       ``flow/repair.sdc`` and passes in run 009 at both corners (inputs
+       +29.2 ps, outputs +25.6 ps at FF, ``make check-port-hold``).
      - clock script and port hold at both corners, after the tree
    * - S5
      - A STRIPE height that is not a multiple of 4 would leave a partial
