@@ -190,6 +190,69 @@ The following table compares run 009 with run 006 on the closure classes.
      - 91,672
      - 92,422
 
+RTL check memory
+================
+
+The rtl check's own Yosys script (from its folder under ``build/signoff``)
+was run on each module alone, one pass at a time, with the peak resident
+memory measured, on the RTL of commit 039b5a2. The following table gives
+the cells after ``proc``, ``memory_map``, the generic ``techmap`` and at
+the end.
+
+.. list-table:: The rtl check's script by module.
+   :header-rows: 1
+
+   * - module
+     - proc
+     - memory_map
+     - techmap
+     - final
+     - peak memory
+   * - prs_regs
+     - 3,235
+     - 700,538
+     - 910,773
+     - 910,619
+     - 1.6 GB, 54 s
+   * - prs_line_store
+     - 904
+     - 23,556
+     - 124,175
+     - 49,481
+     - 204 MB
+   * - prs_mask_refiner
+     - 644
+     - 7,836
+     - 91,560
+     - 55,744
+     - 210 MB
+   * - prs_base_filter
+     - 7,004
+     - 14,700
+     - killed at 12 GB
+     - .
+     - about 75 GB estimated
+   * - prs_base_filter, ring table
+     - 2,204
+     - 10,700
+     - 269,734
+     - 137,896
+     - 454 MB, 9.4 s
+   * - prs_top, ring table
+     - 9,121
+     - 763,996
+     - 1,489,125
+     - 1,228,056
+     - 2.5 GB, 106 s
+
+The base filter called ``ring_of()`` inside its lookup loop, which the
+script's single ``opt_expr`` leaves as logic: 800 multipliers and 1,602
+shifters of 864 bits, whose generic techmap grew at 180 MB/s. The ring now
+comes from a constant table (commit 17889b5), proved equal by a Yosys
+``equiv_induct`` run at BASE_TAPS 9, 13 and 25. The register banks still
+map to 700,000 cells as memories with 192 write ports; declaring them as
+packed arrays would cut the whole check to 1 GB, which was not done.
+
 Not run
 =======
 
