@@ -125,11 +125,16 @@ export SKIP_INCREMENTAL_REPAIR = 1
 # Repair
 # ----------------------------------------------------------------------------
 
-# Repair on the routed database with extracted parasitics. The whole block
-# is routed again after it, which moved the worst setup path by 34 ps in
-# run 009, so the setup margin covers that.
+# Repair on the routed database with extracted parasitics. The global
+# routes of untouched nets are kept through the second detailed route, so
+# the margin only covers the detour of the repaired nets.
 export PRS_REPAIR_SETUP_MARGIN = 25
 export PRS_REPAIR_HOLD_MARGIN  = 10
+
+# Routed sinks of clk spread 251.9 to 325.2 ps in run 009, with the mean
+# 4.9 ps above the middle of that spread. A mean of 315 ps puts the spread
+# in the middle of the 270 to 350 ps window.
+export PRS_REPAIR_CLOCK_MEAN   = 315
 
 # ----------------------------------------------------------------------------
 # Reports
