@@ -298,6 +298,123 @@ check-cells-test:
 	grep -q 'FAIL SLVT share, final' $(CHECK_OUT)/slvt_swap.log
 
 # ============================================================================
+# Hand-off views
+# ============================================================================
+
+# Every view is taken from the final database of RUN. Each session runs
+# alone, because every one of them loads the full database.
+VIEW_DIR = build/views/$(RUN)
+VIEW_LOG = $(VIEW_DIR)/logs
+VIEW_ENV = FLOW_HOME=$(FLOW_HOME) PRS_ROOT=$(CURDIR) VIEW_DATABASE=$(FINAL_DB) VIEW_DIR=$(VIEW_DIR)
+VIEW_TCL = $(OPENROAD) -exit -no_splash -no_init -threads 2
+
+VIEWS = $(VIEW_DIR)/prs_top.gds $(VIEW_DIR)/prs_top.lef $(VIEW_DIR)/prs_top.v \
+        $(VIEW_DIR)/prs_top_SS.lib $(VIEW_DIR)/prs_top_FF.lib \
+        $(VIEW_DIR)/prs_top_SS.spef $(VIEW_DIR)/prs_top_FF.spef $(VIEW_DIR)/prs_top_TT.spef \
+        $(VIEW_DIR)/prs_top_func.sdc $(VIEW_DIR)/prs_top_shift.sdc
+
+.PHONY: views
+.NOTPARALLEL: views
+views: $(VIEWS)
+
+$(VIEW_DIR)/prs_top.gds: $(RESULTS)/6_final.gds
+	mkdir -p $(VIEW_DIR)
+	cp $< $@
+
+$(VIEW_DIR)/prs_top.lef $(VIEW_DIR)/prs_top.v &: $(FINAL_DB) flow/view_abstract.tcl
+	mkdir -p $(VIEW_LOG)
+	$(VIEW_ENV) $(VIEW_TCL) flow/view_abstract.tcl > $(VIEW_LOG)/abstract.log 2>&1 \
+	  || { tail -20 $(VIEW_LOG)/abstract.log; rm -f $(VIEW_DIR)/prs_top.lef $(VIEW_DIR)/prs_top.v; exit 1; }
+
+$(VIEW_DIR)/prs_top_SS.spef $(VIEW_DIR)/prs_top_FF.spef $(VIEW_DIR)/prs_top_TT.spef &: $(FINAL_DB) flow/view_extract.tcl
+	mkdir -p $(VIEW_LOG)
+	$(VIEW_ENV) $(VIEW_TCL) flow/view_extract.tcl > $(VIEW_LOG)/extract.log 2>&1 \
+	  || { tail -20 $(VIEW_LOG)/extract.log; rm -f $(VIEW_DIR)/prs_top_*.spef; exit 1; }
+
+# Each mode is read on the final design and written out with every value
+# resolved, then read back alone on the netlist.
+$(VIEW_DIR)/prs_top_%.sdc: constraints/%.sdc constraints/ports.sdc /opt/signoff/sdc.tcl $(FINAL_DB) \
+                           $(VIEW_DIR)/prs_top_SS.spef $(VIEW_DIR)/prs_top.v flow/view_sdc.tcl \
+                           flow/view_sdc_read.tcl scripts/sta_load.tcl
+	mkdir -p $(VIEW_LOG)
+	$(VIEW_ENV) VIEW_MODE=$* CHECK_SPEF=$(VIEW_DIR)/prs_top_SS.spef \
+	  $(VIEW_TCL) flow/view_sdc.tcl > $(VIEW_LOG)/sdc_$*.log 2>&1 \
+	  || { tail -20 $(VIEW_LOG)/sdc_$*.log; rm -f $@; exit 1; }
+	$(call sdc_read,$@,$(VIEW_LOG)/sdc_$*_read) || { rm -f $@; exit 1; }
+
+# Any message of OpenSTA while it reads the file rejects it.
+# $(call sdc_read,SDC,LOG)
+define sdc_read
+	$(VIEW_ENV) VIEW_SDC=$(1) sta -no_splash -exit flow/view_sdc_read.tcl > $(2).log 2>&1; \
+	sed -n '/^view_sdc_read: reading/,$$p' $(2).log > $(2).txt; \
+	cat $(2).txt; \
+	if grep -qv '^view_sdc_read: ' $(2).txt || ! grep -q '^view_sdc_read: done' $(2).txt; then \
+	  echo "views: FAIL $(1) does not read back alone"; false; \
+	fi
+endef
+
+# A written SDC that names a pin missing from the netlist must be rejected.
+.PHONY: views-sdc-test
+views-sdc-test: $(VIEW_DIR)/prs_top_func.sdc
+	mkdir -p $(VIEW_DIR)/test
+	awk '!done && /-reference_pin \[get_pins/ { sub(/\/CLK}/, "/CLKX}"); done = 1 } { print }' $< > $(VIEW_DIR)/test/func_bad_pin.sdc
+	! grep -q CLKX $< && grep -q CLKX $(VIEW_DIR)/test/func_bad_pin.sdc
+	if $(call sdc_read,$(VIEW_DIR)/test/func_bad_pin.sdc,$(VIEW_DIR)/test/func_bad_pin); then \
+	  echo "views-sdc-test: the missing pin was not found"; exit 1; \
+	fi
+
+# The timing models are made without the driving cells, which
+# write_timing_model would otherwise add into every arc from an input.
+$(VIEW_DIR)/model/func.sdc: $(VIEW_DIR)/prs_top_func.sdc
+	mkdir -p $(VIEW_DIR)/model
+	awk '/^set_driving_cell/ { skip = 1 } skip { skip = /\\$$/; next } { print }' $< > $@
+	! grep -q set_driving_cell $@
+
+$(VIEW_DIR)/prs_top_%.lib: $(FINAL_DB) $(VIEW_DIR)/prs_top_%.spef $(VIEW_DIR)/model/func.sdc \
+                           flow/view_model.tcl scripts/sta_load.tcl
+	mkdir -p $(VIEW_LOG)
+	$(VIEW_ENV) VIEW_CORNER=$(if $(filter SS,$*),slow,fast) VIEW_SDC=$(VIEW_DIR)/model/func.sdc \
+	  CHECK_SPEF=$(VIEW_DIR)/prs_top_$*.spef \
+	  $(VIEW_TCL) flow/view_model.tcl > $(VIEW_LOG)/model_$*.log 2>&1 \
+	  || { tail -20 $(VIEW_LOG)/model_$*.log; rm -f $@; exit 1; }
+
+# ----------------------------------------------------------------------------
+# Pin order
+# ----------------------------------------------------------------------------
+
+PIN_ORDER    = flow/pin_order.txt
+PIN_DATABASE ?= $(FINAL_DB)
+PIN_SCRIPT   = $(OPENROAD) -exit -no_splash -no_init scripts/pin_order.tcl
+
+.PHONY: pin-order check-pin-order check-pin-order-test
+
+# Written from the base revision only, whose pins the changed revision keeps
+pin-order:
+	PIN_DATABASE=$(PIN_DATABASE) PIN_ORDER_FILE=$(PIN_ORDER) PIN_ORDER_WRITE=1 \
+	  PIN_ORDER_SOURCE="$(PIN_ORDER_SOURCE)" $(PIN_SCRIPT)
+
+check-pin-order: $(VIEW_DIR)/prs_top.lef
+	PIN_DATABASE=$(PIN_DATABASE) PIN_ABSTRACT=$(VIEW_DIR)/prs_top.lef PIN_ORDER_FILE=$(PIN_ORDER) $(PIN_SCRIPT)
+
+# The first two pins of the west side swap places in a copy of the file.
+# The check must name both, in the database and in the abstract.
+PIN_TEST = build/views/pin_order_test
+
+check-pin-order-test: $(VIEW_DIR)/prs_top.lef
+	mkdir -p $(PIN_TEST)
+	awk 'NR == FNR { if ($$1 == "west" && $$2 <= 2) name[$$2] = $$5; next } \
+	  $$1 == "west" && $$2 == 1 { $$5 = name[2] } $$1 == "west" && $$2 == 2 { $$5 = name[1] } { print }' \
+	  $(PIN_ORDER) $(PIN_ORDER) > $(PIN_TEST)/swapped.txt
+	PIN_DATABASE=$(PIN_DATABASE) PIN_ABSTRACT=$(VIEW_DIR)/prs_top.lef PIN_ORDER_FILE=$(PIN_TEST)/swapped.txt \
+	  $(PIN_SCRIPT) > $(PIN_TEST)/swapped.log 2>&1; \
+	status=$$?; cat $(PIN_TEST)/swapped.log; test $$status -eq 1
+	for name in $$(awk '$$1 == "west" && $$2 <= 2 { print $$5 }' $(PIN_ORDER)); do \
+	  for source in database abstract; do \
+	    grep -qF "FAIL $$source pin $$name is west" $(PIN_TEST)/swapped.log || exit 1; \
+	  done; \
+	done
+
+# ============================================================================
 # Sign-off
 # ============================================================================
 
