@@ -185,6 +185,15 @@ pass or stand in `signoff/pending`. It takes several hours and runs
 outside CI. Each own check has a `-test` target that must see it fail on a
 broken input.
 
+`make views` writes the hand-off views of a run's final database into
+`build/views/RUN/`: GDS, LEF abstract, final netlist, SPEF, one standalone
+SDC per mode, and Liberty models at SS and FF, each written in a session
+with only its corner loaded and from an SDC without `set_driving_cell`.
+`make check-pin-order` checks the database and the LEF against
+`flow/pin_order.txt` (with `check-pin-order-test` as its failing case).
+`doc/integration.rst` describes the views and the pins. The views were
+built from run 009; they are not part of `make signoff` or CI.
+
 `make eco-patch`, `eco-cases`, `eco-bench` and `eco-synth` apply
 `eco/mean_threshold.patch` to a copy under `build/eco`, write the changed
 revision's cases, run its bench and synthesize it.
