@@ -91,10 +91,13 @@ foreach inst [$block getInsts] {
 }
 
 set_dont_use $::env(DONT_USE_CELLS)
-unset_dont_use [get_lib_cells {*/HB1xp67_* */HB2xp67_* */HB3xp67_* */HB4xp67_*}]
-
 repair_design -slew_margin 20 -cap_margin 10
 repair_timing -setup -setup_margin $::env(PRS_REPAIR_SETUP_MARGIN) -skip_pin_swap
+
+# The kit's hold buffers serve hold repair alone. Freed for repair_design in
+# run 011, they became wire buffers of 141 ps and 288 ps slew on the worst
+# setup path.
+unset_dont_use [get_lib_cells {*/HB1xp67_* */HB2xp67_* */HB3xp67_* */HB4xp67_*}]
 repair_timing -hold -hold_margin $::env(PRS_REPAIR_HOLD_MARGIN)
 
 set added 0
