@@ -98,3 +98,40 @@ structural checks, to leave memory for run 012's detailed route.
      - 31
      - LVS clean (routing and DRC not run)
      - 273.7 to 341.6
+
+Run 012
+=======
+
+Run 012 repeats run 011 with the hold cells freed only for hold repair
+(commit e83bcd6). Repair added the same clk delay buffer, 123 slew
+buffers in 78 nets and 247 hold buffers, and resized 15 cells. The
+detailed route ended clean in 44 minutes (peak 33.2 GB). The stage's own
+report after the reroute, and sign-off on the final database:
+
+.. code-block:: text
+
+   repair: after
+   worst slack max -16.7
+   worst slack min 5.1
+   tns max -61.0
+
+   OPEN  slack        35 of 36 items passed
+         fail setup/func/SS: -0.016727 ns (at least 0), u_regs/commit_pending$_SDFFE_PP0P_/QN
+         to u_seq/_4709__split3/ENA; 4 of 24949 endpoints miss, by 0.06103 ns in all
+
+The slew limit, LVS and the clk window now pass. The four missing paths
+are the ones of run 009: ``commit_pending`` launches at 333 ps, fans out
+through a BUFx10 to 29 loads, and passes some twenty gates of the
+sequencer's gate-enable logic before the clock-gating check of a split
+gate. The repair stage cannot gain the last 17 ps on them without new
+logic, so the next step is in the RTL: register the commit decision one
+cycle earlier or take the gate enable from a flip-flop.
+
+Own checks on run 012, run with ``RUN=r012 scripts/own_checks.sh ...``:
+
+.. code-block:: text
+
+   clock            sinks    min ps   mean ps    max ps   skew ps   late ps
+   clk              11080     273.4     315.4     340.6      67.2     367.4
+   s_axil_aclk        162     294.6     307.8     316.5      21.9     339.9
+   both             11242     273.4               340.6      67.2

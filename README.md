@@ -7,20 +7,23 @@ mask and a range-weighted base filter, and blends the result back at full
 resolution with a variance test that keeps pores. It is one flat block,
 `prs_top`, in ASAP7 with 21 fakeram macros, at 1.125 GHz.
 
-![prs_top after routing (run 009)](doc/layout.png)
+![prs_top after routing (run 012)](doc/layout.png)
 
-The picture shows run 009 after routing and fill: the two macro tiers with
+The picture shows run 012 after routing and fill: the two macro tiers with
 the grid's straps and vias over the SRAMs, the channels between the SRAM
 pin faces and the logic waist.
 
-**The design is not signed off.** Run 009 is the closure run of the base
-revision. Its misses stand in `signoff/pending`, and the functional change
-has not been applied to a routed database yet.
+**The design is not signed off.** Run 012 is the latest closure run of the
+base revision. Its two misses (setup -16.7 ps on four paths, and the rtl
+check on the RTL it was built from) stand in `signoff/pending`, and the
+functional change has not been applied to a routed database yet.
 
 ## Targets and results
 
-The figures below come from run 009 (see `runs/009-closure.rst`), built
-from the RTL of commit 17889b5 with the flow of commit c8fa1b9.
+The figures below come from run 012 (see `runs/011-repair-reroute.rst`),
+which repeats the repair stage of commit e83bcd6 on run 009's routed
+database (`runs/009-closure.rst`), built from the RTL of commit 17889b5
+with the flow of commit c8fa1b9 up to detailed routing.
 "Sign-off" is the full `signoff run signoff/prs_top.toml` on its final
 database, and the own checks are the make targets named in the source
 column, run on the same database.
@@ -28,25 +31,25 @@ column, run on the same database.
 | target | specification | measured | source | status |
 |---|---|---|---|---|
 | throughput | 1 pixel per clock | 1.0000 pixels per clock over 4 back-to-back stripes | bench, workload | met |
-| setup at 888.9 ps | slack not negative at SS, 5% OCV, 27 ps uncertainty | -15.8 ps on 4 of 24,949 endpoints (commit to split clock-gate enables) | sign-off | open |
-| hold | slack not negative at every corner, 8 ps uncertainty | +3.5 ps | sign-off | met |
+| setup at 888.9 ps | slack not negative at SS, 5% OCV, 27 ps uncertainty | -16.7 ps on 4 of 24,949 endpoints (commit to split clock-gate enables) | sign-off | open |
+| hold | slack not negative at every corner, 8 ps uncertainty | +5.1 ps | sign-off | met |
 | shift mode | timed at 10 ns | setup and hold met | sign-off | met |
-| clock insertion | at most 350 ps on both clocks | clk 325.2 ps, s_axil_aclk 324.6 ps at SS | `make check-clock-tree` | met |
-| clock skew | at most 80 ps, within and across clocks | clk 73.4 ps, s_axil_aclk 22.6 ps, across 73.4 ps | `make check-clock-tree` | met |
-| arrival window | 270 to 350 ps (review S4) | 205 sinks below 270 ps (earliest 251.9 ps, mean 293.4 ps) | `make check-clock-tree` | open |
-| port hold against the window | neighbours at 270 and 350 ps, both corners | inputs +29.2 ps, outputs +25.6 ps at FF | `make check-port-hold` | met |
-| slew, capacitance, port buffers | Liberty and 200 ps, a buffer at every port | 37 pins over 200 ps at SS (scan_en tree), capacitance and port buffers met | sign-off | open (slew) |
+| clock insertion | at most 350 ps on both clocks | clk 340.6 ps, s_axil_aclk 316.5 ps at SS | `make check-clock-tree` | met |
+| clock skew | at most 80 ps, within and across clocks | clk 67.2 ps, s_axil_aclk 21.9 ps, across 67.2 ps | `make check-clock-tree` | met |
+| arrival window | 270 to 350 ps (review S4) | every sink inside (273.4 to 340.6 ps, mean 315.4 ps) | `make check-clock-tree` | met |
+| port hold against the window | neighbours at 270 and 350 ps, both corners | inputs +21.6 ps, outputs +28.0 ps at FF | `make check-port-hold` | met |
+| slew, capacitance, port buffers | Liberty and 200 ps, a buffer at every port | no pin over its limit, a buffer at every port | sign-off | met |
 | utilization at start | 52% | 52.4% (12,214 um2 of cells) | `make check-cells` | met |
 | aspect ratio | at most 1.3 | 1.25 (core 180.792 x 225.990 um) | `make check-cells` | met |
 | die area | at most 41,741 um2 | 41,740 um2 (182.952 x 228.150 um) | sign-off | met |
-| SLVT share | at most 35% of cells | 25.6% (24,761 of 96,865) | `make check-cells` | met |
+| SLVT share | at most 35% of cells | 25.6% (24,779 of 96,952) | `make check-cells` | met |
 | cell count | about 92,000, at most 184,000 | 92,422 after synthesis, 88,275 counted by sign-off | sign-off | met |
-| hold buffers | fewer than run 006's 7,316 | 1,709 at the tree and 238 in the repair | flow logs | met |
+| hold buffers | fewer than run 006's 7,316 | 1,709 at the tree and 247 in the repair | flow logs | met |
 | signal layers | M1 to M7 | M2 to M7 used, nothing above M7 | sign-off | met |
-| routing | no marker | 6,801 corner spacing markers (router patches lost) | sign-off | open |
-| DRC and LVS | no class of error beyond a stock block's | V1 enclosure and corner spacing markers, 18 wires missing from the GDS (same cause) | sign-off | open |
+| routing | no marker | no marker | sign-off | met |
+| DRC and LVS | no class of error beyond a stock block's | no marker, every wire in the GDS | sign-off | met |
 | power | | 53.9 mW (115.4 mW in run 006) | sign-off | report |
-| static IR drop | at most 3% per rail | VDD 1.44%, VSS 1.26% | sign-off | met |
+| static IR drop | at most 3% per rail | VDD 1.44%, VSS 1.31% | sign-off | met |
 | equivalence, netlist | final netlist equal to synthesis | proved | sign-off | met |
 | RTL against netlist | proof or random cycles | 5 of 6 items; 584 registers of unpacked arrays unpaired by name | sign-off | open |
 | gate-level bench | every run on both netlists | 24 of 24 | sign-off | met |
@@ -85,44 +88,44 @@ whose twelve runs pass with a register scoreboard, the commit race of
 review D1, coverage and mutants at their bars. Run 009 takes the design
 through synthesis, the floorplan with stacked SRAMs 0.240 um apart, scan
 insertion, placement with the clock gates split before the chains, the
-clock tree with the SRAM gates one level above their leaves, routing, a
-repair on the routed database, and GDS. Sign-off passes 21 checks, among
-them hold, IR drop, power, equivalence, the gate-level bench, structure,
-crossings, clocks, constraints and exceptions. The own checks for scan
-shift, four-state, port hold against the neighbours' window, utilization,
-aspect and SLVT pass.
+clock tree with the SRAM gates one level above their leaves, and routing.
+Run 012 repairs that routed database (slew, setup and hold with extracted
+parasitics, one delay buffer that centres the clk window), routes every
+signal wire again inside the old guides, and goes to GDS. Sign-off passes
+22 checks, among them hold, slew and capacitance, routing, DRC, LVS, IR
+drop, power, equivalence, the gate-level bench, structure, crossings,
+clocks, constraints and exceptions. The own checks for scan shift,
+four-state, clock insertion, skew and window, port hold against the
+neighbours' window, utilization, aspect and SLVT pass, which closes
+review S4.
 
 Open, each with its figure in `signoff/pending`:
 
-- Setup -15.8 ps on four paths from the commit flag to clock-gate enables,
-  and 37 slew pins on the `scan_en` tree. The repair on the routed
-  database met both, and the full reroute after it brought them back.
-- Routing, DRC and LVS markers of run 009. The repair stage extracted
-  parasitics before writing its database, which drops the detailed
-  router's patches. The stage now writes first (commit f4b0f4d), and its
-  setup margin is 25 ps. Run 010, which repeats the repair with that fix
-  on run 009's database, has not finished.
-- The clock arrival window: 205 sinks below 270 ps at the slow corner,
-  since the routed tree's mean is 293.4 ps against the 310 ps aimed at
-  with placement parasitics. Review S4 stays open on this, while port hold
-  against the window passes at both corners.
-- The rtl check: 584 registers of unpacked arrays that the check and the
-  final netlist name differently (element and bit against one flattened
-  word). Equivalence and the gate-level bench pass in its place.
+- Setup -16.7 ps on four paths from the commit flag `commit_pending`
+  through the sequencer's gate-enable logic to split clock-gate enables.
+  The repair stage meets them with its 25 ps margin, and they come back
+  after the reroute. A pipeline stage in the RTL is needed.
+- The rtl check on run 012, whose database comes from the RTL of commit
+  17889b5: 584 registers of unpacked arrays that synthesis maps as
+  memories, so the check and the netlist name them differently. The
+  arrays are packed in the current RTL (see the RTL freeze section), whose
+  netlist passes the check at floorplan. The routed database has not
+  been rebuilt from it.
 - The functional change: `eco/mean_threshold.patch`, the model's field,
   the changed revision's bench (`make eco-bench`, in CI) and a draft
   sign-off configuration (`signoff/prs_top_eco.toml`) are in place. The
-  ECO on the routed database, its sign-off and the hand-off views are not
-  done. A synthesis of the patched RTL suggests about 400 disturbed
-  instances with the flow's mapping, over the limit of 300.
+  ECO on the routed database and its sign-off are not done. A synthesis
+  of the patched RTL suggests about 400 disturbed instances with the
+  flow's mapping, over the limit of 300.
 
 `make signoff` has not been run from a clean checkout with the current
-flow. Run 009 was built stage by stage with `make ... RUN=r009`, and its
-repair stage was run three times (two incremental reroutes stopped with
-DRT-0206). CI (`make ci`) runs the function checks and the changed
-revision's bench beside the flow through global placement; on a clean
-clone of commit 5aaae36 with an empty HOME it passed in 1,194 s (20 minutes),
-at low priority beside a detailed route of 8 threads.
+flow. Runs 009 to 012 were built stage by stage with `make ... RUN=r0NN`,
+and runs 010 to 012 start from run 009's routed database. The current
+RTL and the pin placement from `flow/pin_order.txt` were taken through
+global placement only. CI (`make ci`) runs the function checks and the
+changed revision's bench beside the flow through global placement; on a
+clean clone of commit 5aaae36 with an empty HOME it passed in 1,194 s
+(20 minutes), at low priority beside a detailed route of 8 threads.
 
 The mutation check leaves one survivor: bit 10 of the partial product
 7 x 1024 x sum in the mask refiner's division of sum a by 9, stuck at 0.
