@@ -163,8 +163,8 @@ module prs_base_filter #(
   logic [1:0]  index_pass;
   logic [9:0]  index_centre;
   logic [9:0]  index_col;
-  logic [9:0]  index_value [BASE_TAPS];
-  logic [3:0]  index_tap [BASE_TAPS];
+  logic [BASE_TAPS-1:0][9:0] index_value;
+  logic [BASE_TAPS-1:0][3:0] index_tap;
 
   always_ff @(posedge clk) begin
     if (reset) begin
@@ -216,8 +216,8 @@ module prs_base_filter #(
   logic [1:0]  lookup_pass;
   logic [9:0]  lookup_centre;
   logic [9:0]  lookup_col;
-  logic [9:0]  lookup_value [BASE_TAPS];
-  logic [8:0]  lookup_weight [BASE_TAPS][PASSES];
+  logic [BASE_TAPS-1:0][9:0] lookup_value;
+  logic [BASE_TAPS-1:0][PASSES-1:0][8:0] lookup_weight;
 
   always_ff @(posedge clk) begin
     if (reset) begin
@@ -259,8 +259,8 @@ module prs_base_filter #(
   logic        weight_last;
   logic [9:0]  weight_centre;
   logic [9:0]  weight_col;
-  logic [9:0]  weight_value [BASE_TAPS];
-  logic [8:0]  weight [BASE_TAPS];
+  logic [BASE_TAPS-1:0][9:0] weight_value;
+  logic [BASE_TAPS-1:0][8:0] weight;
 
   always_ff @(posedge clk) begin
     if (reset) begin
@@ -285,8 +285,8 @@ module prs_base_filter #(
   // Products and adder tree
   // --------------------------------------------------------------------------
 
-  logic [23:0] tree_product [LEVELS + 1][BASE_TAPS];
-  logic [13:0] tree_weight [LEVELS + 1][BASE_TAPS];
+  logic [LEVELS:0][BASE_TAPS-1:0][23:0] tree_product;
+  logic [LEVELS:0][BASE_TAPS-1:0][13:0] tree_weight;
   logic        tree_valid [LEVELS + 1];
   logic        tree_first [LEVELS + 1];
   logic        tree_last [LEVELS + 1];

@@ -363,7 +363,7 @@ module prs_line_store (
 
   // Two words per tap row, by word parity. Word w + 2 replaces word w only
   // after the last slot that pushes a column of word w.
-  logic [59:0] tap_bank [5][2];
+  logic [4:0][1:0][59:0] tap_bank;
   logic [9:0]  bank_pixel [5][2][6];
 
   always_ff @(posedge clk) begin

@@ -56,7 +56,7 @@ module prs_mask_refiner (
   // --------------------------------------------------------------------------
 
   logic       step_valid [1:17];
-  logic [9:0] step_col [1:17];
+  logic [17:1][9:0] step_col;
   logic       step_first [1:17];
   logic       step_final [1:17];
 
@@ -450,9 +450,9 @@ module prs_mask_refiner (
                + 13'(signed'(newer_ab[20:10]));
   end
 
-  logic signed [11:0] window_a [3];
-  logic signed [12:0] window_b [3];
-  logic [20:0]        window_keep [3];
+  logic [2:0][11:0] window_a;
+  logic [2:0][12:0] window_b;
+  logic [20:0]      window_keep [3];
 
   // Event 1 fills the window (left edge), the final event repeats column K - 1
   always_ff @(posedge clk) begin
@@ -475,8 +475,8 @@ module prs_mask_refiner (
   logic [20:0]        keep_16;
 
   always_ff @(posedge clk) begin
-    sum_a_16 <= 14'(window_a[0]) + 14'(window_a[1]) + 14'(window_a[2]);
-    sum_b_16 <= 15'(window_b[0]) + 15'(window_b[1]) + 15'(window_b[2]);
+    sum_a_16 <= 14'(signed'(window_a[0])) + 14'(signed'(window_a[1])) + 14'(signed'(window_a[2]));
+    sum_b_16 <= 15'(signed'(window_b[0])) + 15'(signed'(window_b[1])) + 15'(signed'(window_b[2]));
     keep_16  <= window_keep[1];
   end
 

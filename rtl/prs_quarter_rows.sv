@@ -214,7 +214,7 @@ module prs_quarter_rows (
   logic [7:0]   write_addr [2];
   logic [127:0] write_data [2];
   logic [127:0] sram_rdata [2];
-  logic [127:0] read_word [2];
+  logic [1:0][127:0] read_word;
   logic         timer_read_1 [2];
   logic         timer_read_2 [2];
   logic         arrival_read_1 [2];

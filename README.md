@@ -77,6 +77,31 @@ The RTL changed after the freeze only where a report called for it:
 | 191b6b6 | each SRAM wrapper gates its macro clock with its chip enable (test enable `scan_en`) | run 006 power, 63.6 mW of fakeram clock-pin power on every cycle |
 | 17889b5 | ring of each base filter tap from a constant table | the rtl check's Yosys killed at 35 to 41 GB; 2.5 GB after it |
 
+The register arrays of the base filter's taps and adder tree, the mask
+refiner's column tags and box windows, the quarter-row read words and the
+line store's tap banks were later declared as packed arrays, with the same
+indexing and function. Synthesis had mapped the unpacked arrays as memories
+and merged their words, so the rtl check could not pair their registers
+with the RTL's element and bit. The check on run 009 reported:
+
+```
+registers: 584 of 11365 registers' next states differ from the RTL: u_base_filter.index_value[1][0], ...
+```
+
+Both sides now name one flat vector (`index_value[13]`). On a floorplan
+database of the new netlist the check reports:
+
+```
+registers: 11540 of 11646 registers' next states proved equal to the RTL
+random: 0 differences from the RTL in 64 random runs of 20000 cycles
+```
+
+The 106 registers left to the random runs are mostly sums and sums of
+squares in the blend and bits of the quarter-row write words. The check's
+row in `signoff/pending` is removed, so a sign-off of the run 009 database,
+which was built from the earlier RTL, fails the rtl check until the block
+is rebuilt.
+
 ## What is closed and what is open
 
 Closed: the specification, interface and review table (rows D1 to D4 and
@@ -106,9 +131,11 @@ Open, each with its figure in `signoff/pending`:
   since the routed tree's mean is 293.4 ps against the 310 ps aimed at
   with placement parasitics. Review S4 stays open on this, while port hold
   against the window passes at both corners.
-- The rtl check: 584 registers of unpacked arrays that the check and the
-  final netlist name differently (element and bit against one flattened
-  word). Equivalence and the gate-level bench pass in its place.
+- The rtl check on run 009: 584 registers of unpacked arrays that the
+  check and the final netlist name differently (element and bit against
+  one flattened word). The arrays are now packed, and the check passes on
+  a floorplan of the new netlist (see the RTL freeze section). The routed
+  database has not been rebuilt from that RTL yet.
 - The functional change: `eco/mean_threshold.patch`, the model's field,
   the changed revision's bench (`make eco-bench`, in CI) and a draft
   sign-off configuration (`signoff/prs_top_eco.toml`) are in place. The
