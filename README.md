@@ -80,6 +80,30 @@ The RTL changed after the freeze only where a report called for it:
 | 191b6b6 | each SRAM wrapper gates its macro clock with its chip enable (test enable `scan_en`) | run 006 power, 63.6 mW of fakeram clock-pin power on every cycle |
 | 17889b5 | ring of each base filter tap from a constant table | the rtl check's Yosys killed at 35 to 41 GB; 2.5 GB after it |
 
+The register arrays of the base filter's taps and adder tree, the mask
+refiner's column tags and box windows, the quarter-row read words and the
+line store's tap banks were later declared as packed arrays, with the same
+indexing and function. Synthesis had mapped the unpacked arrays as memories
+and merged their words, so the rtl check could not pair their registers
+with the RTL's element and bit. The check on run 009 reported:
+
+```
+registers: 584 of 11365 registers' next states differ from the RTL: u_base_filter.index_value[1][0], ...
+```
+
+Both sides now name one flat vector (`index_value[13]`). On a floorplan
+database of the new netlist the check reports:
+
+```
+registers: 11540 of 11646 registers' next states proved equal to the RTL
+random: 0 differences from the RTL in 64 random runs of 20000 cycles
+```
+
+The 106 registers left to the random runs are mostly sums and sums of
+squares in the blend and bits of the quarter-row write words. The check's
+row in `signoff/pending` describes run 012, which was built from the
+earlier RTL, and goes once the block is rebuilt.
+
 ## What is closed and what is open
 
 Closed: the specification, interface and review table (rows D1 to D4 and
