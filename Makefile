@@ -48,7 +48,7 @@ ORFS = $(MAKE) --no-print-directory -j1 -f $(FLOW_HOME)/Makefile \
 SYNTH_INPUTS     = $(sort $(wildcard rtl/*.sv)) flow/synth.tcl flow/synth_macros.tcl flow/prs_top.sdc \
                    $(wildcard constraints/*.sdc)
 FLOORPLAN_INPUTS = flow/outline.tcl flow/scan_replace.tcl flow/floorplan.tcl \
-                   flow/tapcell.tcl flow/pdn.tcl
+                   flow/pin_order.txt flow/tapcell.tcl flow/pdn.tcl
 PLACE_INPUTS     = flow/place_post.tcl flow/clock_gates.tcl flow/scan_stitch.tcl
 CTS_INPUTS       = flow/cts_pre.tcl flow/clock_branches.tcl flow/cts.tcl
 ROUTE_INPUTS     =

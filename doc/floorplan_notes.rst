@@ -89,8 +89,10 @@ Utilization at floorplan                         52.0%
 1.3 Pins
 --------
 
-The pins are placed in the floorplan by region, as shown in the following
-table.
+The pins of run 009 were placed by the pin placer inside the regions of
+the following table. Their places are now kept in ``flow/pin_order.txt``,
+and the floorplan places every pin from that file, so that the order handed
+to integration stays fixed (Duisburg-PRS Integration Notes, section 2).
 
 =====================================  ======  ============================================
 Ports                                  Edge    Region

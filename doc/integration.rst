@@ -144,11 +144,14 @@ own extraction. No view was made for the typical corner apart from its SPEF.
 2. Pins
 =======
 
-The signal pins are placed by ``flow/floorplan.tcl``. Their sides and their
-order along each side are kept in ``flow/pin_order.txt``, which
-``scripts/pin_order.tcl`` wrote from the final database of run 009
-(``make pin-order``). ``make check-pin-order`` reads a database (the run's
-``6_final.odb`` by default) and the abstract, and fails when a pin is
+The sides, layers and places of the signal pins are kept in
+``flow/pin_order.txt``, which ``scripts/pin_order.tcl`` wrote from the final
+database of run 009 (``make pin-order``). The floorplan places every pin
+from that file and stops on a port that it does not list, so later runs
+keep the pins of run 009. The two clocks are placed over the partial-sum
+channel by the floorplan itself and must land on their entries.
+``make check-pin-order`` reads a database (the run's ``6_final.odb`` by
+default) and the abstract, and fails when a pin is
 missing or extra, or when its side or its place in the order of its side
 differs from the file. ``make check-pin-order-test`` swaps the first two
 west pins in a copy of the file, and the check must name both pins in the

@@ -155,31 +155,49 @@ set reserve_y      [expr {($waist_south + $waist_north - $reserve_height) / 2}]
 
 set die_north [expr {double([[$block getDieArea] yMax]) / $units}]
 
-# Pixel ports in the waist
-set_io_pin_constraint -region left:[expr {$waist_south + 1}]-[expr {$waist_north - 1}] \
-  -pin_names [concat [get_ports s_axis_*] [get_ports rst_n]]
-set_io_pin_constraint -region right:[expr {$waist_south + 1}]-[expr {$waist_north - 1}] \
-  -pin_names [get_ports m_axis_*]
-
 # Register ports and clocks over the partial-sum channel, nearest the
 # middle of the north edge
 set north_middle [expr {$psum_channel_west + $channel / 2}]
 place_pin -pin_name clk         -layer M5 -location [list [expr {$north_middle - 0.096}] $die_north] -pin_size {0.024 0.192}
 place_pin -pin_name s_axil_aclk -layer M5 -location [list [expr {$north_middle + 0.096}] $die_north] -pin_size {0.024 0.192}
-set register_ports {}
-foreach port [concat [get_ports s_axil_*] [get_ports irq]] {
-  if {[get_full_name $port] ne "s_axil_aclk"} {
-    lappend register_ports $port
+
+# The other pins keep the side, layer and place of the pin order that was
+# handed to integration. A pin missing from the file or an entry without a
+# port stops the floorplan, because the order is fixed at the parent.
+set die_east [expr {double([[$block getDieArea] xMax]) / $units}]
+set pin_depth 0.084
+set pin_width 0.024
+
+set order_channel [open $::env(PRS_ROOT)/flow/pin_order.txt]
+set pin_lines [split [read $order_channel] \n]
+close $order_channel
+
+set ordered {}
+foreach line $pin_lines {
+  if {[regexp {^\s*(#|$)} $line]} {
+    continue
+  }
+  if {![regexp {^\s*(west|east|north|south)\s+\d+\s+(\S+)\s+(\S+)\s+(\S+)\s*$} $line -> side layer along name]} {
+    error "floorplan: can't read the pin order line '$line'"
+  }
+  if {[$block findBTerm $name] eq "NULL"} {
+    error "floorplan: pin order entry $name has no port"
+  }
+  lappend ordered $name
+  if {$name in {clk s_axil_aclk}} {
+    continue
+  }
+  switch $side {
+    west  { set location [list [expr {$pin_depth / 2}] $along];               set size [list $pin_depth $pin_width] }
+    east  { set location [list [expr {$die_east - $pin_depth / 2}] $along];   set size [list $pin_depth $pin_width] }
+    south { set location [list $along [expr {$pin_depth / 2}]];               set size [list $pin_width $pin_depth] }
+    north { set location [list $along [expr {$die_north - $pin_depth / 2}]]; set size [list $pin_width $pin_depth] }
+  }
+  place_pin -pin_name $name -layer $layer -location $location -pin_size $size
+}
+
+foreach bterm [$block getBTerms] {
+  if {[$bterm getSigType] ni {POWER GROUND} && [$bterm getName] ni $ordered} {
+    error "floorplan: port [$bterm getName] is not in the pin order"
   }
 }
-set_io_pin_constraint -region top:[expr {$north_middle - 15}]-[expr {$north_middle + 15}] \
-  -pin_names $register_ports
-
-# Scan ports under the south logic bay
-set bay_west [expr {$core_west + $pair_width}]
-set_io_pin_constraint -region bottom:[expr {$bay_west + 2}]-[expr {$west_line_pair - 2}] \
-  -pin_names [get_ports scan_*]
-
-# Pins are placed here, inside their regions, so that placement starts with
-# every pin in place and needs no pass without them.
-place_pins -hor_layers M4 -ver_layers M5
