@@ -10,3 +10,4 @@ run,rtl,stage,wns_ps,tns_ps,hold_ps,overflow,drc,cell_area_um2,cells,note
 009-closure,17889b5,GDS,-15.8,-61.5,3.5,0,6801 router (patches lost),12786,92422,sign-off func SDC; IR drop VDD 1.44% VSS 1.26% at 53.9 mW; clk 251.9-325.2 ps; 1947 hold buffers
 010-repair-reroute,17889b5,GDS,-56.9,-308.8,6.4,0,0,,92422,repair of run 009 with a new global route of every net; routing DRC LVS clean; not recorded in signoff.csv
 011-repair-reroute,17889b5,GDS,-63.1,-382.2,,0,0,,92422,repair inside old guides; clk 273.7-341.6 ps window met; HB1 cells used as wire buffers; sign-off stopped after timing
+012-repair-reroute,17889b5,GDS,-16.7,-61.0,5.1,0,0,12801,92422,repair of run 009 inside old guides; hold cells for hold only; slew routing DRC LVS clk window 273.4-340.6 ps met; 22 sign-off checks pass
