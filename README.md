@@ -203,7 +203,9 @@ checkout.
 The flow stages are `make synth floorplan place cts grt route repair
 finish`, each redone when the content of its inputs changes. `repair`
 repairs slew, setup and hold on the routed database with extracted
-parasitics and `flow/repair.sdc`, then routes the block again.
+parasitics and `flow/repair.sdc`, centres the clk window with a delay
+buffer at the clk root, gives new global routes to the touched nets only,
+and routes every signal wire again inside its guides.
 
 `make signoff` builds every stage to GDS, runs `signoff run
 signoff/prs_top.toml` and then the own checks (`scan-shift`, `four-state`,
