@@ -148,8 +148,8 @@ and runs 010 to 012 start from run 009's routed database. The current
 RTL and the pin placement from `flow/pin_order.txt` were taken through
 global placement only. CI (`make ci`) runs the function checks and the
 changed revision's bench beside the flow through global placement; on a
-clean clone of commit 5aaae36 with an empty HOME it passed in 1,194 s
-(20 minutes), at low priority beside a detailed route of 8 threads.
+clean clone of commit a1e66f0 with an empty HOME it passed in 1,178 s
+(20 minutes).
 
 The mutation check leaves one survivor: bit 10 of the partial product
 7 x 1024 x sum in the mask refiner's division of sum a by 9, stuck at 0.
