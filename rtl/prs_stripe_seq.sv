@@ -148,6 +148,13 @@ module prs_stripe_seq (
   logic [11:0] beat_height;
   logic        beat_last_col;
   logic        beat_last_row;
+  logic        stripe_beat;
+  logic        gap_prog;
+  logic        gap_act;
+  logic        pos_last_col;
+  logic        pos_last_row;
+  logic        start_last_col;
+  logic        start_last_row;
 
   assign start_candidate = px_valid && px_tuser && (recv_state != RECV_STRIPE);
   assign next_width      = commit_pending ? prog_width : act_width;
@@ -155,18 +162,31 @@ module prs_stripe_seq (
 
   // A narrower stripe is refused while the flush still has more slots left
   // than the new stripe's first 14 rows, which covers every row up to 14.
-  assign gap_ok          = !flush_active || (flush_remaining <= next_width14);
+  // Both comparisons are made from registers and commit_pending only picks
+  // one, so that commit_pending stays off the comparator (sign-off setup,
+  // run 012: commit_pending to the split clock-gate enables, -16.7 ps).
+  assign gap_prog        = (flush_remaining <= prog_width14);
+  assign gap_act         = (flush_remaining <= act_width14);
+  assign gap_ok          = !flush_active || (commit_pending ? gap_prog : gap_act);
   assign accept_start    = start_candidate && gap_ok;
   assign refuse_start    = start_candidate && !gap_ok;
   assign stray_pixel     = px_valid && !px_tuser && (recv_state == RECV_IDLE);
-  assign accepted        = (px_valid && (recv_state == RECV_STRIPE)) || accept_start;
+  assign stripe_beat     = px_valid && (recv_state == RECV_STRIPE);
+  assign accepted        = stripe_beat || accept_start;
 
+  // A start beat is row 0, column 0; any other accepted beat is a stripe
+  // beat at pos_row, pos_col. The last-column and last-row flags are formed
+  // for both cases from registers, and accept_start only selects.
   assign beat_row        = accept_start ? 12'd0 : pos_row;
   assign beat_col        = accept_start ? 11'd0 : pos_col;
   assign beat_width      = accept_start ? next_width : act_width;
   assign beat_height     = accept_start ? (commit_pending ? prog_height : act_height) : act_height;
-  assign beat_last_col   = (beat_col == beat_width - 11'd1);
-  assign beat_last_row   = (beat_row == beat_height - 12'd1);
+  assign pos_last_col    = (pos_col == act_width - 11'd1);
+  assign pos_last_row    = (pos_row == act_height - 12'd1);
+  assign start_last_col  = commit_pending ? (prog_width == 11'd1) : (act_width == 11'd1);
+  assign start_last_row  = commit_pending ? (prog_height == 12'd1) : (act_height == 12'd1);
+  assign beat_last_col   = accept_start ? start_last_col : pos_last_col;
+  assign beat_last_row   = accept_start ? start_last_row : pos_last_row;
 
   // ==========================================================================
   // Output slots
@@ -178,8 +198,9 @@ module prs_stripe_seq (
   logic        slot_last_col;
   logic        flush_last;
 
-  assign in_slot       = accepted && (beat_row >= 12'd14) && !flush_active;
-  assign out_begin     = in_slot && (beat_row == 12'd14) && (beat_col == 11'd0);
+  // A start beat is row 0, so only a stripe beat can reach an output slot.
+  assign in_slot       = stripe_beat && (pos_row >= 12'd14) && !flush_active;
+  assign out_begin     = in_slot && (pos_row == 12'd14) && (pos_col == 11'd0);
   assign slot_now      = flush_active || in_slot;
   assign slot_last_col = out_begin ? 1'b0 : (slot_col == octx_width - 11'd1);
   assign flush_last    = flush_active && (flush_remaining == 15'd1);
@@ -201,11 +222,13 @@ module prs_stripe_seq (
   assign flush_job_row  = {1'b0, octx_height[11:2]} + ((flush_row == 4'd7) ? 11'd1 : 11'd0);
   assign flush_job_ab   = (flush_row == 4'd3);
 
-  assign in_job         = accepted && (beat_col == 11'd0) && ((beat_row[1:0] == 2'd3) || (beat_row == 12'd9));
-  assign in_job_arrival = (beat_row[1:0] == 2'd3);
-  assign in_job_row     = in_job_arrival ? {1'b0, beat_row[11:2]} : 11'd1;
-  assign in_job_ab      = in_job_arrival ? (beat_row[11:2] >= 10'd2) : 1'b1;
-  assign in_job_result  = in_job_arrival && (beat_row[11:2] >= 10'd2);
+  // A start beat is row 0, which starts no job, so jobs come from stripe
+  // beats and their fields from pos_row.
+  assign in_job         = stripe_beat && (pos_col == 11'd0) && ((pos_row[1:0] == 2'd3) || (pos_row == 12'd9));
+  assign in_job_arrival = (pos_row[1:0] == 2'd3);
+  assign in_job_row     = in_job_arrival ? {1'b0, pos_row[11:2]} : 11'd1;
+  assign in_job_ab      = in_job_arrival ? (pos_row[11:2] >= 10'd2) : 1'b1;
+  assign in_job_result  = in_job_arrival && (pos_row[11:2] >= 10'd2);
 
   // An input job that meets a flush job waits one cycle; both fall on
   // column 0, so the next cycle is always free.
