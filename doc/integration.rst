@@ -304,3 +304,440 @@ as given in the following table.
      - 6.0
      - 1.18
      - 1.071 to 227.079
+
+3. Clocks
+=========
+
+The block has two clocks from one ISP source and no asynchronous clock.
+``s_axil_aclk`` runs at half the frequency of ``clk`` with rising edges
+aligned, and both are timed together in one SDC without clock groups.
+Register requests pass from ``s_axil_aclk`` to ``clk`` by a four-phase
+handshake on levels (Duisburg-PRS Portrait Retouch Smoother specification,
+section 7). The periods of each mode are given in the following table.
+
+===============  ===========  ===========  ====================================
+Clock            Functional   Scan shift   Ports timed on it
+===============  ===========  ===========  ====================================
+``clk``          888.9 ps     10,000 ps    pixel ports, scan chains 0 to 6
+``s_axil_aclk``  1,777.8 ps   10,000 ps    AXI4-Lite ports, ``irq``, scan chain 7
+===============  ===========  ===========  ====================================
+
+Both modes use a setup uncertainty of 27 ps, a hold uncertainty of 8 ps and
+a derate of 5% early and late on every cell and net. The SRAM macros carry
+10% instead (section 9).
+
+3.1 Insertion delay
+-------------------
+
+The neighbouring ISP stages take the stream without synchronizers and are
+balanced to the same insertion delay. Every sink of both trees must
+therefore arrive inside the window of 270 to 350 ps at the slow corner, and
+the skew must stay within 80 ps inside each clock and across the two
+(Duisburg-PRS Portrait Retouch Smoother specification, section 9).
+
+The measured figures of sections 3 to 9 come from run 012, described in
+the run record 011 Repair and reroute and recorded at commit 47d4242. The
+arrivals of run 012 are given in the following table, as measured by
+``make check-clock-tree`` on its final database with extracted parasitics.
+Each arrival is taken midway between the early and the late derate, as the
+port budgets take the mean.
+
+======  ===============  ======  ========  =======  ========  =======  ===========
+Corner  Clock            Sinks   Earliest  Mean     Latest    Skew     Latest,
+                                 (ps)      (ps)     (ps)      (ps)     late (ps)
+======  ===============  ======  ========  =======  ========  =======  ===========
+SS      ``clk``          11,080  273.4     315.4    340.6     67.2     367.4
+SS      ``s_axil_aclk``  162     294.6     307.8    316.5     21.9     339.9
+SS      both             11,242  273.4              340.6     67.2
+FF      ``clk``          11,080  184.2     213.3    238.2     54.0     255.5
+FF      ``s_axil_aclk``  162     172.9     182.7    187.2     14.3     199.9
+FF      both             11,242  172.9              238.2     65.3
+======  ===============  ======  ========  =======  ========  =======  ===========
+
+At the slow corner every sink lies inside the window, and insertion and
+skew pass on both clocks. The limits are judged at the slow corner only,
+so the fast-corner rows are a report. The earliest ``clk`` sink is
+``u_seq/in_last_col`` and the latest ``u_decimator/row_mask[1]``. The
+``clk`` sinks include the clock pins of the 21 SRAM macros behind their
+wrapper gates. With the late derate alone, the latest ``clk`` sink arrives
+at 367.4 ps. The window is judged on the mean of the two derates.
+
+3.2 What the parent provides
+----------------------------
+
+The block's timing holds only if the parent and the neighbouring stages
+provide the following:
+
+* ``clk`` and ``s_axil_aclk`` from one source at 2:1, with their rising
+  edges at the two clock pins together. The constraints define both clocks
+  at the pins without source latency, so an offset between the pins is not
+  covered by the block's timing.
+* The same edge at the clock pins of the neighbouring stages as at this
+  block's pins, and their port registers clocked inside the window of 270
+  to 350 ps at the slow corner. The port hold figures of section 5.3 rest
+  on this.
+* Running clocks while either reset is asserted, because both resets are
+  synchronous (section 4).
+
+4. Resets
+=========
+
+Both resets are active low and synchronous, and act only on clock edges.
+Neither passes a synchronizer inside the block, because there are no
+asynchronous clocks. Each is registered at the boundary and timed as a data
+input of its own clock with the budgets of section 5, so the parent must
+assert and release it synchronously to that clock. The resets are given in
+the following table.
+
+==================  ===============  =====================================  ========================
+Reset               Clock            Registers in the block                 Minimum asserted length
+==================  ===============  =====================================  ========================
+``rst_n``           ``clk``          one at the pin, then one per unit      2 ``clk`` cycles
+``s_axil_aresetn``  ``s_axil_aclk``  one at the pin                         1 ``s_axil_aclk`` cycle
+==================  ===============  =====================================  ========================
+
+``rst_n`` resets the whole ``clk`` domain, and ``s_axil_aresetn`` only the
+AXI4-Lite engine and ``irq``. The outputs during each reset are given in
+the following table. The cycle-exact rules, and what happens to a transfer
+that meets a reset, are given in the Duisburg-PRS Interface, section 5.
+
+.. list-table:: Outputs during each reset.
+   :header-rows: 1
+   :widths: 20 40 40
+
+   * - reset
+     - outputs
+     - after release
+   * - ``rst_n``
+     - ``m_axis_tvalid`` is low, with data and side bands zero. The
+       AXI4-Lite engine accepts no transfer.
+     - The first pixel accepted is the one presented in the first cycle in
+       which ``rst_n`` is sampled high, and it must carry ``s_axis_tuser``.
+   * - ``s_axil_aresetn``
+     - ``s_axil_bvalid``, ``s_axil_rvalid`` and ``irq`` are low. The core
+       keeps processing with its current registers.
+     - ``s_axil_awready``, ``s_axil_wready`` and ``s_axil_arready`` are
+       first asserted in the second ``s_axil_aclk`` cycle after the reset is
+       first sampled high.
+
+Both resets together give the power-up state, and they can end in either
+order. The four-state check of run 012 (``make four-state`` on its final
+netlist) started every flip-flop unknown and applied both resets at their
+minimum lengths. None of the 12 control and data outputs was unknown in the
+400 ``clk`` cycles that followed. ``scan_out`` is not defined in the
+functional mode and was not checked.
+
+5. Port timing
+==============
+
+5.1 Budgets
+-----------
+
+Every port of the pixel, register and interrupt groups is registered at
+the boundary, except ``s_axil_bready`` and ``s_axil_rready`` (Duisburg-PRS
+Interface, section 1). An input delay is the time from the neighbour's
+clock to the pin, and an output delay is the time that the neighbour needs
+from the pin to its capture register, setup included. Both count from this
+block's mean clock arrival, so the neighbour's register clock is taken to
+arrive at that mean. The budgets of ``constraints/ports.sdc`` and of the
+sign-off configuration are given in the following table.
+
+================  ==========================================  ===============  ==========  ==========
+Interface         Ports                                       Clock            Input max   Output max
+                                                                               (ps)        (ps)
+================  ==========================================  ===============  ==========  ==========
+Pixel input       ``s_axis_*``, ``rst_n``                     ``clk``          400
+Pixel output      ``m_axis_*``                                ``clk``                      355
+Register input    ``s_axil_*`` inputs, ``s_axil_aresetn``     ``s_axil_aclk``  890
+Register output   ``s_axil_*`` outputs, ``irq``               ``s_axil_aclk``              890
+Scan, ``clk``     ``scan_en``, ``scan_in[0..6]``,             ``clk``          400         355
+                  ``scan_out[0..6]``
+Scan, register    ``scan_in[7]``, ``scan_out[7]``             ``s_axil_aclk``  400         355
+================  ==========================================  ===============  ==========  ==========
+
+Every minimum delay is 0. The shift mode keeps the same budgets at its
+period of 10 ns. ``scan_en`` is held low by case analysis in the functional
+mode and is free in the shift mode. Every input, the clock pins included,
+is driven by a ``BUFx4_ASAP7_75t_R``, and every output drives 4 fF. The
+transition limit is 200 ps on every pin.
+
+5.2 Slack at the ports
+----------------------
+
+The worst port slacks of run 012 in its sign-off timing of the functional
+mode are given in the following table, setup at the slow corner and hold at
+the fast corner, both against the budgets of section 5.1.
+
+================  =========  =====================  =========  =====================
+Interface         Setup SS   Port                   Hold FF    Port
+                  (ps)                              (ps)
+================  =========  =====================  =========  =====================
+Pixel input       99.4       ``s_axis_tdata[17]``   52.5       ``s_axis_tdata[7]``
+Pixel output      331.3      ``m_axis_tuser``       56.1       ``m_axis_tdata[1]``
+Register input    440.4      ``s_axil_bready``      54.6       ``s_axil_araddr[6]``
+Register output   611.0      ``s_axil_rdata[8]``    51.6       ``s_axil_rdata[17]``
+Scan input        35.4       ``scan_in[3]``         49.2       ``scan_in[1]``
+Scan output       303.4      ``scan_out[1]``        67.9       ``scan_out[4]``
+================  =========  =====================  =========  =====================
+
+The clock arrivals at the port registers spread by 14.8 ps on ``clk`` (49
+registers) and 4.4 ps on ``s_axil_aclk`` (98 registers) at the slow corner
+of the same sign-off.
+
+5.3 Port hold against the window
+--------------------------------
+
+A neighbour at the early end of the window launches its data 40 ps before
+the window centre, and one at the late end captures 40 ps after it.
+``make check-port-hold`` moves every minimum input and output delay by that
+offset, scaled at each corner by the ratio of this block's mean arrival to
+the window centre of 310 ps, and times hold on every port path. The results
+of run 012 are given in the following table.
+
+======  ===========  ===============  ============  ====================  ============  =======================
+Corner  ``clk``      ``s_axil_aclk``  Inputs        Worst input           Outputs       Worst output
+        offset (ps)  offset (ps)      worst (ps)                          worst (ps)
+======  ===========  ===============  ============  ====================  ============  =======================
+SS      40.7         39.7             76.2          ``scan_in[7]``        64.3          ``m_axis_tdata[1]``
+FF      27.5         23.6             21.6          ``scan_in[1]``        28.0          ``s_axil_rdata[17]``
+======  ===========  ===============  ============  ====================  ============  =======================
+
+None of the 92 input and 59 output paths misses at either corner. At the
+fast corner the window is taken to shrink with this block's own tree, to
+185.8 to 240.8 ps for ``clk``. A neighbour whose fast-corner arrivals fall
+outside that range is not covered by this check.
+
+6. Registers
+============
+
+6.1 Base revision
+-----------------
+
+The register map of the base revision is given in the Duisburg-PRS
+Interface, section 3. The ID register reads 0x5052_5301.
+
+6.2 Changed revision
+--------------------
+
+The changed revision raises the variance threshold of the detail test with
+the local mean luma (Duisburg-PRS Portrait Retouch Smoother specification,
+section 8) and adds one programmed field for it. Every other register,
+field, reset value and access rule is that of the base revision, ID
+included. The field that differs is given in the following table.
+
+=======  ========  ========  =================================  =================================
+Address  Register  Bits      Base revision                      Changed revision
+=======  ========  ========  =================================  =================================
+0x024    SHIFTS    [2:0]     RANGE_SHIFT, RW, P, reset 2        RANGE_SHIFT, RW, P, reset 2
+0x024    SHIFTS    [6:4]     GAIN_SHIFT, RW, P, reset 2         GAIN_SHIFT, RW, P, reset 2
+0x024    SHIFTS    [10:8]    reserved, reads zero               MEAN_SHIFT, RW, P, reset 0
+=======  ========  ========  =================================  =================================
+
+MEAN_SHIFT is written through byte strobe 1. Like every programmed field,
+it takes effect at the next accepted stripe start after a commit, and a
+write is refused with SLVERR while COMMIT reads 1. A non-zero MEAN_SHIFT
+that is written and read back tells the revisions apart, because ID is the
+same in both.
+
+6.3 Layout of the changed revision
+----------------------------------
+
+The changed revision's layout is made by an ECO script on the routed
+database of the base revision, not by a new implementation. Its sign-off
+configuration holds the ports, pins, pin order, outline, clock tree and
+placement to those of the base revision, apart from the 32 flip-flops
+that carry MEAN_SHIFT and the mean term, and allows at most 300 added,
+removed, resized or moved instances. The new flip-flops join existing clock
+leaves and scan chains, so the pins of section 2 are kept in both
+revisions, but the chain lengths of section 8 will change. The ECO has not
+been applied yet (section 10).
+
+7. Power
+========
+
+7.1 Supplies and bumps
+----------------------
+
+The block has two supply pins, ``VDD`` and ``VSS``, each reached on 30
+straps of the M9 mesh (section 2). The nominal supply is 0.7 V. The static
+drop is computed for supplies that enter from above through one bump per
+rail every 50 um, each on a pad of 16 um square (Duisburg-PRS Portrait
+Retouch Smoother specification, section 9, and Duisburg-PRS Floorplan
+Notes, section 2.2). The bump centres behind the ``[power]`` sources of the
+sign-off configuration are given in the following table, in the block's
+coordinates.
+
+=====  ====================================  ===========================================  =====  ===========
+Rail   Columns at x (um)                     Rows at y (um)                               Bumps  Feed points
+=====  ====================================  ===========================================  =====  ===========
+VDD    3.976, 53.976, 103.976, 153.976       14.075, 64.075, 114.075, 164.075, 214.075    20     130
+VSS    28.976, 78.976, 128.976, 178.976      14.075, 64.075, 114.075, 164.075, 214.075    20     126
+=====  ====================================  ===========================================  =====  ===========
+
+Each bump feeds its rail at every crossing of that rail's M9 and M8 straps
+under its pad, and the solver takes these points as ideal supplies. The
+pads of the west and east columns stand partly outside the core and have
+fewer feed points. A parent that places its bumps elsewhere must repeat the
+analysis.
+
+7.2 Power
+---------
+
+The sign-off of run 012 measured 53.9 mW at the typical corner, with the
+activity of the workload run of the testbench in the functional mode. The
+parts are given in the following table.
+
+=====================================  ==========
+Part                                   Power (mW)
+=====================================  ==========
+Clock network                          11.12
+Sequential cells                       7.92
+Combinational cells                    5.94
+SRAM macros, from their Liberty views  7.22
+SRAM macros, added per macro           21.70
+Total                                  53.90
+=====================================  ==========
+
+The added macro power is the specification's 0.9 mW for each of the 17
+256x64 macros and 1.6 mW for each of the four 256x128 macros.
+
+7.3 Static drop
+---------------
+
+The specification limits the static drop to 3% of 0.7 V (21 mV) per rail.
+The drop counts from the bump feed points, so whatever the package and the
+chip's own supply network lose above them adds to it. Because the drops of
+the levels add, the limit is the budget of the whole supply path. The drop
+of run 012 at its measured power, and the share of that budget that it
+takes, are given in the following table.
+
+=====  =========  ===========  ============  ===================  ======================================
+Rail   Drop (mV)  Share of     Share of the  Left above the       Worst load, at x, y (um)
+                  0.7 V        budget        bumps (mV)
+=====  =========  ===========  ============  ===================  ======================================
+VDD    10.1       1.44%        48%           10.9                 ``clkbuf_5_17_0_clk_regs`` (69.228, 165.51)
+VSS    9.14       1.31%        44%           11.9                 ``clkbuf_0_s_axil_aclk`` (81.864, 226.8)
+=====  =========  ===========  ============  ===================  ======================================
+
+The split of the drop by layer is given in the Duisburg-PRS Floorplan
+Notes, section 2.3.
+
+8. Scan
+=======
+
+The block has eight scan chains and one scan enable, with every scan port
+on the south edge (section 2). The chains of run 012, traced on its final
+netlist and shifted by ``make scan-shift``, are given in the following
+table.
+
+=====  ===============  ================  ===============  ===========  ========
+Chain  Input            Output            Clock            Flip-flops   Inverts
+=====  ===============  ================  ===============  ===========  ========
+0      ``scan_in[0]``   ``scan_out[0]``   ``clk``          1,587        yes
+1      ``scan_in[1]``   ``scan_out[1]``   ``clk``          1,573        yes
+2      ``scan_in[2]``   ``scan_out[2]``   ``clk``          1,580        no
+3      ``scan_in[3]``   ``scan_out[3]``   ``clk``          1,586        no
+4      ``scan_in[4]``   ``scan_out[4]``   ``clk``          1,580        no
+5      ``scan_in[5]``   ``scan_out[5]``   ``clk``          1,574        no
+6      ``scan_in[6]``   ``scan_out[6]``   ``clk``          1,579        yes
+7      ``scan_in[7]``   ``scan_out[7]``   ``s_axil_aclk``  162          no
+=====  ===============  ================  ===============  ===========  ========
+
+ASAP7 scan flip-flops have only an inverting output, so a chain with an odd
+number of flip-flops inverts its data. The check shifted a pseudo-random
+sequence through all eight chains for 3,238 cycles at 10 ns on both clocks,
+with both resets released, and every output followed with the traced
+length and polarity.
+
+``scan_en`` is high during shift and must be low in functional operation.
+It also drives the test enable of every clock gate, the SRAM wrapper gates
+included, so every gated clock runs while it is high. In the shift mode
+both clocks come from the tester at 10 ns with aligned edges, and the port
+budgets of section 5.1 apply. No capture or at-speed test mode is
+constrained apart from the functional mode. In the shift mode the sign-off
+of run 012 found a smallest setup slack of 6,161.6 ps (``scan_en`` to a
+clock gate at the slow corner) and a smallest hold slack of 5.1 ps at the
+fast corner. In the functional mode ``scan_out`` follows the last
+flip-flop of each chain and carries no defined value.
+
+9. SRAM views
+=============
+
+The 21 macros are ASAP7 fakeram macros, 17 ``fakeram_256x64`` and four
+``fakeram_256x128``. Their views are an abstract (LEF) and a Liberty model
+at the typical corner only, and they have no layout. Every figure that
+rests on them is an estimate, as given in the following table.
+
+.. list-table:: Figures that rest on the SRAM views.
+   :header-rows: 1
+   :widths: 22 48 30
+
+   * - figure
+     - what the view contributes
+     - estimate in run 012
+   * - macro timing
+     - The typical delays and checks are used at every corner, with a
+       derate of 10% each way. Every input carries the view's hold time of
+       50 ps.
+     - every setup and hold slack of a path to or from a macro, and the
+       macro clock period checks
+   * - clock tree
+     - The 21 macro clock pins are sinks with the pin load of the view.
+     - the ``clk`` arrivals of section 3.1
+   * - macro power
+     - The Liberty view gives 7.22 mW, and the specification adds 0.9 mW
+       per 256x64 and 1.6 mW per 256x128 macro.
+     - 28.92 of the 53.90 mW of section 7.2
+   * - macro IR drop
+     - The macro currents follow the power above. The solver joins all
+       supply bars of a macro at its pin, so no drop is computed inside a
+       macro.
+     - VDD 1.44% and VSS 1.31% of section 7.3
+   * - DRC and LVS
+     - Each macro is a black box, taken as its LEF pins.
+     - no marker inside a macro can be seen
+   * - simulation
+     - The testbench and the scan shift check use behavioural models of the
+       macros.
+     - the bench and scan results
+
+The port timing of section 5 passes through no macro, because every port
+is registered at the boundary.
+
+10. Not checked
+===============
+
+Run 012 is not signed off, and the following items are open or were not
+checked. What was not checked on the views themselves is given in
+section 1.5.
+
+* Setup at the slow corner misses by 16.7 ps on 4 of 24,949 endpoints
+  (TNS -61.0 ps), on internal paths from the commit flag to the enables of
+  split clock gates in the sequencer. No port path is involved.
+* The sign-off's rtl check fails on 584 registers of run 012, whose
+  database comes from the RTL before its register arrays were packed.
+  Equivalence of the final netlist with synthesis and the gate-level bench
+  pass.
+* The ECO of the changed revision has not been applied to the routed
+  database, so the changed revision has no layout, views, timing, power,
+  drop or sign-off. Its RTL has been checked by its own bench only
+  (Duisburg-PRS Verification, section 8).
+* The views of section 1 and the pin positions of section 2 were taken from
+  run 009. Run 012 repairs and reroutes run 009's routed database and keeps
+  its pins, but the views of section 1 do not contain that repair.
+* Run 012 was built stage by stage from run 009's routed database.
+  ``make signoff`` has not been run from a clean checkout.
+* The neighbours' real arrivals at the fast corner are not known to the
+  block. Section 5.3 assumes that their window shrinks with this block's
+  tree.
+* The drop is static only, with ideal supplies at the bump feed points. No
+  package, no dynamic drop and no electromigration limit was checked.
+* The power is taken at the typical corner from a simulation without cell
+  delays, so glitch power is left out.
+* The DRC deck ran on 88 of the die's 437 windows, and 52,479 markers in 17
+  rules that stock blocks break too were not judged. ASAP7 has no LVS deck,
+  so LVS traced the metal and vias of the GDS to the cell pins and
+  extracted no device. The kit has no antenna rules.
+* Equivalence and the rtl check compare with ``scan_en`` at 0 and leave the
+  scan outputs out. Scan was checked by shift simulation only. No test
+  patterns were generated and no fault coverage was measured.
