@@ -236,8 +236,9 @@ four-state-test:
 # Clock tree and cells
 # ----------------------------------------------------------------------------
 
-FINAL_DB  = $(RESULTS)/6_final.odb
-CHECK_OUT = build/clock_check
+FINAL_DB     = $(RESULTS)/6_final.odb
+FLOORPLAN_DB ?= $(RESULTS)/2_floorplan.odb
+CHECK_OUT    = build/clock_check
 
 .PHONY: check-clock-tree check-clock-tree-test check-port-hold check-port-hold-test check-cells check-cells-test
 
@@ -284,13 +285,13 @@ check-port-hold-test:
 	awk '$$1 == "outputs" && $$4 > 0 { found = 1 } END { exit !found }' $(CHECK_OUT)/wide_window.log
 
 check-cells:
-	CHECK_DATABASE=$(FINAL_DB) CHECK_NETLIST_DATABASE=$(RESULTS)/2_floorplan.odb \
+	CHECK_DATABASE=$(FINAL_DB) CHECK_NETLIST_DATABASE=$(FLOORPLAN_DB) \
 	  timeout 600 $(OPENROAD) -exit -no_splash -no_init scripts/check_cells.tcl
 
 # SLVT twins swapped in until 40% of the cells are SLVT
 check-cells-test:
 	mkdir -p $(CHECK_OUT)
-	CHECK_DATABASE=$(FINAL_DB) CHECK_NETLIST_DATABASE=$(RESULTS)/2_floorplan.odb \
+	CHECK_DATABASE=$(FINAL_DB) CHECK_NETLIST_DATABASE=$(FLOORPLAN_DB) \
 	  CHECK_EDIT=tests/cases/cells_slvt_swap.tcl \
 	  timeout 600 $(OPENROAD) -exit -no_splash -no_init scripts/check_cells.tcl \
 	  > $(CHECK_OUT)/slvt_swap.log 2>&1; \
@@ -489,6 +490,51 @@ eco-synth: eco-patch
 	cp -p $(ECO_DIR)/rtl/*.sv $(RUN_DIR)/rtl/
 	rm -f $(RESULTS)/$(SYNTH_FIRST)
 	$(ORFS) synth
+
+# Gate netlist of the change's new logic. The detail test with its shift
+# and sum is 19 levels deep, 770 ps in RVT and 465 ps in SLVT cells at the
+# slow corner, so it is mapped to SLVT.
+ECO_LIBS = $(wildcard $(FLOW_HOME)/platforms/asap7/lib/NLDM/asap7sc7p5t_AO_SLVT_SS_nldm_211120.lib.gz \
+                      $(FLOW_HOME)/platforms/asap7/lib/NLDM/asap7sc7p5t_INVBUF_SLVT_SS_nldm_220122.lib.gz \
+                      $(FLOW_HOME)/platforms/asap7/lib/NLDM/asap7sc7p5t_OA_SLVT_SS_nldm_211120.lib.gz \
+                      $(FLOW_HOME)/platforms/asap7/lib/NLDM/asap7sc7p5t_SIMPLE_SLVT_SS_nldm_211120.lib.gz)
+
+.PHONY: eco-delta eco eco-finish
+
+eco-delta:
+	mkdir -p $(FLOW_DIR_ECO)/results $(FLOW_DIR_ECO)/logs
+	test $(words $(ECO_LIBS)) -eq 4 || { echo "eco-delta: Liberty files missing"; exit 1; }
+	PRS_ROOT=$(CURDIR) DONT_USE_CELLS="$(DONT_USE)" ECO_LIB_FILES="$(ECO_LIBS)" \
+	  ECO_DELTA=$(FLOW_DIR_ECO)/results/eco_delta.blif ECO_DELTA_V=$(FLOW_DIR_ECO)/results/eco_delta.v \
+	  yosys -q -l $(FLOW_DIR_ECO)/logs/eco_delta.log -c flow/eco_delta.tcl
+
+# The change on the routed base database, to GDS. The base database is
+# copied in, so that the base run stays as it was.
+FLOW_DIR_ECO = build/flow/eco
+ECO_BASE    ?= build/flow/base
+
+eco: RUN = eco
+eco: eco-synth eco-delta
+	test -f $(ECO_BASE)/results/6_final.odb || { echo "eco: no base database in $(ECO_BASE)"; exit 1; }
+	cp -p $(ECO_BASE)/results/6_final.odb $(RESULTS)/eco_base.odb
+	cp -p $(ECO_BASE)/results/6_final.sdc $(RESULTS)/eco_base.sdc
+	rm -f $(RESULTS)/5_route.odb
+	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=5_eco \
+	  ECO_EDITS=$(CURDIR)/flow/eco_edits.tcl ECO_DELTA=$(CURDIR)/$(RESULTS)/eco_delta.blif
+	test -f $(RESULTS)/5_route.odb || { echo "eco: no routed database"; exit 1; }
+	cp -p $(RESULTS)/eco_base.sdc $(RESULTS)/5_route.sdc
+	$(ORFS) do-finish
+	$(ORFS) do-gds
+
+# The changed revision's sign-off, and the own checks on its database with
+# the base floorplan for the utilization at floorplan
+.PHONY: signoff-eco
+signoff-eco: eco
+	status=0; \
+	$(SIGNOFF) run signoff/prs_top_eco.toml || status=1; \
+	RUN=eco FLOORPLAN_DB=$(ECO_BASE)/results/2_floorplan.odb OWN_CHECKS_DIR=build/own_checks_eco \
+	  scripts/own_checks.sh $(addprefix eco_,$(OWN_CHECKS)) || status=1; \
+	exit $$status
 
 # ============================================================================
 # Continuous integration

@@ -137,6 +137,16 @@ export PRS_REPAIR_HOLD_MARGIN  = 10
 export PRS_REPAIR_CLOCK_MEAN   = 315
 
 # ----------------------------------------------------------------------------
+# Functional change
+# ----------------------------------------------------------------------------
+
+# The ECO repairs only what the change made worse, so the base revision's
+# cells keep their sizes. Hold keeps a small margin for the flow's estimate
+# against sign-off.
+export PRS_ECO_SETUP_MARGIN = 0
+export PRS_ECO_HOLD_MARGIN  = 2
+
+# ----------------------------------------------------------------------------
 # Reports
 # ----------------------------------------------------------------------------
 

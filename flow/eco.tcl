@@ -2,20 +2,38 @@
 # eco.tcl : functional change applied to the routed database
 # ============================================================================
 
-# The change itself is a list of edits in ECO_EDITS. This script holds the
-# frozen cells in place around it and reroutes only the touched nets.
+# The edits are in ECO_EDITS. Unchanged cells stay in place around them, and
+# only nets whose pins changed are routed again.
 
 source $::env(SCRIPTS_DIR)/load.tcl
-load_design 6_final.odb 6_final.sdc
+load_design eco_base.odb eco_base.sdc
 set block [ord::get_db_block]
 
 # ----------------------------------------------------------------------------
-# Parasitics of the frozen layout
+# Parasitics and constraints
 # ----------------------------------------------------------------------------
 
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $::env(RCX_RULES)
+write_spef $::env(RESULTS_DIR)/eco_base.spef
 foreach corner $::env(CORNERS) {
-  read_spef -corner $corner $::env(ECO_SPEF_DIR)/$corner.spef
+  read_spef -corner $corner $::env(RESULTS_DIR)/eco_base.spef
 }
+
+set ::clock_tree_built 1
+source /opt/signoff/sdc.tcl
+read_sdc $::env(PRS_ROOT)/flow/repair.sdc
+set_propagated_clock [all_clocks]
+
+proc report_state {label} {
+  puts "eco: $label"
+  report_worst_slack -max -digits 1
+  report_worst_slack -min -digits 1
+  report_tns -digits 1
+  report_check_types -max_slew -max_capacitance -max_fanout -violators
+  report_checks -path_delay max -fields {slew cap fanout} -digits 1
+}
+report_state "base"
 
 # ----------------------------------------------------------------------------
 # Edits
@@ -24,46 +42,173 @@ foreach corner $::env(CORNERS) {
 remove_fillers
 global_route -start_incremental
 
-set frozen {}
-foreach inst [$block getInsts] {
-  if {[$inst getPlacementStatus] eq "PLACED"} {
-    lappend frozen $inst
+proc net_pins {net} {
+  set pins {}
+  foreach iterm [$net getITerms] {
+    lappend pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
   }
+  return [lsort $pins]
 }
-set nets_before [dict create]
+
+set before [dict create]
+foreach inst [$block getInsts] {
+  dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
+}
+set pins_before [dict create]
 foreach net [$block getNets] {
-  dict set nets_before [$net getName] [llength [$net getITerms]]
+  if {![$net isSpecial]} {
+    dict set pins_before [$net getName] [net_pins $net]
+  }
 }
 
 source $::env(ECO_EDITS)
 
+# New cells are legalised before repair. The base nets keep their extracted
+# parasitics, and new nets are timed without wires until they are routed.
+proc place_new {} {
+  set locked {}
+  foreach inst [$::block getInsts] {
+    if {[dict exists $::before [$inst getName]] && [$inst getPlacementStatus] eq "PLACED"} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
+  }
+  detailed_placement
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
+}
+place_new
+report_state "edited"
+
 # ----------------------------------------------------------------------------
-# Placement and routing of the change
+# Repair of the change
 # ----------------------------------------------------------------------------
 
-# Only new and resized cells may move.
-foreach inst $frozen {
+# No margin: the base revision's own paths are left as they are, and
+# repair only reaches what the change made worse.
+set_dont_use $::env(DONT_USE_CELLS)
+repair_design
+# Removing a buffer of the base layout would count as a moved start cell,
+# and a clone adds cells where sizing serves.
+repair_timing -setup -setup_margin $::env(PRS_ECO_SETUP_MARGIN) -skip_pin_swap -skip_buffer_removal \
+  -skip_gate_cloning
+unset_dont_use [get_lib_cells {*/HB1xp67_* */HB2xp67_* */HB3xp67_* */HB4xp67_*}]
+repair_timing -hold -hold_margin $::env(PRS_ECO_HOLD_MARGIN)
+
+# ----------------------------------------------------------------------------
+# Placement
+# ----------------------------------------------------------------------------
+
+set unchanged {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[dict exists $before $name] && [lindex [dict get $before $name] 0] eq [[$inst getMaster] getName]
+      && [$inst getPlacementStatus] eq "PLACED"} {
+    lappend unchanged $inst
+  }
+}
+foreach inst $unchanged {
   $inst setPlacementStatus LOCKED
 }
 detailed_placement
-foreach inst $frozen {
+foreach inst $unchanged {
   $inst setPlacementStatus PLACED
 }
+check_placement -verbose
+global_connect
 
-# Every net whose pins changed loses its wires and is routed again.
+# ----------------------------------------------------------------------------
+# Disturbance
+# ----------------------------------------------------------------------------
+
+set added 0
+set removed 0
+set resized 0
+set moved 0
+set kinds [dict create]
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  set master [[$inst getMaster] getName]
+  if {![dict exists $before $name]} {
+    incr added
+    regsub {_ASAP7_75t_\w+$} $master {} kind
+    dict incr kinds $kind
+    continue
+  }
+  lassign [dict get $before $name] old_master old_location
+  if {$old_master ne $master} {
+    incr resized
+  } elseif {$old_location ne [$inst getLocation]} {
+    incr moved
+  }
+}
+dict for {name value} $before {
+  if {[$block findInst $name] eq "NULL"} {
+    incr removed
+  }
+}
+puts "eco: cells added $added, removed $removed, resized $resized, moved $moved, total [expr {$added + $removed + $resized + $moved}]"
+foreach kind [lsort [dict keys $kinds]] {
+  puts [format "eco:   added %-12s %4d" $kind [dict get $kinds $kind]]
+}
+
+# ----------------------------------------------------------------------------
+# Routing
+# ----------------------------------------------------------------------------
+
+set touched {}
 foreach net [$block getNets] {
+  if {[$net isSpecial]} {
+    continue
+  }
   set name [$net getName]
-  if {![dict exists $nets_before $name] || [dict get $nets_before $name] != [llength [$net getITerms]]} {
-    if {[$net getWire] ne "NULL"} {
+  if {![dict exists $pins_before $name] || [dict get $pins_before $name] ne [net_pins $net]} {
+    lappend touched $net
+  }
+}
+foreach net $touched {
+  if {[$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+  }
+}
+puts "eco: [llength $touched] nets routed again"
+global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/eco_congestion.rpt
+
+# An incremental detailed route can stop on a pin without access (DRT-1231)
+# on nets that were not touched. Every signal wire is then routed again
+# inside its guides.
+if {[catch {detailed_route -output_drc $::env(REPORTS_DIR)/eco_drc.rpt -droute_end_iter 64 -verbose 1} message]} {
+  puts "eco: incremental detailed route stopped ($message), every signal wire is routed again"
+  foreach net [$block getNets] {
+    if {![$net isSpecial] && [$net getWire] ne "NULL"} {
       odb::dbWire_destroy [$net getWire]
     }
   }
+  detailed_route -output_drc $::env(REPORTS_DIR)/eco_drc.rpt -droute_end_iter 64 -verbose 1
 }
-global_route -end_incremental
-detailed_route -output_drc $::env(REPORTS_DIR)/eco_drc.rpt -verbose 1
+
+# Rerouted nets can break the antenna rules again.
+for {set round 0} {$round < 3} {incr round} {
+  if {[check_antennas] == 0} {
+    break
+  }
+  repair_antennas
+  detailed_route -output_drc $::env(REPORTS_DIR)/eco_drc.rpt -droute_end_iter 64 -verbose 1
+}
+
+# ----------------------------------------------------------------------------
+# Fill and result
+# ----------------------------------------------------------------------------
 
 filler_placement $::env(FILL_CELLS)
 global_connect
+check_placement -verbose
+orfs_write_db $::env(RESULTS_DIR)/5_route.odb
 
-orfs_write_db $::env(RESULTS_DIR)/eco.odb
-write_verilog $::env(RESULTS_DIR)/eco.v
+extract_parasitics -ext_model_file $::env(RCX_RULES)
+write_spef $::env(RESULTS_DIR)/5_route.spef
+foreach corner $::env(CORNERS) {
+  read_spef -corner $corner $::env(RESULTS_DIR)/5_route.spef
+}
+report_state "routed"

@@ -8,8 +8,9 @@
 # that the list never outlives a miss.
 set -u
 pending=signoff/pending
+logs=${OWN_CHECKS_DIR:-build/own_checks}
 status=0
-mkdir -p build/own_checks
+mkdir -p "$logs"
 
 for entry in "$@"; do
   key=${entry%%=*}
@@ -19,7 +20,7 @@ for entry in "$@"; do
     listed=1
   fi
 
-  if make --no-print-directory "$target" >"build/own_checks/$key.log" 2>&1; then
+  if make --no-print-directory "$target" >"$logs/$key.log" 2>&1; then
     result=pass
   else
     result=fail
@@ -28,7 +29,7 @@ for entry in "$@"; do
   case "$result,$listed" in
     pass,0) echo "own check $key: PASS" ;;
     fail,1) echo "own check $key: OPEN (listed in $pending)" ;;
-    fail,0) echo "own check $key: FAIL, see build/own_checks/$key.log"; status=1 ;;
+    fail,0) echo "own check $key: FAIL, see $logs/$key.log"; status=1 ;;
     pass,1) echo "own check $key: passes but is still listed in $pending"; status=1 ;;
   esac
 done

@@ -1,0 +1,56 @@
+// ============================================================================
+// mean_delta.sv : new logic of the MEAN_SHIFT change, for the ECO
+// ============================================================================
+
+// Inputs named _qn come from the QN pins of scan flip-flops in the base
+// layout, so they carry the register's value inverted. The new registers
+// that only copy a value take it through an inverter that the ECO script
+// finds or adds.
+
+// Detail test with the mean term. keep is low where the old test's
+// target becomes 0.
+module prs_eco_blend (
+  input  logic [9:0]  mean_s10_qn,
+  input  logic [2:0]  mean_shift_qn,
+  input  logic [15:0] var_thresh_qn,
+  input  logic [17:0] spread_qn,
+  output logic        keep
+);
+
+  logic [16:0] threshold;
+
+  assign threshold = {1'b0, ~var_thresh_qn} + {7'd0, ~mean_s10_qn >> ~mean_shift_qn};
+  assign keep      = !(~spread_qn > {1'b0, threshold});
+
+endmodule
+
+// MEAN_SHIFT write and read in the register block
+module prs_eco_regs (
+  input  logic        reset_n,
+  input  logic        wr_apply_qn,
+  input  logic        wr_ok_q_qn,
+  input  logic [11:0] wr_addr_core_qn,
+  input  logic        wr_strb_core_qn,
+  input  logic [2:0]  wr_data_core_qn,
+  input  logic [2:0]  prog_mean_shift_qn,
+  input  logic        rd_req_qn,
+  input  logic        rd_ack_qn,
+  input  logic        rd_armed_qn,
+  input  logic [11:0] rd_addr_core_qn,
+  input  logic [2:0]  rd_value_d,
+  output logic [2:0]  prog_mean_shift_d,
+  output logic [2:0]  rd_value_new
+);
+
+  localparam logic [11:0] ADDR_SHIFTS = 12'h024;
+
+  logic write_mean;
+  logic read_shifts;
+
+  assign write_mean  = !wr_apply_qn && !wr_ok_q_qn && (~wr_addr_core_qn == ADDR_SHIFTS) && !wr_strb_core_qn;
+  assign read_shifts = reset_n && !rd_req_qn && rd_ack_qn && !rd_armed_qn && (~rd_addr_core_qn == ADDR_SHIFTS);
+
+  assign prog_mean_shift_d = reset_n ? (write_mean ? ~wr_data_core_qn : ~prog_mean_shift_qn) : 3'd0;
+  assign rd_value_new      = rd_value_d | ({3{read_shifts}} & ~prog_mean_shift_qn);
+
+endmodule

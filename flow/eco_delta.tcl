@@ -1,0 +1,29 @@
+# ============================================================================
+# eco_delta.tcl : gate netlist of the ECO's new logic
+# ============================================================================
+
+yosys read_verilog -sv $::env(PRS_ROOT)/eco/mean_delta.sv
+foreach lib $::env(ECO_LIB_FILES) {
+  yosys read_liberty -lib $lib
+}
+yosys hierarchy -check
+yosys synth -run begin:fine
+yosys synth -run fine:check
+yosys opt -purge
+
+set dont_use {}
+foreach pattern $::env(DONT_USE_CELLS) {
+  lappend dont_use -dont_use $pattern
+}
+set liberty {}
+foreach lib $::env(ECO_LIB_FILES) {
+  lappend liberty -liberty $lib
+}
+yosys abc {*}$liberty {*}$dont_use
+yosys opt_clean -purge
+yosys hilomap -singleton -hicell TIEHIx1_ASAP7_75t_R H -locell TIELOx1_ASAP7_75t_R L
+yosys stat
+yosys check -assert
+yosys select -assert-none {t:$*}
+yosys write_blif $::env(ECO_DELTA)
+yosys write_verilog -noattr $::env(ECO_DELTA_V)
