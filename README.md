@@ -79,6 +79,7 @@ The RTL changed after the freeze only where a report called for it:
 | 191b6b6 | register-table write in two core cycles, entry select and value from flip-flops | run 006 setup, -34.4 ps over 22 levels from `wr_addr_core` to the banks |
 | 191b6b6 | each SRAM wrapper gates its macro clock with its chip enable (test enable `scan_en`) | run 006 power, 63.6 mW of fakeram clock-pin power on every cycle |
 | 17889b5 | ring of each base filter tap from a constant table | the rtl check's Yosys killed at 35 to 41 GB; 2.5 GB after it |
+| 62d9372 | sequencer gap test and last-column and last-row flags formed from registers, with `commit_pending` and `accept_start` only selecting | run 012 setup, -16.7 ps on 4 endpoints from `u_regs/commit_pending` through some twenty gates to split clock-gate enables in `u_seq` |
 
 The register arrays of the base filter's taps and adder tree, the mask
 refiner's column tags and box windows, the quarter-row read words and the
@@ -103,6 +104,22 @@ The 106 registers left to the random runs are mostly sums and sums of
 squares in the blend and bits of the quarter-row write words. The check's
 row in `signoff/pending` describes run 012, which was built from the
 earlier RTL, and goes once the block is rebuilt.
+
+The sequencer change answers run 012's sign-off setup report, whose four
+failing paths all run from the commit flag through the gap comparator and
+the last-column compare into the enables of split clock gates:
+
+```
+Startpoint: u_regs/commit_pending$_SDFFE_PP0P_
+Endpoint: u_seq/_4709__split3
+          (rising clock gating-check end-point clocked by clk)
+                                       -0.0167   slack (VIOLATED)
+```
+
+The module keeps its registers. A Yosys `equiv_make` and `equiv_induct`
+of the earlier module against the new one proves all outputs and register
+next states equal. The one wire left unproven is `in_job_arrival`, which
+now reads `pos_row` and only matters when a job starts.
 
 ## What is closed and what is open
 
