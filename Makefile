@@ -425,12 +425,21 @@ OWN_CHECKS = scan_shift=scan-shift four_state=four-state \
 
 .PHONY: signoff own-checks
 
-# From a clean checkout: every stage to GDS, the command, then the own checks
+# From a clean checkout: every stage to GDS, the command and the own checks,
+# then the same for the changed revision on the ECO's database
 signoff: finish
 	status=0; \
 	$(SIGNOFF) run signoff/prs_top.toml || status=1; \
 	scripts/own_checks.sh $(OWN_CHECKS) || status=1; \
+	$(MAKE) --no-print-directory signoff-eco || status=1; \
+	$(MAKE) --no-print-directory handoff || status=1; \
 	exit $$status
+
+# Views of both revisions, each checked against the pin order file
+.PHONY: handoff
+handoff:
+	$(MAKE) --no-print-directory views check-pin-order RUN=base
+	$(MAKE) --no-print-directory views check-pin-order RUN=eco
 
 own-checks:
 	scripts/own_checks.sh $(OWN_CHECKS)
