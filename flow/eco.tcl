@@ -172,21 +172,21 @@ foreach net $touched {
     odb::dbWire_destroy [$net getWire]
   }
 }
-puts "eco: [llength $touched] nets routed again"
+puts "eco: [llength $touched] nets with changed pins get new guides"
 global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/eco_congestion.rpt
 
-# An incremental detailed route can stop on a pin without access (DRT-1231)
-# on nets that were not touched. Every signal wire is then routed again
-# inside its guides.
-if {[catch {detailed_route -output_drc $::env(REPORTS_DIR)/eco_drc.rpt -droute_end_iter 64 -verbose 1} message]} {
-  puts "eco: incremental detailed route stopped ($message), every signal wire is routed again"
-  foreach net [$block getNets] {
-    if {![$net isSpecial] && [$net getWire] ne "NULL"} {
-      odb::dbWire_destroy [$net getWire]
-    }
+# The router does not route the touched nets alone: with every other wire
+# in place it took all nets through track assignment and met 2.2 million
+# violations in its first pass. Every signal wire is routed again inside
+# its guides, as in the repair stage, so only the touched nets get new
+# guides.
+foreach net [$block getNets] {
+  if {![$net isSpecial] && [$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
   }
-  detailed_route -output_drc $::env(REPORTS_DIR)/eco_drc.rpt -droute_end_iter 64 -verbose 1
 }
+detailed_route -output_drc $::env(REPORTS_DIR)/eco_drc.rpt -output_maze $::env(RESULTS_DIR)/eco_maze.log \
+  -droute_end_iter 64 -verbose 1 -drc_report_iter_step 5
 
 # Rerouted nets can break the antenna rules again.
 for {set round 0} {$round < 3} {incr round} {
