@@ -135,11 +135,12 @@ at the parent.
 ---------------
 
 The views inherit the open items of their run. For run 009 these are the
-setup, slew, routing, DRC and LVS figures listed in ``signoff/pending``, so
-its GDS is not clean. The abstract has not been read by a router at a
-parent, and the timing models have not been compared with a flat timing run
-of the block at a parent. The SPEF files were compared only with the flow's
-own extraction. No view was made for the typical corner apart from its SPEF.
+setup, slew, routing, DRC and LVS misses given in the run record 009
+Closure run, so its GDS is not clean. The abstract has not been read by a
+router at a parent, and the timing models have not been compared with a
+flat timing run of the block at a parent. The SPEF files were compared
+only with the flow's own extraction. No view was made for the typical
+corner apart from its SPEF.
 
 2. Pins
 =======
@@ -335,9 +336,10 @@ therefore arrive inside the window of 270 to 350 ps at the slow corner, and
 the skew must stay within 80 ps inside each clock and across the two
 (Duisburg-PRS Portrait Retouch Smoother specification, section 9).
 
-The measured figures of sections 3 to 9 come from run 012, described in
-the run record 011 Repair and reroute and recorded at commit 47d4242. The
-arrivals of run 012 are given in the following table, as measured by
+The measured figures of sections 3 to 9 come from run 013, which is
+``make signoff`` on a clean checkout of commit 62d9372 and is described in
+the run record 013 Clean rebuild of the base revision. The arrivals of run
+013 are given in the following table, as measured by
 ``make check-clock-tree`` on its final database with extracted parasitics.
 Each arrival is taken midway between the early and the late derate, as the
 port budgets take the mean.
@@ -346,21 +348,21 @@ port budgets take the mean.
 Corner  Clock            Sinks   Earliest  Mean     Latest    Skew     Latest,
                                  (ps)      (ps)     (ps)      (ps)     late (ps)
 ======  ===============  ======  ========  =======  ========  =======  ===========
-SS      ``clk``          11,080  273.4     315.4    340.6     67.2     367.4
-SS      ``s_axil_aclk``  162     294.6     307.8    316.5     21.9     339.9
-SS      both             11,242  273.4              340.6     67.2
-FF      ``clk``          11,080  184.2     213.3    238.2     54.0     255.5
-FF      ``s_axil_aclk``  162     172.9     182.7    187.2     14.3     199.9
-FF      both             11,242  172.9              238.2     65.3
+SS      ``clk``          11,080  296.4     319.6    347.0     50.6     374.6
+SS      ``s_axil_aclk``  162     306.1     310.3    317.3     11.2     340.7
+SS      both             11,242  296.4              347.0     50.6
+FF      ``clk``          11,080  198.3     217.0    238.6     40.3     256.4
+FF      ``s_axil_aclk``  162     177.8     182.0    185.0     7.3      197.7
+FF      both             11,242  177.8              238.6     60.9
 ======  ===============  ======  ========  =======  ========  =======  ===========
 
 At the slow corner every sink lies inside the window, and insertion and
 skew pass on both clocks. The limits are judged at the slow corner only,
 so the fast-corner rows are a report. The earliest ``clk`` sink is
-``u_seq/in_last_col`` and the latest ``u_decimator/row_mask[1]``. The
+``u_seq/in_col[9]`` and the latest ``u_regs/bank1[32][7]``. The
 ``clk`` sinks include the clock pins of the 21 SRAM macros behind their
 wrapper gates. With the late derate alone, the latest ``clk`` sink arrives
-at 367.4 ps. The window is judged on the mean of the two derates.
+at 374.6 ps. The window is judged on the mean of the two derates.
 
 3.2 What the parent provides
 ----------------------------
@@ -421,7 +423,7 @@ that meets a reset, are given in the Duisburg-PRS Interface, section 5.
        first sampled high.
 
 Both resets together give the power-up state, and they can end in either
-order. The four-state check of run 012 (``make four-state`` on its final
+order. The four-state check of run 013 (``make four-state`` on its final
 netlist) started every flip-flop unknown and applied both resets at their
 minimum lengths. None of the 12 control and data outputs was unknown in the
 400 ``clk`` cycles that followed. ``scan_out`` is not defined in the
@@ -464,7 +466,7 @@ transition limit is 200 ps on every pin.
 5.2 Slack at the ports
 ----------------------
 
-The worst port slacks of run 012 in its sign-off timing of the functional
+The worst port slacks of run 013 in its sign-off timing of the functional
 mode are given in the following table, setup at the slow corner and hold at
 the fast corner, both against the budgets of section 5.1.
 
@@ -472,17 +474,17 @@ the fast corner, both against the budgets of section 5.1.
 Interface         Setup SS   Port                   Hold FF    Port
                   (ps)                              (ps)
 ================  =========  =====================  =========  =====================
-Pixel input       99.4       ``s_axis_tdata[17]``   52.5       ``s_axis_tdata[7]``
-Pixel output      331.3      ``m_axis_tuser``       56.1       ``m_axis_tdata[1]``
-Register input    440.4      ``s_axil_bready``      54.6       ``s_axil_araddr[6]``
-Register output   611.0      ``s_axil_rdata[8]``    51.6       ``s_axil_rdata[17]``
-Scan input        35.4       ``scan_in[3]``         49.2       ``scan_in[1]``
-Scan output       303.4      ``scan_out[1]``        67.9       ``scan_out[4]``
+Pixel input       32.9       ``s_axis_tdata[6]``    56.2       ``s_axis_tdata[7]``
+Pixel output      359.5      ``m_axis_tdata[3]``    57.1       ``m_axis_tdata[6]``
+Register input    430.9      ``s_axil_bready``      68.7       ``s_axil_araddr[3]``
+Register output   607.3      ``s_axil_rdata[21]``   51.2       ``s_axil_rdata[20]``
+Scan input        51.9       ``scan_in[2]``         51.0       ``scan_in[3]``
+Scan output       308.5      ``scan_out[4]``        68.2       ``scan_out[0]``
 ================  =========  =====================  =========  =====================
 
-The clock arrivals at the port registers spread by 14.8 ps on ``clk`` (49
-registers) and 4.4 ps on ``s_axil_aclk`` (98 registers) at the slow corner
-of the same sign-off.
+The clock arrivals at the port registers lie within 15.6 ps of their mean
+on ``clk`` (49 registers) and within 3.8 ps on ``s_axil_aclk`` (98
+registers) at the slow corner of the same sign-off.
 
 5.3 Port hold against the window
 --------------------------------
@@ -492,19 +494,19 @@ the window centre, and one at the late end captures 40 ps after it.
 ``make check-port-hold`` moves every minimum input and output delay by that
 offset, scaled at each corner by the ratio of this block's mean arrival to
 the window centre of 310 ps, and times hold on every port path. The results
-of run 012 are given in the following table.
+of run 013 are given in the following table.
 
 ======  ===========  ===============  ============  ====================  ============  =======================
 Corner  ``clk``      ``s_axil_aclk``  Inputs        Worst input           Outputs       Worst output
         offset (ps)  offset (ps)      worst (ps)                          worst (ps)
 ======  ===========  ===============  ============  ====================  ============  =======================
-SS      40.7         39.7             76.2          ``scan_in[7]``        64.3          ``m_axis_tdata[1]``
-FF      27.5         23.6             21.6          ``scan_in[1]``        28.0          ``s_axil_rdata[17]``
+SS      41.2         40.0             90.9          ``scan_in[3]``        65.2          ``s_axil_rdata[20]``
+FF      28.0         23.5             23.0          ``scan_in[3]``        27.7          ``s_axil_rdata[20]``
 ======  ===========  ===============  ============  ====================  ============  =======================
 
 None of the 92 input and 59 output paths misses at either corner. At the
 fast corner the window is taken to shrink with this block's own tree, to
-185.8 to 240.8 ps for ``clk``. A neighbour whose fast-corner arrivals fall
+189.0 to 245.0 ps for ``clk``. A neighbour whose fast-corner arrivals fall
 outside that range is not covered by this check.
 
 6. Registers
@@ -549,8 +551,8 @@ placement to those of the base revision, apart from the 32 flip-flops
 that carry MEAN_SHIFT and the mean term, and allows at most 300 added,
 removed, resized or moved instances. The new flip-flops join existing clock
 leaves and scan chains, so the pins of section 2 are kept in both
-revisions, but the chain lengths of section 8 will change. The ECO has not
-been applied yet (section 10).
+revisions, but the chain lengths of section 8 will change. The ECO layout
+is being built (section 10).
 
 7. Power
 ========
@@ -583,19 +585,19 @@ analysis.
 7.2 Power
 ---------
 
-The sign-off of run 012 measured 53.9 mW at the typical corner, with the
+The sign-off of run 013 measured 53.96 mW at the typical corner, with the
 activity of the workload run of the testbench in the functional mode. The
 parts are given in the following table.
 
 =====================================  ==========
 Part                                   Power (mW)
 =====================================  ==========
-Clock network                          11.12
-Sequential cells                       7.92
-Combinational cells                    5.94
+Clock network                          11.20
+Sequential cells                       7.93
+Combinational cells                    5.90
 SRAM macros, from their Liberty views  7.22
 SRAM macros, added per macro           21.70
-Total                                  53.90
+Total                                  53.96
 =====================================  ==========
 
 The added macro power is the specification's 0.9 mW for each of the 17
@@ -608,16 +610,16 @@ The specification limits the static drop to 3% of 0.7 V (21 mV) per rail.
 The drop counts from the bump feed points, so whatever the package and the
 chip's own supply network lose above them adds to it. Because the drops of
 the levels add, the limit is the budget of the whole supply path. The drop
-of run 012 at its measured power, and the share of that budget that it
+of run 013 at its measured power, and the share of that budget that it
 takes, are given in the following table.
 
-=====  =========  ===========  ============  ===================  ======================================
+=====  =========  ===========  ============  ===================  ==================================================
 Rail   Drop (mV)  Share of     Share of the  Left above the       Worst load, at x, y (um)
                   0.7 V        budget        bumps (mV)
-=====  =========  ===========  ============  ===================  ======================================
-VDD    10.1       1.44%        48%           10.9                 ``clkbuf_5_17_0_clk_regs`` (69.228, 165.51)
-VSS    9.14       1.31%        44%           11.9                 ``clkbuf_0_s_axil_aclk`` (81.864, 226.8)
-=====  =========  ===========  ============  ===================  ======================================
+=====  =========  ===========  ============  ===================  ==================================================
+VDD    9.78       1.40%        47%           11.2                 ``clknet_3_2_0_clk_branch116630`` (113.724, 66.15)
+VSS    9.92       1.42%        47%           11.1                 ``clknet_3_2_0_clk_branch116630`` (113.724, 65.88)
+=====  =========  ===========  ============  ===================  ==================================================
 
 The split of the drop by layer is given in the Duisburg-PRS Floorplan
 Notes, section 2.3.
@@ -626,26 +628,26 @@ Notes, section 2.3.
 =======
 
 The block has eight scan chains and one scan enable, with every scan port
-on the south edge (section 2). The chains of run 012, traced on its final
+on the south edge (section 2). The chains of run 013, traced on its final
 netlist and shifted by ``make scan-shift``, are given in the following
 table.
 
 =====  ===============  ================  ===============  ===========  ========
 Chain  Input            Output            Clock            Flip-flops   Inverts
 =====  ===============  ================  ===============  ===========  ========
-0      ``scan_in[0]``   ``scan_out[0]``   ``clk``          1,587        yes
-1      ``scan_in[1]``   ``scan_out[1]``   ``clk``          1,573        yes
+0      ``scan_in[0]``   ``scan_out[0]``   ``clk``          1,584        no
+1      ``scan_in[1]``   ``scan_out[1]``   ``clk``          1,576        no
 2      ``scan_in[2]``   ``scan_out[2]``   ``clk``          1,580        no
-3      ``scan_in[3]``   ``scan_out[3]``   ``clk``          1,586        no
+3      ``scan_in[3]``   ``scan_out[3]``   ``clk``          1,580        no
 4      ``scan_in[4]``   ``scan_out[4]``   ``clk``          1,580        no
-5      ``scan_in[5]``   ``scan_out[5]``   ``clk``          1,574        no
-6      ``scan_in[6]``   ``scan_out[6]``   ``clk``          1,579        yes
+5      ``scan_in[5]``   ``scan_out[5]``   ``clk``          1,586        no
+6      ``scan_in[6]``   ``scan_out[6]``   ``clk``          1,573        yes
 7      ``scan_in[7]``   ``scan_out[7]``   ``s_axil_aclk``  162          no
 =====  ===============  ================  ===============  ===========  ========
 
 ASAP7 scan flip-flops have only an inverting output, so a chain with an odd
 number of flip-flops inverts its data. The check shifted a pseudo-random
-sequence through all eight chains for 3,238 cycles at 10 ns on both clocks,
+sequence through all eight chains for 3,236 cycles at 10 ns on both clocks,
 with both resets released, and every output followed with the traced
 length and polarity.
 
@@ -655,8 +657,8 @@ included, so every gated clock runs while it is high. In the shift mode
 both clocks come from the tester at 10 ns with aligned edges, and the port
 budgets of section 5.1 apply. No capture or at-speed test mode is
 constrained apart from the functional mode. In the shift mode the sign-off
-of run 012 found a smallest setup slack of 6,161.6 ps (``scan_en`` to a
-clock gate at the slow corner) and a smallest hold slack of 5.1 ps at the
+of run 013 found a smallest setup slack of 6,297.7 ps (``scan_en`` to a
+clock gate at the slow corner) and a smallest hold slack of 9.2 ps at the
 fast corner. In the functional mode ``scan_out`` follows the last
 flip-flop of each chain and carries no defined value.
 
@@ -674,7 +676,7 @@ rests on them is an estimate, as given in the following table.
 
    * - figure
      - what the view contributes
-     - estimate in run 012
+     - estimate in run 013
    * - macro timing
      - The typical delays and checks are used at every corner, with a
        derate of 10% each way. Every input carries the view's hold time of
@@ -687,12 +689,12 @@ rests on them is an estimate, as given in the following table.
    * - macro power
      - The Liberty view gives 7.22 mW, and the specification adds 0.9 mW
        per 256x64 and 1.6 mW per 256x128 macro.
-     - 28.92 of the 53.90 mW of section 7.2
+     - 28.92 of the 53.96 mW of section 7.2
    * - macro IR drop
      - The macro currents follow the power above. The solver joins all
        supply bars of a macro at its pin, so no drop is computed inside a
        macro.
-     - VDD 1.44% and VSS 1.31% of section 7.3
+     - VDD 1.40% and VSS 1.42% of section 7.3
    * - DRC and LVS
      - Each macro is a black box, taken as its LEF pins.
      - no marker inside a macro can be seen
@@ -707,26 +709,17 @@ is registered at the boundary.
 10. Not checked
 ===============
 
-Run 012 is not signed off, and the following items are open or were not
-checked. What was not checked on the views themselves is given in
-section 1.5.
+The base revision of run 013 passed sign-off (SIGNOFF PASS) and the
+project's own checks. The following items are open or were not checked.
+What was not checked on the views themselves is given in section 1.5.
 
-* Setup at the slow corner misses by 16.7 ps on 4 of 24,949 endpoints
-  (TNS -61.0 ps), on internal paths from the commit flag to the enables of
-  split clock gates in the sequencer. No port path is involved.
-* The sign-off's rtl check fails on 584 registers of run 012, whose
-  database comes from the RTL before its register arrays were packed.
-  Equivalence of the final netlist with synthesis and the gate-level bench
-  pass.
-* The ECO of the changed revision has not been applied to the routed
-  database, so the changed revision has no layout, views, timing, power,
-  drop or sign-off. Its RTL has been checked by its own bench only
-  (Duisburg-PRS Verification, section 8).
-* The views of section 1 and the pin positions of section 2 were taken from
-  run 009. Run 012 repairs and reroutes run 009's routed database and keeps
-  its pins, but the views of section 1 do not contain that repair.
-* Run 012 was built stage by stage from run 009's routed database.
-  ``make signoff`` has not been run from a clean checkout.
+* The ECO layout of the changed revision is being built on the routed
+  database of the base revision. Until it is signed off, the figures of
+  this document apply to the base revision only.
+* The views of section 1 were made from run 009 and have not been made
+  again from run 013. Run 013 places its signal pins at the positions of
+  section 2, but its netlist, parasitics and timing differ from those of
+  the views.
 * The neighbours' real arrivals at the fast corner are not known to the
   block. Section 5.3 assumes that their window shrinks with this block's
   tree.
@@ -734,10 +727,12 @@ section 1.5.
   package, no dynamic drop and no electromigration limit was checked.
 * The power is taken at the typical corner from a simulation without cell
   delays, so glitch power is left out.
-* The DRC deck ran on 88 of the die's 437 windows, and 52,479 markers in 17
+* The DRC deck ran on 88 of the die's 437 windows, and 52,501 markers in 16
   rules that stock blocks break too were not judged. ASAP7 has no LVS deck,
   so LVS traced the metal and vias of the GDS to the cell pins and
   extracted no device. The kit has no antenna rules.
 * Equivalence and the rtl check compare with ``scan_en`` at 0 and leave the
-  scan outputs out. Scan was checked by shift simulation only. No test
+  scan outputs out. The rtl check proved 36,047 of its 36,156 compare
+  points, and the other 109 rest on 64 random runs of 20,000 cycles, which
+  found no difference. Scan was checked by shift simulation only. No test
   patterns were generated and no fault coverage was measured.
