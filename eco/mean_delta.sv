@@ -7,20 +7,22 @@
 // that only copy a value take it through an inverter that the ECO script
 // finds or adds.
 
-// Detail test with the mean term. keep is low where the old test's
-// target becomes 0.
+// Detail test with the mean term, and the next target
 module prs_eco_blend (
   input  logic [9:0]  mean_s10_qn,
   input  logic [2:0]  mean_shift_qn,
   input  logic [15:0] var_thresh_qn,
   input  logic [17:0] spread_qn,
-  output logic        keep
+  input  logic [8:0]  scaled_mask_s10_qn,
+  output logic [8:0]  target_d
 );
 
   logic [16:0] threshold;
+  logic        keep;
 
   assign threshold = {1'b0, ~var_thresh_qn} + {7'd0, ~mean_s10_qn >> ~mean_shift_qn};
   assign keep      = !(~spread_qn > {1'b0, threshold});
+  assign target_d  = keep ? ~scaled_mask_s10_qn : 9'd0;
 
 endmodule
 

@@ -339,45 +339,16 @@ for {set bit 0} {$bit < 16} {incr bit} {
 for {set bit 0} {$bit < 18} {incr bit} {
   dict set bindings spread_qn\[$bit\] [qn u_blend/spread\[[expr {$bit + 8}]\]]
 }
+for {set bit 0} {$bit < 9} {incr bit} {
+  dict set bindings scaled_mask_s10_qn\[$bit\] [qn u_blend/scaled_mask_s10\[$bit\]]
+}
 set nets [add_model prs_eco_blend $bindings]
 
-# Each target bit is the refined mask ANDed with the old test's result, one
-# net shared by all nine. That input moves to the new test.
-set shared {}
+# The target flip-flops take the new test. The old test's gates are left
+# in place without loads, so that no start cell is removed.
 for {set bit 0} {$bit < 9} {incr bit} {
-  set gate [[driver [[[register u_blend/target\[$bit\]] findITerm D] getNet]] getInst]
-  set inputs {}
-  foreach iterm [$gate getITerms] {
-    if {[$iterm isInputSignal]} {
-      lappend inputs [list [[$iterm getMTerm] getName] [[$iterm getNet] getName]]
-    }
-  }
-  lappend shared [list $gate $inputs]
+  connect [register u_blend/target\[$bit\]] D [dict get $nets target_d\[$bit\]]
 }
-set common {}
-foreach pair [lindex $shared 0 1] {
-  set net [lindex $pair 1]
-  set everywhere 1
-  foreach entry $shared {
-    if {[lsearch -exact -index 1 [lindex $entry 1] $net] < 0} {
-      set everywhere 0
-    }
-  }
-  if {$everywhere} {
-    lappend common $net
-  }
-}
-if {[llength $common] != 1} {
-  error "eco: the target gates share [llength $common] input nets, not one"
-}
-set moved 0
-foreach entry $shared {
-  lassign $entry gate inputs
-  set pin [lindex [lsearch -exact -inline -index 1 $inputs [lindex $common 0]] 0]
-  connect $gate $pin [dict get $nets keep]
-  incr moved
-}
-puts "eco: $moved target gates moved from [lindex $common 0] to the new detail test"
 
 # MEAN_SHIFT write and read in the register block
 set reset_register ""
