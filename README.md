@@ -7,57 +7,94 @@ mask and a range-weighted base filter, and blends the result back at full
 resolution with a variance test that keeps pores. It is one flat block,
 `prs_top`, in ASAP7 with 21 fakeram macros, at 1.125 GHz.
 
-![prs_top after routing (run 012)](doc/layout.png)
+![prs_top after routing (run 013)](doc/layout.png)
 
-The picture shows run 012 after routing and fill: the two macro tiers with
+The picture shows run 013 after routing and fill: the two macro tiers with
 the grid's straps and vias over the SRAMs, the channels between the SRAM
 pin faces and the logic waist.
 
-**The design is not signed off.** Run 012 is the latest closure run of the
-base revision. Its two misses (setup -16.7 ps on four paths, and the rtl
-check on the RTL it was built from) stand in `signoff/pending`, and the
-functional change has not been applied to a routed database yet.
+**The base revision is signed off: SIGNOFF PASS, 28 checks, on run 013.**
+Run 013 is `make signoff` on a clean clone of commit 62d9372 with an empty
+build folder. Its own sign-off found nothing wrong with the design. It
+failed only on the two pending rows that the run closed (setup and the
+rtl check) and on the record of run 012's figures. With the rows removed,
+a second sign-off of the same database (`signoff run
+signoff/prs_top.toml --record`, at commit ddb5d9d) passed every check and
+wrote `runs/signoff.csv`. Commit 62d9372 is the base revision from which
+the functional change starts.
+
+**The changed revision is not signed off.** Run 014 applies the MEAN_SHIFT
+change to run 013's routed database as an ECO of 263 instances (at most
+300): 32 flip-flops, 227 gates and 4 hold buffers, with no base cell
+resized, moved or removed. Equivalence with the patched RTL's netlist,
+the frozen layout, LVS, DRC and routing pass, but setup misses by 31.4 ps
+on the new detail test and 16 pins of the new logic break the slew
+limit (`signoff/pending`). Both come from repairing the change before it
+was routed, with no wire on its new nets.
 
 ## Targets and results
 
-The figures below come from run 012 (see `runs/011-repair-reroute.rst`),
-which repeats the repair stage of commit e83bcd6 on run 009's routed
-database (`runs/009-closure.rst`), built from the RTL of commit 17889b5
-with the flow of commit c8fa1b9 up to detailed routing.
-"Sign-off" is the full `signoff run signoff/prs_top.toml` on its final
-database, and the own checks are the make targets named in the source
-column, run on the same database.
+The base figures come from run 013 (`runs/013-clean-rebuild.rst`), built
+by `make signoff` from a clean clone of commit 62d9372. "Sign-off" is
+`signoff run signoff/prs_top.toml` on its final database, and the own
+checks are the make targets named in the source column, run on the same
+database.
 
-| target | specification | measured | source | status |
+| target | specification | base revision, run 013 | source | status |
 |---|---|---|---|---|
 | throughput | 1 pixel per clock | 1.0000 pixels per clock over 4 back-to-back stripes | bench, workload | met |
-| setup at 888.9 ps | slack not negative at SS, 5% OCV, 27 ps uncertainty | -16.7 ps on 4 of 24,949 endpoints (commit to split clock-gate enables) | sign-off | open |
-| hold | slack not negative at every corner, 8 ps uncertainty | +5.1 ps | sign-off | met |
-| shift mode | timed at 10 ns | setup and hold met | sign-off | met |
-| clock insertion | at most 350 ps on both clocks | clk 340.6 ps, s_axil_aclk 316.5 ps at SS | `make check-clock-tree` | met |
-| clock skew | at most 80 ps, within and across clocks | clk 67.2 ps, s_axil_aclk 21.9 ps, across 67.2 ps | `make check-clock-tree` | met |
-| arrival window | 270 to 350 ps (review S4) | every sink inside (273.4 to 340.6 ps, mean 315.4 ps) | `make check-clock-tree` | met |
-| port hold against the window | neighbours at 270 and 350 ps, both corners | inputs +21.6 ps, outputs +28.0 ps at FF | `make check-port-hold` | met |
+| setup at 888.9 ps | slack not negative at SS, 5% OCV, 27 ps uncertainty | +30.5 ps | sign-off | met |
+| hold | slack not negative at every corner, 8 ps uncertainty | +9.2 ps at FF | sign-off | met |
+| shift mode | timed at 10 ns | setup +6,298 ps, hold +9.2 ps | sign-off | met |
+| clock insertion | at most 350 ps on both clocks | clk 347.0 ps, s_axil_aclk 317.3 ps at SS | `make check-clock-tree` | met |
+| clock skew | at most 80 ps, within and across clocks | clk 50.6 ps, s_axil_aclk 11.2 ps | `make check-clock-tree` | met |
+| arrival window | 270 to 350 ps (review S4) | every sink inside (296.4 to 347.0 ps, mean 319.6 ps) | `make check-clock-tree` | met |
+| port hold against the window | neighbours at 270 and 350 ps, both corners | inputs +23.0 ps, outputs +27.7 ps at FF | `make check-port-hold` | met |
 | slew, capacitance, port buffers | Liberty and 200 ps, a buffer at every port | no pin over its limit, a buffer at every port | sign-off | met |
-| utilization at start | 52% | 52.4% (12,214 um2 of cells) | `make check-cells` | met |
+| utilization at start | 52% | 51.8% (12,068 um2 of cells) | `make check-cells` | met |
 | aspect ratio | at most 1.3 | 1.25 (core 180.792 x 225.990 um) | `make check-cells` | met |
 | die area | at most 41,741 um2 | 41,740 um2 (182.952 x 228.150 um) | sign-off | met |
-| SLVT share | at most 35% of cells | 25.6% (24,779 of 96,952) | `make check-cells` | met |
-| cell count | about 92,000, at most 184,000 | 92,422 after synthesis, 88,275 counted by sign-off | sign-off | met |
-| hold buffers | fewer than run 006's 7,316 | 1,709 at the tree and 247 in the repair | flow logs | met |
+| SLVT share | at most 35% of cells | 23.9% (22,809 of 95,528) | `make check-cells` | met |
+| cell count | about 92,000, at most 184,000 | 91,174 after synthesis, 86,997 counted by sign-off | sign-off | met |
+| hold buffers | fewer than run 006's 7,316 | 612 at the tree and 260 in the repair | flow logs | met |
 | signal layers | M1 to M7 | M2 to M7 used, nothing above M7 | sign-off | met |
 | routing | no marker | no marker | sign-off | met |
 | DRC and LVS | no class of error beyond a stock block's | no marker, every wire in the GDS | sign-off | met |
-| power | | 53.9 mW (115.4 mW in run 006) | sign-off | report |
-| static IR drop | at most 3% per rail | VDD 1.44%, VSS 1.31% | sign-off | met |
+| power | | 53.96 mW (115.4 mW in run 006) | sign-off | report |
+| static IR drop | at most 3% per rail | VDD 1.40%, VSS 1.42% | sign-off | met |
 | equivalence, netlist | final netlist equal to synthesis | proved | sign-off | met |
-| RTL against netlist | proof or random cycles | 5 of 6 items; 584 registers of unpacked arrays unpaired by name | sign-off | open |
+| RTL against netlist | proof or random cycles | 7 of 7 items | sign-off | met |
 | gate-level bench | every run on both netlists | 24 of 24 | sign-off | met |
-| scan | every chain shifts | 8 of 8 chains (1,573 to 1,587 and 162 flip-flops) | `make scan-shift` | met |
+| scan | every chain shifts | 8 of 8 chains (1,573 to 1,586 and 162 flip-flops) | `make scan-shift` | met |
 | reset | no control output unknown after reset | 12 of 12 outputs known | `make four-state` | met |
 | coverage | 90% of lines and branches | 99.9% lines, 99.4% branches | sign-off | met |
 | mutants | 85% of 30, 70% of 20 in control | 29 of 30, 20 of 20 | sign-off | met; one survivor listed below |
-| functional change | at most 300 instances, signed off again | patch, model and bench ready; ECO not applied | | open |
+
+The changed revision's figures come from run 014 (`runs/014-eco.rst`):
+`make signoff-eco` at commit c137143 on run 013's database, with
+`signoff run signoff/prs_top_eco.toml` and the own checks on its final
+database. Its verdict is SIGNOFF FAIL with 27 checks passed; the three
+that failed stand in `signoff/pending`.
+
+| target | specification | changed revision, run 014 | source | status |
+|---|---|---|---|---|
+| ECO size | at most 300 instances added, removed, resized or moved | 263 added (32 flip-flops, 227 gates, 4 hold buffers), 0 removed, resized or moved | sign-off goal | met |
+| frozen layout | tree, macros, pins, pin order, outline | 7 of 7 items; 32 new clock sinks listed by name | sign-off | met |
+| equivalence | changed database equal to the patched RTL's netlist | proved (6 of 6 items) | sign-off | met |
+| RTL against netlist | proof or random cycles | 7 of 7 items | sign-off | met |
+| bench of the changed revision | every run, MEAN_SHIFT 0 to 7 | 16 of 16 items, gate level 24 of 24 | sign-off | met |
+| setup at 888.9 ps | slack not negative at SS | -31.4 ps on 9 endpoints (new detail test) | sign-off | open |
+| hold | slack not negative at every corner | +5.5 ps at FF | sign-off | met |
+| slew | 200 ps | 16 pins over, worst 324 ps, all on new nets | sign-off | open |
+| clock insertion, skew, window | 350 ps, 80 ps, 270 to 350 ps | clk 298.3 to 348.9 ps (skew 50.6), s_axil_aclk 307.2 to 317.9 ps | `make check-clock-tree` | met |
+| port hold against the window | both corners | inputs +23.6 ps, outputs +27.4 ps at FF | `make check-port-hold` | met |
+| scan | every chain shifts, new flip-flops in them | 8 of 8 chains (1,576 to 1,592 and 162) | `make scan-shift` | met |
+| reset | no control output unknown | pass | `make four-state` | met |
+| SLVT share | at most 35% | 24.0% (23,018 of 95,791) | `make check-cells` | met |
+| routing, DRC, LVS | no marker | no marker | sign-off | met |
+| static IR drop | at most 3% per rail | VDD 1.40%, VSS 1.42% | sign-off | met |
+| power | | 54.04 mW | sign-off | report |
+| record | figures in `runs/signoff.csv` | none yet | sign-off | open |
 
 ## RTL freeze and outline
 
@@ -126,47 +163,35 @@ now reads `pos_row` and only matters when a job starts.
 Closed: the specification, interface and review table (rows D1 to D4 and
 S5 added), the bit-exact model, the RTL, and the self-checking testbench,
 whose twelve runs pass with a register scoreboard, the commit race of
-review D1, coverage and mutants at their bars. Run 009 takes the design
-through synthesis, the floorplan with stacked SRAMs 0.240 um apart, scan
-insertion, placement with the clock gates split before the chains, the
-clock tree with the SRAM gates one level above their leaves, and routing.
-Run 012 repairs that routed database (slew, setup and hold with extracted
-parasitics, one delay buffer that centres the clk window), routes every
-signal wire again inside the old guides, and goes to GDS. Sign-off passes
-22 checks, among them hold, slew and capacitance, routing, DRC, LVS, IR
-drop, power, equivalence, the gate-level bench, structure, crossings,
-clocks, constraints and exceptions. The own checks for scan shift,
-four-state, clock insertion, skew and window, port hold against the
-neighbours' window, utilization, aspect and SLVT pass, which closes
-review S4.
+review D1, coverage and mutants at their bars. Run 013 takes the base
+revision from a clean checkout through synthesis, the floorplan with
+stacked SRAMs 0.240 um apart, scan insertion, placement with the clock
+gates split before the chains and the pins from `flow/pin_order.txt`, the
+clock tree with the SRAM gates one level above their leaves, routing, the
+repair stage on the routed database and GDS, and signs it off. The own
+checks for scan shift, four-state, clock insertion, skew and window, port
+hold against the neighbours' window, utilization, aspect and SLVT pass on
+it, which closes review S4.
 
-Open, each with its figure in `signoff/pending`:
+Open: the changed revision (run 014, `runs/014-eco.rst`). Its rows in
+`signoff/pending` are setup -31.4 ps on 9 endpoints, from
+`u_blend/mean_shift[0]` through the new threshold sum and compare to the
+target flip-flops, and 16 slew pins over 200 ps on new nets (worst
+`eco_cell_473/A`, 324 ps, and the core reset register's output, which
+gained a far load). The ECO's repair ran before routing, when the new nets
+had no wire, so it saw neither. The next ECO round must give new nets a
+wire load from their placement before repair, take the reset from a leaf
+of its buffer tree, and repair again on the routed database. The release
+run (`signoff run --release` on both configurations) has not been made,
+so there is no release 1.0 yet. The views of runs 013 and 014 have not
+been built (`make handoff`); `doc/integration.rst` describes the method
+and run 009's views.
 
-- Setup -16.7 ps on four paths from the commit flag `commit_pending`
-  through the sequencer's gate-enable logic to split clock-gate enables.
-  The repair stage meets them with its 25 ps margin, and they come back
-  after the reroute. A pipeline stage in the RTL is needed.
-- The rtl check on run 012, whose database comes from the RTL of commit
-  17889b5: 584 registers of unpacked arrays that synthesis maps as
-  memories, so the check and the netlist name them differently. The
-  arrays are packed in the current RTL (see the RTL freeze section), whose
-  netlist passes the check at floorplan. The routed database has not
-  been rebuilt from it.
-- The functional change: `eco/mean_threshold.patch`, the model's field,
-  the changed revision's bench (`make eco-bench`, in CI) and a draft
-  sign-off configuration (`signoff/prs_top_eco.toml`) are in place. The
-  ECO on the routed database and its sign-off are not done. A synthesis
-  of the patched RTL suggests about 400 disturbed instances with the
-  flow's mapping, over the limit of 300.
-
-`make signoff` has not been run from a clean checkout with the current
-flow. Runs 009 to 012 were built stage by stage with `make ... RUN=r0NN`,
-and runs 010 to 012 start from run 009's routed database. The current
-RTL and the pin placement from `flow/pin_order.txt` were taken through
-global placement only. CI (`make ci`) runs the function checks and the
-changed revision's bench beside the flow through global placement; on a
-clean clone of commit a1e66f0 with an empty HOME it passed in 1,178 s
-(20 minutes).
+CI (`make ci`) runs the function checks and the changed revision's bench
+beside the flow through global placement. On a clean clone of commit
+cca959b with an empty HOME, `.ci/run` passed in 1,344 s (22 minutes); the
+commits after it change the ECO stage and documents, which CI does not
+run.
 
 The mutation check leaves one survivor: bit 10 of the partial product
 7 x 1024 x sum in the mask refiner's division of sum a by 9, stuck at 0.
@@ -227,9 +252,11 @@ and routes every signal wire again inside its guides.
 `make signoff` builds every stage to GDS, runs `signoff run
 signoff/prs_top.toml` and then the own checks (`scan-shift`, `four-state`,
 `check-clock-tree`, `check-port-hold`, `check-cells`), each of which must
-pass or stand in `signoff/pending`. It takes several hours and runs
-outside CI. Each own check has a `-test` target that must see it fail on a
-broken input.
+pass or stand in `signoff/pending`. It then makes `signoff-eco` (the
+changed revision, below) and `handoff` (the views of both revisions, each
+checked against the pin order). It takes some four hours and runs outside
+CI. Each own check has a `-test` target that must see it fail on a broken
+input.
 
 `make views` writes the hand-off views of a run's final database into
 `build/views/RUN/`: GDS, LEF abstract, final netlist, SPEF, one standalone
@@ -237,9 +264,17 @@ SDC per mode, and Liberty models at SS and FF, each written in a session
 with only its corner loaded and from an SDC without `set_driving_cell`.
 `make check-pin-order` checks the database and the LEF against
 `flow/pin_order.txt` (with `check-pin-order-test` as its failing case).
-`doc/integration.rst` describes the views and the pins. The views were
-built from run 009; they are not part of `make signoff` or CI.
+`doc/integration.rst` describes the views and the pins. `make handoff`
+builds the views of both revisions and checks their pins; it is not part
+of CI.
 
 `make eco-patch`, `eco-cases`, `eco-bench` and `eco-synth` apply
 `eco/mean_threshold.patch` to a copy under `build/eco`, write the changed
-revision's cases, run its bench and synthesize it.
+revision's cases, run its bench and synthesize it. `make eco` applies the
+change to a copy of the base revision's routed database with
+`flow/eco.tcl`: the edits of `flow/eco_edits.tcl` find every cell and net
+by register name, the new logic comes from `eco/mean_delta.sv` mapped by
+`make eco-delta`, only new cells are legalised, repair has no setup
+margin and keeps the base cells, and the result goes to GDS in
+`build/flow/eco`. `make signoff-eco` then runs `signoff run
+signoff/prs_top_eco.toml` and the own checks on the changed database.
