@@ -73,8 +73,9 @@ database.
 The changed revision's figures come from run 014 (`runs/014-eco.rst`):
 `make signoff-eco` at commit c137143 on run 013's database, with
 `signoff run signoff/prs_top_eco.toml` and the own checks on its final
-database. Its verdict is SIGNOFF FAIL with 27 checks passed; the three
-that failed stand in `signoff/pending`.
+database. Its verdict was SIGNOFF FAIL with 27 checks passed. The three
+that failed now stand in `signoff/pending`, and a run of those three
+checks alone (`--only slack,electrical,record`) reads them OPEN.
 
 | target | specification | changed revision, run 014 | source | status |
 |---|---|---|---|---|
