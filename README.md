@@ -184,9 +184,10 @@ had no wire, so it saw neither. The next ECO round must give new nets a
 wire load from their placement before repair, take the reset from a leaf
 of its buffer tree, and repair again on the routed database. The release
 run (`signoff run --release` on both configurations) has not been made,
-so there is no release 1.0 yet. The views of runs 013 and 014 have not
-been built (`make handoff`); `doc/integration.rst` describes the method
-and run 009's views.
+so there is no release 1.0 yet. `make handoff` built the views of runs 013 and 014 in 11 minutes
+(commit 3c7e8b4), and the pin order check passed on both databases and
+both abstracts (162 pins each). `doc/integration.rst` still quotes the
+figures of run 009's views in its sections 1 and 2.
 
 CI (`make ci`) runs the function checks and the changed revision's bench
 beside the flow through global placement. On a clean clone of commit
