@@ -26,9 +26,10 @@ module prs_eco_blend (
 
 endmodule
 
-// MEAN_SHIFT write and read in the register block
+// MEAN_SHIFT write and read in the register block. reset is the block's
+// synchronous core reset, active high, taken from a leaf of its buffer tree.
 module prs_eco_regs (
-  input  logic        reset_n,
+  input  logic        reset,
   input  logic        wr_apply_qn,
   input  logic        wr_ok_q_qn,
   input  logic [11:0] wr_addr_core_qn,
@@ -50,9 +51,9 @@ module prs_eco_regs (
   logic read_shifts;
 
   assign write_mean  = !wr_apply_qn && !wr_ok_q_qn && (~wr_addr_core_qn == ADDR_SHIFTS) && !wr_strb_core_qn;
-  assign read_shifts = reset_n && !rd_req_qn && rd_ack_qn && !rd_armed_qn && (~rd_addr_core_qn == ADDR_SHIFTS);
+  assign read_shifts = !reset && !rd_req_qn && rd_ack_qn && !rd_armed_qn && (~rd_addr_core_qn == ADDR_SHIFTS);
 
-  assign prog_mean_shift_d = reset_n ? (write_mean ? ~wr_data_core_qn : ~prog_mean_shift_qn) : 3'd0;
+  assign prog_mean_shift_d = reset ? 3'd0 : (write_mean ? ~wr_data_core_qn : ~prog_mean_shift_qn);
   assign rd_value_new      = rd_value_d | ({3{read_shifts}} & ~prog_mean_shift_qn);
 
 endmodule

@@ -141,10 +141,15 @@ export PRS_REPAIR_CLOCK_MEAN   = 315
 # ----------------------------------------------------------------------------
 
 # The ECO repairs only what the change made worse, so the base revision's
-# cells keep their sizes. Hold keeps a small margin for the flow's estimate
-# against sign-off.
-export PRS_ECO_SETUP_MARGIN = 0
-export PRS_ECO_HOLD_MARGIN  = 2
+# cells keep their sizes: its setup margins stay below the base revision's
+# worst slack (+30.5 ps in run 013). Before routing, the change's nets are
+# placement estimates: on run 014's routed change, estimates of every net
+# read the worst setup slack as -17.7 ps, its extraction as -31.4 ps. After
+# routing, only the nets that the second round changes are estimates. Hold keeps a small
+# margin for the flow's estimate against sign-off.
+export PRS_ECO_SETUP_MARGIN        = 20
+export PRS_ECO_ROUTED_SETUP_MARGIN = 10
+export PRS_ECO_HOLD_MARGIN         = 2
 
 # ----------------------------------------------------------------------------
 # Reports

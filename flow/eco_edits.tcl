@@ -244,12 +244,23 @@ for {set bit 0} {$bit < 10} {incr bit} {
 # ----------------------------------------------------------------------------
 
 # The nearest copy of a net along its buffer tree, for a heavily loaded
-# source such as the core reset.
+# source such as the core reset. Only nets that already drive logic count,
+# so that the new load joins a leaf of the tree, not its root.
+proc drives_logic {net} {
+  foreach iterm [$net getITerms] {
+    set master [[[$iterm getInst] getMaster] getName]
+    if {[$iterm isInputSignal] && ![string match BUFx* $master] && ![string match HB* $master]} {
+      return 1
+    }
+  }
+  return 0
+}
+
 proc nearest_copy {net x y} {
   set best $net
   set source [driver $net]
   set best_distance 1e18
-  if {$source ne ""} {
+  if {$source ne "" && [drives_logic $net]} {
     lassign [location [$source getInst]] sx sy
     set best_distance [expr {abs($sx - $x) + abs($sy - $y)}]
   }
@@ -268,7 +279,7 @@ proc nearest_copy {net x y} {
       lappend queue $out
       lassign [location $inst] bx by
       set distance [expr {abs($bx - $x) + abs($by - $y)}]
-      if {$distance < $best_distance} {
+      if {$distance < $best_distance && [drives_logic $out]} {
         set best $out
         set best_distance $distance
       }
@@ -362,7 +373,9 @@ if {$reset_register eq ""} {
 }
 lassign [location [register u_regs/prog_gain_shift\[0\]]] x y
 set bindings [dict create]
-dict set bindings reset_n         [nearest_copy [qn $reset_register] $x $y]
+set reset_net [nearest_copy [true_net [qn $reset_register]] $x $y]
+puts "eco: core reset for the register block from [$reset_net getName]"
+dict set bindings reset           $reset_net
 dict set bindings wr_apply_qn     [qn u_regs/wr_apply]
 dict set bindings wr_ok_q_qn      [qn u_regs/wr_ok_q]
 dict set bindings wr_strb_core_qn [qn u_regs/wr_strb_core\[1\]]
