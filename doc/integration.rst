@@ -12,10 +12,11 @@ Duisburg-PRS Integration Notes
 The hand-off views of a revision are taken from the final database of its
 run (``6_final.odb`` and ``6_final.gds``) and written to
 ``build/views/RUN/``. The base revision is built with ``make views`` and the
-changed revision with ``make views RUN=eco``. Each view is made in an
-OpenROAD session of its own, one after another, and make redoes a view when
-its database, its constraints or its script change. The whole set of run 009
-takes about five minutes.
+changed revision with ``make views RUN=eco``. ``make handoff`` builds both
+and runs ``make check-pin-order`` on each (section 2). Each view is made in
+an OpenROAD session of its own, one after another, and make redoes a view
+when its database, its constraints or its script change. The set of run 013
+took 5 min 20 s, from the copy of the GDS to the last log.
 
 The views are listed in the following table.
 
@@ -58,17 +59,20 @@ The views are listed in the following table.
 1.1 Abstract and netlist
 ------------------------
 
-The abstract blocks every layer that holds a shape, M1 to M9 and the
-threshold layers, over the whole outline of 182.952 x 228.150 um. A parent
-connects only at the signal pins of section 2 and at the M9 supply straps.
-The netlist is identical to the flow's ``6_final.v`` of run 009.
+The abstract of run 013 has an outline of 182.952 x 228.150 um. It blocks
+every layer that holds a shape, M1 to M9 and the threshold layers, from
+the south edge to 0.096 um above the north edge, because the pins of
+``clk`` and ``s_axil_aclk`` stand out that far. A parent connects only at
+the signal pins of section 2 and at the M9 supply straps. The abstract is
+identical to that of run 009, and the netlist is identical to the flow's
+``6_final.v`` of run 013.
 
 1.2 Parasitics
 --------------
 
 ASAP7 ships one set of extraction rules, so one extraction gives the
 parasitics of every corner and the three SPEF files have the same content.
-For run 009 they match the flow's ``6_final.spef`` apart from the date line.
+For run 013 they match the flow's ``6_final.spef`` apart from the date line.
 
 1.3 Constraints
 ---------------
@@ -102,45 +106,52 @@ low.
 Every input has a setup and a hold arc and every output a clock-to-output
 arc, except the pins that are unused or tied off in the base revision
 (``s_axil_wdata[31:28]``, ``s_axil_rdata[31]``, ``s_axil_rdata[29]``,
-``s_axil_bresp[0]``, ``s_axil_rresp[0]``) and ``scan_en``. The table below
-gives a few values of run 009 at a load of 1.44 fF, for a first comparison
-at the parent.
+``s_axil_bresp[0]``, ``s_axil_rresp[0]``) and ``scan_en``. This holds for
+both models of run 013.
 
-.. list-table:: Model values of run 009.
+The values below are read at 1.44 fF, the first index of the output
+tables, so nothing is interpolated. Insertion is that of the rising clock
+edge. Setup and hold are the larger of the rise and fall constraints, and
+clock-to-output is the smaller of the rise and fall delays. The insertion
+figures carry the derates, so they are not the arrivals that section 3.1
+judges against the window. The following table gives a few values of run
+013, for a first comparison at the parent.
+
+.. list-table:: Model values of run 013.
    :header-rows: 1
 
    * - arc
      - SS (ps)
      - FF (ps)
    * - ``clk`` insertion, least to most
-     - 238.4 to 326.0
-     - 165.9 to 235.6
+     - 283.4 to 351.5
+     - 192.2 to 242.0
    * - ``s_axil_aclk`` insertion, least to most
-     - 289.8 to 325.6
-     - 171.2 to 190.9
+     - 294.1 to 318.9
+     - 172.4 to 185.9
    * - ``s_axis_tvalid`` setup to ``clk``
-     - -0.2
-     - -62.9
+     - -2.4
+     - -68.0
    * - ``s_axis_tvalid`` hold to ``clk``
-     - 83.4
-     - 96.2
+     - 79.6
+     - 101.3
    * - ``clk`` to ``m_axis_tvalid``
-     - 428.6
-     - 278.7
+     - 448.4
+     - 288.1
    * - ``s_axil_aclk`` to ``s_axil_rvalid``
-     - 438.7
-     - 254.4
+     - 430.5
+     - 246.8
 
 1.5 Not checked
 ---------------
 
-The views inherit the open items of their run. For run 009 these are the
-setup, slew, routing, DRC and LVS misses given in the run record 009
-Closure run, so its GDS is not clean. The abstract has not been read by a
-router at a parent, and the timing models have not been compared with a
-flat timing run of the block at a parent. The SPEF files were compared
-only with the flow's own extraction. No view was made for the typical
-corner apart from its SPEF.
+The views inherit the open items of their run. Run 013 passed sign-off
+(SIGNOFF PASS) and the project's own checks, and what its checks left out
+is given in section 10. The abstract has not been read by a router at a
+parent, and the timing models have not been compared with a flat timing
+run of the block at a parent. The SPEF files were compared only with the
+flow's own extraction. No view was made for the typical corner apart from
+its SPEF.
 
 2. Pins
 =======
@@ -160,10 +171,13 @@ database and in the abstract.
 
 The order counts from the south end of the west and east sides and from
 the west end of the north and south sides. The positions are the pin
-centres along the side in run 009, on a pitch of 0.096 um within each
-group. The pins are listed by side in the following table.
+centres along the side, on a pitch of 0.096 um within each group. The
+table was written for run 009 and holds for run 013. In the abstract of
+run 013 all 162 signal pins have the side, layer, place in the order and
+position given here, and ``make check-pin-order`` passed on its database
+and abstract. The pins are listed by side in the following table.
 
-.. list-table:: Signal pins of run 009 by side, in order.
+.. list-table:: Signal pins of runs 009 and 013 by side, in order.
    :header-rows: 1
    :widths: 8 6 10 18 58
 
@@ -279,7 +293,7 @@ AXI4-Lite port stand on the north side over the partial-sum channel, and the
 scan ports on the south side under the logic bay.
 
 The supplies have no pins at the edges. They are reached on the M9 mesh,
-as given in the following table.
+as given in the following table for runs 009 and 013.
 
 .. list-table:: Supply pins.
    :header-rows: 1
@@ -716,10 +730,6 @@ What was not checked on the views themselves is given in section 1.5.
 * The ECO layout of the changed revision is being built on the routed
   database of the base revision. Until it is signed off, the figures of
   this document apply to the base revision only.
-* The views of section 1 were made from run 009 and have not been made
-  again from run 013. Run 013 places its signal pins at the positions of
-  section 2, but its netlist, parasitics and timing differ from those of
-  the views.
 * The neighbours' real arrivals at the fast corner are not known to the
   block. Section 5.3 assumes that their window shrinks with this block's
   tree.
