@@ -19,12 +19,20 @@ set block [ord::get_db_block]
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $::env(RCX_RULES)
 write_spef $::env(RESULTS_DIR)/eco_base.spef
-# The placement estimate is made once so that later estimates of single
-# nets can be made; reading the extraction then replaces it on every net.
-estimate_parasitics -placement
-foreach corner $::env(CORNERS) {
-  read_spef -corner $corner $::env(RESULTS_DIR)/eco_base.spef
+
+# Repair stops with EST-0104 unless the incremental global route is
+# started ahead of the estimate. The placement estimate is made once, so
+# that single nets can be estimated later, and the extraction then
+# replaces it on every net.
+proc start_change {spef} {
+  remove_fillers
+  global_route -start_incremental
+  estimate_parasitics -placement
+  foreach corner $::env(CORNERS) {
+    read_spef -corner $corner $spef
+  }
 }
+start_change $::env(RESULTS_DIR)/eco_base.spef
 
 set ::clock_tree_built 1
 source /opt/signoff/sdc.tcl
@@ -54,9 +62,6 @@ report_state "base"
 # ----------------------------------------------------------------------------
 # Edits
 # ----------------------------------------------------------------------------
-
-remove_fillers
-global_route -start_incremental
 
 proc net_pins {net} {
   set pins {}
@@ -273,8 +278,7 @@ report_state "routed"
 # keep their extraction. The setup margin covers the detour of the
 # repaired nets.
 if {[misses] > 0} {
-  remove_fillers
-  global_route -start_incremental
+  start_change $::env(RESULTS_DIR)/5_route.spef
   repair_change $::env(PRS_ECO_ROUTED_SETUP_MARGIN)
   place_changed
   route_change
