@@ -20,7 +20,7 @@ define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $::env(RCX_RULES)
 write_spef $::env(RESULTS_DIR)/eco_base.spef
 
-# Repair stops with EST-0104 unless the incremental global route is
+# Repair also stops with EST-0104 unless the incremental global route is
 # started ahead of the estimate. The placement estimate is made once, so
 # that single nets can be estimated later, and the extraction then
 # replaces it on every net.
@@ -118,6 +118,12 @@ proc touched_nets {} {
 
 # Their extracted parasitics miss the new pins, so each one is estimated
 # from its placement. Repair estimates the nets that it changes itself.
+# The edits leave the estimator's state behind the database, and repair
+# stops with EST-0104 until the whole design is estimated and read again.
+estimate_parasitics -placement
+foreach corner $::env(CORNERS) {
+  read_spef -corner $corner $::env(RESULTS_DIR)/eco_base.spef
+}
 set estimated 0
 foreach net [touched_nets] {
   set sta_net [sta::find_net [$net getName]]
