@@ -267,6 +267,9 @@ proc route_change {} {
   global_connect
   check_placement -verbose
 
+  # Extraction drops the router's min-area patches, so the database is
+  # written ahead of it.
+  orfs_write_db $::env(RESULTS_DIR)/5_route.odb
   extract_parasitics -ext_model_file $::env(RCX_RULES)
   write_spef $::env(RESULTS_DIR)/5_route.spef
   foreach corner $::env(CORNERS) {
@@ -292,9 +295,4 @@ if {[misses] > 0} {
   misses
 }
 
-# ----------------------------------------------------------------------------
-# Result
-# ----------------------------------------------------------------------------
-
 report_disturbance "routed"
-orfs_write_db $::env(RESULTS_DIR)/5_route.odb
