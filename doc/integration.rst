@@ -565,8 +565,41 @@ placement to those of the base revision, apart from the 32 flip-flops
 that carry MEAN_SHIFT and the mean term, and allows at most 300 added,
 removed, resized or moved instances. The new flip-flops join existing clock
 leaves and scan chains, so the pins of section 2 are kept in both
-revisions, but the chain lengths of section 8 will change. The ECO layout
-is being built (section 10).
+revisions, and three chains of section 8 grow.
+
+The changed revision of run 015 adds 261 instances to run 013 (32
+flip-flops, 225 gates and 4 buffers) and passed its own sign-off and the
+project's own checks. Its figures that differ from the base revision's
+are given in the following table. Every other figure of this document
+holds for both revisions.
+
+.. list-table:: Figures of the changed revision, run 015.
+   :header-rows: 1
+
+   * - figure
+     - base, run 013
+     - changed, run 015
+   * - setup slack, func SS
+     - +30.5 ps
+     - +4.8 ps
+   * - hold slack, FF
+     - +9.2 ps
+     - +5.2 ps
+   * - ``clk`` sinks at SS
+     - 296.4 to 347.0 ps, mean 319.6 ps
+     - 296.4 to 346.9 ps, mean 320.2 ps
+   * - ``s_axil_aclk`` sinks at SS
+     - 306.1 to 317.3 ps
+     - 306.3 to 317.3 ps
+   * - port hold against the window, FF
+     - inputs +23.0 ps, outputs +27.7 ps
+     - inputs +26.2 ps, outputs +28.2 ps
+   * - power, typical corner
+     - 53.96 mW
+     - 54.04 mW
+   * - static IR drop, VDD and VSS
+     - 1.40% and 1.42%
+     - 1.40% and 1.42%
 
 7. Power
 ========
@@ -659,6 +692,10 @@ Chain  Input            Output            Clock            Flip-flops   Inverts
 7      ``scan_in[7]``   ``scan_out[7]``   ``s_axil_aclk``  162          no
 =====  ===============  ================  ===============  ===========  ========
 
+In the changed revision of run 015 the 32 new flip-flops join chains 3, 4
+and 6, which then hold 1,592, 1,590 and 1,583 flip-flops with the same
+polarity as before. Its other chains are those of run 013.
+
 ASAP7 scan flip-flops have only an inverting output, so a chain with an odd
 number of flip-flops inverts its data. The check shifted a pseudo-random
 sequence through all eight chains for 3,236 cycles at 10 ns on both clocks,
@@ -723,13 +760,13 @@ is registered at the boundary.
 10. Not checked
 ===============
 
-The base revision of run 013 passed sign-off (SIGNOFF PASS) and the
-project's own checks. The following items are open or were not checked.
+The base revision of run 013 and the changed revision of run 015 passed
+sign-off (SIGNOFF PASS) and the project's own checks. The following items are open or were not checked.
 What was not checked on the views themselves is given in section 1.5.
 
-* The ECO layout of the changed revision is being built on the routed
-  database of the base revision. Until it is signed off, the figures of
-  this document apply to the base revision only.
+* The changed revision's views were rebuilt from run 015 with ``make
+  views RUN=eco``, and its pin order was checked, but the model values of
+  section 1.4 were read from run 013's models only.
 * The neighbours' real arrivals at the fast corner are not known to the
   block. Section 5.3 assumes that their window shrinks with this block's
   tree.

@@ -139,3 +139,5 @@ The misses need a second ECO round, which was not run:
   route again.
 
 The disturbance budget leaves 37 instances for that round.
+
+The round was run as run 015 (``runs/015-eco-round.rst``).

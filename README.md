@@ -23,14 +23,17 @@ signoff/prs_top.toml --record`, at commit ddb5d9d) passed every check and
 wrote `runs/signoff.csv`. Commit 62d9372 is the base revision from which
 the functional change starts.
 
-**The changed revision is not signed off.** Run 014 applies the MEAN_SHIFT
-change to run 013's routed database as an ECO of 263 instances (at most
-300): 32 flip-flops, 227 gates and 4 hold buffers, with no base cell
-resized, moved or removed. Equivalence with the patched RTL's netlist,
-the frozen layout, LVS, DRC and routing pass, but setup misses by 31.4 ps
-on the new detail test and 16 pins of the new logic break the slew
-limit (`signoff/pending`). Both come from repairing the change before it
-was routed, with no wire on its new nets.
+**The changed revision is signed off: SIGNOFF PASS, 29 checks, on run
+015.** Run 015 applies the MEAN_SHIFT change to run 013's routed database
+as an ECO of 261 instances (at most 300): 32 flip-flops, 225 gates and 4
+buffers, with no base cell resized, moved or removed. Its sign-off at
+commit ed99d54 was open only on the missing record of its figures, and
+`signoff run signoff/prs_top_eco.toml --record` on the same database
+passed every check and wrote the revision's rows of `runs/signoff.csv`.
+
+**There is no release yet.** `make signoff` has not been run from a clean
+checkout with the ECO steps in it, and neither configuration has been run
+with `--release`.
 
 ## Targets and results
 
@@ -70,32 +73,32 @@ database.
 | coverage | 90% of lines and branches | 99.9% lines, 99.4% branches | sign-off | met |
 | mutants | 85% of 30, 70% of 20 in control | 29 of 30, 20 of 20 | sign-off | met; one survivor listed below |
 
-The changed revision's figures come from run 014 (`runs/014-eco.rst`):
-`make signoff-eco` at commit c137143 on run 013's database, with
+The changed revision's figures come from run 015 (`runs/015-eco-round.rst`):
+`make signoff-eco` at commit ed99d54 on run 013's database, with
 `signoff run signoff/prs_top_eco.toml` and the own checks on its final
-database. Its verdict was SIGNOFF FAIL with 27 checks passed. The three
-that failed now stand in `signoff/pending`, and a run of those three
-checks alone (`--only slack,electrical,record`) reads them OPEN.
+database. Run 014 (`runs/014-eco.rst`), the first ECO, missed setup by
+31.4 ps and slew on 16 pins, because its repair timed the new nets
+without wire.
 
-| target | specification | changed revision, run 014 | source | status |
+| target | specification | changed revision, run 015 | source | status |
 |---|---|---|---|---|
-| ECO size | at most 300 instances added, removed, resized or moved | 263 added (32 flip-flops, 227 gates, 4 hold buffers), 0 removed, resized or moved | sign-off goal | met |
+| ECO size | at most 300 instances added, removed, resized or moved | 261 added (32 flip-flops, 225 gates, 4 buffers), 0 removed, resized or moved | sign-off goal | met |
 | frozen layout | tree, macros, pins, pin order, outline | 7 of 7 items; 32 new clock sinks listed by name | sign-off | met |
 | equivalence | changed database equal to the patched RTL's netlist | proved (6 of 6 items) | sign-off | met |
 | RTL against netlist | proof or random cycles | 7 of 7 items | sign-off | met |
 | bench of the changed revision | every run, MEAN_SHIFT 0 to 7 | 16 of 16 items, gate level 24 of 24 | sign-off | met |
-| setup at 888.9 ps | slack not negative at SS | -31.4 ps on 9 endpoints (new detail test) | sign-off | open |
-| hold | slack not negative at every corner | +5.5 ps at FF | sign-off | met |
-| slew | 200 ps | 16 pins over, worst 324 ps, all on new nets | sign-off | open |
-| clock insertion, skew, window | 350 ps, 80 ps, 270 to 350 ps | clk 298.3 to 348.9 ps (skew 50.6), s_axil_aclk 307.2 to 317.9 ps | `make check-clock-tree` | met |
-| port hold against the window | both corners | inputs +23.6 ps, outputs +27.4 ps at FF | `make check-port-hold` | met |
+| setup at 888.9 ps | slack not negative at SS | +4.8 ps (new detail test) | sign-off | met |
+| hold | slack not negative at every corner | +5.2 ps at FF | sign-off | met |
+| slew | 200 ps | no pin over | sign-off | met |
+| clock insertion, skew, window | 350 ps, 80 ps, 270 to 350 ps | clk 296.4 to 346.9 ps (skew 50.5), s_axil_aclk 306.3 to 317.3 ps | `make check-clock-tree` | met |
+| port hold against the window | both corners | inputs +26.2 ps, outputs +28.2 ps at FF | `make check-port-hold` | met |
 | scan | every chain shifts, new flip-flops in them | 8 of 8 chains (1,576 to 1,592 and 162) | `make scan-shift` | met |
-| reset | no control output unknown | pass | `make four-state` | met |
-| SLVT share | at most 35% | 24.0% (23,018 of 95,791) | `make check-cells` | met |
+| reset | no control output unknown | 12 of 12 outputs known | `make four-state` | met |
+| SLVT share | at most 35% | 24.0% (23,015 of 95,789) | `make check-cells` | met |
 | routing, DRC, LVS | no marker | no marker | sign-off | met |
 | static IR drop | at most 3% per rail | VDD 1.40%, VSS 1.42% | sign-off | met |
 | power | | 54.04 mW | sign-off | report |
-| record | figures in `runs/signoff.csv` | none yet | sign-off | open |
+| record | figures in `runs/signoff.csv` | recorded with `--record` | sign-off | met |
 
 ## RTL freeze and outline
 
@@ -174,20 +177,21 @@ checks for scan shift, four-state, clock insertion, skew and window, port
 hold against the neighbours' window, utilization, aspect and SLVT pass on
 it, which closes review S4.
 
-Open: the changed revision (run 014, `runs/014-eco.rst`). Its rows in
-`signoff/pending` are setup -31.4 ps on 9 endpoints, from
-`u_blend/mean_shift[0]` through the new threshold sum and compare to the
-target flip-flops, and 16 slew pins over 200 ps on new nets (worst
-`eco_cell_473/A`, 324 ps, and the core reset register's output, which
-gained a far load). The ECO's repair ran before routing, when the new nets
-had no wire, so it saw neither. The next ECO round must give new nets a
-wire load from their placement before repair, take the reset from a leaf
-of its buffer tree, and repair again on the routed database. The release
-run (`signoff run --release` on both configurations) has not been made,
-so there is no release 1.0 yet. `make handoff` built the views of runs 013 and 014 in 11 minutes
-(commit 3c7e8b4), and the pin order check passed on both databases and
-both abstracts (162 pins each). `doc/integration.rst` still quotes the
-figures of run 009's views in its sections 1 and 2.
+Closed as well: the changed revision, run 015 (`runs/015-eco-round.rst`).
+The ECO times the nets whose pins it changed with placement estimates and
+the rest with the base extraction, repairs with a setup margin below the
+base revision's worst slack, routes, and would repair once more on its
+own extraction if anything still missed (nothing did). Its sign-off and
+own checks pass. `make handoff` built the views of runs 013 and 014, and
+`make views check-pin-order RUN=eco` rebuilt the changed revision's views
+from run 015 (section 1 of `doc/integration.rst`).
+
+Open: release 1.0. `make signoff` (base, ECO and hand-off) has not been
+run in one go from a clean checkout, and `signoff run --release` has not
+been run on either configuration. Runs 013 and 015 were made by parts:
+run 013 from a clean clone, run 015 from main's build folder on run 013's
+database, with the patched RTL's netlist synthesized in run 014. The
+setup slack of the changed revision is thin (+4.8 ps).
 
 CI (`make ci`) runs the function checks and the changed revision's bench
 beside the flow through global placement. On a clean clone of commit
@@ -276,7 +280,9 @@ revision's cases, run its bench and synthesize it. `make eco` applies the
 change to a copy of the base revision's routed database with
 `flow/eco.tcl`: the edits of `flow/eco_edits.tcl` find every cell and net
 by register name, the new logic comes from `eco/mean_delta.sv` mapped by
-`make eco-delta`, only new cells are legalised, repair has no setup
-margin and keeps the base cells, and the result goes to GDS in
+`make eco-delta`, only new cells are legalised, the changed nets are timed
+with placement estimates and the rest with the base extraction, repair
+keeps the base cells, a second round repairs on the routed change's own
+extraction if anything still misses, and the result goes to GDS in
 `build/flow/eco`. `make signoff-eco` then runs `signoff run
 signoff/prs_top_eco.toml` and the own checks on the changed database.
