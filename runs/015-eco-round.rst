@@ -141,6 +141,23 @@ Comparison with run 014:
      - 54.04 mW
      - 54.04 mW
 
+Release checks
+==============
+
+At commit 05a8040, ``signoff run --release`` was run on the databases of
+run 013 (``signoff/prs_top.toml``) and run 015
+(``signoff/prs_top_eco.toml``):
+
+.. code-block:: text
+
+   SIGNOFF PASS prs_top-base: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   SIGNOFF PASS prs_top-eco: 30 passed; not applicable: antenna, rebuilt, levels, faults
+
+These runs are not the release, which needs ``make signoff`` from a clean
+checkout with the ECO and hand-off steps in it. Run 015 was made in a
+build folder that already held run 013 and run 014's synthesis of the
+patched RTL.
+
 Not checked
 ===========
 

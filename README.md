@@ -31,9 +31,11 @@ commit ed99d54 was open only on the missing record of its figures, and
 `signoff run signoff/prs_top_eco.toml --record` on the same database
 passed every check and wrote the revision's rows of `runs/signoff.csv`.
 
-**There is no release yet.** `make signoff` has not been run from a clean
-checkout with the ECO steps in it, and neither configuration has been run
-with `--release`.
+**There is no release yet.** `signoff run --release` passed on both
+databases at commit 05a8040 (base on run 013: SIGNOFF PASS, 29 checks;
+changed on run 015: SIGNOFF PASS, 30 checks), but `make signoff` has not
+been run from a clean checkout with the ECO steps in it, so no commit is
+named release 1.0.
 
 ## Targets and results
 
@@ -187,17 +189,16 @@ own checks pass. `make handoff` built the views of runs 013 and 014, and
 from run 015 (section 1 of `doc/integration.rst`).
 
 Open: release 1.0. `make signoff` (base, ECO and hand-off) has not been
-run in one go from a clean checkout, and `signoff run --release` has not
-been run on either configuration. Runs 013 and 015 were made by parts:
+run in one go from a clean checkout. `signoff run --release` passed on the
+databases of runs 013 and 015 at commit 05a8040, and must be run again on
+the clean rebuild. Runs 013 and 015 were made by parts:
 run 013 from a clean clone, run 015 from main's build folder on run 013's
 database, with the patched RTL's netlist synthesized in run 014. The
 setup slack of the changed revision is thin (+4.8 ps).
 
 CI (`make ci`) runs the function checks and the changed revision's bench
 beside the flow through global placement. On a clean clone of commit
-cca959b with an empty HOME, `.ci/run` passed in 1,344 s (22 minutes); the
-commits after it change the ECO stage and documents, which CI does not
-run.
+05a8040 with an empty HOME, `.ci/run` passed in about 22 minutes.
 
 The mutation check leaves one survivor: bit 10 of the partial product
 7 x 1024 x sum in the mask refiner's division of sum a by 9, stuck at 0.
