@@ -415,6 +415,25 @@ check-pin-order-test: $(VIEW_DIR)/prs_top.lef
 	  done; \
 	done
 
+# The values of doc/integration.rst section 1.4, read from RUN's models.
+# The test shows the reader failing on a cut-off model and on one without
+# its clock tree arcs.
+MODEL_TEST = build/views/model_values_test
+
+.PHONY: model-values model-values-test
+model-values: $(VIEW_DIR)/prs_top_SS.lib $(VIEW_DIR)/prs_top_FF.lib
+	python3 scripts/model_values.py $^ "Model values of the $(RUN) revision."
+
+model-values-test: $(VIEW_DIR)/prs_top_SS.lib $(VIEW_DIR)/prs_top_FF.lib
+	mkdir -p $(MODEL_TEST)
+	head -c 20000 $(VIEW_DIR)/prs_top_SS.lib > $(MODEL_TEST)/cut.lib
+	sed 's/max_clock_tree_path;/none;/' $(VIEW_DIR)/prs_top_SS.lib > $(MODEL_TEST)/no_tree.lib
+	for bad in cut no_tree; do \
+	  if python3 scripts/model_values.py $(MODEL_TEST)/$$bad.lib $(VIEW_DIR)/prs_top_FF.lib > /dev/null; then \
+	    echo "model_values passed the bad model $$bad.lib"; exit 1; \
+	  else echo "model_values failed on $$bad.lib, as it should"; fi; \
+	done
+
 # ============================================================================
 # Sign-off
 # ============================================================================
