@@ -18,6 +18,14 @@ an OpenROAD session of its own, one after another, and make redoes a view
 when its database, its constraints or its script change. The set of run 013
 took 5 min 20 s, from the copy of the GDS to the last log.
 
+Release 1.0 is commit 4f17c2d, built by run 016 (the run record 016
+Release 1.0): ``make signoff`` on a clean checkout, which wrote both sets
+of views with ``make handoff`` in 8 minutes. Its final netlists and DEFs
+are equal to those of run 013 (base) and run 015 (changed), and its LEF
+abstracts, netlists, mode SDCs and Liberty models are equal, byte for
+byte, to the views built from those runs. The figures that this document
+gives for runs 013 and 015 are therefore also those of the release.
+
 The views are listed in the following table.
 
 .. list-table:: Views of a revision.
@@ -107,17 +115,20 @@ Every input has a setup and a hold arc and every output a clock-to-output
 arc, except the pins that are unused or tied off in the base revision
 (``s_axil_wdata[31:28]``, ``s_axil_rdata[31]``, ``s_axil_rdata[29]``,
 ``s_axil_bresp[0]``, ``s_axil_rresp[0]``) and ``scan_en``. This holds for
-both models of run 013.
+both models of both revisions in run 016.
 
 The values below are read at 1.44 fF, the first index of the output
 tables, so nothing is interpolated. Insertion is that of the rising clock
 edge. Setup and hold are the larger of the rise and fall constraints, and
 clock-to-output is the smaller of the rise and fall delays. The insertion
 figures carry the derates, so they are not the arrivals that section 3.1
-judges against the window. The following table gives a few values of run
-013, for a first comparison at the parent.
+judges against the window. The following tables give a few values of
+each revision's models in run 016, for a first comparison at the parent.
+``make model-values`` (``scripts/model_values.py``) writes them from the
+models of ``RUN``, and ``make model-values-test`` shows it failing on a
+cut-off model and on one without its clock tree arcs.
 
-.. list-table:: Model values of run 013.
+.. list-table:: Model values of the base revision, run 016.
    :header-rows: 1
 
    * - arc
@@ -142,12 +153,43 @@ judges against the window. The following table gives a few values of run
      - 430.5
      - 246.8
 
+.. list-table:: Model values of the changed revision, run 016.
+   :header-rows: 1
+
+   * - arc
+     - SS (ps)
+     - FF (ps)
+   * - ``clk`` insertion, least to most
+     - 283.4 to 351.5
+     - 192.2 to 243.3
+   * - ``s_axil_aclk`` insertion, least to most
+     - 294.2 to 318.8
+     - 172.5 to 185.8
+   * - ``s_axis_tvalid`` setup to ``clk``
+     - -5.3
+     - -70.1
+   * - ``s_axis_tvalid`` hold to ``clk``
+     - 82.9
+     - 103.5
+   * - ``clk`` to ``m_axis_tvalid``
+     - 450.8
+     - 289.9
+   * - ``s_axil_aclk`` to ``s_axil_rvalid``
+     - 430.7
+     - 246.7
+
+The two revisions' values differ by at most 3.3 ps (the hold of
+``s_axis_tvalid`` at SS). The 32 new flip-flops load existing clock
+leaves, and the latest ``clk`` insertion of the FF model is 1.3 ps
+later; which arrival
+moved each constraint was not traced.
+
 1.5 Not checked
 ---------------
 
-The views inherit the open items of their run. Run 013 passed sign-off
-(SIGNOFF PASS) and the project's own checks, and what its checks left out
-is given in section 10. The abstract has not been read by a router at a
+The views inherit the open items of their run. Runs 013, 015 and both
+revisions of run 016 passed sign-off (SIGNOFF PASS) and the project's own
+checks, and what their checks left out is given in section 10. The abstract has not been read by a router at a
 parent, and the timing models have not been compared with a flat timing
 run of the block at a parent. The SPEF files were compared only with the
 flow's own extraction. No view was made for the typical corner apart from
@@ -761,12 +803,13 @@ is registered at the boundary.
 ===============
 
 The base revision of run 013 and the changed revision of run 015 passed
-sign-off (SIGNOFF PASS) and the project's own checks. The following items are open or were not checked.
+sign-off (SIGNOFF PASS) and the project's own checks, and so did both
+revisions of run 016, release 1.0, which also passed ``signoff run
+--release``. The following items are open or were not checked.
 What was not checked on the views themselves is given in section 1.5.
 
-* The changed revision's views were rebuilt from run 015 with ``make
-  views RUN=eco``, and its pin order was checked, but the model values of
-  section 1.4 were read from run 013's models only.
+* The GDS views of run 016 were not compared with those of runs 013 and
+  015; the other views were, and are equal (section 1).
 * The neighbours' real arrivals at the fast corner are not known to the
   block. Section 5.3 assumes that their window shrinks with this block's
   tree.

@@ -157,6 +157,8 @@ These runs are not the release, which needs ``make signoff`` from a clean
 checkout with the ECO and hand-off steps in it. Run 015 was made in a
 build folder that already held run 013 and run 014's synthesis of the
 patched RTL.
+Run 016 (the run record 016 Release 1.0) then made the release from a
+clean checkout of commit 4f17c2d and gave the same changed database.
 
 Not checked
 ===========

@@ -9,43 +9,41 @@ resolution with a variance test that keeps pores. It is one flat block,
 
 ![prs_top after routing (run 013)](doc/layout.png)
 
-The picture shows run 013 after routing and fill: the two macro tiers with
+The picture shows the base revision after routing and fill (drawn from
+run 013, whose layout run 016 rebuilt exactly): the two macro tiers with
 the grid's straps and vias over the SRAMs, the channels between the SRAM
 pin faces and the logic waist.
 
-**The base revision is signed off: SIGNOFF PASS, 28 checks, on run 013.**
-Run 013 is `make signoff` on a clean clone of commit 62d9372 with an empty
-build folder. Its own sign-off found nothing wrong with the design. It
-failed only on the two pending rows that the run closed (setup and the
-rtl check) and on the record of run 012's figures. With the rows removed,
-a second sign-off of the same database (`signoff run
-signoff/prs_top.toml --record`, at commit ddb5d9d) passed every check and
-wrote `runs/signoff.csv`. Commit 62d9372 is the base revision from which
-the functional change starts.
+**Release 1.0 is commit 4f17c2d.** Run 016 (`runs/016-release.rst`) is
+`make signoff` on a clean clone of that commit with an empty build
+folder: both revisions to GDS, the ECO included, both sign-off
+configurations, the own checks on both databases and the hand-off views
+of both. `signoff run --release` then passed on both configurations in
+the same checkout.
 
-**The changed revision is signed off: SIGNOFF PASS, 29 checks, on run
-015.** Run 015 applies the MEAN_SHIFT change to run 013's routed database
-as an ECO of 261 instances (at most 300): 32 flip-flops, 225 gates and 4
-buffers, with no base cell resized, moved or removed. Its sign-off at
-commit ed99d54 was open only on the missing record of its figures, and
-`signoff run signoff/prs_top_eco.toml --record` on the same database
-passed every check and wrote the revision's rows of `runs/signoff.csv`.
+**The base revision is signed off: SIGNOFF PASS on run 016** (29 checks,
+and 29 with `--release`). Its final netlist and DEF are equal to those of
+run 013, the first clean rebuild, so every base figure below is run 013's
+and run 016's alike.
 
-**There is no release yet.** `signoff run --release` passed on both
-databases at commit 05a8040 (base on run 013: SIGNOFF PASS, 29 checks;
-changed on run 015: SIGNOFF PASS, 30 checks), but `make signoff` has not
-been run from a clean checkout with the ECO steps in it, so no commit is
-named release 1.0.
+**The changed revision is signed off: SIGNOFF PASS on run 016** (30
+checks, and 30 with `--release`). The MEAN_SHIFT change is an ECO of 261
+instances (at most 300) on the routed base database: 32 flip-flops, 225
+gates and 4 buffers, with no base cell resized, moved or removed. Its
+final netlist and DEF are equal to those of run 015, where the ECO was
+first closed.
 
 ## Targets and results
 
-The base figures come from run 013 (`runs/013-clean-rebuild.rst`), built
-by `make signoff` from a clean clone of commit 62d9372. "Sign-off" is
-`signoff run signoff/prs_top.toml` on its final database, and the own
+The base figures come from run 016 (`runs/016-release.rst`), `make
+signoff` on a clean clone of commit 4f17c2d (release 1.0), and are equal
+to those of run 013 (`runs/013-clean-rebuild.rst`, a clean clone of
+commit 62d9372), which built the same final netlist and DEF. "Sign-off"
+is `signoff run signoff/prs_top.toml` on the final database, and the own
 checks are the make targets named in the source column, run on the same
 database.
 
-| target | specification | base revision, run 013 | source | status |
+| target | specification | base revision, runs 013 and 016 | source | status |
 |---|---|---|---|---|
 | throughput | 1 pixel per clock | 1.0000 pixels per clock over 4 back-to-back stripes | bench, workload | met |
 | setup at 888.9 ps | slack not negative at SS, 5% OCV, 27 ps uncertainty | +30.5 ps | sign-off | met |
@@ -75,14 +73,16 @@ database.
 | coverage | 90% of lines and branches | 99.9% lines, 99.4% branches | sign-off | met |
 | mutants | 85% of 30, 70% of 20 in control | 29 of 30, 20 of 20 | sign-off | met; one survivor listed below |
 
-The changed revision's figures come from run 015 (`runs/015-eco-round.rst`):
-`make signoff-eco` at commit ed99d54 on run 013's database, with
-`signoff run signoff/prs_top_eco.toml` and the own checks on its final
-database. Run 014 (`runs/014-eco.rst`), the first ECO, missed setup by
-31.4 ps and slew on 16 pins, because its repair timed the new nets
-without wire.
+The changed revision's figures come from run 016, whose `make signoff`
+made the ECO on its own base database, with `signoff run
+signoff/prs_top_eco.toml` and the own checks on the changed database.
+They are equal to those of run 015 (`runs/015-eco-round.rst`, `make
+signoff-eco` at commit ed99d54 on run 013's database), which built the
+same final netlist and DEF. Run 014 (`runs/014-eco.rst`), the first ECO,
+missed setup by 31.4 ps and slew on 16 pins, because its repair timed the
+new nets without wire.
 
-| target | specification | changed revision, run 015 | source | status |
+| target | specification | changed revision, runs 015 and 016 | source | status |
 |---|---|---|---|---|
 | ECO size | at most 300 instances added, removed, resized or moved | 261 added (32 flip-flops, 225 gates, 4 buffers), 0 removed, resized or moved | sign-off goal | met |
 | frozen layout | tree, macros, pins, pin order, outline | 7 of 7 items; 32 new clock sinks listed by name | sign-off | met |
@@ -100,7 +100,7 @@ without wire.
 | routing, DRC, LVS | no marker | no marker | sign-off | met |
 | static IR drop | at most 3% per rail | VDD 1.40%, VSS 1.42% | sign-off | met |
 | power | | 54.04 mW | sign-off | report |
-| record | figures in `runs/signoff.csv` | recorded with `--record` | sign-off | met |
+| record | figures in `runs/signoff.csv` | recorded with `--record` in run 015, equal in run 016 | sign-off | met |
 
 ## RTL freeze and outline
 
@@ -169,8 +169,8 @@ now reads `pos_row` and only matters when a job starts.
 Closed: the specification, interface and review table (rows D1 to D4 and
 S5 added), the bit-exact model, the RTL, and the self-checking testbench,
 whose twelve runs pass with a register scoreboard, the commit race of
-review D1, coverage and mutants at their bars. Run 013 takes the base
-revision from a clean checkout through synthesis, the floorplan with
+review D1, coverage and mutants at their bars. `make signoff` takes the
+base revision from a clean checkout through synthesis, the floorplan with
 stacked SRAMs 0.240 um apart, scan insertion, placement with the clock
 gates split before the chains and the pins from `flow/pin_order.txt`, the
 clock tree with the SRAM gates one level above their leaves, routing, the
@@ -179,22 +179,27 @@ checks for scan shift, four-state, clock insertion, skew and window, port
 hold against the neighbours' window, utilization, aspect and SLVT pass on
 it, which closes review S4.
 
-Closed as well: the changed revision, run 015 (`runs/015-eco-round.rst`).
-The ECO times the nets whose pins it changed with placement estimates and
-the rest with the base extraction, repairs with a setup margin below the
-base revision's worst slack, routes, and would repair once more on its
-own extraction if anything still missed (nothing did). Its sign-off and
-own checks pass. `make handoff` built the views of runs 013 and 014, and
-`make views check-pin-order RUN=eco` rebuilt the changed revision's views
-from run 015 (section 1 of `doc/integration.rst`).
+Closed as well: the changed revision. The ECO times the nets whose pins
+it changed with placement estimates and the rest with the base
+extraction, repairs with a setup margin below the base revision's worst
+slack, routes, and would repair once more on its own extraction if
+anything still missed (nothing did). Its sign-off and own checks pass.
 
-Open: release 1.0. `make signoff` (base, ECO and hand-off) has not been
-run in one go from a clean checkout. `signoff run --release` passed on the
-databases of runs 013 and 015 at commit 05a8040, and must be run again on
-the clean rebuild. Runs 013 and 015 were made by parts:
-run 013 from a clean clone, run 015 from main's build folder on run 013's
-database, with the patched RTL's netlist synthesized in run 014. The
-setup slack of the changed revision is thin (+4.8 ps).
+Closed: release 1.0, commit 4f17c2d. Run 016 built both revisions, their
+sign-offs, own checks and views in one `make signoff` from a clean clone,
+and `signoff run --release` passed on both configurations
+(`runs/016-release.rst`). `signoff/pending` is empty.
+
+Open, and not a sign-off miss:
+
+- The changed revision's setup slack is thin: +4.8 ps at SS, on the path
+  from `u_blend/mean_shift[1]` through the threshold sum to
+  `u_blend/target[3]`.
+- What the checks leave out is listed in section 10 of
+  `doc/integration.rst`: the DRC deck's windows, LVS without a device
+  deck, static IR drop only, SRAM views at the typical corner only, 109
+  compare points of the rtl check left to random runs, no test patterns
+  or fault coverage, and no timing of the views at a parent.
 
 CI (`make ci`) runs the function checks and the changed revision's bench
 beside the flow through global placement. On a clean clone of commit
@@ -219,7 +224,7 @@ survivor.
 | `model/` | bit-exact reference model and its self-checks |
 | `constraints/` | SDC by mode (`func`, `shift`) |
 | `flow/` | Tcl flow library on OpenROAD flow scripts, settings by stage |
-| `scripts/` | the project's own checks |
+| `scripts/` | the project's own checks, and the reader of the timing-model values |
 | `signoff/` | sign-off configuration, locked limits and the pending list |
 | `eco/` | the functional change as a patch on the RTL, and the changed revision's design description |
 | `doc/` | specification, interface, unit interfaces, review, floorplan and clock tree, verification |
@@ -261,8 +266,8 @@ signoff/prs_top.toml` and then the own checks (`scan-shift`, `four-state`,
 `check-clock-tree`, `check-port-hold`, `check-cells`), each of which must
 pass or stand in `signoff/pending`. It then makes `signoff-eco` (the
 changed revision, below) and `handoff` (the views of both revisions, each
-checked against the pin order). It takes some four hours and runs outside
-CI. Each own check has a `-test` target that must see it fail on a broken
+checked against the pin order). It took 3 h 51 min at 8 threads in run
+016 and runs outside CI. Each own check has a `-test` target that must see it fail on a broken
 input.
 
 `make views` writes the hand-off views of a run's final database into
@@ -271,7 +276,9 @@ SDC per mode, and Liberty models at SS and FF, each written in a session
 with only its corner loaded and from an SDC without `set_driving_cell`.
 `make check-pin-order` checks the database and the LEF against
 `flow/pin_order.txt` (with `check-pin-order-test` as its failing case).
-`doc/integration.rst` describes the views and the pins. `make handoff`
+`doc/integration.rst` describes the views and the pins. `make
+model-values` prints the timing-model values of its section 1.4 from a
+run's models (`model-values-test` is its failing case). `make handoff`
 builds the views of both revisions and checks their pins; it is not part
 of CI.
 
