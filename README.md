@@ -144,9 +144,10 @@ random: 0 differences from the RTL in 64 random runs of 20000 cycles
 ```
 
 The 106 registers left to the random runs are mostly sums and sums of
-squares in the blend and bits of the quarter-row write words. The check's
-row in `signoff/pending` describes run 012, which was built from the
-earlier RTL, and goes once the block is rebuilt.
+squares in the blend and bits of the quarter-row write words. The
+check's pending row, which described run 012 and its earlier RTL, was
+removed when run 013 passed the check; on run 016's final database it
+left 109 of 36,156 compare points to the random runs.
 
 The sequencer change answers run 012's sign-off setup report, whose four
 failing paths all run from the commit flag through the gap comparator and
