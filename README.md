@@ -204,7 +204,7 @@ Open, and not a sign-off miss:
 
 CI (`make ci`) runs the function checks and the changed revision's bench
 beside the flow through global placement. On a clean clone of commit
-05a8040 with an empty HOME, `.ci/run` passed in about 22 minutes.
+937014d with an empty HOME, `.ci/run` passed in about 15 minutes.
 
 The mutation check leaves one survivor: bit 10 of the partial product
 7 x 1024 x sum in the mask refiner's division of sum a by 9, stuck at 0.
