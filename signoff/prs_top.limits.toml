@@ -69,3 +69,7 @@ min    = 1.0
 [[goal]]                        # outline fixed at RTL freeze, 52% utilization
 figure = "die_area_um2"
 max    = 41741
+
+[[goal]]                        # power at the typical corner with the workload's activity
+figure = "power_mw"
+max    = 50.0
