@@ -240,6 +240,19 @@ FINAL_DB     = $(RESULTS)/6_final.odb
 FLOORPLAN_DB ?= $(RESULTS)/2_floorplan.odb
 CHECK_OUT    = build/clock_check
 
+# Clock network power by tree level, an estimate for changes to the tree
+# before routing. The test must see it stop on a database it can't read.
+CLOCK_POWER_STAGE ?= 4_cts
+
+.PHONY: clock-power clock-power-test
+clock-power:
+	PRS_ROOT=$(CURDIR) FLOW_HOME=$(FLOW_HOME) CLOCK_POWER_DATABASE=$(RESULTS)/$(CLOCK_POWER_STAGE).odb \
+	  $(OPENROAD) -exit -no_splash -no_init -threads $(NUM_CORES) scripts/clock_power.tcl
+
+clock-power-test:
+	! PRS_ROOT=$(CURDIR) FLOW_HOME=$(FLOW_HOME) CLOCK_POWER_DATABASE=$(RESULTS)/no_such_stage.odb \
+	  $(OPENROAD) -exit -no_splash -no_init scripts/clock_power.tcl
+
 .PHONY: check-clock-tree check-clock-tree-test check-port-hold check-port-hold-test check-cells check-cells-test
 
 # Limits are judged at the slow corner, the fast corner is reported.

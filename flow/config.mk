@@ -79,7 +79,9 @@ export PDN_TCL             = $(PRS_ROOT)/flow/pdn.tcl
 
 export PLACE_DENSITY          = 0.62
 export POST_GLOBAL_PLACE_TCL  = $(PRS_ROOT)/flow/place_post.tcl
-export PRS_GATE_CELL          = ICGx2_ASAP7_75t_SL
+# RVT split gates: the CLK pin of the SLVT gate takes 7% more load and 15%
+# more internal energy on every cycle, whether or not the gate opens.
+export PRS_GATE_CELL          = ICGx2_ASAP7_75t_R
 export PRS_GATE_FANOUT        = 12
 export PRS_GATE_SPAN          = 20
 # The fakeram clock pin takes 25 fF
@@ -91,7 +93,8 @@ export PRS_MACRO_GATE_CELL    = ICGx5_ASAP7_75t_SL
 
 export PRE_CTS_TCL            = $(PRS_ROOT)/flow/cts_pre.tcl
 export PRS_BRANCH_LOADS       = 8
-export PRS_BRANCH_CELL        = BUFx16f_ASAP7_75t_SL
+export PRS_BRANCH_CELL        = BUFx8_ASAP7_75t_SL
+export PRS_LEAF_CELL          = BUFx6f_ASAP7_75t_SL
 export PRS_CLOCK_MEAN         = 310
 export PRS_PORT_CELL          = BUFx12_ASAP7_75t_SL
 export PRS_DELAY_CELL         = BUFx2_ASAP7_75t_L

@@ -9,6 +9,38 @@ source $::env(PRS_ROOT)/flow/clock_branches.tcl
 global_connect
 
 # ----------------------------------------------------------------------------
+# Leaf buffers
+# ----------------------------------------------------------------------------
+
+# The builder sizes its sink buffers for the longest wire of the tree, so
+# every leaf comes out a BUFx16f for about a dozen clock pins. A leaf drives
+# 10 to 20 fF, which PRS_LEAF_CELL holds inside the slew limit with a third
+# of the internal power and half the input load. This runs before the SRAM
+# gates move up, while every gate still hangs on its leaf.
+set leaf_master [[ord::get_db] findMaster $::env(PRS_LEAF_CELL)]
+if {$leaf_master eq "NULL"} {
+  error "cts: no master $::env(PRS_LEAF_CELL)"
+}
+set leaves 0
+foreach inst [$block getInsts] {
+  if {![string match BUF* [[$inst getMaster] getName]]} {
+    continue
+  }
+  set output [[$inst findITerm Y] getNet]
+  if {$output eq "NULL"} {
+    continue
+  }
+  foreach iterm [$output getITerms] {
+    if {[$iterm isInputSignal] && [[$iterm getMTerm] getSigType] eq "CLOCK"} {
+      $inst swapMaster $leaf_master
+      incr leaves
+      break
+    }
+  }
+}
+puts "cts: $leaves leaf buffers are $::env(PRS_LEAF_CELL)"
+
+# ----------------------------------------------------------------------------
 # SRAM clock gates
 # ----------------------------------------------------------------------------
 

@@ -1,0 +1,94 @@
+.. ============================================================================
+.. flow.rst : make targets of the flow, checks, views and ECO
+.. ============================================================================
+
+===============================
+Duisburg-PRS Flow and Commands
+===============================
+
+1. Test command
+===============
+
+``make ci`` is the test command, and ``.ci/run`` calls it on a clean
+checkout. It runs two branches side by side. One runs the model's
+self-checks, ``signoff run signoff/prs_top.toml --only
+lock,design,bench,mutants,coverage`` and the changed revision's bench
+(``make eco-bench``, through ``signoff/prs_top_eco.toml``). The other runs
+the flow through global placement of ``prs_top``, which stops on an
+unconstrained endpoint, a constraint that matches nothing, an illegal macro
+or an unconnected supply. It then runs the floorplan check and its failing
+case, the four-state check on the synthesized netlist and its failing case,
+and ``signoff run --early`` on the placed database.
+
+2. Flow stages
+==============
+
+The flow stages are ``make synth floorplan place cts grt route repair
+finish``, each redone when the content of its inputs changes. ``repair``
+repairs slew, setup and hold on the routed database with extracted
+parasitics and ``flow/repair.sdc``, centres the clk window with a delay
+buffer at the clk root, gives new global routes to the touched nets only,
+and routes every signal wire again inside its guides.
+
+``make signoff`` builds every stage to GDS, runs ``signoff run
+signoff/prs_top.toml`` and then the own checks (``scan-shift``,
+``four-state``, ``check-clock-tree``, ``check-port-hold``, ``check-cells``),
+each of which must pass or stand in ``signoff/pending``. It then makes
+``signoff-eco`` (the changed revision) and ``handoff`` (the views of both
+revisions, each checked against the pin order). It took 3 h 51 min at 8
+threads in run 016 and runs outside CI. Each own check has a ``-test``
+target that must see it fail on a broken input.
+
+``make clock-power`` estimates the clock network's power by tree level on a
+placed or routed database (``scripts/clock_power.tcl``), with every data pin
+held still. It judges changes to the tree before routing. The sign-off's
+power check on the final database stays the measure.
+
+3. Hand-off views
+=================
+
+``make views`` writes the hand-off views of a run's final database into
+``build/views/RUN/``: GDS, LEF abstract, final netlist, SPEF, one
+standalone SDC per mode, and Liberty models at SS and FF, each written in a
+session with only its corner loaded and from an SDC without
+``set_driving_cell``. ``make check-pin-order`` checks the database and the
+LEF against ``flow/pin_order.txt`` (with ``check-pin-order-test`` as its
+failing case). ``doc/integration.rst`` describes the views and the pins.
+``make model-values`` prints the timing-model values of its section 1.4
+from a run's models (``model-values-test`` is its failing case). ``make
+handoff`` builds the views of both revisions and checks their pins. It is
+not part of CI.
+
+4. Functional change
+====================
+
+``make eco-patch``, ``eco-cases``, ``eco-bench`` and ``eco-synth`` apply
+``eco/mean_threshold.patch`` to a copy under ``build/eco``, write the
+changed revision's cases, run its bench and synthesize it. ``make eco``
+applies the change to a copy of the base revision's routed database with
+``flow/eco.tcl``. The edits of ``flow/eco_edits.tcl`` find every cell and
+net by register name, and the new logic comes from ``eco/mean_delta.sv``
+mapped by ``make eco-delta``. Only new cells are legalised. The changed
+nets are timed with placement estimates and the rest with the base
+extraction, repair keeps the base cells, a second round repairs on the
+routed change's own extraction if anything still misses, and the result
+goes to GDS in ``build/flow/eco``. ``make signoff-eco`` then runs
+``signoff run signoff/prs_top_eco.toml`` and the own checks on the changed
+database.
+
+5. Release 1.0
+==============
+
+Release 1.0 is commit 4f17c2d, tagged ``release-1.0``. It is rebuilt from
+a clean clone of that tag with an empty build folder:
+
+.. code-block:: text
+
+   git clone --branch release-1.0 REPOSITORY prs-1.0
+   cd prs-1.0
+   make signoff NUM_CORES=8
+
+Its limits are those of its own ``signoff/prs_top.limits.toml``, which has
+no power goal. Against the limits of release 1.1 its sign-off fails the
+power goal (53.957 and 54.037 mW) and the lock check, and every other
+check stands as in run 016.
