@@ -94,7 +94,11 @@ export PRS_MACRO_GATE_CELL    = ICGx5_ASAP7_75t_SL
 export PRE_CTS_TCL            = $(PRS_ROOT)/flow/cts_pre.tcl
 export PRS_BRANCH_LOADS       = 8
 export PRS_BRANCH_CELL        = BUFx8_ASAP7_75t_SL
-export PRS_LEAF_CELL          = BUFx6f_ASAP7_75t_SL
+# Branch and leaf buffers take the smallest of these sizes that keeps their
+# output slew within 40 ps at the slow corner (flow/cts.tcl).
+export PRS_CLOCK_SIZES        = BUFx4f_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL \
+                                BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL
+export PRS_CLOCK_SLEW         = 40
 export PRS_CLOCK_MEAN         = 310
 export PRS_PORT_CELL          = BUFx12_ASAP7_75t_SL
 export PRS_DELAY_CELL         = BUFx2_ASAP7_75t_L

@@ -12,16 +12,9 @@ global_connect
 # Leaf buffers
 # ----------------------------------------------------------------------------
 
-# The builder sizes its sink buffers for the longest wire of the tree, so
-# every leaf comes out a BUFx16f for about a dozen clock pins. A leaf drives
-# 10 to 20 fF, which PRS_LEAF_CELL holds inside the slew limit with a third
-# of the internal power and half the input load. This runs before the SRAM
-# gates move up, while every gate still hangs on its leaf.
-set leaf_master [[ord::get_db] findMaster $::env(PRS_LEAF_CELL)]
-if {$leaf_master eq "NULL"} {
-  error "cts: no master $::env(PRS_LEAF_CELL)"
-}
-set leaves 0
+# Leaves are the buffers that drive clock pins. They are found before the
+# SRAM gates move up onto the nets of the branch buffers.
+set leaves {}
 foreach inst [$block getInsts] {
   if {![string match BUF* [[$inst getMaster] getName]]} {
     continue
@@ -32,13 +25,11 @@ foreach inst [$block getInsts] {
   }
   foreach iterm [$output getITerms] {
     if {[$iterm isInputSignal] && [[$iterm getMTerm] getSigType] eq "CLOCK"} {
-      $inst swapMaster $leaf_master
-      incr leaves
+      lappend leaves $inst
       break
     }
   }
 }
-puts "cts: $leaves leaf buffers are $::env(PRS_LEAF_CELL)"
 
 # ----------------------------------------------------------------------------
 # SRAM clock gates
@@ -77,6 +68,52 @@ foreach inst [$block getInsts] {
   incr raised
 }
 puts "cts: $raised SRAM clock gates fed one level above their leaf"
+
+# ----------------------------------------------------------------------------
+# Branch and leaf sizes
+# ----------------------------------------------------------------------------
+
+# The builder sizes every buffer for the longest wire of the tree, so each
+# leaf came out a BUFx16f for about a dozen clock pins. Each leaf, and then
+# each branch buffer above it, takes the smallest size whose output slew at
+# the slow corner stays within PRS_CLOCK_SLEW, twice over, since a leaf's
+# size sets its branch's load and the branch's slew its leaf's delay.
+estimate_parasitics -placement
+set sizes {}
+foreach name $::env(PRS_CLOCK_SIZES) {
+  set master [[ord::get_db] findMaster $name]
+  if {$master eq "NULL"} {
+    error "cts: no master $name"
+  }
+  lappend sizes $master
+}
+
+proc size_for_slew {inst sizes limit} {
+  set pin [get_pins [$inst getName]/Y]
+  foreach master $sizes {
+    $inst swapMaster $master
+    if {[get_property $pin slew_max] <= $limit} {
+      break
+    }
+  }
+}
+
+set branches {}
+foreach inst [$block getInsts] {
+  if {[string match *_branch* [$inst getName]] && [lsearch -exact $leaves $inst] < 0} {
+    lappend branches $inst
+  }
+}
+foreach pass {1 2} {
+  foreach inst [concat $leaves $branches] {
+    size_for_slew $inst $sizes $::env(PRS_CLOCK_SLEW)
+  }
+}
+set used [dict create]
+foreach inst [concat $leaves $branches] {
+  dict incr used [[$inst getMaster] getName]
+}
+puts "cts: [llength $leaves] leaves and [llength $branches] branch buffers sized for $::env(PRS_CLOCK_SLEW) ps: $used"
 
 # ----------------------------------------------------------------------------
 # Root delays
