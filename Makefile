@@ -182,16 +182,23 @@ check-floorplan-test:
 early:
 	$(SIGNOFF) run signoff/prs_top.toml --early $(RESULTS)/3_3_place_gp.odb
 
-# Picture of a stage, without the power grid
-IMAGE_STAGE ?= 6_final
-IMAGE_FILE  ?= doc/layout.png
+# Picture of a stage, without the power grid. Fill and decap cells are left
+# out of the picture's DEF, and metals above IMAGE_TOP_LAYER are hidden.
+IMAGE_STAGE     ?= 6_final
+IMAGE_FILE      ?= doc/layout.png
+IMAGE_TOP_LAYER ?= M2
 
 image:
-	printf 'read_db %s\nwrite_def %s\n' $(RESULTS)/$(IMAGE_STAGE).odb $(RESULTS)/$(IMAGE_STAGE)_image.def \
-	  > $(RUN_DIR)/write_def.tcl
+	printf '%s\n' 'read_db $(RESULTS)/$(IMAGE_STAGE).odb' \
+	  'foreach inst [[ord::get_db_block] getInsts] {' \
+	  '  if {[string match FILLER* [[$$inst getMaster] getName]] || [string match DECAP* [[$$inst getMaster] getName]]} {' \
+	  '    odb::dbInst_destroy $$inst' \
+	  '  }' \
+	  '}' \
+	  'write_def $(RESULTS)/$(IMAGE_STAGE)_image.def' > $(RUN_DIR)/write_def.tcl
 	$(OPENROAD) -exit -no_splash -no_init $(RUN_DIR)/write_def.tcl
-	IMAGE_DEF=$(RESULTS)/$(IMAGE_STAGE)_image.def IMAGE_FILE=$(IMAGE_FILE) FLOW_HOME=$(FLOW_HOME) \
-	  klayout -zz -r flow/image.py
+	IMAGE_DEF=$(RESULTS)/$(IMAGE_STAGE)_image.def IMAGE_FILE=$(IMAGE_FILE) IMAGE_TOP_LAYER=$(IMAGE_TOP_LAYER) \
+	  FLOW_HOME=$(FLOW_HOME) klayout -zz -r flow/image.py
 
 # ----------------------------------------------------------------------------
 # Scan shift and four-state simulations

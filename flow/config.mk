@@ -99,6 +99,9 @@ export PRS_BRANCH_CELL        = BUFx8_ASAP7_75t_SL
 export PRS_CLOCK_SIZES        = BUFx4f_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL \
                                 BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL
 export PRS_CLOCK_SLEW         = 40
+export PRS_GATE_SIZES         = ICGx2_ASAP7_75t_R ICGx2_ASAP7_75t_SL ICGx3_ASAP7_75t_SL ICGx4_ASAP7_75t_SL
+# SRAM pins may lead the mean arrival of clk by this much (ps) at SS
+export PRS_SRAM_LEAD          = 30
 export PRS_CLOCK_MEAN         = 310
 export PRS_PORT_CELL          = BUFx12_ASAP7_75t_SL
 export PRS_DELAY_CELL         = BUFx2_ASAP7_75t_L
@@ -138,10 +141,11 @@ export SKIP_INCREMENTAL_REPAIR = 1
 export PRS_REPAIR_SETUP_MARGIN = 25
 export PRS_REPAIR_HOLD_MARGIN  = 10
 
-# Routed sinks of clk spread 251.9 to 325.2 ps in run 009, with the mean
-# 4.9 ps above the middle of that spread. A mean of 315 ps puts the spread
-# in the middle of the 270 to 350 ps window.
-export PRS_REPAIR_CLOCK_MEAN   = 315
+# The sized tree of run 018 spread 276.1 to 340.0 ps at CTS with its mean
+# at 309.9 ps, 33.8 ps above its first sink and 30.1 ps below its last, and
+# the routed mean came out 4.6 ps above this target in run 013. A target of
+# 307 ps puts that spread in the middle of the 270 to 350 ps window.
+export PRS_REPAIR_CLOCK_MEAN   = 307
 
 # ----------------------------------------------------------------------------
 # Functional change

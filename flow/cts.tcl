@@ -70,50 +70,127 @@ foreach inst [$block getInsts] {
 puts "cts: $raised SRAM clock gates fed one level above their leaf"
 
 # ----------------------------------------------------------------------------
-# Branch and leaf sizes
+# Gate, leaf and branch sizes
 # ----------------------------------------------------------------------------
 
 # The builder sizes every buffer for the longest wire of the tree, so each
-# leaf came out a BUFx16f for about a dozen clock pins. Each leaf, and then
-# each branch buffer above it, takes the smallest size whose output slew at
-# the slow corner stays within PRS_CLOCK_SLEW, twice over, since a leaf's
-# size sets its branch's load and the branch's slew its leaf's delay.
-estimate_parasitics -placement
-set sizes {}
-foreach name $::env(PRS_CLOCK_SIZES) {
-  set master [[ord::get_db] findMaster $name]
-  if {$master eq "NULL"} {
-    error "cts: no master $name"
-  }
-  lappend sizes $master
-}
-
-proc size_for_slew {inst sizes limit} {
-  set pin [get_pins [$inst getName]/Y]
-  foreach master $sizes {
-    $inst swapMaster $master
-    if {[get_property $pin slew_max] <= $limit} {
-      break
+# leaf came out a BUFx16f for about a dozen clock pins. Split gates, leaves
+# and branch buffers start instead at the first size of their list, and
+# each round moves every one whose output slew at the slow corner exceeds
+# PRS_CLOCK_SLEW one size up. A swap drops the wire of the nets on the
+# swapped cell, so the slews of a round are all read on a fresh estimate
+# before any cell of that round is swapped.
+proc masters {names} {
+  set list {}
+  foreach name $names {
+    set master [[ord::get_db] findMaster $name]
+    if {$master eq "NULL"} {
+      error "cts: no master $name"
     }
+    lappend list $master
+  }
+  return $list
+}
+set buffer_sizes [masters $::env(PRS_CLOCK_SIZES)]
+set gate_sizes   [masters $::env(PRS_GATE_SIZES)]
+
+# Split gates from the RVT gate to larger SLVT ones: a gate of few
+# flip-flops stays RVT and slower, nearer the gates of full groups.
+set sized {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] eq $::env(PRS_GATE_CELL)} {
+    lappend sized [list $inst GCLK $gate_sizes]
   }
 }
-
-set branches {}
+foreach inst $leaves {
+  lappend sized [list $inst Y $buffer_sizes]
+}
 foreach inst [$block getInsts] {
   if {[string match *_branch* [$inst getName]] && [lsearch -exact $leaves $inst] < 0} {
-    lappend branches $inst
+    lappend sized [list $inst Y $buffer_sizes]
   }
 }
-foreach pass {1 2} {
-  foreach inst [concat $leaves $branches] {
-    size_for_slew $inst $sizes $::env(PRS_CLOCK_SLEW)
+foreach entry $sized {
+  lassign $entry inst output sizes
+  $inst swapMaster [lindex $sizes 0]
+}
+
+for {set round 1} {$round <= 8} {incr round} {
+  estimate_parasitics -placement
+  set slow {}
+  set worst 0.0
+  foreach entry $sized {
+    lassign $entry inst output sizes
+    set slew [get_property [get_pins [$inst getName]/$output] slew_max]
+    set worst [expr {max($worst, $slew)}]
+    set index [lsearch -exact $sizes [$inst getMaster]]
+    if {$slew > $::env(PRS_CLOCK_SLEW) && $index < [llength $sizes] - 1} {
+      lappend slow [list $inst [lindex $sizes [expr {$index + 1}]]]
+    }
+  }
+  puts [format "cts: sizing round %d, worst slew %.1f ps, %d cells one size up" $round $worst [llength $slow]]
+  if {[llength $slow] == 0} {
+    break
+  }
+  foreach entry $slow {
+    lassign $entry inst master
+    $inst swapMaster $master
   }
 }
 set used [dict create]
-foreach inst [concat $leaves $branches] {
-  dict incr used [[$inst getMaster] getName]
+foreach entry $sized {
+  dict incr used [[[lindex $entry 0] getMaster] getName]
 }
-puts "cts: [llength $leaves] leaves and [llength $branches] branch buffers sized for $::env(PRS_CLOCK_SLEW) ps: $used"
+puts "cts: [llength $sized] gates, leaves and branch buffers sized: $used"
+
+# ----------------------------------------------------------------------------
+# SRAM gate delays
+# ----------------------------------------------------------------------------
+
+# An SRAM gate skips the leaf, while a gated flip-flop passes a leaf and a
+# split gate, so the macro pins arrive up to 55 ps before the mean of clk
+# and under the 270 ps floor of the window once the mean is centred. Each
+# SRAM gate whose macro pin leads the mean by more than PRS_SRAM_LEAD at
+# the slow corner gets a delay buffer at its clock input, one a round. The
+# lead left keeps the hold margin at the macro inputs.
+set units [expr {double([$block getDbUnitsPerMicron])}]
+set sram_gates {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ne $::env(PRS_MACRO_GATE_CELL)} {
+    continue
+  }
+  foreach iterm [[[$inst findITerm GCLK] getNet] getITerms] {
+    if {[[[$iterm getInst] getMaster] isBlock]} {
+      lappend sram_gates [list $inst [$iterm getInst]]
+    }
+  }
+}
+set ::clock_tree_built 1
+source /opt/signoff/sdc.tcl
+set delayed 0
+for {set round 0} {$round < 3} {incr round} {
+  estimate_parasitics -placement
+  set mean [mean_clock_arrival clk slow]
+  set early {}
+  foreach entry $sram_gates {
+    lassign $entry gate macro
+    set arrival [get_property [get_pins [$macro getName]/clk] arrival_max_rise]
+    if {$mean - $arrival > $::env(PRS_SRAM_LEAD)} {
+      lappend early $gate
+    }
+  }
+  if {[llength $early] == 0} {
+    break
+  }
+  foreach gate $early {
+    lassign [$gate getLocation] x y
+    set name "[$gate getName]_delay$round"
+    insert_buffer -buffer_cell $::env(PRS_DELAY_CELL) -load_pins [get_pins [$gate getName]/CLK] \
+      -location [list [expr {$x / $units}] [expr {$y / $units}]] -buffer_name $name -net_name $name
+    incr delayed
+  }
+}
+puts "cts: $delayed delay buffers ahead of [llength $sram_gates] SRAM gates, mean of clk [format %.1f $mean] ps"
 
 # ----------------------------------------------------------------------------
 # Root delays

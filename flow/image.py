@@ -22,10 +22,20 @@ view.max_hier()
 view.set_config("background-color", "#ffffff")
 view.set_config("grid-visible", "false")
 # The M8 and M9 straps cover half the die, so they are drawn as outlines.
+# IMAGE_TOP_LAYER hides every metal and via above it, so that a routed
+# layout shows its cells, macros and channels as a placement does.
+top = os.environ.get("IMAGE_TOP_LAYER", "")
+hidden = set()
+if top:
+    order = ["M1", "V1", "M2", "V2", "M3", "V3", "M4", "V4", "M5", "V5", "M6", "V6", "M7", "V7", "M8", "V8", "M9"]
+    hidden = set(order[order.index(top) + 1:])
 iterator = view.begin_layers()
 while not iterator.at_end():
     node = iterator.current()
-    if node.source_layer in (26, 27, 28):
+    name = node.source.split("@")[0].split(".")[0].split(" ")[0]
+    if name in hidden:
+        node.visible = False
+    elif node.source_layer in (26, 27, 28):
         node.dither_pattern = 1
         node.transparent = True
     iterator.next()
