@@ -175,14 +175,19 @@ module prs_base_filter #(
   end
 
   always_ff @(posedge clk) begin
-    index_first  <= pass_index == 2'd0;
-    index_last   <= pass_index == 2'(PASSES - 1);
-    index_pass   <= pass_index;
-    index_centre <= centre;
-    index_col    <= window_col;
-    for (int i = 0; i < BASE_TAPS; i++) begin
-      index_value[i] <= tap_value[i];
-      index_tap[i]   <= tap_index[i];
+    index_first <= pass_index == 2'd0;
+    index_last  <= pass_index == 2'(PASSES - 1);
+    index_pass  <= pass_index;
+  end
+
+  always_ff @(posedge clk) begin
+    if (pass_active) begin
+      index_centre <= centre;
+      index_col    <= window_col;
+      for (int i = 0; i < BASE_TAPS; i++) begin
+        index_value[i] <= tap_value[i];
+        index_tap[i]   <= tap_index[i];
+      end
     end
   end
 
@@ -228,15 +233,20 @@ module prs_base_filter #(
   end
 
   always_ff @(posedge clk) begin
-    lookup_first  <= index_first;
-    lookup_last   <= index_last;
-    lookup_pass   <= index_pass;
-    lookup_centre <= index_centre;
-    lookup_col    <= index_col;
-    for (int i = 0; i < BASE_TAPS; i++) begin
-      lookup_value[i] <= index_value[i];
-      for (int p = 0; p < PASSES; p++) begin
-        lookup_weight[i][p] <= candidate_weight[i][p];
+    lookup_first <= index_first;
+    lookup_last  <= index_last;
+    lookup_pass  <= index_pass;
+  end
+
+  always_ff @(posedge clk) begin
+    if (index_valid) begin
+      lookup_centre <= index_centre;
+      lookup_col    <= index_col;
+      for (int i = 0; i < BASE_TAPS; i++) begin
+        lookup_value[i] <= index_value[i];
+        for (int p = 0; p < PASSES; p++) begin
+          lookup_weight[i][p] <= candidate_weight[i][p];
+        end
       end
     end
   end
@@ -271,13 +281,18 @@ module prs_base_filter #(
   end
 
   always_ff @(posedge clk) begin
-    weight_first  <= lookup_first;
-    weight_last   <= lookup_last;
-    weight_centre <= lookup_centre;
-    weight_col    <= lookup_col;
-    for (int i = 0; i < BASE_TAPS; i++) begin
-      weight_value[i] <= lookup_value[i];
-      weight[i]       <= tap_weight[i];
+    weight_first <= lookup_first;
+    weight_last  <= lookup_last;
+  end
+
+  always_ff @(posedge clk) begin
+    if (lookup_valid) begin
+      weight_centre <= lookup_centre;
+      weight_col    <= lookup_col;
+      for (int i = 0; i < BASE_TAPS; i++) begin
+        weight_value[i] <= lookup_value[i];
+        weight[i]       <= tap_weight[i];
+      end
     end
   end
 
@@ -294,9 +309,11 @@ module prs_base_filter #(
   logic [9:0]  tree_col [LEVELS + 1];
 
   always_ff @(posedge clk) begin
-    for (int i = 0; i < BASE_TAPS; i++) begin
-      tree_product[0][i] <= 24'(weight[i]) * 24'(weight_value[i]);
-      tree_weight[0][i]  <= 14'(weight[i]);
+    if (weight_valid) begin
+      for (int i = 0; i < BASE_TAPS; i++) begin
+        tree_product[0][i] <= 24'(weight[i]) * 24'(weight_value[i]);
+        tree_weight[0][i]  <= 14'(weight[i]);
+      end
     end
   end
 
@@ -314,15 +331,24 @@ module prs_base_filter #(
   end
 
   always_ff @(posedge clk) begin
-    tree_first[0]  <= weight_first;
-    tree_last[0]   <= weight_last;
-    tree_centre[0] <= weight_centre;
-    tree_col[0]    <= weight_col;
+    tree_first[0] <= weight_first;
+    tree_last[0]  <= weight_last;
     for (int level = 1; level <= LEVELS; level++) begin
-      tree_first[level]  <= tree_first[level - 1];
-      tree_last[level]   <= tree_last[level - 1];
-      tree_centre[level] <= tree_centre[level - 1];
-      tree_col[level]    <= tree_col[level - 1];
+      tree_first[level] <= tree_first[level - 1];
+      tree_last[level]  <= tree_last[level - 1];
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (weight_valid) begin
+      tree_centre[0] <= weight_centre;
+      tree_col[0]    <= weight_col;
+    end
+    for (int level = 1; level <= LEVELS; level++) begin
+      if (tree_valid[level - 1]) begin
+        tree_centre[level] <= tree_centre[level - 1];
+        tree_col[level]    <= tree_col[level - 1];
+      end
     end
   end
 
@@ -337,20 +363,26 @@ module prs_base_filter #(
 
       if (COUNT == 3) begin : g_three
         always_ff @(posedge clk) begin
-          tree_product[level + 1][node] <= tree_product[level][FIRST] + tree_product[level][FIRST + 1]
-                                           + tree_product[level][FIRST + 2];
-          tree_weight[level + 1][node]  <= tree_weight[level][FIRST] + tree_weight[level][FIRST + 1]
-                                           + tree_weight[level][FIRST + 2];
+          if (tree_valid[level]) begin
+            tree_product[level + 1][node] <= tree_product[level][FIRST] + tree_product[level][FIRST + 1]
+                                             + tree_product[level][FIRST + 2];
+            tree_weight[level + 1][node]  <= tree_weight[level][FIRST] + tree_weight[level][FIRST + 1]
+                                             + tree_weight[level][FIRST + 2];
+          end
         end
       end else if (COUNT == 2) begin : g_two
         always_ff @(posedge clk) begin
-          tree_product[level + 1][node] <= tree_product[level][FIRST] + tree_product[level][FIRST + 1];
-          tree_weight[level + 1][node]  <= tree_weight[level][FIRST] + tree_weight[level][FIRST + 1];
+          if (tree_valid[level]) begin
+            tree_product[level + 1][node] <= tree_product[level][FIRST] + tree_product[level][FIRST + 1];
+            tree_weight[level + 1][node]  <= tree_weight[level][FIRST] + tree_weight[level][FIRST + 1];
+          end
         end
       end else begin : g_one
         always_ff @(posedge clk) begin
-          tree_product[level + 1][node] <= tree_product[level][FIRST];
-          tree_weight[level + 1][node]  <= tree_weight[level][FIRST];
+          if (tree_valid[level]) begin
+            tree_product[level + 1][node] <= tree_product[level][FIRST];
+            tree_weight[level + 1][node]  <= tree_weight[level][FIRST];
+          end
         end
       end
     end

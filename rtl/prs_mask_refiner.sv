@@ -95,11 +95,13 @@ module prs_mask_refiner (
 
   // Products, guide = qy >> 2
   always_ff @(posedge clk) begin
-    for (int r = 0; r < 3; r++) begin
-      guide_1[r]  <= ev_luma[10 * (r + 2) + 2 +: 8];
-      input_1[r]  <= ev_mask[8 * r +: 8];
-      square_1[r] <= 16'(ev_luma[10 * (r + 2) + 2 +: 8]) * 16'(ev_luma[10 * (r + 2) + 2 +: 8]);
-      cross_1[r]  <= 16'(ev_luma[10 * (r + 2) + 2 +: 8]) * 16'(ev_mask[8 * r +: 8]);
+    if (ev_valid) begin
+      for (int r = 0; r < 3; r++) begin
+        guide_1[r]  <= ev_luma[10 * (r + 2) + 2 +: 8];
+        input_1[r]  <= ev_mask[8 * r +: 8];
+        square_1[r] <= 16'(ev_luma[10 * (r + 2) + 2 +: 8]) * 16'(ev_luma[10 * (r + 2) + 2 +: 8]);
+        cross_1[r]  <= 16'(ev_luma[10 * (r + 2) + 2 +: 8]) * 16'(ev_mask[8 * r +: 8]);
+      end
     end
   end
 
