@@ -446,12 +446,14 @@ module prs_base_filter #(
   logic [9:0]  scale_col;
 
   always_ff @(posedge clk) begin
-    scale_fraction <= normalized[12:6];
-    scale_exponent <= leading;
-    scale_zero     <= total_weight == '0;
-    scale_product  <= total_product;
-    scale_centre   <= total_centre;
-    scale_col      <= total_col;
+    if (total_valid) begin
+      scale_fraction <= normalized[12:6];
+      scale_exponent <= leading;
+      scale_zero     <= total_weight == '0;
+      scale_product  <= total_product;
+      scale_centre   <= total_centre;
+      scale_col      <= total_col;
+    end
   end
 
   logic        recip_valid;
@@ -463,12 +465,14 @@ module prs_base_filter #(
   logic [9:0]  recip_col;
 
   always_ff @(posedge clk) begin
-    recip          <= RECIPROCAL[17 * scale_fraction +: 17];
-    recip_exponent <= scale_exponent;
-    recip_zero     <= scale_zero;
-    recip_product  <= scale_product;
-    recip_centre   <= scale_centre;
-    recip_col      <= scale_col;
+    if (scale_valid) begin
+      recip          <= RECIPROCAL[17 * scale_fraction +: 17];
+      recip_exponent <= scale_exponent;
+      recip_zero     <= scale_zero;
+      recip_product  <= scale_product;
+      recip_centre   <= scale_centre;
+      recip_col      <= scale_col;
+    end
   end
 
   // SWX * RB[f] as four 12 x 9 partial products
@@ -483,14 +487,16 @@ module prs_base_filter #(
   logic [9:0]  part_col;
 
   always_ff @(posedge clk) begin
-    part_low_low   <= 20'(recip_product[11:0]) * 20'(recip[7:0]);
-    part_low_high  <= 21'(recip_product[11:0]) * 21'(recip[16:8]);
-    part_high_low  <= 20'(recip_product[23:12]) * 20'(recip[7:0]);
-    part_high_high <= 21'(recip_product[23:12]) * 21'(recip[16:8]);
-    part_exponent  <= recip_exponent;
-    part_zero      <= recip_zero;
-    part_centre    <= recip_centre;
-    part_col       <= recip_col;
+    if (recip_valid) begin
+      part_low_low   <= 20'(recip_product[11:0]) * 20'(recip[7:0]);
+      part_low_high  <= 21'(recip_product[11:0]) * 21'(recip[16:8]);
+      part_high_low  <= 20'(recip_product[23:12]) * 20'(recip[7:0]);
+      part_high_high <= 21'(recip_product[23:12]) * 21'(recip[16:8]);
+      part_exponent  <= recip_exponent;
+      part_zero      <= recip_zero;
+      part_centre    <= recip_centre;
+      part_col       <= recip_col;
+    end
   end
 
   logic        half_valid;
@@ -502,12 +508,14 @@ module prs_base_filter #(
   logic [9:0]  half_col;
 
   always_ff @(posedge clk) begin
-    half_low      <= 29'(part_low_low) + (29'(part_low_high) << 8);
-    half_high     <= 29'(part_high_low) + (29'(part_high_high) << 8);
-    half_exponent <= part_exponent;
-    half_zero     <= part_zero;
-    half_centre   <= part_centre;
-    half_col      <= part_col;
+    if (part_valid) begin
+      half_low      <= 29'(part_low_low) + (29'(part_low_high) << 8);
+      half_high     <= 29'(part_high_low) + (29'(part_high_high) << 8);
+      half_exponent <= part_exponent;
+      half_zero     <= part_zero;
+      half_centre   <= part_centre;
+      half_col      <= part_col;
+    end
   end
 
   logic        full_valid;
@@ -518,11 +526,13 @@ module prs_base_filter #(
   logic [9:0]  full_col;
 
   always_ff @(posedge clk) begin
-    full_product  <= {half_high + 29'(half_low[28:12]), half_low[11:0]};
-    full_exponent <= half_exponent;
-    full_zero     <= half_zero;
-    full_centre   <= half_centre;
-    full_col      <= half_col;
+    if (half_valid) begin
+      full_product  <= {half_high + 29'(half_low[28:12]), half_low[11:0]};
+      full_exponent <= half_exponent;
+      full_zero     <= half_zero;
+      full_centre   <= half_centre;
+      full_col      <= half_col;
+    end
   end
 
   // Rounding by 2^(15 + e) before the shift by 16 + e equals shifting by
@@ -555,14 +565,17 @@ module prs_base_filter #(
     end
   end
 
+  // Data outputs load only on results, so readers must take them with base_valid
   always_ff @(posedge clk) begin
-    base_col <= 9'(full_col - 10'd2);
-    if (full_zero) begin
-      base_value <= full_centre;
-    end else if (saturate) begin
-      base_value <= 10'd1023;
-    end else begin
-      base_value <= rounded[10:1];
+    if (full_valid) begin
+      base_col <= 9'(full_col - 10'd2);
+      if (full_zero) begin
+        base_value <= full_centre;
+      end else if (saturate) begin
+        base_value <= 10'd1023;
+      end else begin
+        base_value <= rounded[10:1];
+      end
     end
   end
 

@@ -143,10 +143,12 @@ module prs_mask_refiner (
   logic [19:0] sum_ip_3;
 
   always_ff @(posedge clk) begin
-    sum_i_3  <= 12'(window_guide[0]) + 12'(window_guide[1]) + 12'(window_guide[2]);
-    sum_p_3  <= 12'(window_input[0]) + 12'(window_input[1]) + 12'(window_input[2]);
-    sum_ii_3 <= 20'(window_square[0]) + 20'(window_square[1]) + 20'(window_square[2]);
-    sum_ip_3 <= 20'(window_cross[0]) + 20'(window_cross[1]) + 20'(window_cross[2]);
+    if (step_valid[2]) begin
+      sum_i_3  <= 12'(window_guide[0]) + 12'(window_guide[1]) + 12'(window_guide[2]);
+      sum_p_3  <= 12'(window_input[0]) + 12'(window_input[1]) + 12'(window_input[2]);
+      sum_ii_3 <= 20'(window_square[0]) + 20'(window_square[1]) + 20'(window_square[2]);
+      sum_ip_3 <= 20'(window_cross[0]) + 20'(window_cross[1]) + 20'(window_cross[2]);
+    end
   end
 
   // --------------------------------------------------------------------------
@@ -167,16 +169,18 @@ module prs_mask_refiner (
 
   // Division by 9 as x * 7282 >> 16, with 7282 = 8192 - 1024 + 128 - 16 + 2
   always_ff @(posedge clk) begin
-    si_si_high_4      <= 18'(sum_i_3) * 18'(sum_i_3[11:6]);
-    si_si_low_4       <= 18'(sum_i_3) * 18'(sum_i_3[5:0]);
-    si_sp_high_4      <= 18'(sum_i_3) * 18'(sum_p_3[11:6]);
-    si_sp_low_4       <= 18'(sum_i_3) * 18'(sum_p_3[5:0]);
-    variance_base_4   <= (24'(sum_ii_3) << 3) + 24'(sum_ii_3) + 24'(ctx_eps);
-    covariance_base_4 <= (24'(sum_ip_3) << 3) + 24'(sum_ip_3);
-    mean_i_upper_4    <= (26'(sum_i_3) << 13) - (26'(sum_i_3) << 10) + (26'(sum_i_3) << 7);
-    mean_i_lower_4    <= 26'd32768 + (26'(sum_i_3) << 1) - (26'(sum_i_3) << 4);
-    mean_p_upper_4    <= (26'(sum_p_3) << 13) - (26'(sum_p_3) << 10) + (26'(sum_p_3) << 7);
-    mean_p_lower_4    <= 26'd32768 + (26'(sum_p_3) << 1) - (26'(sum_p_3) << 4);
+    if (step_valid[3]) begin
+      si_si_high_4      <= 18'(sum_i_3) * 18'(sum_i_3[11:6]);
+      si_si_low_4       <= 18'(sum_i_3) * 18'(sum_i_3[5:0]);
+      si_sp_high_4      <= 18'(sum_i_3) * 18'(sum_p_3[11:6]);
+      si_sp_low_4       <= 18'(sum_i_3) * 18'(sum_p_3[5:0]);
+      variance_base_4   <= (24'(sum_ii_3) << 3) + 24'(sum_ii_3) + 24'(ctx_eps);
+      covariance_base_4 <= (24'(sum_ip_3) << 3) + 24'(sum_ip_3);
+      mean_i_upper_4    <= (26'(sum_i_3) << 13) - (26'(sum_i_3) << 10) + (26'(sum_i_3) << 7);
+      mean_i_lower_4    <= 26'd32768 + (26'(sum_i_3) << 1) - (26'(sum_i_3) << 4);
+      mean_p_upper_4    <= (26'(sum_p_3) << 13) - (26'(sum_p_3) << 10) + (26'(sum_p_3) << 7);
+      mean_p_lower_4    <= 26'd32768 + (26'(sum_p_3) << 1) - (26'(sum_p_3) << 4);
+    end
   end
 
   logic [23:0]        variance_5;
@@ -190,10 +194,12 @@ module prs_mask_refiner (
   assign mean_p_sum = mean_p_upper_4 + mean_p_lower_4;
 
   always_ff @(posedge clk) begin
-    variance_5   <= variance_base_4 - (24'(si_si_high_4) << 6) - 24'(si_si_low_4);
-    covariance_5 <= $signed(covariance_base_4 - (24'(si_sp_high_4) << 6) - 24'(si_sp_low_4));
-    mean_i_5     <= mean_i_sum[23:16];
-    mean_p_5     <= mean_p_sum[23:16];
+    if (step_valid[4]) begin
+      variance_5   <= variance_base_4 - (24'(si_si_high_4) << 6) - 24'(si_si_low_4);
+      covariance_5 <= $signed(covariance_base_4 - (24'(si_sp_high_4) << 6) - 24'(si_sp_low_4));
+      mean_i_5     <= mean_i_sum[23:16];
+      mean_p_5     <= mean_p_sum[23:16];
+    end
   end
 
   // --------------------------------------------------------------------------
@@ -221,12 +227,14 @@ module prs_mask_refiner (
   logic [7:0]         mean_p_6;
 
   always_ff @(posedge clk) begin
-    mantissa_6   <= normalized[22:17];
-    exponent_6   <= leading;
-    zero_6       <= variance_5 == '0;
-    covariance_6 <= covariance_5;
-    mean_i_6     <= mean_i_5;
-    mean_p_6     <= mean_p_5;
+    if (step_valid[5]) begin
+      mantissa_6   <= normalized[22:17];
+      exponent_6   <= leading;
+      zero_6       <= variance_5 == '0;
+      covariance_6 <= covariance_5;
+      mean_i_6     <= mean_i_5;
+      mean_p_6     <= mean_p_5;
+    end
   end
 
   logic [13:0]        reciprocal_7;
@@ -237,12 +245,14 @@ module prs_mask_refiner (
   logic [7:0]         mean_p_7;
 
   always_ff @(posedge clk) begin
-    reciprocal_7 <= RECIPROCAL[14 * mantissa_6 +: 14];
-    exponent_7   <= exponent_6;
-    zero_7       <= zero_6;
-    covariance_7 <= covariance_6;
-    mean_i_7     <= mean_i_6;
-    mean_p_7     <= mean_p_6;
+    if (step_valid[6]) begin
+      reciprocal_7 <= RECIPROCAL[14 * mantissa_6 +: 14];
+      exponent_7   <= exponent_6;
+      zero_7       <= zero_6;
+      covariance_7 <= covariance_6;
+      mean_i_7     <= mean_i_6;
+      mean_p_7     <= mean_p_6;
+    end
   end
 
   // --------------------------------------------------------------------------
@@ -265,18 +275,20 @@ module prs_mask_refiner (
   logic [7:0]         mean_p_8;
 
   always_ff @(posedge clk) begin
-    digit_low_low_8         <= 16'(covariance_7[11:0]) * 16'(reciprocal_7[3:0]);
-    digit_low_low_upper_8   <= 15'(covariance_7[11:0]) * 15'(reciprocal_7[6:4]);
-    digit_low_high_8        <= 16'(covariance_7[11:0]) * 16'(reciprocal_7[10:7]);
-    digit_low_high_upper_8  <= 15'(covariance_7[11:0]) * 15'(reciprocal_7[13:11]);
-    digit_high_low_8        <= 16'($signed(covariance_7[23:12])) * $signed({12'd0, reciprocal_7[3:0]});
-    digit_high_low_upper_8  <= 15'($signed(covariance_7[23:12])) * $signed({12'd0, reciprocal_7[6:4]});
-    digit_high_high_8       <= 16'($signed(covariance_7[23:12])) * $signed({12'd0, reciprocal_7[10:7]});
-    digit_high_high_upper_8 <= 15'($signed(covariance_7[23:12])) * $signed({12'd0, reciprocal_7[13:11]});
-    exponent_8              <= exponent_7;
-    zero_8                  <= zero_7;
-    mean_i_8                <= mean_i_7;
-    mean_p_8                <= mean_p_7;
+    if (step_valid[7]) begin
+      digit_low_low_8         <= 16'(covariance_7[11:0]) * 16'(reciprocal_7[3:0]);
+      digit_low_low_upper_8   <= 15'(covariance_7[11:0]) * 15'(reciprocal_7[6:4]);
+      digit_low_high_8        <= 16'(covariance_7[11:0]) * 16'(reciprocal_7[10:7]);
+      digit_low_high_upper_8  <= 15'(covariance_7[11:0]) * 15'(reciprocal_7[13:11]);
+      digit_high_low_8        <= 16'($signed(covariance_7[23:12])) * $signed({12'd0, reciprocal_7[3:0]});
+      digit_high_low_upper_8  <= 15'($signed(covariance_7[23:12])) * $signed({12'd0, reciprocal_7[6:4]});
+      digit_high_high_8       <= 16'($signed(covariance_7[23:12])) * $signed({12'd0, reciprocal_7[10:7]});
+      digit_high_high_upper_8 <= 15'($signed(covariance_7[23:12])) * $signed({12'd0, reciprocal_7[13:11]});
+      exponent_8              <= exponent_7;
+      zero_8                  <= zero_7;
+      mean_i_8                <= mean_i_7;
+      mean_p_8                <= mean_p_7;
+    end
   end
 
   logic [18:0]        part_low_low_9;
@@ -289,14 +301,16 @@ module prs_mask_refiner (
   logic [7:0]         mean_p_9;
 
   always_ff @(posedge clk) begin
-    part_low_low_9   <= 19'(digit_low_low_8) + (19'(digit_low_low_upper_8) << 4);
-    part_low_high_9  <= 19'(digit_low_high_8) + (19'(digit_low_high_upper_8) << 4);
-    part_high_low_9  <= 20'(digit_high_low_8) + (20'(digit_high_low_upper_8) <<< 4);
-    part_high_high_9 <= 20'(digit_high_high_8) + (20'(digit_high_high_upper_8) <<< 4);
-    exponent_9       <= exponent_8;
-    zero_9           <= zero_8;
-    mean_i_9         <= mean_i_8;
-    mean_p_9         <= mean_p_8;
+    if (step_valid[8]) begin
+      part_low_low_9   <= 19'(digit_low_low_8) + (19'(digit_low_low_upper_8) << 4);
+      part_low_high_9  <= 19'(digit_low_high_8) + (19'(digit_low_high_upper_8) << 4);
+      part_high_low_9  <= 20'(digit_high_low_8) + (20'(digit_high_low_upper_8) <<< 4);
+      part_high_high_9 <= 20'(digit_high_high_8) + (20'(digit_high_high_upper_8) <<< 4);
+      exponent_9       <= exponent_8;
+      zero_9           <= zero_8;
+      mean_i_9         <= mean_i_8;
+      mean_p_9         <= mean_p_8;
+    end
   end
 
   logic [25:0]        part_low_10;
@@ -307,12 +321,14 @@ module prs_mask_refiner (
   logic [7:0]         mean_p_10;
 
   always_ff @(posedge clk) begin
-    part_low_10  <= 26'(part_low_low_9) + (26'(part_low_high_9) << 7);
-    part_high_10 <= 27'(part_high_low_9) + (27'(part_high_high_9) <<< 7);
-    exponent_10  <= exponent_9;
-    zero_10      <= zero_9;
-    mean_i_10    <= mean_i_9;
-    mean_p_10    <= mean_p_9;
+    if (step_valid[9]) begin
+      part_low_10  <= 26'(part_low_low_9) + (26'(part_low_high_9) << 7);
+      part_high_10 <= 27'(part_high_low_9) + (27'(part_high_high_9) <<< 7);
+      exponent_10  <= exponent_9;
+      zero_10      <= zero_9;
+      mean_i_10    <= mean_i_9;
+      mean_p_10    <= mean_p_9;
+    end
   end
 
   logic signed [39:0] product_11;
@@ -322,11 +338,13 @@ module prs_mask_refiner (
   logic [7:0]         mean_p_11;
 
   always_ff @(posedge clk) begin
-    product_11  <= (40'(part_high_10) <<< 12) + $signed(40'(part_low_10));
-    exponent_11 <= exponent_10;
-    zero_11     <= zero_10;
-    mean_i_11   <= mean_i_10;
-    mean_p_11   <= mean_p_10;
+    if (step_valid[10]) begin
+      product_11  <= (40'(part_high_10) <<< 12) + $signed(40'(part_low_10));
+      exponent_11 <= exponent_10;
+      zero_11     <= zero_10;
+      mean_i_11   <= mean_i_10;
+      mean_p_11   <= mean_p_10;
+    end
   end
 
   // Shift by e + 5 and saturate to Q2.8
@@ -351,9 +369,11 @@ module prs_mask_refiner (
   logic [7:0]         mean_p_12;
 
   always_ff @(posedge clk) begin
-    a_12      <= coefficient;
-    mean_i_12 <= mean_i_11;
-    mean_p_12 <= mean_p_11;
+    if (step_valid[11]) begin
+      a_12      <= coefficient;
+      mean_i_12 <= mean_i_11;
+      mean_p_12 <= mean_p_11;
+    end
   end
 
   // --------------------------------------------------------------------------
@@ -365,9 +385,11 @@ module prs_mask_refiner (
   logic [7:0]         mean_p_13;
 
   always_ff @(posedge clk) begin
-    a_13      <= a_12;
-    a_mean_13 <= 19'(a_12) * $signed({11'd0, mean_i_12});
-    mean_p_13 <= mean_p_12;
+    if (step_valid[12]) begin
+      a_13      <= a_12;
+      a_mean_13 <= 19'(a_12) * $signed({11'd0, mean_i_12});
+      mean_p_13 <= mean_p_12;
+    end
   end
 
   logic signed [18:0] a_mean_shifted;
@@ -382,10 +404,13 @@ module prs_mask_refiner (
     end
   end
 
+  // Data outputs load only on events, so readers must take them with their valid
   always_ff @(posedge clk) begin
-    ab_col <= 9'(step_col[13] - 10'd1);
-    ab_a   <= a_13;
-    ab_b   <= 11'(signed'({3'd0, mean_p_13}) - 11'(a_mean_shifted));
+    if (step_valid[13]) begin
+      ab_col <= 9'(step_col[13] - 10'd1);
+      ab_a   <= a_13;
+      ab_b   <= 11'(signed'({3'd0, mean_p_13}) - 11'(a_mean_shifted));
+    end
   end
 
   // --------------------------------------------------------------------------
@@ -477,9 +502,11 @@ module prs_mask_refiner (
   logic [20:0]        keep_16;
 
   always_ff @(posedge clk) begin
-    sum_a_16 <= 14'(signed'(window_a[0])) + 14'(signed'(window_a[1])) + 14'(signed'(window_a[2]));
-    sum_b_16 <= 15'(signed'(window_b[0])) + 15'(signed'(window_b[1])) + 15'(signed'(window_b[2]));
-    keep_16  <= window_keep[1];
+    if (step_valid[15]) begin
+      sum_a_16 <= 14'(signed'(window_a[0])) + 14'(signed'(window_a[1])) + 14'(signed'(window_a[2]));
+      sum_b_16 <= 15'(signed'(window_b[0])) + 15'(signed'(window_b[1])) + 15'(signed'(window_b[2]));
+      keep_16  <= window_keep[1];
+    end
   end
 
   logic signed [27:0] mean_a_upper_17;
@@ -489,11 +516,13 @@ module prs_mask_refiner (
   logic [20:0]        keep_17;
 
   always_ff @(posedge clk) begin
-    mean_a_upper_17 <= (28'(sum_a_16) <<< 13) - (28'(sum_a_16) <<< 10) + (28'(sum_a_16) <<< 7);
-    mean_a_lower_17 <= 28'sd32768 + (28'(sum_a_16) <<< 1) - (28'(sum_a_16) <<< 4);
-    mean_b_upper_17 <= (29'(sum_b_16) <<< 13) - (29'(sum_b_16) <<< 10) + (29'(sum_b_16) <<< 7);
-    mean_b_lower_17 <= 29'sd32768 + (29'(sum_b_16) <<< 1) - (29'(sum_b_16) <<< 4);
-    keep_17         <= keep_16;
+    if (step_valid[16]) begin
+      mean_a_upper_17 <= (28'(sum_a_16) <<< 13) - (28'(sum_a_16) <<< 10) + (28'(sum_a_16) <<< 7);
+      mean_a_lower_17 <= 28'sd32768 + (28'(sum_a_16) <<< 1) - (28'(sum_a_16) <<< 4);
+      mean_b_upper_17 <= (29'(sum_b_16) <<< 13) - (29'(sum_b_16) <<< 10) + (29'(sum_b_16) <<< 7);
+      mean_b_lower_17 <= 29'sd32768 + (29'(sum_b_16) <<< 1) - (29'(sum_b_16) <<< 4);
+      keep_17         <= keep_16;
+    end
   end
 
   logic signed [27:0] mean_a_sum;
@@ -511,10 +540,12 @@ module prs_mask_refiner (
   end
 
   always_ff @(posedge clk) begin
-    mean_col  <= 9'(step_col[17] - 10'd2);
-    mean_a    <= mean_a_sum[25:16];
-    mean_b    <= mean_b_sum[26:16];
-    mean_keep <= keep_17;
+    if (step_valid[17]) begin
+      mean_col  <= 9'(step_col[17] - 10'd2);
+      mean_a    <= mean_a_sum[25:16];
+      mean_b    <= mean_b_sum[26:16];
+      mean_keep <= keep_17;
+    end
   end
 
   // --------------------------------------------------------------------------
