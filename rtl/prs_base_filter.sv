@@ -175,14 +175,19 @@ module prs_base_filter #(
   end
 
   always_ff @(posedge clk) begin
-    index_first  <= pass_index == 2'd0;
-    index_last   <= pass_index == 2'(PASSES - 1);
-    index_pass   <= pass_index;
-    index_centre <= centre;
-    index_col    <= window_col;
-    for (int i = 0; i < BASE_TAPS; i++) begin
-      index_value[i] <= tap_value[i];
-      index_tap[i]   <= tap_index[i];
+    index_first <= pass_index == 2'd0;
+    index_last  <= pass_index == 2'(PASSES - 1);
+    index_pass  <= pass_index;
+  end
+
+  always_ff @(posedge clk) begin
+    if (pass_active) begin
+      index_centre <= centre;
+      index_col    <= window_col;
+      for (int i = 0; i < BASE_TAPS; i++) begin
+        index_value[i] <= tap_value[i];
+        index_tap[i]   <= tap_index[i];
+      end
     end
   end
 
@@ -228,15 +233,20 @@ module prs_base_filter #(
   end
 
   always_ff @(posedge clk) begin
-    lookup_first  <= index_first;
-    lookup_last   <= index_last;
-    lookup_pass   <= index_pass;
-    lookup_centre <= index_centre;
-    lookup_col    <= index_col;
-    for (int i = 0; i < BASE_TAPS; i++) begin
-      lookup_value[i] <= index_value[i];
-      for (int p = 0; p < PASSES; p++) begin
-        lookup_weight[i][p] <= candidate_weight[i][p];
+    lookup_first <= index_first;
+    lookup_last  <= index_last;
+    lookup_pass  <= index_pass;
+  end
+
+  always_ff @(posedge clk) begin
+    if (index_valid) begin
+      lookup_centre <= index_centre;
+      lookup_col    <= index_col;
+      for (int i = 0; i < BASE_TAPS; i++) begin
+        lookup_value[i] <= index_value[i];
+        for (int p = 0; p < PASSES; p++) begin
+          lookup_weight[i][p] <= candidate_weight[i][p];
+        end
       end
     end
   end
@@ -271,13 +281,18 @@ module prs_base_filter #(
   end
 
   always_ff @(posedge clk) begin
-    weight_first  <= lookup_first;
-    weight_last   <= lookup_last;
-    weight_centre <= lookup_centre;
-    weight_col    <= lookup_col;
-    for (int i = 0; i < BASE_TAPS; i++) begin
-      weight_value[i] <= lookup_value[i];
-      weight[i]       <= tap_weight[i];
+    weight_first <= lookup_first;
+    weight_last  <= lookup_last;
+  end
+
+  always_ff @(posedge clk) begin
+    if (lookup_valid) begin
+      weight_centre <= lookup_centre;
+      weight_col    <= lookup_col;
+      for (int i = 0; i < BASE_TAPS; i++) begin
+        weight_value[i] <= lookup_value[i];
+        weight[i]       <= tap_weight[i];
+      end
     end
   end
 
@@ -294,9 +309,11 @@ module prs_base_filter #(
   logic [9:0]  tree_col [LEVELS + 1];
 
   always_ff @(posedge clk) begin
-    for (int i = 0; i < BASE_TAPS; i++) begin
-      tree_product[0][i] <= 24'(weight[i]) * 24'(weight_value[i]);
-      tree_weight[0][i]  <= 14'(weight[i]);
+    if (weight_valid) begin
+      for (int i = 0; i < BASE_TAPS; i++) begin
+        tree_product[0][i] <= 24'(weight[i]) * 24'(weight_value[i]);
+        tree_weight[0][i]  <= 14'(weight[i]);
+      end
     end
   end
 
@@ -314,15 +331,24 @@ module prs_base_filter #(
   end
 
   always_ff @(posedge clk) begin
-    tree_first[0]  <= weight_first;
-    tree_last[0]   <= weight_last;
-    tree_centre[0] <= weight_centre;
-    tree_col[0]    <= weight_col;
+    tree_first[0] <= weight_first;
+    tree_last[0]  <= weight_last;
     for (int level = 1; level <= LEVELS; level++) begin
-      tree_first[level]  <= tree_first[level - 1];
-      tree_last[level]   <= tree_last[level - 1];
-      tree_centre[level] <= tree_centre[level - 1];
-      tree_col[level]    <= tree_col[level - 1];
+      tree_first[level] <= tree_first[level - 1];
+      tree_last[level]  <= tree_last[level - 1];
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (weight_valid) begin
+      tree_centre[0] <= weight_centre;
+      tree_col[0]    <= weight_col;
+    end
+    for (int level = 1; level <= LEVELS; level++) begin
+      if (tree_valid[level - 1]) begin
+        tree_centre[level] <= tree_centre[level - 1];
+        tree_col[level]    <= tree_col[level - 1];
+      end
     end
   end
 
@@ -337,20 +363,26 @@ module prs_base_filter #(
 
       if (COUNT == 3) begin : g_three
         always_ff @(posedge clk) begin
-          tree_product[level + 1][node] <= tree_product[level][FIRST] + tree_product[level][FIRST + 1]
-                                           + tree_product[level][FIRST + 2];
-          tree_weight[level + 1][node]  <= tree_weight[level][FIRST] + tree_weight[level][FIRST + 1]
-                                           + tree_weight[level][FIRST + 2];
+          if (tree_valid[level]) begin
+            tree_product[level + 1][node] <= tree_product[level][FIRST] + tree_product[level][FIRST + 1]
+                                             + tree_product[level][FIRST + 2];
+            tree_weight[level + 1][node]  <= tree_weight[level][FIRST] + tree_weight[level][FIRST + 1]
+                                             + tree_weight[level][FIRST + 2];
+          end
         end
       end else if (COUNT == 2) begin : g_two
         always_ff @(posedge clk) begin
-          tree_product[level + 1][node] <= tree_product[level][FIRST] + tree_product[level][FIRST + 1];
-          tree_weight[level + 1][node]  <= tree_weight[level][FIRST] + tree_weight[level][FIRST + 1];
+          if (tree_valid[level]) begin
+            tree_product[level + 1][node] <= tree_product[level][FIRST] + tree_product[level][FIRST + 1];
+            tree_weight[level + 1][node]  <= tree_weight[level][FIRST] + tree_weight[level][FIRST + 1];
+          end
         end
       end else begin : g_one
         always_ff @(posedge clk) begin
-          tree_product[level + 1][node] <= tree_product[level][FIRST];
-          tree_weight[level + 1][node]  <= tree_weight[level][FIRST];
+          if (tree_valid[level]) begin
+            tree_product[level + 1][node] <= tree_product[level][FIRST];
+            tree_weight[level + 1][node]  <= tree_weight[level][FIRST];
+          end
         end
       end
     end
@@ -414,12 +446,14 @@ module prs_base_filter #(
   logic [9:0]  scale_col;
 
   always_ff @(posedge clk) begin
-    scale_fraction <= normalized[12:6];
-    scale_exponent <= leading;
-    scale_zero     <= total_weight == '0;
-    scale_product  <= total_product;
-    scale_centre   <= total_centre;
-    scale_col      <= total_col;
+    if (total_valid) begin
+      scale_fraction <= normalized[12:6];
+      scale_exponent <= leading;
+      scale_zero     <= total_weight == '0;
+      scale_product  <= total_product;
+      scale_centre   <= total_centre;
+      scale_col      <= total_col;
+    end
   end
 
   logic        recip_valid;
@@ -431,12 +465,14 @@ module prs_base_filter #(
   logic [9:0]  recip_col;
 
   always_ff @(posedge clk) begin
-    recip          <= RECIPROCAL[17 * scale_fraction +: 17];
-    recip_exponent <= scale_exponent;
-    recip_zero     <= scale_zero;
-    recip_product  <= scale_product;
-    recip_centre   <= scale_centre;
-    recip_col      <= scale_col;
+    if (scale_valid) begin
+      recip          <= RECIPROCAL[17 * scale_fraction +: 17];
+      recip_exponent <= scale_exponent;
+      recip_zero     <= scale_zero;
+      recip_product  <= scale_product;
+      recip_centre   <= scale_centre;
+      recip_col      <= scale_col;
+    end
   end
 
   // SWX * RB[f] as four 12 x 9 partial products
@@ -451,14 +487,16 @@ module prs_base_filter #(
   logic [9:0]  part_col;
 
   always_ff @(posedge clk) begin
-    part_low_low   <= 20'(recip_product[11:0]) * 20'(recip[7:0]);
-    part_low_high  <= 21'(recip_product[11:0]) * 21'(recip[16:8]);
-    part_high_low  <= 20'(recip_product[23:12]) * 20'(recip[7:0]);
-    part_high_high <= 21'(recip_product[23:12]) * 21'(recip[16:8]);
-    part_exponent  <= recip_exponent;
-    part_zero      <= recip_zero;
-    part_centre    <= recip_centre;
-    part_col       <= recip_col;
+    if (recip_valid) begin
+      part_low_low   <= 20'(recip_product[11:0]) * 20'(recip[7:0]);
+      part_low_high  <= 21'(recip_product[11:0]) * 21'(recip[16:8]);
+      part_high_low  <= 20'(recip_product[23:12]) * 20'(recip[7:0]);
+      part_high_high <= 21'(recip_product[23:12]) * 21'(recip[16:8]);
+      part_exponent  <= recip_exponent;
+      part_zero      <= recip_zero;
+      part_centre    <= recip_centre;
+      part_col       <= recip_col;
+    end
   end
 
   logic        half_valid;
@@ -470,12 +508,14 @@ module prs_base_filter #(
   logic [9:0]  half_col;
 
   always_ff @(posedge clk) begin
-    half_low      <= 29'(part_low_low) + (29'(part_low_high) << 8);
-    half_high     <= 29'(part_high_low) + (29'(part_high_high) << 8);
-    half_exponent <= part_exponent;
-    half_zero     <= part_zero;
-    half_centre   <= part_centre;
-    half_col      <= part_col;
+    if (part_valid) begin
+      half_low      <= 29'(part_low_low) + (29'(part_low_high) << 8);
+      half_high     <= 29'(part_high_low) + (29'(part_high_high) << 8);
+      half_exponent <= part_exponent;
+      half_zero     <= part_zero;
+      half_centre   <= part_centre;
+      half_col      <= part_col;
+    end
   end
 
   logic        full_valid;
@@ -486,11 +526,13 @@ module prs_base_filter #(
   logic [9:0]  full_col;
 
   always_ff @(posedge clk) begin
-    full_product  <= {half_high + 29'(half_low[28:12]), half_low[11:0]};
-    full_exponent <= half_exponent;
-    full_zero     <= half_zero;
-    full_centre   <= half_centre;
-    full_col      <= half_col;
+    if (half_valid) begin
+      full_product  <= {half_high + 29'(half_low[28:12]), half_low[11:0]};
+      full_exponent <= half_exponent;
+      full_zero     <= half_zero;
+      full_centre   <= half_centre;
+      full_col      <= half_col;
+    end
   end
 
   // Rounding by 2^(15 + e) before the shift by 16 + e equals shifting by
@@ -523,14 +565,17 @@ module prs_base_filter #(
     end
   end
 
+  // Data outputs load only on results, so readers must take them with base_valid
   always_ff @(posedge clk) begin
-    base_col <= 9'(full_col - 10'd2);
-    if (full_zero) begin
-      base_value <= full_centre;
-    end else if (saturate) begin
-      base_value <= 10'd1023;
-    end else begin
-      base_value <= rounded[10:1];
+    if (full_valid) begin
+      base_col <= 9'(full_col - 10'd2);
+      if (full_zero) begin
+        base_value <= full_centre;
+      end else if (saturate) begin
+        base_value <= 10'd1023;
+      end else begin
+        base_value <= rounded[10:1];
+      end
     end
   end
 
