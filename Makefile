@@ -247,6 +247,22 @@ FINAL_DB     = $(RESULTS)/6_final.odb
 FLOORPLAN_DB ?= $(RESULTS)/2_floorplan.odb
 CHECK_OUT    = build/clock_check
 
+# Sign-off power by tree level, cell class and threshold, and flip-flop
+# activity by unit, from a sign-off run's own power report and activity.
+# The test must see both stop on a run folder without them.
+POWER_RUN ?= build/signoff/prs_top-$(RUN)
+
+.PHONY: power-breakdown power-breakdown-test
+power-breakdown:
+	POWER_DATABASE=$(POWER_RUN)/layout/final.odb POWER_RUN=$(POWER_RUN) FLOW_HOME=$(FLOW_HOME) \
+	  $(OPENROAD) -exit -no_splash -no_init -threads $(NUM_CORES) scripts/power_breakdown.tcl
+	POWER_RUN=$(POWER_RUN) python3 scripts/flop_activity.py
+
+power-breakdown-test:
+	! POWER_DATABASE=$(POWER_RUN)/layout/final.odb POWER_RUN=build/no_such_run FLOW_HOME=$(FLOW_HOME) \
+	  $(OPENROAD) -exit -no_splash -no_init scripts/power_breakdown.tcl
+	! POWER_RUN=build/no_such_run python3 scripts/flop_activity.py
+
 # Clock network power by tree level, an estimate for changes to the tree
 # before routing. The test must see it stop on a database it can't read.
 CLOCK_POWER_STAGE ?= 4_cts

@@ -15,7 +15,10 @@ or run that covers it. Rows R1 to R13 come from the review of the plan, rows
 S1 to S4 from a second reading of the plan against the requirements, and
 rows D1 to D4 from the review of the plan's revision after the first full
 pass (run 006). Row S5 is a case of the second reading that the table
-lacked.
+lacked. Rows P1 to P3 come from the review of the power change of release
+1.1 (load enables in the quarter-scale units and a tree sized for its
+loads), worked on the placed and clock-tree database of that change (run
+018 at its first tree). Every P figure is a placement estimate.
 
 .. list-table:: Review findings.
    :header-rows: 1
@@ -195,3 +198,56 @@ lacked.
      - The gates are split right after global placement, and the chains
        are then stitched group by group in the order of the split gates.
      - hold-buffer count of the closure runs against run 006's 7,316
+   * - P1
+     - With split gates and leaves slower than the SRAM gates, which skip
+       the leaf, nine SRAM pins arrived at 255.9 to 266.9 ps and sixteen
+       gated flip-flops at 264.0 to 270.0 ps at SS, under the window's
+       floor. At SS the SRAM pins led the gated flip-flops by 35.4 ps on
+       average, against 10.4 ps in release 1.0.
+     - high
+     - Split gates are sized from an RVT ICGx2 to SLVT ICGx2 to ICGx4 for
+       40 ps of output slew, so a gate of a full group is no longer the
+       slowest stage. An SRAM gate whose pin leads the mean of clk by more
+       than 30 ps at SS gets a delay buffer at its clock input, one a
+       round, so that the macro inputs keep their hold margin.
+     - clock script at SS on the tree of run 018 (276.1 to 340.0 ps, no
+       sink outside the window, no SRAM delay needed) and on the routed
+       database; hold at the SRAM inputs at FF
+   * - P2
+     - Swapping a cell drops the wire of the nets on its pins, so the
+       first sizing read every branch slew without wire: one branch read
+       33.0 ps as sized and 69.3 ps on a fresh estimate, and 23 of 28
+       branch buffers ended above the 40 ps target. The tree's skew was
+       87.6 ps.
+     - high
+     - The sizing runs in rounds. Each round reads every slew on a fresh
+       estimate before it swaps anything, and moves each cell over the
+       target one size up. The stage log prints the worst slew of each
+       round.
+     - ``cts: sizing round`` lines of the stage log (40.0 ps after six
+       rounds in run 018) and the clock script's skew (63.9 ps)
+   * - P3
+     - The clock-pin slew at TT behind RVT split gates was 55.0 ps at
+       placement against the limit of 60 ps. Routing added about 8% in
+       release 1.0, which would give about 59.5 ps.
+     - low
+     - None beyond the gate sizing of P1, which brings the gates of full
+       groups to SLVT.
+     - sign-off clocks check on the routed database
+
+
+2. Power change, cases found consistent
+=======================================
+
+The review of the power change also worked the following cases on the
+same database and found no fault. Hold at the SRAM inputs was +10.1 ps at
+FF (release 1.0: +1.9 ps) and setup into them +171.4 ps at SS. Every
+clock gate's test enable traces to ``scan_en``, so every newly gated
+flip-flop shifts, and shift-mode hold at FF was +8.2 ps. None of the newly
+enabled registers has a reset. The ``$_SDFFCE_`` cells among them load a
+constant inside the enable, which matches the RTL, and Yosys's clock gating
+leaves the ``$_SDFFE_`` cells (``word_pending``, ``pass_index``), whose
+reset overrides the enable, ungated. The coefficient store takes the
+``ab``, ``mean`` and ``base`` outputs only under their valids, and no
+other module reads them. The power goal itself, port hold against the
+window and anything routed were not part of that review.

@@ -282,7 +282,7 @@ and ``flow/cts.tcl``).
 
 1. Each clock gate is cloned until every copy drives at most 12 flip-flops
    whose box measures at most 20 um in width plus height. The copies are
-   ICGx2 SLVT and drive their flip-flops directly. The gate of each SRAM
+   ICGx2 RVT and drive their flip-flops directly. The gate of each SRAM
    wrapper becomes an ICGx5 SLVT, for the 25 fF macro clock pin, and
    stands outside the macro beside that pin.
 2. Trees are built on the two root nets only, with SLVT BUFx16f, BUFx12 and
@@ -290,16 +290,26 @@ and ``flow/cts.tcl``).
 3. The builder stops its H-tree at regions of 15 clusters and drives the
    last level as one star of up to 17 leaf buffers, whose far leaves saw
    110 ps of wire. Every tree net with more than 8 buffer loads is split
-   into local groups of at most 8 behind an SLVT BUFx16f each.
-4. Each SRAM gate is moved from its leaf net to the input net of its leaf
+   into local groups of at most 8 behind a branch buffer each.
+4. The builder sizes every buffer for the tree's longest wire, so every
+   leaf came out a BUFx16f for about a dozen clock pins (run 017: 7.11 mW
+   of 9.50 mW in the tree's buffers). Split gates, leaves and branch
+   buffers start at the smallest cell of their lists and are moved one size
+   up, in rounds on a fresh parasitic estimate, while their output slew at
+   SS exceeds 40 ps. Buffers run from BUFx4f to BUFx16f SLVT, gates from
+   ICGx2 RVT to ICGx2, ICGx3 and ICGx4 SLVT. A gate of few flip-flops stays
+   RVT and about 10 ps slower, nearer the gates of full groups.
+5. Each SRAM gate is moved from its leaf net to the input net of its leaf
    buffer. The fakeram view has 50 ps of hold time on every input, and
    with the gate on the leaf the macro pin arrived one gate delay after
    the flip-flops that launch its inputs (run 007: 10,971 hold buffers).
-5. Each clock pin gets a BUFx12 SLVT beside it, which takes the root wire
+   Where a macro pin then leads the mean arrival of clk by more than 30 ps
+   at SS, its gate gets a delay buffer at its clock input.
+6. Each clock pin gets a BUFx12 SLVT beside it, which takes the root wire
    off the outside driver. BUFx2 delay buffers are then added between the
    pin and that buffer until the mean arrival at the slow corner reaches
    310 ps for ``clk`` and the mean of ``clk`` for ``s_axil_aclk``.
-6. The constraints are read again on the built tree, and setup and hold are
+7. The constraints are read again on the built tree, and setup and hold are
    repaired at both corners, with the kit's hold buffers allowed.
 
 Gated flip-flops sit one gate deeper than free ones, which accounts for

@@ -41,6 +41,9 @@ Commit     Change                                                  Report
 62d9372    Sequencer gap test and last-column and last-row flags   Run 012 setup, -16.7 ps on 4 endpoints from
            formed from registers, with ``commit_pending`` and      ``u_regs/commit_pending`` through some twenty gates to
            ``accept_start`` only selecting                         split clock-gate enables in ``u_seq``
+b473779    Load enables on the data registers of the base filter   Run 017 power, 53.96 mW against the goal of 50.0 mW, with
+           and mask refiner stages, from the valid of the stage    2,886 flip-flops of the two units clocked in every cycle
+           that feeds them (2,654 flip-flops behind clock gates)   and 2,812 idle in an average cycle (section 5)
 =========  ======================================================  ==========================================================
 
 3. Packed register arrays
@@ -88,3 +91,47 @@ The module keeps its registers. A Yosys ``equiv_make`` and ``equiv_induct``
 of the earlier module against the new one proves all outputs and register
 next states equal. The one wire left unproven is ``in_job_arrival``, which
 now reads ``pos_row`` and only matters when a job starts.
+
+5. Load enables in the quarter-scale units
+==========================================
+
+The quarter-scale units see at most one quarter pixel every four clocks,
+and only in every fourth input row, yet most of their pipeline registers
+loaded on every cycle. Run 017's sign-off power split (``make
+power-breakdown``) gives the following for the workload, in flip-flops
+clocked and clocked without a change of value in an average cycle.
+
+================  ==========  ===========  =======  =====  ====================
+Unit              Flip-flops  Every cycle  Clocked  Idle   Internal power (mW)
+================  ==========  ===========  =======  =====  ====================
+Base filter       1,779       1,463        1,490    1,400  2.137
+Mask refiner      1,797       1,423        1,444    1,412  1.975
+All units         11,221      3,807        4,944    4,472  7.505
+================  ==========  ===========  =======  =====  ====================
+
+Each data register of these stages now loads under the valid of the stage
+that feeds it, so synthesis gates it. The units' data outputs (``ab``,
+``mean``, ``base`` and their column tags) may change while their valid is
+low, and the coefficient store, their only reader, takes them only under
+the valid. The valid, first, last and pass flags, the step columns and
+every reset are as before. Synthesis of each module alone gives 1,451 more
+enabled flip-flops in the base filter and 1,203 in the mask refiner. The
+testbench passes all twelve runs at one pixel per clock, coverage is
+99.87% of lines and 99.42% of branches, and the mutants reach 29 of 30 and
+20 of 20. The mutation check's one survivor moved with the text of the
+mask refiner: it is now bit 1 of ``mean_p_lower_4`` stuck at 1, a data bit
+of the same division by 9 under the new enable.
+
+A random comparison of the released and the new ``prs_top`` in Verilator
+(not committed) drove both with the same legal register writes, stripes of
+64 to 1,536 pixels, random resets of each domain and random stalls of the
+AXI4-Lite handshakes, for 500,000 cycles on each of six seeds from a zero
+start and two from random starts, at the design's ``BASE_TAPS``, and three
+seeds with ``BASE_TAPS`` of 25. Every output port matched in every cycle.
+Three deliberate faults in the new enables were each caught. A ninth seed
+from a random start showed nine differences in the mask refiner's ``mean``
+outputs after a core reset in the middle of a job, with every port equal.
+The released RTL compared with itself from two random starts shows the same
+nine, so a register without a reset feeds a job that starts after such a
+reset. It is listed as open in the README.
+
