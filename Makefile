@@ -186,7 +186,7 @@ early:
 # out of the picture's DEF, and metals above IMAGE_TOP_LAYER are hidden.
 IMAGE_STAGE     ?= 6_final
 IMAGE_FILE      ?= doc/layout.png
-IMAGE_TOP_LAYER ?= M2
+IMAGE_TOP_LAYER ?= M1
 
 image:
 	printf '%s\n' 'read_db $(RESULTS)/$(IMAGE_STAGE).odb' \

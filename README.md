@@ -10,11 +10,12 @@ delivered: the base revision, and the changed revision whose variance
 threshold gains a term of the local mean (the MEAN_SHIFT field), made as an
 ECO on the base revision's routed database.
 
-![prs_top after routing (run 013)](doc/layout.png)
+![prs_top after routing (run 017)](doc/layout.png)
 
 The picture is the base revision of release 1.0 after routing, drawn from
-run 013: the two macro tiers, the channels between the SRAM pin faces and
-the logic waist.
+run 017 by `make image` with fill and every metal above M1 hidden: the two
+macro tiers, the channels between the SRAM pin faces, and the cells of the
+logic waist and the channels.
 
 ## Status
 
