@@ -9,8 +9,10 @@
 Run 018 takes the levers of run 017 (``runs/017-power-breakdown.rst``) to
 a routed database: the load enables of the base filter and mask refiner
 (commit b473779) and the clock tree sized for its loads (commit 50a8dbc).
-It was built at 8 threads with an empty build folder from the content of
-commit b473779. Before it, the tree was tried on release 1.0's placement and
+It was built with an empty build folder from the content of commit
+b473779: synthesis, floorplan and placement at 6 threads, the tree at 4 and
+routing, repair and finish at 8, so a rebuild at 8 threads throughout may
+differ in detail. Before it, the tree was tried on release 1.0's placement and
 on the new netlist, each time judged at CTS with ``make clock-power`` and
 the clock script on placement estimates.
 
@@ -95,3 +97,162 @@ The free flip-flops and the gated ones have nearly the same mean arrival
 pair at the two ends costs 78 ps. Moving the leaves of late and early
 groups one size toward the mean did not narrow the extremes, which lie
 upstream of the leaves.
+
+Routing and repair
+==================
+
+Detailed routing took 40 min 45 s (30.7 GB at peak) and ended clean. On
+the extracted database the slacks before repair were better than release
+1.0's, since the flow's estimate at global route was pessimistic about the
+tree. The repair stage's lines are:
+
+.. code-block:: text
+
+   repair: before
+   worst slack max -5.4
+   worst slack min -29.2
+   tns max -26.8
+   repair: mean arrival of clk 288.8 ps, target 307.0 ps
+   repair: last clk delay buffer HB1xp67_ASAP7_75t_L, mean arrival 307.9 ps
+   repair: 1 delay buffers added to the clk root
+   repair: 380 cells added, 80 resized
+   repair: after
+   worst slack max 17.6
+   worst slack min 6.2
+   tns max 0.0
+
+Release 1.0 read -18.3, -31.5 and -36.3 ps before repair and +30.5 and
++9.2 ps after it. The second detailed route inside the old guides ended
+with no violation.
+
+Power
+=====
+
+``signoff run signoff/prs_top.toml --only power`` on the final database
+gave 46.884 mW, 7.07 mW under release 1.0's 53.957 mW and 3.12 mW under the
+goal. The parts by ``make power-breakdown`` on both sign-off runs are given
+in the following table.
+
+.. list-table:: Power of run 017 (release 1.0) and run 018 by part (mW).
+   :header-rows: 1
+
+   * - part
+     - run 017
+     - run 018
+     - change
+   * - port buffers and root delay chains
+     - 0.041
+     - 0.039
+     - -0.002
+   * - H-tree buffers
+     - 1.425
+     - 0.769
+     - -0.656
+   * - branch buffers
+     - 0.926
+     - 0.394
+     - -0.532
+   * - leaf buffers and leaf nets
+     - 7.109
+     - 4.323
+     - -2.786
+   * - split and SRAM clock gates
+     - 1.359
+     - 1.766
+     - +0.407
+   * - flip-flops, clock pins
+     - 5.687
+     - 3.024
+     - -2.663
+   * - flip-flops, data
+     - 2.246
+     - 1.795
+     - -0.451
+   * - logic, buffers and inverters
+     - 6.245
+     - 5.853
+     - -0.392
+   * - SRAM macros, Liberty views
+     - 7.219
+     - 7.221
+     - +0.002
+   * - SRAM macros, the specification's adders
+     - 21.700
+     - 21.700
+     - 0
+   * - total
+     - 53.957
+     - 46.884
+     - -7.073
+
+The sign-off's own parts are 7.55 mW of clock network (11.20), 4.82 mW of
+sequential cells (7.93) and 5.59 mW of combinational cells (5.90).
+
+The tree's buffers gave 3.98 mW, near the 3.1 mW expected from the CTS
+estimate of release 1.0's tree and the 4.0 mW of run 018's own estimate.
+The load enables gave 2.66 mW of clock-pin power and 0.45 mW of flip-flop
+data, and the quieter datapaths 0.39 mW of logic, 3.50 mW in all against
+the 2.2 to 2.8 mW expected, less the 379 more split gates. The gates take
+0.41 mW more, 1,225 of them against 846 split gates, 358 of them RVT. The
+two quarter-scale units now keep 250 flip-flops on a free clock, against
+2,886, and their flip-flops take 1.03 mW of internal power, against 4.11
+mW.
+
+Sign-off and own checks
+=======================
+
+``signoff run signoff/prs_top.toml`` on the final database passed 27
+checks. The two that failed describe release 1.0, not this layout:
+
+.. code-block:: text
+
+   FAIL  goals        3 of 4 items passed, 0 s
+           fail pending/power_mw: nothing fails under the pending row prs_top:goals:power_mw: remove the row
+   FAIL  record       14 of 15 items passed, 0 s
+           fail power_mw: 46.884, recorded as 53.957 (within 1.08)
+   figures: synth_cells=91065 cell_area_um2=12651 wire_length_um=5.8383e+05 power_mw=46.884
+            setup_slack_ns=0.017627 hold_slack_ns=0.006235 timed_endpoints=63257
+   SIGNOFF FAIL prs_top-base (not signed off): 27 passed; failed: goals, record
+
+The power row was then removed from ``signoff/pending``. A ``--record``
+run was started and stopped again, to leave memory to the ECO's router, so
+``runs/signoff.csv`` still holds release 1.0's figures. The own checks
+passed (``make own-checks``):
+
+.. code-block:: text
+
+   own check scan_shift: PASS
+   own check four_state: PASS
+   own check clock_tree: PASS
+   own check port_hold: PASS
+   own check cells: PASS
+
+   clk              11080     280.5     312.8     341.4      60.9     368.4
+   s_axil_aclk        162     308.1     321.0     328.4      20.3     352.0
+   inputs        92       29.4         0  s_axis_tdata[1]
+   outputs       59       22.4         0  m_axis_tdata[5]
+   SLVT share, final          25.1%, 23951 of 95311              <= 35%       pass
+
+The clock lines give min, mean, max, skew and late arrival in ps at SS, the
+port hold lines the worst slack at FF. Static drop is 1.29% on VDD and
+1.34% on VSS. Against release 1.0 the spread of clk grew from 50.6 to 60.9
+ps, the setup margin fell from +30.5 to +17.6 ps and the hold margin from
++9.2 to +6.2 ps at FF.
+
+Changed revision
+================
+
+``make eco`` ran on run 018's routed database with ``flow/eco.tcl`` and
+``flow/eco_edits.tcl`` unchanged. Its edits and legalisation gave the same
+count as on release 1.0:
+
+.. code-block:: text
+
+   eco: core reset for the register block from net16305
+   eco: 32 flip-flops and 222 gates added
+   eco: placed: cells added 261, removed 0, resized 0, moved 0, total 261
+
+The first attempt was ended by the kernel (exit 137) in its detailed route,
+at 27.7 GB, while a second sign-off of the base revision ran beside it. It
+was run again alone.
+

@@ -10,90 +10,103 @@ delivered: the base revision, and the changed revision whose variance
 threshold gains a term of the local mean (the MEAN_SHIFT field), made as an
 ECO on the base revision's routed database.
 
-![prs_top after routing (run 017)](doc/layout.png)
+![prs_top after routing (run 018)](doc/layout.png)
 
-The picture is the base revision of release 1.0 after routing, drawn from
-run 017 by `make image` with fill and every metal above M1 hidden: the two
-macro tiers, the channels between the SRAM pin faces, and the cells of the
-logic waist and the channels.
+The picture is the base revision of run 018 after routing, drawn by `make
+image` with fill and every metal above M1 hidden: the two macro tiers, the
+channels between the SRAM pin faces, and the cells of the logic waist and
+the channels.
 
 ## Status
 
 **Release 1.0 is commit 4f17c2d (tag `release-1.0`).** Both revisions are
 signed off there: SIGNOFF PASS in `make signoff` on a clean clone (run 016)
 and with `signoff run --release` on both configurations. Run 017 rebuilt its
-base revision once more, with the same repair result and the same 53.957 mW.
+base revision, with the same repair result and the same 53.957 mW.
 
-**Release 1.1 adds a power goal of at most 50.0 mW on both revisions, and
-is not signed off yet.** The power goal stands open in `signoff/pending`
-with release 1.0's figures. The changes for it are on main: load enables on
-the data registers of the two quarter-scale units, and a clock tree whose
-split gates, leaves and branch buffers are sized for their loads
-(`runs/017-power-breakdown.rst`, `runs/018-power-levers.rst`). Every other
-target below is release 1.0's and must hold for 1.1 unchanged.
+**Release 1.1 adds a power goal of at most 50.0 mW on both revisions. It is
+not released yet.** Main holds its two changes: load enables on the data
+registers of the two quarter-scale units, and a clock tree whose split
+gates, leaves and branch buffers are sized for their loads. Run 018 built
+the base revision of commit b473779 to GDS: 46.88 mW, and every sign-off
+check passed but `goals` and `record`, which failed on the power row then
+still in `signoff/pending` and on the figures of release 1.0 in
+`runs/signoff.csv` (`runs/018-power-levers.rst`). Run 018 built its
+base in steps at 6, 4 and 8 threads, so it is not the release run, which
+is `make signoff` on a clean clone followed by `signoff run --release`.
 
 ## Targets and results
 
-The figures are release 1.0's, from run 016 (`make signoff` on a clean
-clone of 4f17c2d), equal to runs 013 and 015 and, for the base revision's
-repair and power, to run 017. "Sign-off" is `signoff run` on the final
-database; the own checks are the make targets named.
+The base figures of release 1.0 are run 016's, equal to runs 013 and 017.
+The changed revision's are run 016's, equal to run 015. Run 018 is the base
+revision of main. "Sign-off" is `signoff run` on the final database; the
+own checks are the make targets named.
 
-| target | specification | base revision | changed revision | source |
-|---|---|---|---|---|
-| throughput | 1 pixel per clock | 1.0000 over 4 back-to-back stripes | 1.0000 | bench |
-| setup at 888.9 ps | not negative at SS, 5% OCV, 27 ps uncertainty | +30.5 ps | +4.8 ps | sign-off |
-| hold | not negative at every corner, 8 ps uncertainty | +9.2 ps at FF | +5.2 ps at FF | sign-off |
-| shift mode | timed at 10 ns | setup +6,298 ps, hold +9.2 ps | met | sign-off |
-| clock insertion and skew | at most 350 ps and 80 ps, within and across clocks | clk 347.0 ps, skew 50.6 ps; s_axil_aclk 317.3 ps, 11.2 ps | clk 346.9 ps, skew 50.5 ps | `make check-clock-tree` |
-| arrival window | 270 to 350 ps at every sink | 296.4 to 347.0 ps | 296.4 to 346.9 ps | `make check-clock-tree` |
-| port hold against the window | neighbours at 270 and 350 ps | inputs +23.0 ps, outputs +27.7 ps | +26.2 ps, +28.2 ps | `make check-port-hold` |
-| slew, capacitance, port buffers | Liberty and 200 ps, a buffer at every port | met | met | sign-off |
-| outline | aspect at most 1.3, 52% at start, die at most 41,741 um2 | 1.25, 51.8%, 41,740 um2 | frozen | `make check-cells`, sign-off |
-| SLVT share | at most 35% of cells | 23.9% | 24.0% | `make check-cells` |
-| signal layers, routing, DRC, LVS | M1 to M7, no marker | met | met | sign-off |
-| static IR drop | at most 3% per rail | VDD 1.40%, VSS 1.42% | 1.40%, 1.42% | sign-off |
-| power | at most 50.0 mW (release 1.1) | 53.96 mW | 54.04 mW | sign-off, open |
-| equivalence, RTL against netlist | proved, or random cycles | met | met (patched RTL) | sign-off |
-| gate-level bench | every run on both netlists | 24 of 24 | 24 of 24 | sign-off |
-| scan, reset | every chain shifts, no control output unknown | 8 of 8 chains, 12 of 12 outputs | 8 of 8, 12 of 12 | `make scan-shift`, `make four-state` |
-| coverage, mutants | 90% of lines and branches; 85% of 30, 70% of 20 | 99.9%, 99.4%; 29 of 30, 20 of 20 | | sign-off |
-| ECO | at most 300 instances, frozen tree, macros and pins | | 261 added, 0 removed, resized or moved | sign-off |
+| target | specification | 1.0 base | 1.0 changed | run 018 base | source |
+|---|---|---|---|---|---|
+| throughput | 1 pixel per clock | 1.0000 | 1.0000 | 1.0000 | bench |
+| setup at 888.9 ps | not negative at SS, 5% OCV, 27 ps uncertainty | +30.5 ps | +4.8 ps | +17.6 ps | sign-off |
+| hold | not negative at every corner, 8 ps uncertainty | +9.2 ps | +5.2 ps | +6.2 ps | sign-off |
+| shift mode | timed at 10 ns | setup +6,298 ps | met | setup +6,278 ps | sign-off |
+| clk insertion and skew | at most 350 ps and 80 ps | 347.0 ps, 50.6 ps | 346.9 ps, 50.5 ps | 341.4 ps, 60.9 ps | `make check-clock-tree` |
+| s_axil_aclk insertion and skew | at most 350 ps and 80 ps | 317.3 ps, 11.2 ps | 317.3 ps | 328.4 ps, 20.3 ps | `make check-clock-tree` |
+| arrival window | 270 to 350 ps at every sink | 296.4 to 347.0 ps | 296.4 to 346.9 ps | 280.5 to 341.4 ps | `make check-clock-tree` |
+| port hold against the window | neighbours at 270 and 350 ps, FF | +23.0 ps, +27.7 ps | +26.2 ps, +28.2 ps | +29.4 ps, +22.4 ps | `make check-port-hold` |
+| slew, capacitance, port buffers | Liberty and 200 ps, a buffer at every port | met | met | met | sign-off |
+| outline | aspect at most 1.3, 52% at start, die at most 41,741 um2 | 1.25, 51.8%, 41,740 um2 | frozen | 1.25, 41,740 um2 | `make check-cells`, sign-off |
+| SLVT share | at most 35% of cells | 23.9% | 24.0% | 25.1% | `make check-cells` |
+| signal layers, routing, DRC, LVS | M1 to M7, no marker | met | met | met | sign-off |
+| static IR drop | at most 3% per rail | 1.40%, 1.42% | 1.40%, 1.42% | 1.29%, 1.34% | sign-off |
+| power | at most 50.0 mW (release 1.1) | 53.96 mW | 54.04 mW | 46.88 mW | sign-off |
+| equivalence, RTL against netlist | proved, or random cycles | met | met | met | sign-off |
+| gate-level bench | every run on both netlists | 24 of 24 | 24 of 24 | 24 of 24 | sign-off |
+| scan, reset | every chain shifts, no control output unknown | 8 of 8, 12 of 12 | 8 of 8, 12 of 12 | pass, pass | `make scan-shift`, `make four-state` |
+| coverage, mutants | 90%; 85% of 30, 70% of 20 | 99.9%, 99.4%; 29, 20 | | 99.9%, 99.4%; 29, 20 | sign-off |
+| ECO | at most 300 instances, frozen tree, macros and pins | | 261 added | 261 placed on run 018 | sign-off, flow log |
 
 ## Power
 
-Run 017 split release 1.0's 53.96 mW (`make power-breakdown` on the
-sign-off's own report and activity). The SRAM adders of the specification
-are fixed at 21.70 mW; the other 32.26 mW belong to the implementation.
+Run 017 split release 1.0's power and run 018 main's, each with `make
+power-breakdown` on the sign-off's own report and activity. The SRAM adders
+of the specification are fixed at 21.70 mW.
 
-| part | run 017 (mW) |
-|---|---|
-| clock tree buffers, BUFx16f SLVT | 9.50 |
-| split and SRAM clock gates | 1.36 |
-| flip-flops, clock pins | 5.69 |
-| flip-flops, data | 2.25 |
-| logic, buffers, inverters | 6.24 |
-| SRAM macros, Liberty views | 7.22 |
-| SRAM macros, specification adders | 21.70 |
+| part | run 017 (mW) | run 018 (mW) |
+|---|---|---|
+| clock tree buffers | 9.50 | 5.53 |
+| split and SRAM clock gates | 1.36 | 1.77 |
+| flip-flops, clock pins | 5.69 | 3.02 |
+| flip-flops, data | 2.25 | 1.80 |
+| logic, buffers, inverters | 6.24 | 5.85 |
+| SRAM macros, Liberty views | 7.22 | 7.22 |
+| SRAM macros, specification adders | 21.70 | 21.70 |
+| total | 53.96 | 46.88 |
 
-The two quarter-scale units held 2,886 of the 3,807 flip-flops on a free
-clock, and 2,776 of those kept their value in an average cycle. Release
-1.1's levers and their estimates are in `runs/017-power-breakdown.rst`; the
-run that routes them is `runs/018-power-levers.rst`.
+The tree's sizing gave 3.98 mW and the load enables 3.50 mW, less 0.41 mW
+for the 379 more split gates. `runs/017-power-breakdown.rst` gives the
+levers and their estimates before routing, and
+`runs/018-power-levers.rst` the tree trials and the routed result.
 
 ## What is closed and what is open
 
-Closed: release 1.0 on both revisions (`signoff/pending` was empty), and
-its rebuild (run 017). The RTL change of 1.1 passes the testbench, coverage
-and mutants (`doc/rtl_freeze.rst`, section 5), and its review is in
-`doc/design_review.rst` (rows P1 to P3).
+Closed: release 1.0 on both revisions, and its rebuild (run 017). On main,
+the RTL change of 1.1 passes the testbench, coverage and mutants
+(`doc/rtl_freeze.rst`, section 5), its review is in `doc/design_review.rst`
+(rows P1 to P3), and run 018 signed off every check of the base revision
+but the two that describe release 1.0 (`goals` and `record`). The power row
+has left `signoff/pending`, which is empty.
 
 Open:
 
-- The power goal of 50.0 mW on both revisions (`signoff/pending`), until a
-  release 1.1 run signs off.
-- The changed revision's thinnest margin, +4.8 ps of setup from
-  `u_blend/mean_shift[1]` to `u_blend/target[3]` in release 1.0.
+- Release 1.1: `make signoff` on a clean clone, `signoff run --record` for
+  the new figures, and `signoff run --release` on both configurations.
+- The changed revision on the new base: run 018's ECO placed 261
+  instances (32 flip-flops and 229 gates and buffers, none removed,
+  resized or moved) with the script unchanged; its routing, sign-off and
+  own checks are not recorded yet.
+- Run 018's setup margin is +17.6 ps against release 1.0's +30.5 ps, and
+  the changed revision's thinnest path (+4.8 ps in release 1.0, from
+  `u_blend/mean_shift[1]` to `u_blend/target[3]`) is not measured on the
+  new base.
 - A random comparison from random starts showed the mask refiner's `mean`
   outputs differ between two starts of the released RTL after a core reset
   in the middle of a job, with every port equal (`doc/rtl_freeze.rst`,
