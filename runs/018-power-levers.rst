@@ -254,5 +254,25 @@ count as on release 1.0:
 
 The first attempt was ended by the kernel (exit 137) in its detailed route,
 at 27.7 GB, while a second sign-off of the base revision ran beside it. It
-was run again alone.
+was run again alone, and its repair and route ended with no miss, so no
+second round ran:
+
+.. code-block:: text
+
+   eco: edited
+   worst slack max -11.5
+   worst slack min 0.2
+   eco: routed
+   worst slack max 22.6
+   worst slack min 6.0
+   tns max 0.0
+   eco: routed: cells added 261, removed 0, resized 0, moved 0, total 261
+
+These are the flow's figures on the ECO's own extraction. The worst setup
+path of the changed revision is now a path of the register block
+(``u_regs/rd_addr_core[5]`` to ``u_regs/rd_value[5]``), not the threshold
+path from ``u_blend/mean_shift`` that was release 1.0's thinnest (+4.8 ps
+at sign-off): after repair at placement the new threshold logic read
++21.1 ps. The changed revision's sign-off and own checks were not run in
+this run.
 

@@ -62,7 +62,7 @@ own checks are the make targets named.
 | gate-level bench | every run on both netlists | 24 of 24 | 24 of 24 | 24 of 24 | sign-off |
 | scan, reset | every chain shifts, no control output unknown | 8 of 8, 12 of 12 | 8 of 8, 12 of 12 | pass, pass | `make scan-shift`, `make four-state` |
 | coverage, mutants | 90%; 85% of 30, 70% of 20 | 99.9%, 99.4%; 29, 20 | | 99.9%, 99.4%; 29, 20 | sign-off |
-| ECO | at most 300 instances, frozen tree, macros and pins | | 261 added | 261 placed on run 018 | sign-off, flow log |
+| ECO | at most 300 instances, frozen tree, macros and pins | | 261 added | 261 added and routed on run 018 | sign-off, flow log |
 
 ## Power
 
@@ -99,14 +99,12 @@ Open:
 
 - Release 1.1: `make signoff` on a clean clone, `signoff run --record` for
   the new figures, and `signoff run --release` on both configurations.
-- The changed revision on the new base: run 018's ECO placed 261
-  instances (32 flip-flops and 229 gates and buffers, none removed,
-  resized or moved) with the script unchanged; its routing, sign-off and
-  own checks are not recorded yet.
-- Run 018's setup margin is +17.6 ps against release 1.0's +30.5 ps, and
-  the changed revision's thinnest path (+4.8 ps in release 1.0, from
-  `u_blend/mean_shift[1]` to `u_blend/target[3]`) is not measured on the
-  new base.
+- The changed revision on the new base: `make eco` ran the ECO script
+  unchanged on run 018 and routed 261 instances (32 flip-flops, 222
+  gates, 4 buffers and 3 hold buffers, none removed, resized or moved)
+  with no miss; the flow read +22.6 ps of setup and +6.0 ps of hold on its
+  own extraction. Its sign-off and own checks were not run.
+- Run 018's setup margin is +17.6 ps against release 1.0's +30.5 ps.
 - A random comparison from random starts showed the mask refiner's `mean`
   outputs differ between two starts of the released RTL after a core reset
   in the middle of a job, with every port equal (`doc/rtl_freeze.rst`,
