@@ -276,3 +276,28 @@ at sign-off): after repair at placement the new threshold logic read
 +21.1 ps. The changed revision's sign-off and own checks were not run in
 this run.
 
+
+Record runs
+===========
+
+After the ECO's GDS was written (``do-finish`` and ``do-gds`` of the
+changed revision, which had been stopped with the session),
+``signoff run --record`` ran on both of run 018's databases, the base
+revision's alone and the changed revision's after it. Both passed every
+check, and their figures replaced release 1.0's in ``runs/signoff.csv``
+(commit dd93b4e):
+
+.. code-block:: text
+
+   figures: synth_cells=91065 cell_area_um2=12651 wire_length_um=5.8383e+05 power_mw=46.884
+            setup_slack_ns=0.017627 hold_slack_ns=0.006235 timed_endpoints=63257
+   SIGNOFF PASS prs_top-base: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+   figures: synth_cells=91067 cell_area_um2=12684 wire_length_um=5.88e+05 power_mw=46.956
+            setup_slack_ns=0.022612 hold_slack_ns=0.005981 timed_endpoints=63417 eco_disturbance=261
+   SIGNOFF PASS prs_top-eco: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+
+The changed revision's worst setup path at SS is ``u_regs/rd_addr_core[5]``
+to ``u_regs/rd_value[5]`` (+22.6 ps), a path of the base logic, and its
+worst hold at FF ``u_quarter_rows/ev_luma[44]`` to
+``u_base_filter/window[244]`` (+6.0 ps). The own checks were not run on
+these databases.
