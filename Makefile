@@ -240,6 +240,30 @@ four-state-test:
 	grep -q '^s_axil_bvalid .*FAIL$$' build/four_state/no_reset.log
 
 # ----------------------------------------------------------------------------
+# Core reset probe
+# ----------------------------------------------------------------------------
+
+PROBE_OUT   = build/reset_probe
+PROBE_FAULT = tests/reset_probe/job2_row_rule.patch
+
+.PHONY: reset-probe reset-probe-test
+
+reset-probe:
+	tests/reset_probe/run.sh rtl $(PROBE_OUT)/head
+
+# Job 2 loses its rule for row -1 and reads the word of the last stripe or
+# of power-up. The probe must find stored means that differ (status 1), not
+# merely fail to run (status 2).
+reset-probe-test:
+	rm -rf $(PROBE_OUT)/fault_rtl
+	mkdir -p $(PROBE_OUT)
+	cp -rp rtl $(PROBE_OUT)/fault_rtl
+	patch -d $(PROBE_OUT)/fault_rtl -p2 -s --fuzz=0 --no-backup-if-mismatch < $(PROBE_FAULT)
+	tests/reset_probe/run.sh $(PROBE_OUT)/fault_rtl $(PROBE_OUT)/fault > $(PROBE_OUT)/fault.log 2>&1; \
+	status=$$?; cat $(PROBE_OUT)/fault.log; test $$status -eq 1
+	grep -q '^  FAIL stored means differ$$' $(PROBE_OUT)/fault.log
+
+# ----------------------------------------------------------------------------
 # Clock tree and cells
 # ----------------------------------------------------------------------------
 

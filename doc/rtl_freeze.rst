@@ -132,6 +132,8 @@ Three deliberate faults in the new enables were each caught. A ninth seed
 from a random start showed nine differences in the mask refiner's ``mean``
 outputs after a core reset in the middle of a job, with every port equal.
 The released RTL compared with itself from two random starts shows the same
-nine, so a register without a reset feeds a job that starts after such a
-reset. It is listed as open in the README.
+nine. They come from coefficient SRAM words that still hold their power-up
+contents, which the first job of the next stripe reads and never stores
+(section 9 of Duisburg-PRS Verification). It is listed as open in the
+README.
 

@@ -535,3 +535,145 @@ loads its own copy in the first output slot of a stripe, when the active
 and output-context copies are equal, so a design that reads the active copy
 there passes every run. The same holds for the other blend fields.
 
+9. Core reset probe
+===================
+
+A reset does not clear the SRAM macros, which hold arbitrary contents
+after power-up. The core reset probe shows that after a core reset in the
+middle of a stripe none of those contents reach a port or a stored result.
+``tests/reset_probe/reset_probe_tb.cpp`` runs two Verilator models of
+``prs_top`` side by side with the same inputs. Each model starts
+from its own random flip-flop and SRAM contents (Verilator random reset,
+seeds 7s + 1 and 13s + 5 for case seed s), because the SRAM models of
+``probe_cells.sv`` have no initial contents. ``probe_top.sv`` brings out the
+mask refiner's means, the job row and result flag of ``u_quarter_rows`` and
+the coefficients that ``u_blend`` interpolates.
+
+9.1 Cases
+---------
+
+Both resets are held for 8 cycles and the models are compared from the
+first cycle after. A first stripe of 64 rows is sent up to half of input
+row C, ``rst_n`` is held low for its minimum of two cycles, and a second
+stripe of 32 rows is programmed again (the reset restores 1,536 x 1,080),
+sent whole and followed by 14 W + 4,000 idle cycles. Row 7 comes before
+the first own-timer job, row 9 cuts job 1, and row 19 cuts the arrival of
+job 4. Here job n is the quarter job with ``ctx_row`` n, so job 1 computes
+a and b of quarter row 0 and job 2 stores the first results. The following
+table gives the cases, each run with seeds 1 and 2.
+
+.. list-table:: Cases of the reset probe.
+   :header-rows: 1
+   :widths: 20 40 40
+
+   * - case
+     - first and second stripe width
+     - cut row C
+   * - narrower
+     - 1,536 then 256
+     - 7, 9, 19
+   * - same
+     - 1,536 then 1,536
+     - 7, 9, 19
+   * - wider
+     - 512 then 1,536
+     - 7, 9, 19
+
+9.2 Verdict
+-----------
+
+``tests/reset_probe/run.sh`` builds the models and runs the 18 cases. It
+ends with status 0 only when every case passes. The following table gives
+what ends a case with a failure and the status that the script returns.
+
+.. list-table:: Verdict of the reset probe.
+   :header-rows: 1
+   :widths: 70 30
+
+   * - condition
+     - status
+   * - any output port differs at either ``clk`` edge
+     - 1
+   * - a mean of a job that stores its results (``ctx_do_result`` high)
+       differs, or ``mean_valid`` differs
+     - 1
+   * - an RTL assertion fires after the power-up reset
+     - 1
+   * - a tool is missing, the build fails, a register write is refused,
+       the second stripe gives fewer than W x 32 pixels, no mean is seen
+       or a case runs past 300 s
+     - 2
+
+Means of job 1 that differ are counted and printed, but they do not fail
+the probe. ``make reset-probe`` runs the probe on ``rtl/`` into
+``build/reset_probe/head``. It is not part of CI, and neither is the fault
+test of section 9.4.
+
+9.3 Results
+-----------
+
+All 18 cases pass on the RTL of this revision. No port differs in any
+cycle, no stored mean differs, and the interpolated coefficients are equal
+in every case. Of 52,006 means compared, 6,488 differ, all of them in job 1.
+The following table gives the means of job 1 that differ, before and after
+the core reset. Seeds 1 and 2 give the same counts.
+
+.. list-table:: Job 1 means that differ between two random starts.
+   :header-rows: 1
+   :widths: 20 20 30 30
+
+   * - case
+     - cut row C
+     - means compared
+     - job 1 means differing
+   * - narrower
+     - 7, 9, 19
+     - 576, 761, 1,912
+     - 64, 249, 384
+   * - same
+     - 7, 9, 19
+     - 3,456, 3,641, 4,792
+     - 384, 569, 384
+   * - wider
+     - 7, 9, 19
+     - 3,456, 3,513, 3,896
+     - 384, 441, 385
+
+With Verilator 5.046 and the model compiled at -O2 with two jobs, the
+build takes 21 s and each case about one second. ``make reset-probe``
+takes 27 s and peaks at 0.38 GB.
+
+9.4 Fault test
+--------------
+
+``make reset-probe-test`` copies ``rtl/`` to
+``build/reset_probe/fault_rtl``, applies
+``tests/reset_probe/job2_row_rule.patch`` with no fuzz and runs the probe
+on the copy. The patch removes the ``ctx_row == 2`` rule of
+``prs_mask_refiner``, so job 2 takes the word read for row -1 instead of
+row 0. The target passes only when the probe ends with status 1 and
+reports stored means that differ. On the faulted copy all 18 cases fail,
+with 5,634 stored means and 3,954 cycles with a port differing in total.
+The first port difference of case same, row 9, seed 1 is at cycle 36,229,
+with ``m_axis_tdata`` 0x14 against 0x0.
+
+9.5 Cause
+---------
+
+Job 1 reads the coefficient SRAM words of quarter rows -2 and -1 to form
+its box means. Words that no stripe has written since power-up hold
+different contents in the two models, so these means differ. Words written
+by the first stripe are equal in both models, which is why the wider case
+cut at row 19 differs after the reset only from quarter column 127 on.
+Job 1 never stores its means (``ctx_do_result`` is low), and job 2 takes
+row 0 for row -1, so the power-up contents reach no stored result and no
+port. In a copy of the probe whose SRAM models start with equal contents
+and ignore writes in the first four cycles, while the random state is
+flushed, all 18 cases pass with no mean differing, so no flip-flop without
+a reset is involved. That copy is not kept.
+
+A change of ``prs_mask_refiner`` that gives job 1 row 0 for rows -2 and
+-1 (``ctx_row == 1``) would remove these differences. It is not applied to
+``rtl/``. On a copy with the change, the testbench passes all twelve runs
+and the probe passes all 18 cases with no mean of job 1 differing.
+Synthesis, equivalence, the flow and sign-off were not run with it.

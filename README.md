@@ -108,7 +108,10 @@ Open:
 - A random comparison from random starts showed the mask refiner's `mean`
   outputs differ between two starts of the released RTL after a core reset
   in the middle of a job, with every port equal (`doc/rtl_freeze.rst`,
-  section 5). Its cause is not found.
+  section 5). They come from power-up SRAM contents that job 1 reads and
+  never stores, and `make reset-probe` fails if any of them reaches a port
+  or a stored mean (`doc/verification.rst`, section 9). The change that
+  would remove them is not applied.
 - The mutation check's one survivor, now bit 1 of `mean_p_lower_4` in the
   mask refiner's division by 9, stuck at 1.
 - What the checks leave out, listed in section 10 of `doc/integration.rst`:
