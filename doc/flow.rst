@@ -36,7 +36,7 @@ signoff/prs_top.toml`` and then the own checks (``scan-shift``,
 each of which must pass or stand in ``signoff/pending``. It then makes
 ``signoff-eco`` (the changed revision) and ``handoff`` (the views of both
 revisions, each checked against the pin order). It took 3 h 51 min at 8
-threads in run 016 and runs outside CI. Each own check has a ``-test``
+threads in run 016 and 4 h 21 min in run 019, and runs outside CI. Each own check has a ``-test``
 target that must see it fail on a broken input.
 
 ``make clock-power`` estimates the clock network's power by tree level on a
@@ -76,19 +76,45 @@ goes to GDS in ``build/flow/eco``. ``make signoff-eco`` then runs
 ``signoff run signoff/prs_top_eco.toml`` and the own checks on the changed
 database.
 
-5. Release 1.0
-==============
+5. Releases
+===========
 
-Release 1.0 is commit 4f17c2d, tagged ``release-1.0``. It is rebuilt from
-a clean clone of that tag with an empty build folder:
+Each release is a commit with a tag, and is rebuilt from a clean clone of
+that tag with an empty build folder. The build folder must be empty because
+the stages are redone by the content of their inputs, and a build left from
+another commit can be taken for current. The releases are given in the
+following table.
+
+=======  =======  ===============  =====================  ================
+Release  Commit   Tag              Built by               Power goal
+=======  =======  ===============  =====================  ================
+1.0      4f17c2d  ``release-1.0``  run 016, 3 h 51 min    none
+1.1      dd93b4e  ``release-1.1``  run 019, 4 h 21 min    at most 50.0 mW
+=======  =======  ===============  =====================  ================
+
+A release is built and judged with these commands:
 
 .. code-block:: text
 
-   git clone --branch release-1.0 REPOSITORY prs-1.0
-   cd prs-1.0
+   git clone --branch release-1.1 REPOSITORY prs-1.1
+   cd prs-1.1
    make signoff NUM_CORES=8
+   signoff run signoff/prs_top.toml --release --out build/signoff_release/base
+   signoff run signoff/prs_top_eco.toml --release --out build/signoff_release/eco
 
-Its limits are those of its own ``signoff/prs_top.limits.toml``, which has
-no power goal. Against the limits of release 1.1 its sign-off fails the
-power goal (53.957 and 54.037 mW) and the lock check, and every other
-check stands as in run 016.
+``make signoff`` must end with status 0, and each release run with SIGNOFF
+PASS. Release 1.0 keeps the limits of its own
+``signoff/prs_top.limits.toml``, which has no power goal. Against the
+limits of release 1.1 its sign-off fails the power goal (53.957 and 54.037
+mW) and the lock check, and every other check stands as in run 016.
+
+6. Probes and reports
+=====================
+
+``make reset-probe`` runs two Verilator models of the RTL from different
+random starts through a core reset in the middle of a stripe and fails if
+a port or a stored mean differs (Duisburg-PRS Verification, section 9).
+``make reset-probe-test`` is its failing case. ``python3
+scripts/port_slack.py build/signoff/prs_top-base`` prints the worst port
+slack of each interface from a sign-off run's timing facts (Duisburg-PRS
+Integration Notes, section 5.2). Neither is part of CI.

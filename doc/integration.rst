@@ -18,13 +18,13 @@ an OpenROAD session of its own, one after another, and make redoes a view
 when its database, its constraints or its script change. The set of run 013
 took 5 min 20 s, from the copy of the GDS to the last log.
 
-Release 1.0 is commit 4f17c2d, built by run 016 (the run record 016
-Release 1.0): ``make signoff`` on a clean checkout, which wrote both sets
-of views with ``make handoff`` in 8 minutes. Its final netlists and DEFs
-are equal to those of run 013 (base) and run 015 (changed), and its LEF
-abstracts, netlists, mode SDCs and Liberty models are equal, byte for
-byte, to the views built from those runs. The figures that this document
-gives for runs 013 and 015 are therefore also those of the release.
+Release 1.1 is commit dd93b4e, built by run 019 (the run record 019
+Release 1.1): ``make signoff`` on a clean checkout, which wrote both sets
+of views with ``make handoff``. Its base revision's final netlist and DEF
+are equal to those of run 018. The figures of this document are run 019's
+unless a section names another run. Release 1.0 (commit 4f17c2d, run 016)
+had the same ports, pins, outline and register map, and a clock tree of
+BUFx16f leaves that drew 53.96 mW.
 
 The views are listed in the following table.
 
@@ -67,20 +67,21 @@ The views are listed in the following table.
 1.1 Abstract and netlist
 ------------------------
 
-The abstract of run 013 has an outline of 182.952 x 228.150 um. It blocks
-every layer that holds a shape, M1 to M9 and the threshold layers, from
+The abstract of run 019 has an outline of 182.952 x 228.150 um, as in
+runs 009 and 013. It blocks every layer that holds a shape, M1 to M9 and the threshold layers, from
 the south edge to 0.096 um above the north edge, because the pins of
 ``clk`` and ``s_axil_aclk`` stand out that far. A parent connects only at
-the signal pins of section 2 and at the M9 supply straps. The abstract is
-identical to that of run 009, and the netlist is identical to the flow's
-``6_final.v`` of run 013.
+the signal pins of section 2 and at the M9 supply straps. In run 013 the
+abstract was identical to that of run 009, and in runs 013 and 019 the
+netlist is identical to the flow's ``6_final.v`` of the same run.
 
 1.2 Parasitics
 --------------
 
 ASAP7 ships one set of extraction rules, so one extraction gives the
 parasitics of every corner and the three SPEF files have the same content.
-For run 013 they match the flow's ``6_final.spef`` apart from the date line.
+For runs 013 and 019 they match the flow's ``6_final.spef`` apart from
+the date line.
 
 1.3 Constraints
 ---------------
@@ -115,7 +116,7 @@ Every input has a setup and a hold arc and every output a clock-to-output
 arc, except the pins that are unused or tied off in the base revision
 (``s_axil_wdata[31:28]``, ``s_axil_rdata[31]``, ``s_axil_rdata[29]``,
 ``s_axil_bresp[0]``, ``s_axil_rresp[0]``) and ``scan_en``. This holds for
-both models of both revisions in run 016.
+both models of both revisions in run 019.
 
 The values below are read at 1.44 fF, the first index of the output
 tables, so nothing is interpolated. Insertion is that of the rising clock
@@ -123,73 +124,74 @@ edge. Setup and hold are the larger of the rise and fall constraints, and
 clock-to-output is the smaller of the rise and fall delays. The insertion
 figures carry the derates, so they are not the arrivals that section 3.1
 judges against the window. The following tables give a few values of
-each revision's models in run 016, for a first comparison at the parent.
+each revision's models in run 019, for a first comparison at the parent.
 ``make model-values`` (``scripts/model_values.py``) writes them from the
 models of ``RUN``, and ``make model-values-test`` shows it failing on a
 cut-off model and on one without its clock tree arcs.
 
-.. list-table:: Model values of the base revision, run 016.
+.. list-table:: Model values of the base revision, run 019.
    :header-rows: 1
 
    * - arc
      - SS (ps)
      - FF (ps)
    * - ``clk`` insertion, least to most
-     - 283.4 to 351.5
-     - 192.2 to 242.0
+     - 269.0 to 345.3
+     - 177.4 to 229.3
    * - ``s_axil_aclk`` insertion, least to most
-     - 294.1 to 318.9
-     - 172.4 to 185.9
+     - 295.1 to 329.3
+     - 171.2 to 193.8
    * - ``s_axis_tvalid`` setup to ``clk``
-     - -2.4
-     - -68.0
+     - 10.0
+     - -56.6
    * - ``s_axis_tvalid`` hold to ``clk``
-     - 79.6
-     - 101.3
+     - 63.2
+     - 88.0
    * - ``clk`` to ``m_axis_tvalid``
+     - 514.0
+     - 306.0
+   * - ``s_axil_aclk`` to ``s_axil_rvalid``
      - 448.4
-     - 288.1
-   * - ``s_axil_aclk`` to ``s_axil_rvalid``
-     - 430.5
-     - 246.8
+     - 255.3
 
-.. list-table:: Model values of the changed revision, run 016.
+.. list-table:: Model values of the changed revision, run 019.
    :header-rows: 1
 
    * - arc
      - SS (ps)
      - FF (ps)
    * - ``clk`` insertion, least to most
-     - 283.4 to 351.5
-     - 192.2 to 243.3
+     - 269.0 to 343.6
+     - 177.4 to 229.3
    * - ``s_axil_aclk`` insertion, least to most
-     - 294.2 to 318.8
-     - 172.5 to 185.8
+     - 295.2 to 329.5
+     - 171.4 to 194.1
    * - ``s_axis_tvalid`` setup to ``clk``
-     - -5.3
-     - -70.1
+     - 8.2
+     - -57.3
    * - ``s_axis_tvalid`` hold to ``clk``
-     - 82.9
-     - 103.5
+     - 65.4
+     - 88.7
    * - ``clk`` to ``m_axis_tvalid``
-     - 450.8
-     - 289.9
+     - 515.8
+     - 307.2
    * - ``s_axil_aclk`` to ``s_axil_rvalid``
-     - 430.7
-     - 246.7
+     - 450.8
+     - 256.8
 
-The two revisions' values differ by at most 3.3 ps (the hold of
-``s_axis_tvalid`` at SS). The 32 new flip-flops load existing clock
-leaves, and the latest ``clk`` insertion of the FF model is 1.3 ps
-later; which arrival
-moved each constraint was not traced.
+The two revisions' values differ by at most 2.4 ps (the ``s_axil_aclk``
+to ``s_axil_rvalid`` delay at SS). Against release 1.0 (run 016) the
+``clk`` insertion of the models spans 269.0 to 345.3 ps at SS, against
+283.4 to 351.5 ps, with the wider spread of section 3.1, and ``clk`` to
+``m_axis_tvalid`` is 65.6 ps longer at SS (514.0 against 448.4 ps).
+Which arrival or cell moved each value was not traced.
 
 1.5 Not checked
 ---------------
 
-The views inherit the open items of their run. Runs 013, 015 and both
-revisions of run 016 passed sign-off (SIGNOFF PASS) and the project's own
-checks, and what their checks left out is given in section 10. The abstract has not been read by a router at a
+The views inherit the open items of their run. Both revisions of run 019
+passed sign-off (SIGNOFF PASS) and the project's own checks, and what
+their checks left out is given in section 10. The abstract has not been read by a router at a
 parent, and the timing models have not been compared with a flat timing
 run of the block at a parent. The SPEF files were compared only with the
 flow's own extraction. No view was made for the typical corner apart from
@@ -392,33 +394,35 @@ therefore arrive inside the window of 270 to 350 ps at the slow corner, and
 the skew must stay within 80 ps inside each clock and across the two
 (Duisburg-PRS Portrait Retouch Smoother specification, section 9).
 
-The measured figures of sections 3 to 9 come from run 013, which is
-``make signoff`` on a clean checkout of commit 62d9372 and is described in
-the run record 013 Clean rebuild of the base revision. The arrivals of run
-013 are given in the following table, as measured by
-``make check-clock-tree`` on its final database with extracted parasitics.
-Each arrival is taken midway between the early and the late derate, as the
-port budgets take the mean.
+The measured figures of sections 3 to 9 come from run 019, which is
+``make signoff`` on a clean checkout of commit dd93b4e and is described in
+the run record 019 Release 1.1. The arrivals of the base revision are
+given in the following table, as measured by ``make check-clock-tree`` on
+its final database with extracted parasitics. Each arrival is taken midway
+between the early and the late derate, as the port budgets take the mean.
 
 ======  ===============  ======  ========  =======  ========  =======  ===========
 Corner  Clock            Sinks   Earliest  Mean     Latest    Skew     Latest,
                                  (ps)      (ps)     (ps)      (ps)     late (ps)
 ======  ===============  ======  ========  =======  ========  =======  ===========
-SS      ``clk``          11,080  296.4     319.6    347.0     50.6     374.6
-SS      ``s_axil_aclk``  162     306.1     310.3    317.3     11.2     340.7
-SS      both             11,242  296.4              347.0     50.6
-FF      ``clk``          11,080  198.3     217.0    238.6     40.3     256.4
-FF      ``s_axil_aclk``  162     177.8     182.0    185.0     7.3      197.7
-FF      both             11,242  177.8              238.6     60.9
+SS      ``clk``          11,080  280.5     312.8    341.4     60.9     368.4
+SS      ``s_axil_aclk``  162     308.1     321.0    328.4     20.3     352.0
+SS      both             11,242  280.5              341.4     60.9
+FF      ``clk``          11,080  183.4     207.0    225.5     42.0     243.2
+FF      ``s_axil_aclk``  162     176.9     186.9    193.3     16.4     206.1
+FF      both             11,242  176.9              225.5     48.6
 ======  ===============  ======  ========  =======  ========  =======  ===========
 
 At the slow corner every sink lies inside the window, and insertion and
 skew pass on both clocks. The limits are judged at the slow corner only,
-so the fast-corner rows are a report. The earliest ``clk`` sink is
-``u_seq/in_col[9]`` and the latest ``u_regs/bank1[32][7]``. The
-``clk`` sinks include the clock pins of the 21 SRAM macros behind their
-wrapper gates. With the late derate alone, the latest ``clk`` sink arrives
-at 374.6 ps. The window is judged on the mean of the two derates.
+so the fast-corner rows are a report. The earliest ``clk`` sinks are the
+SRAM clock pins behind their wrapper gates (``u_decimator/u_psum_sram``
+at 280.5 ps), and the latest are flip-flops of ``u_line_store`` at
+341.4 ps. With the late derate alone, the latest ``clk`` sink arrives at
+368.4 ps. The window is judged on the mean of the two derates. In release
+1.0 (run 013) ``clk`` spanned 296.4 to 347.0 ps with 50.6 ps of skew and
+``s_axil_aclk`` 306.1 to 317.3 ps. The sized leaves and split gates of
+release 1.1 spread the arrivals further, within the same limits.
 
 3.2 What the parent provides
 ----------------------------
@@ -479,7 +483,7 @@ that meets a reset, are given in the Duisburg-PRS Interface, section 5.
        first sampled high.
 
 Both resets together give the power-up state, and they can end in either
-order. The four-state check of run 013 (``make four-state`` on its final
+order. The four-state check of run 019 (``make four-state`` on its final
 netlist) started every flip-flop unknown and applied both resets at their
 minimum lengths. None of the 12 control and data outputs was unknown in the
 400 ``clk`` cycles that followed. ``scan_out`` is not defined in the
@@ -522,25 +526,29 @@ transition limit is 200 ps on every pin.
 5.2 Slack at the ports
 ----------------------
 
-The worst port slacks of run 013 in its sign-off timing of the functional
-mode are given in the following table, setup at the slow corner and hold at
-the fast corner, both against the budgets of section 5.1.
+The worst port slacks of run 019's base revision in its sign-off timing
+of the functional mode are given in the following table, setup at the slow
+corner and hold at the fast corner, both against the budgets of section
+5.1. ``scripts/port_slack.py`` reads them from the sign-off's timing facts
+(``python3 scripts/port_slack.py build/signoff/prs_top-base``).
 
 ================  =========  =====================  =========  =====================
 Interface         Setup SS   Port                   Hold FF    Port
                   (ps)                              (ps)
 ================  =========  =====================  =========  =====================
-Pixel input       32.9       ``s_axis_tdata[6]``    56.2       ``s_axis_tdata[7]``
-Pixel output      359.5      ``m_axis_tdata[3]``    57.1       ``m_axis_tdata[6]``
-Register input    430.9      ``s_axil_bready``      68.7       ``s_axil_araddr[3]``
-Register output   607.3      ``s_axil_rdata[21]``   51.2       ``s_axil_rdata[20]``
-Scan input        51.9       ``scan_in[2]``         51.0       ``scan_in[3]``
-Scan output       308.5      ``scan_out[4]``        68.2       ``scan_out[0]``
+Pixel input       37.2       ``s_axis_tdata[4]``    56.1       ``s_axis_tdata[1]``
+Pixel output      265.8      ``m_axis_tlast``       49.1       ``m_axis_tdata[5]``
+Register input    432.5      ``s_axil_bready``      59.9       ``s_axil_wstrb[1]``
+Register output   694.0      ``s_axil_rdata[9]``    50.4       ``s_axil_rdata[6]``
+Scan input        40.5       ``scan_in[2]``         57.3       ``scan_in[5]``
+Scan output       210.6      ``scan_out[4]``        50.6       ``scan_out[3]``
 ================  =========  =====================  =========  =====================
 
-The clock arrivals at the port registers lie within 15.6 ps of their mean
-on ``clk`` (49 registers) and within 3.8 ps on ``s_axil_aclk`` (98
-registers) at the slow corner of the same sign-off.
+The ``clk`` outputs have about 95 ps less setup slack than in release 1.0
+(run 013: 359.5 ps at ``m_axis_tdata[3]`` and 308.5 ps at
+``scan_out[4]``). Repair added hold buffers on some of these output paths
+for the port hold of section 5.3 (an ``HB4xp67`` of 113.5 ps at SS on
+``m_axis_tlast``), and the remaining setup slack is still well above zero.
 
 5.3 Port hold against the window
 --------------------------------
@@ -550,19 +558,19 @@ the window centre, and one at the late end captures 40 ps after it.
 ``make check-port-hold`` moves every minimum input and output delay by that
 offset, scaled at each corner by the ratio of this block's mean arrival to
 the window centre of 310 ps, and times hold on every port path. The results
-of run 013 are given in the following table.
+of run 019's base revision are given in the following table.
 
 ======  ===========  ===============  ============  ====================  ============  =======================
 Corner  ``clk``      ``s_axil_aclk``  Inputs        Worst input           Outputs       Worst output
         offset (ps)  offset (ps)      worst (ps)                          worst (ps)
 ======  ===========  ===============  ============  ====================  ============  =======================
-SS      41.2         40.0             90.9          ``scan_in[3]``        65.2          ``s_axil_rdata[20]``
-FF      28.0         23.5             23.0          ``scan_in[3]``        27.7          ``s_axil_rdata[20]``
+SS      40.4         41.4             74.8          ``scan_in[7]``        61.3          ``s_axil_rdata[6]``
+FF      26.7         24.1             29.4          ``s_axis_tdata[1]``   22.4          ``m_axis_tdata[5]``
 ======  ===========  ===============  ============  ====================  ============  =======================
 
 None of the 92 input and 59 output paths misses at either corner. At the
 fast corner the window is taken to shrink with this block's own tree, to
-189.0 to 245.0 ps for ``clk``. A neighbour whose fast-corner arrivals fall
+180.3 to 233.7 ps for ``clk``. A neighbour whose fast-corner arrivals fall
 outside that range is not covered by this check.
 
 6. Registers
@@ -609,39 +617,45 @@ removed, resized or moved instances. The new flip-flops join existing clock
 leaves and scan chains, so the pins of section 2 are kept in both
 revisions, and three chains of section 8 grow.
 
-The changed revision of run 015 adds 261 instances to run 013 (32
-flip-flops, 225 gates and 4 buffers) and passed its own sign-off and the
-project's own checks. Its figures that differ from the base revision's
-are given in the following table. Every other figure of this document
-holds for both revisions.
+The changed revision of run 019 adds 261 instances to the base revision
+of the same run (32 flip-flops, 222 gates, 4 buffers and 3 hold buffers)
+and passed its own sign-off and the project's own checks. Its figures that
+differ from the base revision's are given in the following table. Every
+other figure of this document holds for both revisions.
 
-.. list-table:: Figures of the changed revision, run 015.
+.. list-table:: Figures of the changed revision, run 019.
    :header-rows: 1
 
    * - figure
-     - base, run 013
-     - changed, run 015
+     - base
+     - changed
    * - setup slack, func SS
-     - +30.5 ps
-     - +4.8 ps
+     - +17.6 ps
+     - +22.6 ps
    * - hold slack, FF
-     - +9.2 ps
-     - +5.2 ps
+     - +6.2 ps
+     - +6.0 ps
    * - ``clk`` sinks at SS
-     - 296.4 to 347.0 ps, mean 319.6 ps
-     - 296.4 to 346.9 ps, mean 320.2 ps
+     - 280.5 to 341.4 ps, mean 312.8 ps
+     - 280.5 to 339.8 ps, mean 312.5 ps
    * - ``s_axil_aclk`` sinks at SS
-     - 306.1 to 317.3 ps
-     - 306.3 to 317.3 ps
+     - 308.1 to 328.4 ps
+     - 308.3 to 328.7 ps
    * - port hold against the window, FF
-     - inputs +23.0 ps, outputs +27.7 ps
-     - inputs +26.2 ps, outputs +28.2 ps
+     - inputs +29.4 ps, outputs +22.4 ps
+     - inputs +29.2 ps, outputs +24.2 ps
    * - power, typical corner
-     - 53.96 mW
-     - 54.04 mW
+     - 46.88 mW
+     - 46.96 mW
    * - static IR drop, VDD and VSS
-     - 1.40% and 1.42%
-     - 1.40% and 1.42%
+     - 1.29% and 1.34%
+     - 1.29% and 1.33%
+
+The changed revision's worst setup path is a path of the base logic
+(``u_regs/rd_addr_core[5]`` to ``u_regs/rd_value[5]``). The base
+revision's worst path (``u_blend/slot_first_col[4]`` to
+``u_blend/left_b[14]``, +17.6 ps) reads more than +22.6 ps in the changed
+database, and the cause of that difference was not traced.
 
 7. Power
 ========
@@ -674,23 +688,33 @@ analysis.
 7.2 Power
 ---------
 
-The sign-off of run 013 measured 53.96 mW at the typical corner, with the
-activity of the workload run of the testbench in the functional mode. The
-parts are given in the following table.
+The sign-off of run 019 measured 46.88 mW for the base revision and
+46.96 mW for the changed revision at the typical corner, with the activity
+of the workload run of the testbench in the functional mode. ``make
+power-breakdown`` splits the base revision's figure by part from the
+sign-off's own per-instance report, as given in the following table.
 
-=====================================  ==========
-Part                                   Power (mW)
-=====================================  ==========
-Clock network                          11.20
-Sequential cells                       7.93
-Combinational cells                    5.90
-SRAM macros, from their Liberty views  7.22
-SRAM macros, added per macro           21.70
-Total                                  53.96
-=====================================  ==========
+=========================================  ==========  ==========
+Part                                       Release     Release
+                                           1.1 (mW)    1.0 (mW)
+=========================================  ==========  ==========
+Clock port buffers and root delay chains   0.04        0.04
+Clock H-tree buffers                       0.77        1.43
+Clock branch buffers                       0.39        0.93
+Clock leaf buffers and leaf nets           4.32        7.11
+Split and SRAM clock gates                 1.77        1.36
+Flip-flops, clock pins                     3.02        5.69
+Flip-flops, data                           1.80        2.25
+Logic, data buffers, inverters             5.85        6.24
+SRAM macros, from their Liberty views      7.22        7.22
+SRAM macros, added per macro               21.70       21.70
+Total                                      46.88       53.96
+=========================================  ==========  ==========
 
-The added macro power is the specification's 0.9 mW for each of the 17
-256x64 macros and 1.6 mW for each of the four 256x128 macros.
+The release 1.0 column is run 017, a rebuild of release 1.0 that gave the
+53.957 mW of run 016. The added macro power is the specification's 0.9 mW
+for each of the 17 256x64 macros and 1.6 mW for each of the four 256x128
+macros. Standard-cell leakage is 0.31 mW of the total.
 
 7.3 Static drop
 ---------------
@@ -699,17 +723,18 @@ The specification limits the static drop to 3% of 0.7 V (21 mV) per rail.
 The drop counts from the bump feed points, so whatever the package and the
 chip's own supply network lose above them adds to it. Because the drops of
 the levels add, the limit is the budget of the whole supply path. The drop
-of run 013 at its measured power, and the share of that budget that it
-takes, are given in the following table.
+of run 019's base revision at its measured power, and the share of that
+budget that it takes, are given in the following table.
 
 =====  =========  ===========  ============  ===================  ==================================================
 Rail   Drop (mV)  Share of     Share of the  Left above the       Worst load, at x, y (um)
                   0.7 V        budget        bumps (mV)
 =====  =========  ===========  ============  ===================  ==================================================
-VDD    9.78       1.40%        47%           11.2                 ``clknet_3_2_0_clk_branch116630`` (113.724, 66.15)
-VSS    9.92       1.42%        47%           11.1                 ``clknet_3_2_0_clk_branch116630`` (113.724, 65.88)
+VDD    9.03       1.29%        43%           12.0                 ``clkbuf_4_5__f_clk`` (113.724, 24.57)
+VSS    9.34       1.34%        44%           11.7                 ``clkbuf_4_5__f_clk`` (113.724, 24.84)
 =====  =========  ===========  ============  ===================  ==================================================
 
+Release 1.0 (run 013) dropped 9.78 and 9.92 mV at 53.96 mW.
 The split of the drop by layer is given in the Duisburg-PRS Floorplan
 Notes, section 2.3.
 
@@ -717,30 +742,30 @@ Notes, section 2.3.
 =======
 
 The block has eight scan chains and one scan enable, with every scan port
-on the south edge (section 2). The chains of run 013, traced on its final
-netlist and shifted by ``make scan-shift``, are given in the following
-table.
+on the south edge (section 2). The chains of run 019's base revision,
+traced on its final netlist and shifted by ``make scan-shift``, are given
+in the following table.
 
 =====  ===============  ================  ===============  ===========  ========
 Chain  Input            Output            Clock            Flip-flops   Inverts
 =====  ===============  ================  ===============  ===========  ========
-0      ``scan_in[0]``   ``scan_out[0]``   ``clk``          1,584        no
-1      ``scan_in[1]``   ``scan_out[1]``   ``clk``          1,576        no
-2      ``scan_in[2]``   ``scan_out[2]``   ``clk``          1,580        no
-3      ``scan_in[3]``   ``scan_out[3]``   ``clk``          1,580        no
-4      ``scan_in[4]``   ``scan_out[4]``   ``clk``          1,580        no
-5      ``scan_in[5]``   ``scan_out[5]``   ``clk``          1,586        no
-6      ``scan_in[6]``   ``scan_out[6]``   ``clk``          1,573        yes
+0      ``scan_in[0]``   ``scan_out[0]``   ``clk``          1,581        yes
+1      ``scan_in[1]``   ``scan_out[1]``   ``clk``          1,579        yes
+2      ``scan_in[2]``   ``scan_out[2]``   ``clk``          1,581        yes
+3      ``scan_in[3]``   ``scan_out[3]``   ``clk``          1,582        no
+4      ``scan_in[4]``   ``scan_out[4]``   ``clk``          1,583        yes
+5      ``scan_in[5]``   ``scan_out[5]``   ``clk``          1,585        yes
+6      ``scan_in[6]``   ``scan_out[6]``   ``clk``          1,568        no
 7      ``scan_in[7]``   ``scan_out[7]``   ``s_axil_aclk``  162          no
 =====  ===============  ================  ===============  ===========  ========
 
-In the changed revision of run 015 the 32 new flip-flops join chains 3, 4
-and 6, which then hold 1,592, 1,590 and 1,583 flip-flops with the same
-polarity as before. Its other chains are those of run 013.
+In the changed revision of run 019 the 32 new flip-flops join chains 3, 4
+and 6, which then hold 1,594, 1,593 and 1,578 flip-flops with the same
+polarity as before. Its other chains are those of the base revision.
 
 ASAP7 scan flip-flops have only an inverting output, so a chain with an odd
-number of flip-flops inverts its data. The check shifted a pseudo-random
-sequence through all eight chains for 3,236 cycles at 10 ns on both clocks,
+number of flip-flops inverts its data. The check shifted a pseudo-random sequence through all eight chains for 3,234
+cycles at 10 ns on both clocks,
 with both resets released, and every output followed with the traced
 length and polarity.
 
@@ -750,8 +775,8 @@ included, so every gated clock runs while it is high. In the shift mode
 both clocks come from the tester at 10 ns with aligned edges, and the port
 budgets of section 5.1 apply. No capture or at-speed test mode is
 constrained apart from the functional mode. In the shift mode the sign-off
-of run 013 found a smallest setup slack of 6,297.7 ps (``scan_en`` to a
-clock gate at the slow corner) and a smallest hold slack of 9.2 ps at the
+of run 019 found a smallest setup slack of 6,278 ps (``scan_en`` to a
+clock gate at the slow corner) and a smallest hold slack of 6.2 ps at the
 fast corner. In the functional mode ``scan_out`` follows the last
 flip-flop of each chain and carries no defined value.
 
@@ -769,7 +794,7 @@ rests on them is an estimate, as given in the following table.
 
    * - figure
      - what the view contributes
-     - estimate in run 013
+     - estimate in run 019
    * - macro timing
      - The typical delays and checks are used at every corner, with a
        derate of 10% each way. Every input carries the view's hold time of
@@ -782,12 +807,12 @@ rests on them is an estimate, as given in the following table.
    * - macro power
      - The Liberty view gives 7.22 mW, and the specification adds 0.9 mW
        per 256x64 and 1.6 mW per 256x128 macro.
-     - 28.92 of the 53.96 mW of section 7.2
+     - 28.92 of the 46.88 mW of section 7.2
    * - macro IR drop
      - The macro currents follow the power above. The solver joins all
        supply bars of a macro at its pin, so no drop is computed inside a
        macro.
-     - VDD 1.40% and VSS 1.42% of section 7.3
+     - VDD 1.29% and VSS 1.34% of section 7.3
    * - DRC and LVS
      - Each macro is a black box, taken as its LEF pins.
      - no marker inside a macro can be seen
@@ -802,14 +827,14 @@ is registered at the boundary.
 10. Not checked
 ===============
 
-The base revision of run 013 and the changed revision of run 015 passed
-sign-off (SIGNOFF PASS) and the project's own checks, and so did both
-revisions of run 016, release 1.0, which also passed ``signoff run
---release``. The following items are open or were not checked.
-What was not checked on the views themselves is given in section 1.5.
+Both revisions of run 019, release 1.1, passed sign-off (SIGNOFF PASS)
+and the project's own checks in ``make signoff``, and passed ``signoff run
+--release``. So did both revisions of run 016, release 1.0. The following
+items are open or were not checked. What was not checked on the views
+themselves is given in section 1.5.
 
-* The GDS views of run 016 were not compared with those of runs 013 and
-  015; the other views were, and are equal (section 1).
+* No earlier set of views exists for the layout of release 1.1, so the
+  views of run 019 were compared with none.
 * The neighbours' real arrivals at the fast corner are not known to the
   block. Section 5.3 assumes that their window shrinks with this block's
   tree.
@@ -817,12 +842,13 @@ What was not checked on the views themselves is given in section 1.5.
   package, no dynamic drop and no electromigration limit was checked.
 * The power is taken at the typical corner from a simulation without cell
   delays, so glitch power is left out.
-* The DRC deck ran on 88 of the die's 437 windows, and 52,501 markers in 16
-  rules that stock blocks break too were not judged. ASAP7 has no LVS deck,
-  so LVS traced the metal and vias of the GDS to the cell pins and
-  extracted no device. The kit has no antenna rules.
+* The DRC deck ran on 88 of the die's 437 windows, and 53,509 markers in 17
+  rules that stock blocks break too were not judged (base revision of run
+  019). ASAP7 has no LVS deck, so LVS traced the metal and vias of the GDS
+  to the cell pins and extracted no device. The kit has no antenna rules.
 * Equivalence and the rtl check compare with ``scan_en`` at 0 and leave the
-  scan outputs out. The rtl check proved 36,047 of its 36,156 compare
-  points, and the other 109 rest on 64 random runs of 20,000 cycles, which
-  found no difference. Scan was checked by shift simulation only. No test
-  patterns were generated and no fault coverage was measured.
+  scan outputs out. On the base revision of run 019 the rtl check proved
+  36,090 of its 36,207 compare points, and the other 117 rest on 64 random
+  runs of 20,000 cycles, which found no difference. Scan was checked by
+  shift simulation only. No test patterns were generated and no fault
+  coverage was measured.

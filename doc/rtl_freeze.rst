@@ -134,6 +134,6 @@ outputs after a core reset in the middle of a job, with every port equal.
 The released RTL compared with itself from two random starts shows the same
 nine. They come from coefficient SRAM words that still hold their power-up
 contents, which the first job of the next stripe reads and never stores
-(section 9 of Duisburg-PRS Verification). It is listed as open in the
-README.
+(section 9 of Duisburg-PRS Verification). ``make reset-probe`` shows
+that none of them reaches a port or a stored result.
 

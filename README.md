@@ -12,108 +12,121 @@ ECO on the base revision's routed database.
 
 ![prs_top after routing (run 018)](doc/layout.png)
 
-The picture is the base revision of run 018 after routing, drawn by `make
+The picture is the base revision of release 1.1 after routing (run 018,
+whose final netlist and DEF run 019 rebuilt exactly), drawn by `make
 image` with fill and every metal above M1 hidden: the two macro tiers, the
 channels between the SRAM pin faces, and the cells of the logic waist and
 the channels.
 
 ## Status
 
-**Release 1.0 is commit 4f17c2d (tag `release-1.0`).** Both revisions are
-signed off there: SIGNOFF PASS in `make signoff` on a clean clone (run 016)
-and with `signoff run --release` on both configurations. Run 017 rebuilt its
-base revision, with the same repair result and the same 53.957 mW.
+**Release 1.1 is commit dd93b4e (tag `release-1.1`).** It adds a power goal
+of at most 50.0 mW to every target of release 1.0. Both revisions are
+signed off there: SIGNOFF PASS in `make signoff NUM_CORES=8` on a clean
+clone with an empty build folder (run 019, `runs/019-release-1.1.rst`) and
+with `signoff run --release` on both configurations. The base revision
+draws 46.88 mW and the changed revision 46.96 mW, against 53.96 and
+54.04 mW in release 1.0. Later commits change only documents, run records
+and checks outside the flow.
 
-**Release 1.1 adds a power goal of at most 50.0 mW on both revisions. It is
-not released yet.** Main holds its two changes: load enables on the data
-registers of the two quarter-scale units, and a clock tree whose split
-gates, leaves and branch buffers are sized for their loads. Run 018 built
-the base revision of commit b473779 to GDS: 46.88 mW, and every sign-off
-check passed but `goals` and `record`, which failed on the power row then
-still in `signoff/pending` and on the figures of release 1.0 in
-`runs/signoff.csv` (`runs/018-power-levers.rst`). Run 018 built its
-base in steps at 6, 4 and 8 threads, so it is not the release run, which
-is `make signoff` on a clean clone followed by `signoff run --release`.
+**Release 1.0 is commit 4f17c2d (tag `release-1.0`)**, with the limits that
+it had and no power goal. `doc/flow.rst` (section 5) says how to rebuild it
+from its tag.
 
 ## Targets and results
 
-The base figures of release 1.0 are run 016's, equal to runs 013 and 017.
-The changed revision's are run 016's, equal to run 015. Run 018 is the base
-revision of main. "Sign-off" is `signoff run` on the final database; the
-own checks are the make targets named.
+The figures of release 1.0 are run 016's and those of release 1.1 run
+019's. "Sign-off" is `signoff run` on the final database; the own checks are
+the make targets named.
 
-| target | specification | 1.0 base | 1.0 changed | run 018 base | source |
-|---|---|---|---|---|---|
-| throughput | 1 pixel per clock | 1.0000 | 1.0000 | 1.0000 | bench |
-| setup at 888.9 ps | not negative at SS, 5% OCV, 27 ps uncertainty | +30.5 ps | +4.8 ps | +17.6 ps | sign-off |
-| hold | not negative at every corner, 8 ps uncertainty | +9.2 ps | +5.2 ps | +6.2 ps | sign-off |
-| shift mode | timed at 10 ns | setup +6,298 ps | met | setup +6,278 ps | sign-off |
-| clk insertion and skew | at most 350 ps and 80 ps | 347.0 ps, 50.6 ps | 346.9 ps, 50.5 ps | 341.4 ps, 60.9 ps | `make check-clock-tree` |
-| s_axil_aclk insertion and skew | at most 350 ps and 80 ps | 317.3 ps, 11.2 ps | 317.3 ps | 328.4 ps, 20.3 ps | `make check-clock-tree` |
-| arrival window | 270 to 350 ps at every sink | 296.4 to 347.0 ps | 296.4 to 346.9 ps | 280.5 to 341.4 ps | `make check-clock-tree` |
-| port hold against the window | neighbours at 270 and 350 ps, FF | +23.0 ps, +27.7 ps | +26.2 ps, +28.2 ps | +29.4 ps, +22.4 ps | `make check-port-hold` |
-| slew, capacitance, port buffers | Liberty and 200 ps, a buffer at every port | met | met | met | sign-off |
-| outline | aspect at most 1.3, 52% at start, die at most 41,741 um2 | 1.25, 51.8%, 41,740 um2 | frozen | 1.25, 41,740 um2 | `make check-cells`, sign-off |
-| SLVT share | at most 35% of cells | 23.9% | 24.0% | 25.1% | `make check-cells` |
-| signal layers, routing, DRC, LVS | M1 to M7, no marker | met | met | met | sign-off |
-| static IR drop | at most 3% per rail | 1.40%, 1.42% | 1.40%, 1.42% | 1.29%, 1.34% | sign-off |
-| power | at most 50.0 mW (release 1.1) | 53.96 mW | 54.04 mW | 46.88 mW | sign-off |
-| equivalence, RTL against netlist | proved, or random cycles | met | met | met | sign-off |
-| gate-level bench | every run on both netlists | 24 of 24 | 24 of 24 | 24 of 24 | sign-off |
-| scan, reset | every chain shifts, no control output unknown | 8 of 8, 12 of 12 | 8 of 8, 12 of 12 | pass, pass | `make scan-shift`, `make four-state` |
-| coverage, mutants | 90%; 85% of 30, 70% of 20 | 99.9%, 99.4%; 29, 20 | | 99.9%, 99.4%; 29, 20 | sign-off |
-| ECO | at most 300 instances, frozen tree, macros and pins | | 261 added | 261 added and routed on run 018 | sign-off, flow log |
+| target | specification | 1.0 base | 1.0 changed | 1.1 base | 1.1 changed | source |
+|---|---|---|---|---|---|---|
+| throughput | 1 pixel per clock | 1.0000 | 1.0000 | 1.0000 | 1.0000 | bench |
+| setup at 888.9 ps | not negative at SS, 5% OCV, 27 ps uncertainty | +30.5 ps | +4.8 ps | +17.6 ps | +22.6 ps | sign-off |
+| hold | not negative at every corner, 8 ps uncertainty | +9.2 ps | +5.2 ps | +6.2 ps | +6.0 ps | sign-off |
+| shift mode | timed at 10 ns | setup +6,298 ps | met | setup +6,278 ps | setup +6,257 ps | sign-off |
+| clk insertion and skew | at most 350 ps and 80 ps | 347.0 ps, 50.6 ps | 346.9 ps, 50.5 ps | 341.4 ps, 60.9 ps | 339.8 ps, 59.3 ps | `make check-clock-tree` |
+| s_axil_aclk insertion and skew | at most 350 ps and 80 ps | 317.3 ps, 11.2 ps | 317.3 ps, 10.9 ps | 328.4 ps, 20.3 ps | 328.7 ps, 20.4 ps | `make check-clock-tree` |
+| arrival window | 270 to 350 ps at every sink | 296.4 to 347.0 ps | 296.4 to 346.9 ps | 280.5 to 341.4 ps | 280.5 to 339.8 ps | `make check-clock-tree` |
+| port hold against the window | neighbours at 270 and 350 ps, FF | +23.0 ps, +27.7 ps | +26.2 ps, +28.2 ps | +29.4 ps, +22.4 ps | +29.2 ps, +24.2 ps | `make check-port-hold` |
+| slew, capacitance, port buffers | Liberty and 200 ps, a buffer at every port | met | met | met | met | sign-off |
+| outline | aspect at most 1.3, 52% at start, die at most 41,741 um2 | 1.25, 51.8%, 41,740 um2 | frozen | 1.25, 41,740 um2 | frozen | `make check-cells`, sign-off |
+| SLVT share | at most 35% of cells | 23.9% | 24.0% | 25.1% | 25.3% | `make check-cells` |
+| signal layers, routing, DRC, LVS | M1 to M7, no marker | met | met | met | met | sign-off |
+| static IR drop | at most 3% per rail | 1.40%, 1.42% | 1.40%, 1.42% | 1.29%, 1.34% | 1.29%, 1.33% | sign-off |
+| power | at most 50.0 mW (from 1.1) | 53.96 mW | 54.04 mW | 46.88 mW | 46.96 mW | sign-off |
+| equivalence, RTL against netlist | proved, or random cycles | met | met | met | met | sign-off |
+| gate-level bench | every run on both netlists | 24 of 24 | 24 of 24 | 24 of 24 | 24 of 24 | sign-off |
+| scan, reset | every chain shifts, no control output unknown | 8 of 8, 12 of 12 | 8 of 8, 12 of 12 | 8 of 8, 12 of 12 | 8 of 8, 12 of 12 | `make scan-shift`, `make four-state` |
+| coverage, mutants | 90%; 85% of 30, 70% of 20 | 99.9%, 99.4%; 29, 20 | | 99.9%, 99.4%; 29, 20 | 99.9%, 99.4%; 29, 20 | sign-off |
+| ECO | at most 300 instances, frozen tree, macros and pins | | 261 added | | 261 added | sign-off |
 
 ## Power
 
-Run 017 split release 1.0's power and run 018 main's, each with `make
-power-breakdown` on the sign-off's own report and activity. The SRAM adders
-of the specification are fixed at 21.70 mW.
+`make power-breakdown` splits the sign-off's own power report by part, with
+the workload's activity at the typical corner. Release 1.0's split is run
+017's (its base rebuilt, 53.957 mW as in run 016), release 1.1's run 019's.
+The SRAM adders of the specification are fixed at 21.70 mW.
 
-| part | run 017 (mW) | run 018 (mW) |
+| part | 1.0, run 017 (mW) | 1.1, run 019 (mW) |
 |---|---|---|
-| clock tree buffers | 9.50 | 5.53 |
+| clock port buffers and root delay chains | 0.04 | 0.04 |
+| clock H-tree buffers | 1.43 | 0.77 |
+| clock branch buffers | 0.93 | 0.39 |
+| clock leaf buffers and leaf nets | 7.11 | 4.32 |
 | split and SRAM clock gates | 1.36 | 1.77 |
 | flip-flops, clock pins | 5.69 | 3.02 |
 | flip-flops, data | 2.25 | 1.80 |
 | logic, buffers, inverters | 6.24 | 5.85 |
 | SRAM macros, Liberty views | 7.22 | 7.22 |
 | SRAM macros, specification adders | 21.70 | 21.70 |
-| total | 53.96 | 46.88 |
+| total, base revision | 53.96 | 46.88 |
+| total, changed revision (sign-off) | 54.04 (run 016) | 46.96 |
 
-The tree's sizing gave 3.98 mW and the load enables 3.50 mW, less 0.41 mW
-for the 379 more split gates. `runs/017-power-breakdown.rst` gives the
-levers and their estimates before routing, and
-`runs/018-power-levers.rst` the tree trials and the routed result.
+Two changes gave the saving. Load enables on the data registers of the base
+filter and the mask refiner put 2,654 more flip-flops behind clock gates
+(an RTL change after freeze, `doc/rtl_freeze.rst` section 5, reviewed in
+`doc/design_review.rst` rows P1 to P3). The clock tree's split gates,
+leaves and branch buffers are sized for their loads and 40 ps of slew
+rather than all BUFx16f (`flow/cts.tcl`). The levers, their estimates
+before routing and the trials that were not taken are in
+`runs/017-power-breakdown.rst` and `runs/018-power-levers.rst`.
+
+The tree's sizing gave 3.98 mW (H-tree, branch and leaf buffers) and the
+load enables 3.50 mW (flip-flop clock pins 2.66, their data 0.45, logic
+0.39), less 0.41 mW for 379 more split gates, 1,225 against 846.
 
 ## What is closed and what is open
 
-Closed: release 1.0 on both revisions, and its rebuild (run 017). On main,
-the RTL change of 1.1 passes the testbench, coverage and mutants
-(`doc/rtl_freeze.rst`, section 5), its review is in `doc/design_review.rst`
-(rows P1 to P3), and run 018 signed off every check of the base revision
-but the two that describe release 1.0 (`goals` and `record`). The power row
-has left `signoff/pending`, which is empty.
+Closed: releases 1.0 and 1.1 on both revisions. In release 1.1 the RTL
+change passes the testbench, coverage and mutants, the ECO script ran
+unchanged on the new base (261 instances: 32 flip-flops, 222 gates, 4
+buffers and 3 hold buffers), and `signoff/pending` is empty. The threshold
+path that was release 1.0's thinnest (+4.8 ps into `u_blend/target[3]`)
+now has +37.5 ps, and the thinnest threshold path +22.9 ps into
+`u_blend/target[0]` (`runs/019-release-1.1.rst`).
+The mask refiner's means that differed between two random starts after a
+core reset come from power-up SRAM words that the first job of a stripe
+reads and never stores. `make reset-probe` shows that none of them reaches
+a port or a stored result, and `make reset-probe-test` sees it fail on a
+faulted copy (`doc/verification.rst`, section 9).
 
 Open:
-
-- Release 1.1: `make signoff` on a clean clone, `signoff run --record` for
-  the new figures, and `signoff run --release` on both configurations.
-- The changed revision on the new base: `make eco` ran the ECO script
-  unchanged on run 018 and routed 261 instances (32 flip-flops, 222
-  gates, 4 buffers and 3 hold buffers, none removed, resized or moved)
-  with no miss; the flow read +22.6 ps of setup and +6.0 ps of hold on its
-  own extraction. Its sign-off and own checks were not run.
-- Run 018's setup margin is +17.6 ps against release 1.0's +30.5 ps.
-- A random comparison from random starts showed the mask refiner's `mean`
-  outputs differ between two starts of the released RTL after a core reset
-  in the middle of a job, with every port equal (`doc/rtl_freeze.rst`,
-  section 5). They come from power-up SRAM contents that job 1 reads and
-  never stores, and `make reset-probe` fails if any of them reaches a port
-  or a stored mean (`doc/verification.rst`, section 9). The change that
-  would remove them is not applied.
-- The mutation check's one survivor, now bit 1 of `mean_p_lower_4` in the
-  mask refiner's division by 9, stuck at 1.
+- Margins are thinner than in release 1.0: setup +17.6 ps (1.0: +30.5)
+  and hold +6.2 ps (+9.2) on the base revision, and the clk skew 60.9 ps
+  (50.6) within its 80 ps limit. The `clk` output ports lost about 95 ps of
+  setup slack to hold buffers that repair added for port hold, and keep
+  more than 200 ps (`doc/integration.rst`, section 5.2).
+- Power levers not tried: clock wires on layers with less capacitance,
+  downsizing data cells with setup slack after routing, and RVT
+  flip-flops. Standard-cell leakage is 0.31 mW, so threshold swaps would
+  recover little.
+- The mutation check's one survivor, bit 1 of `mean_p_lower_4` in the mask
+  refiner's division by 9, stuck at 1. The testbench is locked in this
+  release, so no test was added for it.
+- The change that would give job 1 of a stripe row 0 for its rows -2 and
+  -1, so that power-up SRAM contents never enter its means, is described
+  in `doc/verification.rst` (section 9.5) and not applied.
 - What the checks leave out, listed in section 10 of `doc/integration.rst`:
   the DRC deck's windows, LVS without a device deck, static IR drop only,
   SRAM views at the typical corner only, no test patterns or fault
@@ -121,7 +134,7 @@ Open:
 
 CI (`make ci`) runs the function checks and the changed revision's bench
 beside the flow through global placement. On a clean clone of commit
-937014d with an empty HOME, `.ci/run` passed in about 15 minutes.
+70b1463 with an empty HOME, `.ci/run` passed in 19 minutes.
 
 ## Tools
 
@@ -137,10 +150,11 @@ make ci                       # test command, run by .ci/run
 make signoff NUM_CORES=8      # both revisions to GDS, sign-off, own checks, views
 make clock-power              # clock tree power estimate of a placed database
 make power-breakdown          # sign-off power by tree level, class and unit
+make reset-probe              # two random starts through a core reset
 ```
 
 `doc/flow.rst` describes every target, the ECO and how to rebuild release
 1.0 from its tag. `doc/rtl_freeze.rst` gives the RTL freeze and each change
 after it, `doc/floorplan_notes.rst` the floorplan, grid, scan and clock
-tree, and `runs/` the table of runs with a record of each run that decided
-something.
+tree, `doc/integration.rst` the views and figures for a parent, and `runs/`
+the table of runs with a record of each run that decided something.
