@@ -134,7 +134,7 @@ Open:
 
 CI (`make ci`) runs the function checks and the changed revision's bench
 beside the flow through global placement. On a clean clone of commit
-70b1463 with an empty HOME, `.ci/run` passed in 19 minutes.
+591314e with an empty HOME, `.ci/run` passed in 22 minutes.
 
 ## Tools
 
