@@ -49,7 +49,8 @@ SYNTH_INPUTS     = $(sort $(wildcard rtl/*.sv)) flow/synth.tcl flow/synth_macros
                    $(wildcard constraints/*.sdc)
 FLOORPLAN_INPUTS = flow/outline.tcl flow/scan_replace.tcl flow/floorplan.tcl \
                    flow/pin_order.txt flow/tapcell.tcl flow/pdn.tcl
-PLACE_INPUTS     = flow/place_post.tcl flow/clock_gates.tcl flow/scan_stitch.tcl
+PLACE_INPUTS     = flow/place_post.tcl flow/clock_gates.tcl flow/spares.tcl flow/spare_pool.tcl \
+                   flow/scan_stitch.tcl
 CTS_INPUTS       = flow/cts_pre.tcl flow/clock_branches.tcl flow/cts.tcl
 ROUTE_INPUTS     =
 REPAIR_INPUTS    = flow/repair.tcl flow/repair.sdc
@@ -170,14 +171,26 @@ endef
 
 check-floorplan:
 	CHECK_DATABASE=$(RESULTS)/3_3_place_gp.odb CHECK_NETLIST_DATABASE=$(RESULTS)/2_floorplan.odb \
-	  CHECK_SETTINGS=flow/config.mk \
+	  CHECK_SETTINGS=flow/config.mk CHECK_POOL=flow/spare_pool.tcl \
 	  $(OPENROAD) -exit -no_splash -no_init scripts/check_floorplan.tcl
 
-# The check must reject settings with a wider halo and routing up to M9.
+# The check must reject settings with a wider halo and routing up to M9,
+# and a pool with a spare unfixed, an input untied and a flip-flop moved
+# behind a clock gate.
+CHECK_TEST = build/check_floorplan_test
+
 check-floorplan-test:
 	! CHECK_DATABASE=$(RESULTS)/3_3_place_gp.odb CHECK_NETLIST_DATABASE=$(RESULTS)/2_floorplan.odb \
-	  CHECK_SETTINGS=tests/cases/floorplan_bad_settings.mk \
+	  CHECK_SETTINGS=tests/cases/floorplan_bad_settings.mk CHECK_POOL=flow/spare_pool.tcl \
 	  $(OPENROAD) -exit -no_splash -no_init scripts/check_floorplan.tcl
+	mkdir -p $(CHECK_TEST)
+	CHECK_DATABASE=$(RESULTS)/3_3_place_gp.odb CHECK_NETLIST_DATABASE=$(RESULTS)/2_floorplan.odb \
+	  CHECK_SETTINGS=flow/config.mk CHECK_POOL=flow/spare_pool.tcl CHECK_EDIT=tests/cases/spare_faults.tcl \
+	  $(OPENROAD) -exit -no_splash -no_init scripts/check_floorplan.tcl > $(CHECK_TEST)/spare_faults.log 2>&1; \
+	status=$$?; cat $(CHECK_TEST)/spare_faults.log; test $$status -eq 1
+	for fault in "is not fixed" "untied" "is not on an ungated clock" "spare pool holds"; do \
+	  grep -q "FAIL spare.*$$fault" $(CHECK_TEST)/spare_faults.log || { echo "check-floorplan-test: '$$fault' not found"; exit 1; }; \
+	done
 
 early:
 	$(SIGNOFF) run signoff/prs_top.toml --early $(RESULTS)/3_3_place_gp.odb
@@ -587,7 +600,7 @@ ECO_LIBS = $(wildcard $(FLOW_HOME)/platforms/asap7/lib/NLDM/asap7sc7p5t_AO_SLVT_
                       $(FLOW_HOME)/platforms/asap7/lib/NLDM/asap7sc7p5t_OA_SLVT_SS_nldm_211120.lib.gz \
                       $(FLOW_HOME)/platforms/asap7/lib/NLDM/asap7sc7p5t_SIMPLE_SLVT_SS_nldm_211120.lib.gz)
 
-.PHONY: eco-delta eco eco-finish
+.PHONY: eco-delta eco-spare-delta eco eco-all-layer spare-trial
 
 eco-delta:
 	mkdir -p $(FLOW_DIR_ECO)/results $(FLOW_DIR_ECO)/logs
@@ -596,23 +609,59 @@ eco-delta:
 	  ECO_DELTA=$(FLOW_DIR_ECO)/results/eco_delta.blif ECO_DELTA_V=$(FLOW_DIR_ECO)/results/eco_delta.v \
 	  yosys -q -l $(FLOW_DIR_ECO)/logs/eco_delta.log -c flow/eco_delta.tcl
 
+# The same logic mapped onto the cell types of the targeted spare reserve
+# alone, which is the netlist that the metal-only change takes from spares
+SPARE_TYPES = $(shell tclsh flow/spare_types.tcl)
+SPARE_DELTA = $(FLOW_DIR_ECO)/results/eco_spare_delta.blif
+
+eco-spare-delta:
+	mkdir -p $(FLOW_DIR_ECO)/results $(FLOW_DIR_ECO)/logs
+	test $(words $(ECO_LIBS)) -eq 4 || { echo "eco-spare-delta: Liberty files missing"; exit 1; }
+	test -n "$(SPARE_TYPES)" || { echo "eco-spare-delta: no spare types"; exit 1; }
+	PRS_ROOT=$(CURDIR) DONT_USE_CELLS="$(DONT_USE)" ECO_LIB_FILES="$(ECO_LIBS)" ECO_SPARE_CELLS="$(SPARE_TYPES)" \
+	  ECO_DELTA=$(SPARE_DELTA) ECO_DELTA_V=$(FLOW_DIR_ECO)/results/eco_spare_delta.v \
+	  yosys -q -l $(FLOW_DIR_ECO)/logs/eco_spare_delta.log -c flow/eco_delta.tcl
+
+# The change mapped onto the pool of RUN after the clock tree and timed at
+# SS with placement estimates, before the base goes to routing
+spare-trial: eco-spare-delta
+	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/spare_trial.tcl RUN_LOG_NAME_STEM=spare_trial \
+	  ECO_EDITS=$(CURDIR)/flow/eco_spare_edits.tcl ECO_DELTA=$(CURDIR)/$(SPARE_DELTA)
+
 # The change on the routed base database, to GDS. The base database is
-# copied in, so that the base run stays as it was.
+# copied in, so that the base run stays as it was. The metal-only change
+# takes spare cells only; the all-layer change of releases 1.0 and 1.1
+# adds cells and stays as the fallback.
 FLOW_DIR_ECO = build/flow/eco
 ECO_BASE    ?= build/flow/base
 
-eco: RUN = eco
-eco: eco-synth eco-delta
+define eco_start
 	test -f $(ECO_BASE)/results/6_final.odb || { echo "eco: no base database in $(ECO_BASE)"; exit 1; }
 	cp -p $(ECO_BASE)/results/6_final.odb $(RESULTS)/eco_base.odb
 	cp -p $(ECO_BASE)/results/6_final.sdc $(RESULTS)/eco_base.sdc
 	rm -f $(RESULTS)/5_route.odb
-	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=5_eco \
-	  ECO_EDITS=$(CURDIR)/flow/eco_edits.tcl ECO_DELTA=$(CURDIR)/$(RESULTS)/eco_delta.blif
+endef
+
+define eco_finish
 	test -f $(RESULTS)/5_route.odb || { echo "eco: no routed database"; exit 1; }
 	cp -p $(RESULTS)/eco_base.sdc $(RESULTS)/5_route.sdc
 	$(ORFS) do-finish
 	$(ORFS) do-gds
+endef
+
+eco: RUN = eco
+eco: eco-synth eco-spare-delta
+	$(eco_start)
+	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco_spare.tcl RUN_LOG_NAME_STEM=5_eco \
+	  ECO_EDITS=$(CURDIR)/flow/eco_spare_edits.tcl ECO_DELTA=$(CURDIR)/$(SPARE_DELTA)
+	$(eco_finish)
+
+eco-all-layer: RUN = eco
+eco-all-layer: eco-synth eco-delta
+	$(eco_start)
+	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=5_eco \
+	  ECO_EDITS=$(CURDIR)/flow/eco_edits.tcl ECO_DELTA=$(CURDIR)/$(RESULTS)/eco_delta.blif
+	$(eco_finish)
 
 # The changed revision's sign-off, and the own checks on its database with
 # the base floorplan for the utilization at floorplan

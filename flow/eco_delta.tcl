@@ -15,6 +15,21 @@ set dont_use {}
 foreach pattern $::env(DONT_USE_CELLS) {
   lappend dont_use -dont_use $pattern
 }
+
+# Spare cells only: every cell of the libraries outside ECO_SPARE_CELLS is
+# barred, so that the change maps onto the types that the pool holds.
+if {[info exists ::env(ECO_SPARE_CELLS)] && $::env(ECO_SPARE_CELLS) ne ""} {
+  set dont_use {}
+  foreach lib $::env(ECO_LIB_FILES) {
+    set text [exec zcat -f $lib]
+    foreach {match cell} [regexp -all -inline {cell\s*\(\s*"?([A-Za-z0-9_]+)} $text] {
+      regsub {_ASAP7_75t_\w+$} $cell {} type
+      if {[lsearch -exact $::env(ECO_SPARE_CELLS) $type] < 0} {
+        lappend dont_use -dont_use $cell
+      }
+    }
+  }
+}
 set liberty {}
 foreach lib $::env(ECO_LIB_FILES) {
   lappend liberty -liberty $lib

@@ -3,6 +3,9 @@
 # ============================================================================
 
 read_db $::env(CHECK_DATABASE)
+if {[info exists ::env(CHECK_EDIT)]} {
+  source $::env(CHECK_EDIT)
+}
 
 set block [ord::get_db_block]
 set units [$block getDbUnitsPerMicron]
@@ -373,6 +376,120 @@ foreach {number clock} {0 clk 1 clk 2 clk 3 clk 4 clk 5 clk 6 clk 7 s_axil_aclk}
 if {$stitched != $scan_flops} {
   fail "chains hold $stitched of $scan_flops scan flip-flops"
 }
+
+# ----------------------------------------------------------------------------
+# Spare pool
+# ----------------------------------------------------------------------------
+
+source $::env(CHECK_POOL)
+
+proc tie_driven {net} {
+  if {$net eq "NULL"} {
+    return 0
+  }
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal] && [string match TIELO* [[[$iterm getInst] getMaster] getName]]} {
+      return 1
+    }
+  }
+  return 0
+}
+
+proc gated_clock {pin} {
+  for {set depth 0} {$depth < 32} {incr depth} {
+    set net [$pin getNet]
+    if {$net eq "NULL" || [llength [$net getBTerms]] > 0} {
+      return 0
+    }
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} { set driver [$iterm getInst] }
+    }
+    if {$driver eq ""} { return 0 }
+    if {[string match ICG* [[$driver getMaster] getName]]} {
+      return 1
+    }
+    set pin [$driver findITerm A]
+    if {$pin eq "NULL"} { return 0 }
+  }
+  return 0
+}
+
+# Found counts by region and type, a flip-flop's type with its clock
+set found [dict create]
+set islands [dict create]
+set spare_total 0
+foreach inst [$block getInsts] {
+  if {![regexp {^spare_([a-z]+)([0-9]+)_(\w+)_[0-9]+$} [$inst getName] -> region island type]} {
+    continue
+  }
+  dict set islands $region$island $region
+  if {[$inst getPlacementStatus] ne "FIRM"} {
+    fail "spare [$inst getName] is not fixed"
+  }
+  if {[string match TIE* $type]} {
+    set loads [expr {[llength [[[$inst findITerm L] getNet] getITerms]] - 1}]
+    if {$loads > $tie_loads} {
+      fail "spare tie [$inst getName] drives $loads inputs, over $tie_loads"
+    }
+    continue
+  }
+  incr spare_total
+  if {[string match SDF* $type]} {
+    set clock [clock_port [$inst findITerm CLK]]
+    if {$clock eq "" || [gated_clock [$inst findITerm CLK]]} {
+      fail "spare flip-flop [$inst getName] is not on an ungated clock"
+    }
+    if {[[$inst findITerm SE] getNet] ne [[$block findBTerm scan_en] getNet]} {
+      fail "spare flip-flop [$inst getName] is not on scan_en"
+    }
+    if {[[$inst findITerm SI] getNet] eq "NULL" || [[$inst findITerm QN] getNet] eq "NULL"} {
+      fail "spare flip-flop [$inst getName] is not in a chain"
+    }
+    if {![tie_driven [[$inst findITerm D] getNet]]} {
+      fail "spare flip-flop [$inst getName] has D untied"
+    }
+    set type $type:$clock
+  } else {
+    foreach iterm [$inst getITerms] {
+      if {[$iterm isInputSignal] && [[$iterm getMTerm] getSigType] eq "SIGNAL" && ![tie_driven [$iterm getNet]]} {
+        fail "spare [$inst getName] has [[$iterm getMTerm] getName] untied"
+      }
+    }
+  }
+  dict incr found "$region $type"
+}
+
+# Expected counts from the pool table
+set expected [dict create]
+foreach {name places cells} $targeted {
+  foreach {type count} $cells {
+    lassign [split $type :] type clock
+    if {$clock ne ""} {
+      set type $type:$clock
+    }
+    dict incr expected "$name $type" $count
+  }
+}
+set general_islands [llength [lsearch -all [dict values $islands] general]]
+if {$general_islands < $general_count} {
+  fail "$general_islands general islands, expected at least $general_count"
+}
+foreach {type count} $general_cells {
+  lassign [split $type :] type clock
+  if {$clock ne ""} {
+    set type $type:$clock
+  }
+  dict incr expected "general $type" [expr {$count * $general_islands}]
+}
+foreach key [lsort -unique [concat [dict keys $expected] [dict keys $found]]] {
+  set want [expr {[dict exists $expected $key] ? [dict get $expected $key] : 0}]
+  set have [expr {[dict exists $found $key] ? [dict get $found $key] : 0}]
+  if {$want != $have} {
+    fail "spare pool holds $have of $key, expected $want"
+  }
+}
+puts "check_floorplan: spare pool of $spare_total cells in [dict size $islands] islands, $general_islands of them general"
 
 # ----------------------------------------------------------------------------
 # Routing layers

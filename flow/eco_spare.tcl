@@ -1,0 +1,193 @@
+# ============================================================================
+# eco_spare.tcl : metal-only change on the routed base database
+# ============================================================================
+
+# The edits in ECO_EDITS take spare cells only. Only the nets whose pins
+# changed lose their wires and are routed again; every cell, filler and
+# other wire stays as the base revision has it. Hold is repaired with spare
+# delay cells.
+
+source $::env(SCRIPTS_DIR)/load.tcl
+load_design eco_base.odb eco_base.sdc
+set block [ord::get_db_block]
+
+# ----------------------------------------------------------------------------
+# Start state
+# ----------------------------------------------------------------------------
+
+proc net_pins {net} {
+  set pins {}
+  foreach iterm [$net getITerms] {
+    lappend pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+  }
+  return [lsort $pins]
+}
+
+set cells_before [dict create]
+foreach inst [$block getInsts] {
+  dict set cells_before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
+}
+set pins_before [dict create]
+foreach net [$block getNets] {
+  if {![$net isSpecial]} {
+    dict set pins_before [$net getName] [net_pins $net]
+  }
+}
+
+proc touched_nets {} {
+  set touched {}
+  foreach net [$::block getNets] {
+    if {[$net isSpecial]} {
+      continue
+    }
+    set name [$net getName]
+    if {![dict exists $::pins_before $name] || [dict get $::pins_before $name] ne [net_pins $net]} {
+      lappend touched $net
+    }
+  }
+  return $touched
+}
+
+# Every cell keeps its master, place and orientation, and none is added
+# or removed.
+proc check_cells {label} {
+  set changed 0
+  foreach inst [$::block getInsts] {
+    set name [$inst getName]
+    if {![dict exists $::cells_before $name]
+        || [dict get $::cells_before $name] ne [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]} {
+      puts "eco: $label: cell $name is new or changed"
+      incr changed
+    }
+  }
+  if {[llength [$::block getInsts]] != [dict size $::cells_before]} {
+    puts "eco: $label: [llength [$::block getInsts]] cells, the base has [dict size $::cells_before]"
+    incr changed
+  }
+  if {$changed > 0} {
+    error "eco: $label: the change is not metal-only"
+  }
+  puts "eco: $label: every cell as in the base"
+}
+
+# ----------------------------------------------------------------------------
+# Edits
+# ----------------------------------------------------------------------------
+
+global_route -start_incremental
+source $::env(ECO_EDITS)
+check_cells "edited"
+
+# ----------------------------------------------------------------------------
+# Routing of the changed nets
+# ----------------------------------------------------------------------------
+
+set rerouted [dict create]
+proc route_touched {round} {
+  set touched [touched_nets]
+  foreach net $touched {
+    dict set ::rerouted [$net getName] 1
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
+  puts "eco: round $round, [llength $touched] nets with changed pins routed again"
+  global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/eco_congestion_$round.rpt
+  detailed_route -output_drc $::env(REPORTS_DIR)/eco_drc_$round.rpt -output_maze $::env(RESULTS_DIR)/eco_maze.log \
+    -droute_end_iter 64 -verbose 1 -drc_report_iter_step 5
+  foreach net $touched {
+    dict set ::pins_before [$net getName] [net_pins $net]
+  }
+}
+route_touched 1
+
+# ----------------------------------------------------------------------------
+# Timing on the extraction
+# ----------------------------------------------------------------------------
+
+set ::clock_tree_built 1
+source /opt/signoff/sdc.tcl
+read_sdc $::env(PRS_ROOT)/flow/repair.sdc
+set_propagated_clock [all_clocks]
+define_process_corner -ext_model_index 0 X
+
+# Extraction drops the router's min-area patches, so the database is
+# written ahead of it.
+proc extract {} {
+  orfs_write_db $::env(RESULTS_DIR)/5_route.odb
+  extract_parasitics -ext_model_file $::env(RCX_RULES)
+  write_spef $::env(RESULTS_DIR)/5_route.spef
+  foreach corner $::env(CORNERS) {
+    read_spef -corner $corner $::env(RESULTS_DIR)/5_route.spef
+  }
+}
+
+proc report_state {label} {
+  puts "eco: $label"
+  report_worst_slack -max -digits 1
+  report_worst_slack -min -digits 1
+  report_tns -digits 1
+  report_check_types -max_slew -max_capacitance -max_fanout -violators
+  report_checks -path_delay max -fields {slew cap fanout} -digits 1
+  report_checks -path_delay min -digits 1
+}
+extract
+report_state "routed"
+
+# ----------------------------------------------------------------------------
+# Hold from spare delay cells
+# ----------------------------------------------------------------------------
+
+# Each endpoint under the margin gets the nearest free spare delay cell
+# ahead of its pin, and the two nets are routed again. A round takes every
+# such endpoint at once.
+set margin [expr {$::env(PRS_ECO_HOLD_MARGIN) / 1000.0}]
+set hold_cells {}
+for {set round 2} {$round <= 4} {incr round} {
+  set pins {}
+  foreach path [find_timing_paths -path_delay min -slack_max $margin -group_path_count 200 -endpoint_path_count 1] {
+    lappend pins [get_full_name [get_property $path endpoint]]
+  }
+  if {[llength $pins] == 0} {
+    break
+  }
+  global_route -start_incremental
+  foreach pin_name $pins {
+    set iterm [$block findITerm $pin_name]
+    if {$iterm eq "NULL"} {
+      error "eco: hold endpoint $pin_name is not a cell pin"
+    }
+    set inst [$iterm getInst]
+    lassign [$inst getLocation] x y
+    if {[catch {take_spare HB4xp67_ASAP7_75t_SL $x $y} delay]} {
+      set delay [take_spare HB1xp67_ASAP7_75t_SL $x $y]
+    }
+    set net [$iterm getNet]
+    set out [new_net]
+    $iterm disconnect
+    connect $delay A $net
+    connect $delay Y $out
+    $iterm connect $out
+    lappend hold_cells $delay
+    puts "eco: [$delay getName] ahead of $pin_name"
+  }
+  check_cells "hold round $round"
+  route_touched $round
+  extract
+  report_state "hold round $round"
+}
+
+# ----------------------------------------------------------------------------
+# Result
+# ----------------------------------------------------------------------------
+
+check_cells "routed"
+set kinds [dict create]
+foreach inst $used_spares {
+  regsub {_ASAP7_75t_\w+$} [[$inst getMaster] getName] {} kind
+  dict incr kinds $kind
+}
+puts "eco: [llength $used_spares] spares used, [llength $hold_cells] of them for hold, [dict size $rerouted] nets routed again"
+foreach kind [lsort [dict keys $kinds]] {
+  puts [format "eco:   spare %-12s %4d" $kind [dict get $kinds $kind]]
+}

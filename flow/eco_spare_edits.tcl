@@ -1,0 +1,578 @@
+# ============================================================================
+# eco_spare_edits.tcl : MEAN_SHIFT made from spare cells, metal edits only
+# ============================================================================
+
+# Every cell of the change is a spare of the base layout: no cell is added,
+# removed, moved or resized. A spare is taken by type and distance, its
+# inputs leave their tie nets, and its output gets a new net. The new logic
+# comes from the gate netlist of eco/mean_delta.sv mapped onto the types of
+# the targeted reserve (ECO_DELTA, BLIF).
+
+set db    [ord::get_db]
+set block [ord::get_db_block]
+set units [expr {double([$block getDbUnitsPerMicron])}]
+set eco_count 0
+set used_spares {}
+set new_nets {}
+
+# ----------------------------------------------------------------------------
+# Lookup
+# ----------------------------------------------------------------------------
+
+# Flip-flops by their RTL name (u_blend/spread[8])
+set registers [dict create]
+foreach inst [$block getInsts] {
+  if {[string match SDF* [[$inst getMaster] getName]] && ![string match spare_* [$inst getName]]} {
+    set name [string map {\\ {}} [$inst getName]]
+    regsub {\$_[A-Z0-9_]+_$} $name {} name
+    dict set registers $name $inst
+  }
+}
+
+proc register {name} {
+  if {![dict exists $::registers $name]} {
+    error "eco: no flip-flop $name in the base database"
+  }
+  return [dict get $::registers $name]
+}
+
+proc qn {name} {
+  set net [[[register $name] findITerm QN] getNet]
+  if {$net eq "NULL"} {
+    error "eco: $name has no QN net"
+  }
+  return $net
+}
+
+proc driver {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return $iterm
+    }
+  }
+  return ""
+}
+
+proc location {inst} {
+  return [$inst getLocation]
+}
+
+proc new_net {} {
+  incr ::eco_count
+  set net [odb::dbNet_create $::block eco_net_$::eco_count]
+  lappend ::new_nets $net
+  return $net
+}
+
+proc connect {inst pin net} {
+  set iterm [$inst findITerm $pin]
+  if {$iterm eq "NULL"} {
+    error "eco: [[$inst getMaster] getName] has no pin $pin"
+  }
+  if {[$iterm getNet] ne "NULL"} {
+    $iterm disconnect
+  }
+  $iterm connect $net
+}
+
+# ----------------------------------------------------------------------------
+# Spares
+# ----------------------------------------------------------------------------
+
+# A spare is free while every input but the clock and scan pins is on a
+# tie net and its outputs, QN aside, drive nothing.
+proc tied {net} {
+  if {$net eq "NULL"} {
+    return 0
+  }
+  set source [driver $net]
+  return [expr {$source ne "" && [string match TIE* [[[$source getInst] getMaster] getName]]}]
+}
+
+proc spare_free {inst} {
+  foreach iterm [$inst getITerms] {
+    set pin [[$iterm getMTerm] getName]
+    if {[[$iterm getMTerm] getSigType] ne "SIGNAL" || $pin in {CLK SE SI QN}} {
+      continue
+    }
+    set net [$iterm getNet]
+    if {[$iterm isInputSignal] && ![tied $net]} {
+      return 0
+    }
+    if {[$iterm isOutputSignal] && $net ne "NULL" && [llength [$net getITerms]] > 1} {
+      return 0
+    }
+  }
+  return 1
+}
+
+set spares [dict create]
+foreach inst [$block getInsts] {
+  set master [[$inst getMaster] getName]
+  if {![string match spare_* [$inst getName]] || [string match TIE* $master]} {
+    continue
+  }
+  if {[spare_free $inst]} {
+    regsub {_ASAP7_75t_\w+$} $master {} type
+    dict lappend spares $type $inst
+  }
+}
+puts "eco: [tcl::mathop::+ 0 {*}[lmap {type list} $spares {llength $list}]] free spares of [dict size $spares] types"
+
+# The nearest free spare of a type. Another threshold flavour counts as
+# 20 um further, since the targeted reserve is SLVT.
+proc take_spare {master_name x y} {
+  regsub {_ASAP7_75t_\w+$} $master_name {} type
+  if {![dict exists $::spares $type] || [llength [dict get $::spares $type]] == 0} {
+    error "eco: no free spare $type left"
+  }
+  set best -1
+  set best_distance 1e18
+  set index 0
+  foreach inst [dict get $::spares $type] {
+    lassign [location $inst] sx sy
+    set distance [expr {abs($sx - $x) + abs($sy - $y)}]
+    if {![string match *_SL [[$inst getMaster] getName]]} {
+      set distance [expr {$distance + 20 * $::units}]
+    }
+    if {$distance < $best_distance} {
+      set best $index
+      set best_distance $distance
+    }
+    incr index
+  }
+  set inst [lindex [dict get $::spares $type] $best]
+  dict set ::spares $type [lreplace [dict get $::spares $type] $best $best]
+  lappend ::used_spares $inst
+  return $inst
+}
+
+# ----------------------------------------------------------------------------
+# New flip-flops
+# ----------------------------------------------------------------------------
+
+# Each new register takes the spare flip-flop nearest its reference
+# register. Spares already sit on the ungated clock and in the chains.
+set new_registers [dict create]
+
+proc add_register {name reference} {
+  lassign [location [register $reference]] x y
+  set inst [take_spare SDFHx1_ASAP7_75t_SL $x $y]
+  if {[[$inst findITerm QN] getNet] eq "NULL"} {
+    error "eco: spare [$inst getName] is not in a scan chain"
+  }
+  dict set ::new_registers $name $inst
+  dict set ::registers $name $inst
+  puts "eco: $name on [$inst getName]"
+  return $inst
+}
+
+for {set bit 0} {$bit < 3} {incr bit} {
+  add_register u_regs/prog_mean_shift\[$bit\] u_regs/prog_gain_shift\[$bit\]
+  add_register u_seq/act_mean_shift\[$bit\]  u_seq/act_gain_shift\[$bit\]
+  add_register u_seq/out_mean_shift\[$bit\]  u_seq/out_gain_shift\[$bit\]
+  add_register u_blend/mean_shift\[$bit\]    u_blend/var_thresh\[$bit\]
+}
+for {set bit 0} {$bit < 10} {incr bit} {
+  add_register u_blend/mean_s10\[$bit\] u_blend/spread\[[expr {$bit + 8}]\]
+  add_register u_blend/mean_s9\[$bit\]  u_blend/sum1_s8\[[expr {$bit + 3}]\]
+}
+
+# ----------------------------------------------------------------------------
+# Copies of a sibling's next-state logic
+# ----------------------------------------------------------------------------
+
+# act_mean_shift and out_mean_shift load exactly when bit 0 of act_gain_shift
+# and out_gain_shift do, with the same reset value, and those registers are
+# not gated. Their next-state gates are copied onto spares of the same type
+# with the sibling's registers swapped for the new ones; gates that do not
+# depend on those registers (load, reset) are shared.
+proc depends {net keys depth} {
+  if {[dict exists $keys [$net getName]]} {
+    return 1
+  }
+  if {$depth == 0} {
+    return 0
+  }
+  set source [driver $net]
+  if {$source eq "" || [string match SDF* [[[$source getInst] getMaster] getName]]} {
+    return 0
+  }
+  foreach iterm [[$source getInst] getITerms] {
+    if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
+      if {[depends [$iterm getNet] $keys [expr {$depth - 1}]]} {
+        return 1
+      }
+    }
+  }
+  return 0
+}
+
+proc copy_cone {net keys} {
+  upvar #0 copies copies
+  set name [$net getName]
+  if {[dict exists $keys $name]} {
+    return [dict get $keys $name]
+  }
+  if {[dict exists $copies $name]} {
+    return [dict get $copies $name]
+  }
+  if {![depends $net $keys 6]} {
+    return $net
+  }
+  set source [driver $net]
+  set inst [$source getInst]
+  lassign [location $inst] x y
+  set copy [take_spare [[$inst getMaster] getName] $x $y]
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
+      connect $copy [[$iterm getMTerm] getName] [copy_cone [$iterm getNet] $keys]
+    }
+  }
+  set out [new_net]
+  connect $copy [[$source getMTerm] getName] $out
+  dict set copies $name $out
+  return $out
+}
+
+proc gated {name} {
+  set net [[[register $name] findITerm CLK] getNet]
+  set source [driver $net]
+  return [expr {$source ne "" && [string match ICG* [[[$source getInst] getMaster] getName]]}]
+}
+
+foreach sibling {u_seq/act_gain_shift\[0\] u_seq/out_gain_shift\[0\]} {
+  if {[gated $sibling]} {
+    error "eco: $sibling is gated, so a copy of its next state misses the enable"
+  }
+}
+
+for {set bit 0} {$bit < 3} {incr bit} {
+  set copies [dict create]
+  set keys [dict create]
+  dict set keys [[qn u_regs/prog_gain_shift\[0\]] getName] [qn u_regs/prog_mean_shift\[$bit\]]
+  dict set keys [[qn u_seq/act_gain_shift\[0\]] getName]  [qn u_seq/act_mean_shift\[$bit\]]
+  dict set keys [[qn u_seq/out_gain_shift\[0\]] getName]  [qn u_seq/out_mean_shift\[$bit\]]
+  foreach {target sibling} [list u_seq/act_mean_shift\[$bit\] u_seq/act_gain_shift\[0\] \
+                                 u_seq/out_mean_shift\[$bit\] u_seq/out_gain_shift\[0\]] {
+    set d [[[register $sibling] findITerm D] getNet]
+    connect [register $target] D [copy_cone $d $keys]
+  }
+}
+
+# ----------------------------------------------------------------------------
+# Register copies behind load enables
+# ----------------------------------------------------------------------------
+
+# The spares are not gated, so a copy that loads with a gated group holds
+# its value through a mux: D = AOI22(enable, source QN, enable inverted,
+# own QN), which is the source when enabled and the own value otherwise.
+# The enable is the ENA net of the clock gate of the group's nearest
+# register.
+proc enable_near {group x y} {
+  set best ""
+  set best_distance 1e18
+  dict for {name inst} $::registers {
+    if {![string match $group $name] || [dict exists $::new_registers $name]} {
+      continue
+    }
+    lassign [location $inst] ix iy
+    set distance [expr {abs($ix - $x) + abs($iy - $y)}]
+    if {$distance < $best_distance} {
+      set best $inst
+      set best_distance $distance
+    }
+  }
+  if {$best eq ""} {
+    error "eco: no register in group $group"
+  }
+  set source [driver [[$best findITerm CLK] getNet]]
+  if {$source eq "" || ![string match ICG* [[[$source getInst] getMaster] getName]]} {
+    error "eco: [$best getName] of group $group has no clock gate"
+  }
+  return [[[$source getInst] findITerm ENA] getNet]
+}
+
+set inverted [dict create]
+proc inverted_enable {enable x y} {
+  if {[dict exists $::inverted [$enable getName]]} {
+    return [dict get $::inverted [$enable getName]]
+  }
+  set inverter [take_spare INVx1_ASAP7_75t_SL $x $y]
+  connect $inverter A $enable
+  set out [new_net]
+  connect $inverter Y $out
+  dict set ::inverted [$enable getName] $out
+  return $out
+}
+
+proc load_copy {name source group} {
+  set inst [register $name]
+  lassign [location $inst] x y
+  set enable [enable_near $group $x $y]
+  set mux [take_spare AOI22x1_ASAP7_75t_SL $x $y]
+  connect $mux A1 $enable
+  connect $mux A2 [qn $source]
+  connect $mux B1 [inverted_enable $enable $x $y]
+  connect $mux B2 [qn $name]
+  set out [new_net]
+  connect $mux Y $out
+  connect $inst D $out
+}
+
+for {set bit 0} {$bit < 3} {incr bit} {
+  load_copy u_blend/mean_shift\[$bit\] u_seq/out_mean_shift\[$bit\] {u_blend/var_thresh*}
+}
+for {set bit 0} {$bit < 10} {incr bit} {
+  load_copy u_blend/mean_s9\[$bit\]  u_blend/sum1_s8\[[expr {$bit + 3}]\] {u_blend/square_sum1*}
+  load_copy u_blend/mean_s10\[$bit\] u_blend/mean_s9\[$bit\]             {u_blend/spread*}
+}
+
+# ----------------------------------------------------------------------------
+# New logic from the gate netlist
+# ----------------------------------------------------------------------------
+
+# The nearest copy of a net along its buffer tree, for a heavily loaded
+# source such as the core reset. Only nets that already drive logic count,
+# so that the new load joins a leaf of the tree, not its root.
+proc drives_logic {net} {
+  foreach iterm [$net getITerms] {
+    set master [[[$iterm getInst] getMaster] getName]
+    if {[$iterm isInputSignal] && ![string match BUFx* $master] && ![string match HB* $master]} {
+      return 1
+    }
+  }
+  return 0
+}
+
+proc nearest_copy {net x y} {
+  set best $net
+  set source [driver $net]
+  set best_distance 1e18
+  if {$source ne "" && [drives_logic $net]} {
+    lassign [location [$source getInst]] sx sy
+    set best_distance [expr {abs($sx - $x) + abs($sy - $y)}]
+  }
+  set queue [list $net]
+  while {[llength $queue] > 0} {
+    set queue [lassign $queue current]
+    foreach iterm [$current getITerms] {
+      set inst [$iterm getInst]
+      if {![$iterm isInputSignal] || ![string match BUFx* [[$inst getMaster] getName]]} {
+        continue
+      }
+      set out [[$inst findITerm Y] getNet]
+      if {$out eq "NULL"} {
+        continue
+      }
+      lappend queue $out
+      lassign [location $inst] bx by
+      set distance [expr {abs($bx - $x) + abs($by - $y)}]
+      if {$distance < $best_distance && [drives_logic $out]} {
+        set best $out
+        set best_distance $distance
+      }
+    }
+  }
+  return $best
+}
+
+# The true value of a flip-flop output: an inverter already on its QN net.
+# A metal-only change cannot add one, so a missing inverter stops the edit.
+proc true_net {qn_net} {
+  foreach iterm [$qn_net getITerms] {
+    set inst [$iterm getInst]
+    if {[$iterm isInputSignal] && [string match INVx* [[$inst getMaster] getName]]} {
+      set out [[$inst findITerm Y] getNet]
+      if {$out ne "NULL"} {
+        return $out
+      }
+    }
+  }
+  error "eco: no inverter on [$qn_net getName]"
+}
+
+# Point of a bound net: its driver, or for an output its load.
+proc net_point {net} {
+  set source [driver $net]
+  if {$source ne ""} {
+    return [location [$source getInst]]
+  }
+  foreach iterm [$net getITerms] {
+    return [location [$iterm getInst]]
+  }
+  error "eco: net [$net getName] has no pins"
+}
+
+# The cells of one model. Each cell first finds its place among its
+# connections: bound nets stay where their drivers or loads are, and the
+# cells between them settle at the mean of their neighbours. Cells then
+# take the nearest free spare of their type, in netlist order.
+proc add_model {model bindings outputs} {
+  set lines {}
+  set inside 0
+  set file [open $::env(ECO_DELTA)]
+  foreach line [split [read $file] \n] {
+    if {[regexp {^\.model (\S+)} $line -> name]} {
+      set inside [expr {$name eq $model}]
+    } elseif {$inside && [string match .subckt* $line]} {
+      lappend lines $line
+    } elseif {$inside && [regexp {^\.names (\S+) (\S+)} $line]} {
+      error "eco: $model has a buffer or constant ($line), which spares do not provide"
+    }
+  }
+  close $file
+  if {[llength $lines] == 0} {
+    error "eco: no cells for $model in $::env(ECO_DELTA)"
+  }
+
+  # Fixed points of the bound nets and of the outputs' loads
+  set points [dict create]
+  dict for {port net} $bindings {
+    dict set points $port [net_point $net]
+  }
+  dict for {port point} $outputs {
+    dict set points $port $point
+  }
+  lassign [lindex [dict values $points] 0] x0 y0
+
+  set cells {}
+  set members [dict create]
+  set index 0
+  foreach line $lines {
+    set fields [lassign [regexp -all -inline {\S+} $line] keyword master]
+    set pins {}
+    foreach field $fields {
+      lassign [split $field =] pin name
+      lappend pins $pin $name
+      dict lappend members $name $index
+    }
+    lappend cells [list $master $pins]
+    lappend places [list $x0 $y0]
+    incr index
+  }
+  for {set round 0} {$round < 40} {incr round} {
+    set index 0
+    foreach cell $cells {
+      set xs {}
+      set ys {}
+      foreach {pin name} [lindex $cell 1] {
+        if {[dict exists $points $name]} {
+          lassign [dict get $points $name] x y
+          lappend xs $x
+          lappend ys $y
+        }
+        foreach other [dict get $members $name] {
+          if {$other != $index} {
+            lassign [lindex $places $other] x y
+            lappend xs $x
+            lappend ys $y
+          }
+        }
+      }
+      if {[llength $xs] > 0} {
+        lset places $index [list [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}] \
+                                 [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}]]
+      }
+      incr index
+    }
+  }
+
+  set nets $bindings
+  set index 0
+  foreach cell $cells {
+    lassign $cell master pins
+    lassign [lindex $places $index] x y
+    set inst [take_spare $master $x $y]
+    foreach {pin name} $pins {
+      if {![dict exists $nets $name]} {
+        dict set nets $name [new_net]
+      }
+      connect $inst $pin [dict get $nets $name]
+    }
+    incr index
+  }
+  return $nets
+}
+
+# Detail test in the blend unit
+set bindings [dict create]
+for {set bit 0} {$bit < 10} {incr bit} {
+  dict set bindings mean_s10_qn\[$bit\] [qn u_blend/mean_s10\[$bit\]]
+}
+for {set bit 0} {$bit < 3} {incr bit} {
+  dict set bindings mean_shift_qn\[$bit\] [qn u_blend/mean_shift\[$bit\]]
+}
+for {set bit 0} {$bit < 16} {incr bit} {
+  dict set bindings var_thresh_qn\[$bit\] [qn u_blend/var_thresh\[$bit\]]
+}
+for {set bit 0} {$bit < 18} {incr bit} {
+  dict set bindings spread_qn\[$bit\] [qn u_blend/spread\[[expr {$bit + 8}]\]]
+}
+for {set bit 0} {$bit < 9} {incr bit} {
+  dict set bindings scaled_mask_s10_qn\[$bit\] [qn u_blend/scaled_mask_s10\[$bit\]]
+}
+set outputs [dict create]
+for {set bit 0} {$bit < 9} {incr bit} {
+  dict set outputs target_d\[$bit\] [location [register u_blend/target\[$bit\]]]
+}
+set nets [add_model prs_eco_blend $bindings $outputs]
+
+# The target flip-flops take the new test. The old test's gates stay in
+# place without loads.
+for {set bit 0} {$bit < 9} {incr bit} {
+  connect [register u_blend/target\[$bit\]] D [dict get $nets target_d\[$bit\]]
+}
+
+# MEAN_SHIFT write and read in the register block
+set reset_register ""
+dict for {name inst} $registers {
+  if {[string match reset_* $name]} {
+    set reset_register $name
+  }
+}
+if {$reset_register eq ""} {
+  error "eco: no core reset register"
+}
+lassign [location [register u_regs/prog_gain_shift\[0\]]] x y
+set bindings [dict create]
+set reset_net [nearest_copy [true_net [qn $reset_register]] $x $y]
+puts "eco: core reset for the register block from [$reset_net getName]"
+dict set bindings reset           $reset_net
+dict set bindings wr_apply_qn     [qn u_regs/wr_apply]
+dict set bindings wr_ok_q_qn      [qn u_regs/wr_ok_q]
+dict set bindings wr_strb_core_qn [qn u_regs/wr_strb_core\[1\]]
+dict set bindings rd_req_qn       [qn u_regs/rd_req]
+dict set bindings rd_ack_qn       [qn u_regs/rd_ack]
+dict set bindings rd_armed_qn     [qn u_regs/rd_armed]
+for {set bit 0} {$bit < 12} {incr bit} {
+  dict set bindings wr_addr_core_qn\[$bit\] [qn u_regs/wr_addr_core\[$bit\]]
+  dict set bindings rd_addr_core_qn\[$bit\] [qn u_regs/rd_addr_core\[$bit\]]
+}
+set outputs [dict create]
+for {set bit 0} {$bit < 3} {incr bit} {
+  dict set bindings wr_data_core_qn\[$bit\]    [qn u_regs/wr_data_core\[[expr {$bit + 8}]\]]
+  dict set bindings prog_mean_shift_qn\[$bit\] [qn u_regs/prog_mean_shift\[$bit\]]
+  dict set bindings rd_value_d\[$bit\]         [[[register u_regs/rd_value\[[expr {$bit + 8}]\]] findITerm D] getNet]
+  dict set outputs prog_mean_shift_d\[$bit\] [location [register u_regs/prog_mean_shift\[$bit\]]]
+  dict set outputs rd_value_new\[$bit\]      [location [register u_regs/rd_value\[[expr {$bit + 8}]\]]]
+}
+set nets [add_model prs_eco_regs $bindings $outputs]
+for {set bit 0} {$bit < 3} {incr bit} {
+  connect [register u_regs/prog_mean_shift\[$bit\]] D [dict get $nets prog_mean_shift_d\[$bit\]]
+  connect [register u_regs/rd_value\[[expr {$bit + 8}]\]] D [dict get $nets rd_value_new\[$bit\]]
+}
+
+# ----------------------------------------------------------------------------
+# Summary
+# ----------------------------------------------------------------------------
+
+set kinds [dict create]
+foreach inst $used_spares {
+  regsub {_ASAP7_75t_\w+$} [[$inst getMaster] getName] {} kind
+  dict incr kinds $kind
+}
+puts "eco: [llength $used_spares] spares taken, [llength $new_nets] new nets"
+foreach kind [lsort [dict keys $kinds]] {
+  puts [format "eco:   spare %-12s %4d" $kind [dict get $kinds $kind]]
+}

@@ -1,0 +1,30 @@
+# ============================================================================
+# spare_trial.tcl : the change mapped onto the placed pool, timed at SS
+# ============================================================================
+
+# Run on the database after the clock tree, before routing. The change's
+# nets are placement estimates, the rest of the design too.
+source $::env(SCRIPTS_DIR)/load.tcl
+load_design 4_cts.odb 4_cts.sdc
+
+source $::env(ECO_EDITS)
+
+estimate_parasitics -placement
+set ::clock_tree_built 1
+source /opt/signoff/sdc.tcl
+read_sdc $::env(PRS_ROOT)/flow/repair.sdc
+set_propagated_clock [all_clocks]
+
+# Threshold and read-back paths, then the worst of the design
+set threshold [get_pins -hierarchical {u_blend/target*/D}]
+set readback  [get_pins -hierarchical {u_regs/rd_value*/D}]
+set copies    [get_pins [lmap inst [dict values $new_registers] {string cat [$inst getName] /D}]]
+foreach corner {slow} {
+  report_checks -corner $corner -path_delay max -to $threshold -group_path_count 9 -endpoint_path_count 1 -format end -digits 1
+  report_checks -corner $corner -path_delay max -to $readback -group_path_count 3 -endpoint_path_count 1 -format end -digits 1
+  report_checks -corner $corner -path_delay max -to $threshold -fields {fanout cap slew} -digits 1
+}
+report_checks -corner slow -path_delay max -to $copies -group_path_count 5 -endpoint_path_count 1 -format end -digits 1
+report_checks -corner fast -path_delay min -to [concat $threshold $readback $copies] -group_path_count 10 -endpoint_path_count 1 -format end -digits 1
+report_worst_slack -max -digits 1
+report_worst_slack -min -digits 1
