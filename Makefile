@@ -264,6 +264,31 @@ reset-probe-test:
 	grep -q '^  FAIL stored means differ$$' $(PROBE_OUT)/fault.log
 
 # ----------------------------------------------------------------------------
+# RTL comparison with release 1.0
+# ----------------------------------------------------------------------------
+
+COMPARE_OUT      = build/rtl_compare
+COMPARE_RELEASED = 4f17c2d
+COMPARE_FAULT    = tests/rtl_compare/late_stage4_enable.patch
+
+.PHONY: rtl-compare rtl-compare-test
+
+rtl-compare:
+	tests/rtl_compare/run.sh $(COMPARE_RELEASED) rtl $(COMPARE_OUT)/head
+
+# The mask refiner's fourth stage loads one cycle late. The comparison must
+# find a port that differs (status 1), not merely fail to run (status 2).
+rtl-compare-test:
+	rm -rf $(COMPARE_OUT)/fault_rtl
+	mkdir -p $(COMPARE_OUT)
+	cp -rp rtl $(COMPARE_OUT)/fault_rtl
+	patch -d $(COMPARE_OUT)/fault_rtl -p2 -s --fuzz=0 --no-backup-if-mismatch < $(COMPARE_FAULT)
+	tests/rtl_compare/run.sh $(COMPARE_RELEASED) $(COMPARE_OUT)/fault_rtl $(COMPARE_OUT)/fault taps9_seed1 \
+	  > $(COMPARE_OUT)/fault.log 2>&1; \
+	status=$$?; cat $(COMPARE_OUT)/fault.log; test $$status -eq 1
+	grep -q '^  DIFFERENCE cycle [0-9]* ([a-z]*): m_axis_tdata ' $(COMPARE_OUT)/fault.log
+
+# ----------------------------------------------------------------------------
 # Clock tree and cells
 # ----------------------------------------------------------------------------
 
