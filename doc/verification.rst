@@ -394,13 +394,29 @@ finds an open chain input as a mismatch, not as an unknown.
 Known survivor
 --------------
 
-One mutant of the sign-off draw survives: bit 10 of the term
-(sum_a << 13) - (sum_a << 10) in ``prs_mask_refiner`` stuck at 0. That bit
-equals bit 0 of the sum, and clearing it subtracts 1,024 from a value of
-which only bits 16 and up are kept. Over every value of the 14-bit sum the
-low 16 bits of sum x 7282 + 32768 are at least 1,822 for odd sums, so the
-borrow never reaches bit 16 and the mutant equals the design. No test can
-catch it, and it is listed rather than answered.
+``signoff run signoff/prs_top.toml --only mutants`` catches 29 of the 30
+mutants drawn over all modules, with one more proved equivalent and one set
+aside, and 20 of the 20 in control logic, with two proved equivalent. The
+one survivor is bit 1 of ``mean_p_lower_4`` in ``prs_mask_refiner`` stuck
+at 1, in the register's next value, so the bit reads 1 from the first
+clock on.
+
+For the box sum S (``sum_p_3``) the register holds 32,768 + 2S - 16S and
+``mean_p_upper_4`` holds 8,192S - 1,024S + 128S = 7,296S, both modulo
+2^26. Every term of the upper value is shifted by 7 or more, so its bits 0
+to 6 are 0 after every load, and ``mean_p_5`` takes the sum only in the
+cycle after both registers load. Bits 0 to 6 of ``mean_p_sum`` are then
+those of ``mean_p_lower_4``, and no carry leaves them. Forcing bit 1 to 1
+changes bit 1 of the sum at most, while ``mean_p_5`` keeps bits 16 to 23
+and nothing else reads the register. The mutant therefore equals the design
+for every S. The sign-off command's proof did not settle it in its time, so
+the check counts it as a survivor. No test can catch it, and it is listed
+rather than answered.
+
+The survivor of release 1.0 was bit 10 of (sum_a << 13) - (sum_a << 10),
+also an equivalent bit of the division by 9. The load enables changed the
+text of the mask refiner, from which the draw is taken, so it is no longer
+drawn.
 
 8. Changed revision
 ===================
