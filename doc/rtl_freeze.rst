@@ -120,20 +120,60 @@ testbench passes all twelve runs at one pixel per clock, coverage is
 99.87% of lines and 99.42% of branches, and the mutants reach 29 of 30 and
 20 of 20. The mutation check's one survivor moved with the text of the
 mask refiner: it is now bit 1 of ``mean_p_lower_4`` stuck at 1, a data bit
-of the same division by 9 under the new enable.
+of the same division by 9 under the new enable. It changes only bit 1 of a
+sum of which bits 16 to 23 are kept, so it equals the design (section 7 of
+Duisburg-PRS Verification).
 
-A random comparison of the released and the new ``prs_top`` in Verilator
-(not committed) drove both with the same legal register writes, stripes of
-64 to 1,536 pixels, random resets of each domain and random stalls of the
-AXI4-Lite handshakes, for 500,000 cycles on each of six seeds from a zero
-start and two from random starts, at the design's ``BASE_TAPS``, and three
-seeds with ``BASE_TAPS`` of 25. Every output port matched in every cycle.
-Three deliberate faults in the new enables were each caught. A ninth seed
-from a random start showed nine differences in the mask refiner's ``mean``
-outputs after a core reset in the middle of a job, with every port equal.
-The released RTL compared with itself from two random starts shows the same
-nine. They come from coefficient SRAM words that still hold their power-up
-contents, which the first job of the next stripe reads and never stores
-(section 9 of Duisburg-PRS Verification). ``make reset-probe`` shows
-that none of them reaches a port or a stored result.
+``make rtl-compare`` compares the released RTL (``rtl/`` of commit
+4f17c2d, release 1.0) with the RTL of this revision in Verilator. Both are
+built with their assertions and driven with the same inputs, and every
+output port is compared at both ``clk`` edges of every cycle. The results
+of the mask refiner (``ab`` and ``mean``) and of the base filter (``base``)
+are compared while their valid is high, because the new enables let their
+data change while it is low. The inputs are legal register writes and reads
+with random stalls of the AXI4-Lite handshakes, stripes of 64 to 1,536
+pixels with random pauses and gaps no shorter than the minimum, random
+resets of each domain, and stripes of the reset size sent from the first
+cycle after a core reset. Each run lasts 500,000 cycles of ``clk``.
 
+A run from a random start takes every flip-flop from Verilator's random
+reset and is compared from the end of the first core reset. Its probe
+differences are counted and do not fail it, because the two models can
+write different SRAM words before that reset. One such run holds the
+released RTL on both sides. The following table gives what the target
+printed (Verilator 5.046, four jobs, 2 min 12 s with the build).
+
+===================  =========  ======  ==========  ================  =================
+Models               BASE_TAPS  Start   Seeds       Port differences  Probe differences
+===================  =========  ======  ==========  ================  =================
+released, new        9          zeros   1 to 6      0                 0
+released, new        9          random  7, 8, 9     0                 0, 10, 0
+released, new        25         zeros   11, 12, 13  0                 0
+released, released   9          random  8           0                 10
+===================  =========  ======  ==========  ================  =================
+
+The ten probe differences of seed 8 lie in ``mean_a``, ``mean_b`` and
+``mean_keep`` from cycle 211,556 on. The released RTL compared with itself
+from the same start also gives ten, and the five that each run prints are
+equal:
+
+.. code-block:: text
+
+   taps9_seed8      PASS   random        0       10        3
+     DIFFERENCE cycle 211556 (probe): probe_mean_a released=0x18 new=0x3be
+     DIFFERENCE cycle 211556 (probe): probe_mean_b released=0x696 new=0x75e
+   itself_seed8     PASS   random        0       10        3
+     DIFFERENCE cycle 211556 (probe): probe_mean_a released=0x18 new=0x3be
+     DIFFERENCE cycle 211556 (probe): probe_mean_b released=0x696 new=0x75e
+
+They arise in the released RTL alone as well, and no port differs in either
+run. Section 9 of Duisburg-PRS Verification shows that SRAM contents left
+by a random start reach only means that are never stored, and
+``make reset-probe`` that none of them reaches a port or a stored result.
+
+``make rtl-compare-test`` applies
+``tests/rtl_compare/late_stage4_enable.patch`` to a copy of ``rtl/``, so
+that the mask refiner's fourth stage loads under ``step_valid[4]`` instead
+of ``step_valid[3]``, and runs seed 1 on it. The run fails with 9,306
+probe differences from cycle 2,075 and ``m_axis_tdata`` 0x37a against
+0x379 at cycle 59,138, where it stops after five port differences.
