@@ -110,6 +110,13 @@ core reset come from power-up SRAM words that the first job of a stripe
 reads and never stores. `make reset-probe` shows that none of them reaches
 a port or a stored result, and `make reset-probe-test` sees it fail on a
 faulted copy (`doc/verification.rst`, section 9).
+The mutation check's one survivor, bit 1 of `mean_p_lower_4` stuck at 1 in
+the mask refiner's division by 9, changes only bit 1 of a sum of which bits
+16 to 23 are kept. It equals the design, so no test can catch it
+(`doc/verification.rst`, section 7). `make rtl-compare` runs release 1.0's
+RTL (commit 4f17c2d) beside this revision's in Verilator for 12 runs of
+500,000 cycles with no port differing, and `make rtl-compare-test` sees it
+fail on a faulted copy (`doc/rtl_freeze.rst`, section 5).
 
 Open:
 - Margins are thinner than in release 1.0: setup +17.6 ps (1.0: +30.5)
@@ -121,9 +128,6 @@ Open:
   downsizing data cells with setup slack after routing, and RVT
   flip-flops. Standard-cell leakage is 0.31 mW, so threshold swaps would
   recover little.
-- The mutation check's one survivor, bit 1 of `mean_p_lower_4` in the mask
-  refiner's division by 9, stuck at 1. The testbench is locked in this
-  release, so no test was added for it.
 - The change that would give job 1 of a stripe row 0 for its rows -2 and
   -1, so that power-up SRAM contents never enter its means, is described
   in `doc/verification.rst` (section 9.5) and not applied.
@@ -151,6 +155,7 @@ make signoff NUM_CORES=8      # both revisions to GDS, sign-off, own checks, vie
 make clock-power              # clock tree power estimate of a placed database
 make power-breakdown          # sign-off power by tree level, class and unit
 make reset-probe              # two random starts through a core reset
+make rtl-compare              # release 1.0 RTL beside rtl/ under random traffic
 ```
 
 `doc/flow.rst` describes every target, the ECO and how to rebuild release
