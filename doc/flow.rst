@@ -79,34 +79,37 @@ database.
 5. Releases
 ===========
 
-Each release is a commit with a tag, and is rebuilt from a clean clone of
-that tag with an empty build folder. The build folder must be empty because
+Each release is identified by its commit alone, because the repository
+carries no tags. It is rebuilt from a clean clone, checked out at that
+commit, with an empty build folder. The build folder must be empty because
 the stages are redone by the content of their inputs, and a build left from
 another commit can be taken for current. The releases are given in the
 following table.
 
-=======  =======  ===============  =====================  ================
-Release  Commit   Tag              Built by               Power goal
-=======  =======  ===============  =====================  ================
-1.0      4f17c2d  ``release-1.0``  run 016, 3 h 51 min    none
-1.1      dd93b4e  ``release-1.1``  run 019, 4 h 21 min    at most 50.0 mW
-=======  =======  ===============  =====================  ================
+=======  =======  =====================  ================
+Release  Commit   Built by               Power goal
+=======  =======  =====================  ================
+1.0      4f17c2d  run 016, 3 h 51 min    none
+1.1      dd93b4e  run 019, 4 h 21 min    at most 50.0 mW
+=======  =======  =====================  ================
 
-A release is built and judged with these commands:
+A release is built and judged with these commands (release 1.1 shown):
 
 .. code-block:: text
 
-   git clone --branch release-1.1 REPOSITORY prs-1.1
+   git clone REPOSITORY prs-1.1
+   git -C prs-1.1 checkout --detach dd93b4e
    cd prs-1.1
    make signoff NUM_CORES=8
    signoff run signoff/prs_top.toml --release --out build/signoff_release/base
    signoff run signoff/prs_top_eco.toml --release --out build/signoff_release/eco
 
-``make signoff`` must end with status 0, and each release run with SIGNOFF
-PASS. Release 1.0 keeps the limits of its own
-``signoff/prs_top.limits.toml``, which has no power goal. Against the
-limits of release 1.1 its sign-off fails the power goal (53.957 and 54.037
-mW) and the lock check, and every other check stands as in run 016.
+Release 1.0 is checked out the same way at 4f17c2d. ``make signoff`` must
+end with status 0, and each release run with SIGNOFF PASS. Release 1.0
+keeps the limits of its own ``signoff/prs_top.limits.toml``, which has no
+power goal. Against the limits of release 1.1 its sign-off fails the power
+goal (53.957 and 54.037 mW) and the lock check, and every other check
+stands as in run 016.
 
 6. Probes and reports
 =====================

@@ -20,18 +20,18 @@ the channels.
 
 ## Status
 
-**Release 1.1 is commit dd93b4e (tag `release-1.1`).** It adds a power goal
-of at most 50.0 mW to every target of release 1.0. Both revisions are
-signed off there: SIGNOFF PASS in `make signoff NUM_CORES=8` on a clean
-clone with an empty build folder (run 019, `runs/019-release-1.1.rst`) and
-with `signoff run --release` on both configurations. The base revision
-draws 46.88 mW and the changed revision 46.96 mW, against 53.96 and
-54.04 mW in release 1.0. Later commits change only documents, run records
-and checks outside the flow.
+**Release 1.1 is commit dd93b4e.** It adds a power goal of at most 50.0 mW
+to every target of release 1.0. Both revisions are signed off there:
+SIGNOFF PASS in `make signoff NUM_CORES=8` on a clean clone with an empty
+build folder (run 019, `runs/019-release-1.1.rst`) and with `signoff run
+--release` on both configurations. The base revision draws 46.88 mW and
+the changed revision 46.96 mW, against 53.96 and 54.04 mW in release 1.0.
+Later commits change only documents, run records and checks outside the
+flow.
 
-**Release 1.0 is commit 4f17c2d (tag `release-1.0`)**, with the limits that
-it had and no power goal. `doc/flow.rst` (section 5) says how to rebuild it
-from its tag.
+**Release 1.0 is commit 4f17c2d**, with the limits that it had and no
+power goal. The repository carries no tags, so a release is checked out by
+its commit. `doc/flow.rst` (section 5) says how to rebuild either release.
 
 ## Targets and results
 
@@ -153,8 +153,9 @@ make power-breakdown          # sign-off power by tree level, class and unit
 make reset-probe              # two random starts through a core reset
 ```
 
-`doc/flow.rst` describes every target, the ECO and how to rebuild release
-1.0 from its tag. `doc/rtl_freeze.rst` gives the RTL freeze and each change
-after it, `doc/floorplan_notes.rst` the floorplan, grid, scan and clock
-tree, `doc/integration.rst` the views and figures for a parent, and `runs/`
-the table of runs with a record of each run that decided something.
+`doc/flow.rst` describes every target, the ECO and how to rebuild each
+release from its commit. `doc/rtl_freeze.rst` gives the RTL freeze and
+each change after it, `doc/floorplan_notes.rst` the floorplan, grid, scan
+and clock tree, `doc/integration.rst` the views and figures for a parent,
+and `runs/` the table of runs with a record of each run that decided
+something.
