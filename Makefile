@@ -358,6 +358,40 @@ check-cells-test:
 	status=$$?; cat $(CHECK_OUT)/slvt_swap.log; test $$status -eq 1
 	grep -q 'FAIL SLVT share, final' $(CHECK_OUT)/slvt_swap.log
 
+# ----------------------------------------------------------------------------
+# Threshold paths
+# ----------------------------------------------------------------------------
+
+# Worst SS setup paths into u_blend/target, from each u_blend/mean_shift
+# flip-flop and into u_regs/rd_value, from a sign-off run of the changed
+# revision with its own database and extraction.
+SLACK_RUN    ?= build/signoff/prs_top-eco
+SLACK_OUT     = build/threshold_slack
+SLACK_REPORTS = $(SLACK_OUT)/$(notdir $(patsubst %/,%,$(SLACK_RUN)))
+SLACK_TEST    = $(SLACK_OUT)/test
+
+.PHONY: threshold-slack threshold-slack-test
+
+threshold-slack:
+	@rm -rf $(SLACK_REPORTS)
+	@mkdir -p $(SLACK_REPORTS)
+	@SLACK_RUN=$(SLACK_RUN) SLACK_REPORTS=$(SLACK_REPORTS) FLOW_HOME=$(FLOW_HOME) \
+	  $(OPENROAD) -exit -no_splash -no_init scripts/threshold_paths.tcl > $(SLACK_REPORTS)/paths.log 2>&1 \
+	  || { tail -3 $(SLACK_REPORTS)/paths.log; exit 1; }
+	@python3 scripts/threshold_slack.py $(SLACK_REPORTS) $(notdir $(patsubst %/,%,$(SLACK_RUN)))
+
+# A run folder whose SS extraction is missing must be refused, never
+# extracted again.
+threshold-slack-test:
+	rm -rf $(SLACK_TEST)
+	mkdir -p $(SLACK_TEST)/no_spef
+	ln -s $(abspath $(SLACK_RUN))/layout $(SLACK_TEST)/no_spef/layout
+	if $(MAKE) --no-print-directory threshold-slack SLACK_RUN=$(SLACK_TEST)/no_spef > $(SLACK_TEST)/no_spef.log 2>&1; then \
+	  cat $(SLACK_TEST)/no_spef.log; echo "threshold-slack-test: the run without SS.spef passed"; exit 1; \
+	fi
+	cat $(SLACK_TEST)/no_spef.log
+	grep -q '^threshold_slack: FAIL no parasitics/SS.spef in ' $(SLACK_TEST)/no_spef.log
+
 # ============================================================================
 # Hand-off views
 # ============================================================================

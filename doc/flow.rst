@@ -120,4 +120,14 @@ a port or a stored mean differs (Duisburg-PRS Verification, section 9).
 ``make reset-probe-test`` is its failing case. ``python3
 scripts/port_slack.py build/signoff/prs_top-base`` prints the worst port
 slack of each interface from a sign-off run's timing facts (Duisburg-PRS
-Integration Notes, section 5.2). Neither is part of CI.
+Integration Notes, section 5.2).
+
+``make threshold-slack`` reads a sign-off run folder of the changed
+revision (``SLACK_RUN``, by default ``build/signoff/prs_top-eco``), with
+its final database, its SS extraction and ``constraints/func.sdc``. It
+prints the worst setup slack at SS into each ``u_blend/target`` flip-flop,
+from each ``u_blend/mean_shift`` flip-flop and into ``u_regs/rd_value``,
+with the clock arrival at the launching and the capturing flip-flop. It
+fails on a missing run folder, database or SPEF and on a report that it
+cannot read. ``make threshold-slack-test`` shows it refusing a run folder
+without ``parasitics/SS.spef``. None of these targets is part of CI.
