@@ -210,25 +210,50 @@ chains 3, 4 and 6 (1,594, 1,593 and 1,578 flip-flops).
 
 The thinnest path of release 1.0's changed revision ran from
 ``u_blend/mean_shift[1]`` through the threshold sum to
-``u_blend/target[3]`` with +4.8 ps. A report of the sign-off's SS timing
-on run 019's changed database (an OpenROAD session with the sign-off's
-libraries, extraction and ``constraints/func.sdc``; the script is not
-committed) gives these slacks for the threshold paths:
+``u_blend/target[3]`` with +4.8 ps. ``make threshold-slack`` on run 019's
+sign-off folder of the changed revision (``SLACK_RUN`` set to that run's
+``build/signoff/prs_top-eco``) reads its final database, its SS extraction
+and ``constraints/func.sdc``, and printed:
 
 .. code-block:: text
 
-   u_blend/mean_shift[2] to u_blend/target[3]    37.5 (MET), 19 cells, capture clock 279.5 ps
-   through u_blend/mean_shift[1], worst          57.6 (MET), to u_blend/target[0]
-   worst into u_blend/target[0..2]               22.9, 25.3, 29.6 (MET)
+   threshold_slack: worst setup paths of prs_top-eco at SS, ps
+   group         slack  launch  capture  from                     to
+   target         22.9   352.2    273.2  u_blend/mean_shift[2]    u_blend/target[0]
+   target         25.3   352.2    273.6  u_blend/mean_shift[2]    u_blend/target[1]
+   target         29.6   352.2    275.5  u_blend/mean_shift[2]    u_blend/target[2]
+   target         37.5   352.2    279.5  u_blend/mean_shift[2]    u_blend/target[3]
+   target         33.3   352.2    279.5  u_blend/mean_shift[2]    u_blend/target[4]
+   target         34.5   352.2    279.4  u_blend/mean_shift[2]    u_blend/target[5]
+   target         30.6   352.2    275.5  u_blend/mean_shift[2]    u_blend/target[6]
+   target         38.3   352.2    279.4  u_blend/mean_shift[2]    u_blend/target[7]
+   target         33.8   352.2    279.5  u_blend/mean_shift[2]    u_blend/target[8]
+   mean_shift     33.6   327.3    273.2  u_blend/mean_shift[0]    u_blend/target[0]
+   mean_shift     57.6   327.2    273.2  u_blend/mean_shift[1]    u_blend/target[0]
+   mean_shift     22.9   352.2    273.2  u_blend/mean_shift[2]    u_blend/target[0]
+   rd_value       22.6   351.7    298.4  u_regs/rd_addr_core[5]   u_regs/rd_value[5]
 
-The capture clock of ``u_blend/target[3]`` moved by 2.5 ps only (278.0 ps
-in run 017's base against 280.5 ps in run 019's, at SS), so the capture
-side did not give the 30 ps. The gain lies in the launch clock of the new
-``mean_shift`` flip-flops (352.2 ps now) or in the placement and sizing of
-the new logic on the new base; release 1.0's changed database was not
-rebuilt, so the two were not separated. The thinnest threshold path now
-ends at ``u_blend/target[0]`` with +22.9 ps, 0.3 ps above the revision's
-worst path.
+The launch and capture columns are the clock arrivals at the two
+flip-flops. Every row into ``u_blend/target`` and ``u_regs/rd_value``
+equals the sign-off's own SS timing facts (``timing/func/SS/sta.tsv`` of
+the same folder) to 0.1 ps. The figures that this record gave before from
+an uncommitted script (37.5 ps from ``u_blend/mean_shift[2]`` to
+``u_blend/target[3]`` with a capture clock of 279.5 ps, 57.6 ps through
+``u_blend/mean_shift[1]``, 22.9, 25.3 and 29.6 ps into
+``u_blend/target[0]`` to ``[2]``) are the same.
+
+Run 017's base revision gave 278.0 ps at the clock pin of
+``u_blend/target[3]``, and run 018's base revision, whose layout run 019
+rebuilt exactly, 280.5 ps. This record gave the second figure as run
+019's before, which is corrected here. Both came from that uncommitted
+script and were not repeated, because ``make threshold-slack`` reads only
+the changed revision. The capture side thus moved by 2.5 ps between the
+base revisions and did not give the 30 ps. The gain lies in the launch clock of the new
+``mean_shift`` flip-flops (352.2 ps for ``mean_shift[2]`` now) or in the
+placement and sizing of the new logic on the new base. Release 1.0's
+changed database was not rebuilt, so the two were not separated. The
+thinnest threshold path now ends at ``u_blend/target[0]`` with +22.9 ps,
+0.3 ps above the revision's worst path.
 
 Power
 =====
@@ -333,3 +358,7 @@ Not checked
   (``doc/integration.rst``, section 5.2).
 * Release 1.0 was not rebuilt in this run. Run 017 rebuilt its base
   revision.
+* The clock arrivals at ``u_blend/target[3]`` of the base revisions
+  (278.0 ps in run 017, 280.5 ps in run 018) rest on an uncommitted script
+  and were not measured again. ``make threshold-slack`` was run on the
+  changed revision only.

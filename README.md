@@ -104,7 +104,7 @@ unchanged on the new base (261 instances: 32 flip-flops, 222 gates, 4
 buffers and 3 hold buffers), and `signoff/pending` is empty. The threshold
 path that was release 1.0's thinnest (+4.8 ps into `u_blend/target[3]`)
 now has +37.5 ps, and the thinnest threshold path +22.9 ps into
-`u_blend/target[0]` (`runs/019-release-1.1.rst`).
+`u_blend/target[0]` (`make threshold-slack`, `runs/019-release-1.1.rst`).
 The mask refiner's means that differed between two random starts after a
 core reset come from power-up SRAM words that the first job of a stripe
 reads and never stores. `make reset-probe` shows that none of them reaches
