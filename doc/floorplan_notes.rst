@@ -207,8 +207,63 @@ most of the remaining drop lies in the M2 to M5 via stacks under it (about
 5 mV). This takes the middle part past its 1% share, to 1.1% on VDD and
 1.3% on VSS, which the total leaves room for. The solver joins all supply
 bars of a macro at the macro's pin, so the bars themselves show no drop.
-``flow/layer_rc.tcl`` gives M8 and M9 8.4 and 8.9 mohm per square for the
-flow's own analysis only.
+
+2.4 Drop in the flow's report
+-----------------------------
+
+The final report of the flow also prints a static drop. The ORFS script
+``final_report.tcl`` runs ``analyze_power_grid`` on each rail after the
+extraction, at the supply of ``PWR_NETS_VOLTAGES``, once
+``flow/layer_rc.tcl`` (``PRE_FINAL_REPORT_TCL``) has given M8 and M9 a
+resistance. For the base revision of run 019 its log (``6_report.log``)
+gives 7.21% on VDD and 8.25% on VSS, and the sign-off gives 1.29% and
+1.34%. The two figures are made from the inputs in the following table.
+
+===========  =============================================  ============================================
+Input        Flow's final report                            Sign-off ``ir`` check
+===========  =============================================  ============================================
+Power        162 mW, Liberty views of cells and macros      46.88 mW, with the specification's SRAM
+                                                            figures (21.7 mW) added
+Activity     OpenSTA's default, 0.1 transitions per clock   the workload run (``test=workload``) on
+             cycle at each input, propagated                the final netlist
+Corner       slow, SS Liberty at 0.63 V                     typical, TT Liberty at 0.7 V
+Feed points  the 30 M9 straps of each rail over their       130 VDD and 126 VSS points under the bumps
+             full length, which are the block pins          (section 2.2)
+M8, M9       0.336 and 0.356 ohm per square                 0.401 ohm per square
+===========  =============================================  ============================================
+
+The flow's figure does not bear on the 3% limit. The limit holds at the
+workload's activity, and the flow cannot have that activity when it writes
+its report, because the workload is simulated afterwards on the netlist
+that the report writes. At the slow corner the default toggle rates give
+162 mW and the workload's activity 24.0 mW (next table), so the figure is
+neither a bound nor an estimate of the drop that is judged. The sign-off's
+feed points are not given to the flow either, because they would replace
+the block pins in the database before ``6_final.odb`` is written, and so in
+the delivered database and its abstract. The flow's drop figure is therefore left as it is, and its
+``PSM-0040`` lines (every shape of each rail connected) are the only part
+of it that is used.
+
+The flow's figures were repeated on the base revision's ``6_final.odb`` of
+run 019, with its ``6_final.sdc`` and ``6_final.spef``, in an OpenROAD
+session that read the flow's slow and fast Liberty, sourced
+``setRC.tcl`` and ``flow/layer_rc.tcl`` and ran ``analyze_power_grid
+-net VDD`` and ``-net VSS``. The results are given in the following table.
+The session's script was not committed.
+
+===========================================================  ========  ========  ========
+Inputs in the session (slow corner, 0.63 V)                  Power     VDD       VSS
+===========================================================  ========  ========  ========
+As in the flow                                               162 mW    7.21%     8.25%
+Workload activity of run 019's base sign-off run             24.0 mW   1.19%     1.26%
+Workload activity and the sign-off's feed points             24.0 mW   1.25%     1.31%
+===========================================================  ========  ========  ========
+
+The activity thus accounts for almost all of the difference. The session
+reported M8 and M9 at 0.336 and 0.356 ohm per square in the database once
+``flow/layer_rc.tcl`` had run. The workload's power at the slow corner has
+no SRAM figures of the specification added, so it lies below the
+sign-off's 46.88 mW.
 
 3. Scan
 =======
