@@ -94,15 +94,15 @@ the following table. Their places are now kept in ``flow/pin_order.txt``,
 and the floorplan places every pin from that file, so that the order handed
 to integration stays fixed (Duisburg-PRS Integration Notes, section 2).
 
-=====================================  ======  ============================================
-Ports                                  Edge    Region
-=====================================  ======  ============================================
-``s_axis_*``, ``rst_n``                West    waist, 1 um inside each tier
-``m_axis_*``                           East    waist, 1 um inside each tier
-``s_axil_*``, ``irq``                  North   30 um centred on the partial-sum channel
-``clk``, ``s_axil_aclk``               North   centre of that channel, 0.192 um apart (M5)
+========================================  ======  ============================================
+Ports                                     Edge    Region
+========================================  ======  ============================================
+``s_axis_*``, ``rst_n``                   West    waist, 1 um inside each tier
+``m_axis_*``                              East    waist, 1 um inside each tier
+``s_axil_*``, ``irq``                     North   30 um centred on the partial-sum channel
+``clk``, ``s_axil_aclk``                  North   centre of that channel, 0.192 um apart (M5)
 ``scan_en``, ``scan_in*``, ``scan_out*``  South   under the logic bay
-=====================================  ======  ============================================
+========================================  ======  ============================================
 
 The partial-sum channel is the channel mouth nearest the middle of the north
 edge, 16 um west of it, because the tier order is fixed by the data flow.
