@@ -2,11 +2,15 @@
 # spares.tcl : spare cell islands, placed and fixed after global placement
 # ============================================================================
 
-# The flow sources this file inside a procedure, and the procedures below
-# share these names.
-global block db units targeted targeted_vt general_count general_cells tie_loads island_rows \
-  island_gap logic_cells rows row_height site_width row_x row_ys taken clock_nets scan_enable \
-  island_count spare_count untouched
+# The flow sources this file inside a procedure, after other hooks have set
+# some of these names locally, and the procedures below share them.
+set shared {block db units targeted targeted_vt general_count general_cells tie_loads island_rows
+  island_gap logic_cells rows row_height site_width row_x row_ys taken clock_nets scan_enable
+  island_count spare_count untouched}
+foreach name $shared {
+  unset -nocomplain $name
+  global $name
+}
 
 set block [ord::get_db_block]
 set db    [ord::get_db]
