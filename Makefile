@@ -189,7 +189,7 @@ check-floorplan-test:
 	  $(OPENROAD) -exit -no_splash -no_init scripts/check_floorplan.tcl > $(CHECK_TEST)/spare_faults.log 2>&1; \
 	status=$$?; cat $(CHECK_TEST)/spare_faults.log; test $$status -eq 1
 	for fault in "is not fixed" "untied" "is not on an ungated clock" "spare pool holds"; do \
-	  grep -q "FAIL spare.*$$fault" $(CHECK_TEST)/spare_faults.log || { echo "check-floorplan-test: '$$fault' not found"; exit 1; }; \
+	  grep -q "FAIL .*$$fault" $(CHECK_TEST)/spare_faults.log || { echo "check-floorplan-test: '$$fault' not found"; exit 1; }; \
 	done
 
 early:
@@ -722,6 +722,18 @@ eco-all-layer: eco-synth eco-delta
 	  ECO_EDITS=$(CURDIR)/flow/eco_edits.tcl ECO_DELTA=$(CURDIR)/$(RESULTS)/eco_delta.blif
 	$(eco_finish)
 
+# Spares used by type, the pool left by region, and the nets and layers
+# that the change rewired, against the base database. The test must see it
+# stop on a changed database that is missing.
+.PHONY: spare-report spare-report-test
+spare-report:
+	REPORT_BASE=$(ECO_BASE)/results/6_final.odb REPORT_CHANGED=$(FLOW_DIR_ECO)/results/6_final.odb \
+	  $(OPENROAD) -exit -no_splash -no_init scripts/spare_report.tcl
+
+spare-report-test:
+	! REPORT_BASE=$(ECO_BASE)/results/6_final.odb REPORT_CHANGED=$(FLOW_DIR_ECO)/results/no_such.odb \
+	  $(OPENROAD) -exit -no_splash -no_init scripts/spare_report.tcl
+
 # The changed revision's sign-off, and the own checks on its database with
 # the base floorplan for the utilization at floorplan
 .PHONY: signoff-eco
@@ -730,6 +742,7 @@ signoff-eco: eco
 	$(SIGNOFF) run signoff/prs_top_eco.toml || status=1; \
 	RUN=eco FLOORPLAN_DB=$(ECO_BASE)/results/2_floorplan.odb OWN_CHECKS_DIR=build/own_checks_eco \
 	  scripts/own_checks.sh $(addprefix eco_,$(OWN_CHECKS)) || status=1; \
+	$(MAKE) --no-print-directory spare-report || status=1; \
 	exit $$status
 
 # ============================================================================

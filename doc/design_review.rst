@@ -18,7 +18,11 @@ pass (run 006). Row S5 is a case of the second reading that the table
 lacked. Rows P1 to P3 come from the review of the power change of release
 1.1 (load enables in the quarter-scale units and a tree sized for its
 loads), worked on the placed and clock-tree database of that change (run
-018 at its first tree). Every P figure is a placement estimate.
+018 at its first tree). Every P figure is a placement estimate. Rows M1 to
+M3 come from the review of the spare pool and the metal-only change in the
+plan, and rows M4 to M10 from the review of their derivation in the
+specification (section 9.1 and 9.2) and the pool table of
+``flow/spare_pool.tcl``.
 
 .. list-table:: Review findings.
    :header-rows: 1
@@ -235,6 +239,113 @@ loads), worked on the placed and clock-tree database of that change (run
        groups to SLVT.
      - sign-off clocks check on the routed database
 
+   * - M1
+     - Release 1.1's thinnest threshold path met by +22.9 ps over about 19
+       cells, mostly SLVT and placed beside their flip-flops. RVT spares
+       (8 ps slower each at SS) placed at a unit's centroid would add
+       140 to 170 ps, and a metal-only change can neither swap Vt nor
+       resize.
+     - high
+     - Targeted spares are SLVT in the types that the change maps onto,
+       placed beside the registers it touches, found by name. The change
+       is mapped onto the placed pool and timed at SS before the base is
+       routed, and the pool is moved or resized until the paths meet.
+     - ``make spare-trial`` on the clock-tree database; the changed
+       revision's sign-off setup into ``u_blend/target`` and
+       ``u_regs/rd_value``
+   * - M2
+     - SDFHx1 has only QN, so a recirculating AO22 inverts a held 1 every
+       cycle. In release 1.1, 29 of the 32 new flip-flops took their load
+       enables from gated leaves, which ungated spares do not have.
+     - medium
+     - A copy behind a gated group takes D from an AOI22 of the group's
+       clock-gate enable with the source's QN and of the inverted enable
+       with its own QN. The reserve is sized from the mapping with those
+       muxes.
+     - equivalence of the changed revision against the patched RTL
+   * - M3
+     - Tying every spare input ties a flip-flop's clock, scan enable and
+       scan input as well, which leaves it unusable under a frozen tree
+       and frozen chains, and a leaf does not exist before the tree is
+       built.
+     - low
+     - Spare clock pins join the ungated net of their clock before the
+       tree, QN drives the next scan input, and only the other inputs are
+       tied.
+     - ``make check-floorplan`` (every spare flip-flop on an ungated
+       clock, on ``scan_en`` and in a chain, every other input tied);
+       scan shift through every chain
+   * - M4
+     - The plan builds a register with a reset from NOR2 and AO22, while
+       the specification copies the next-state gates of the context
+       siblings (an inverter, OA21 and AO21 per bit), and the context
+       islands hold only those. The copy is right only if the siblings are
+       ungated and their gates take the load and reset from nets that the
+       copy can share.
+     - medium
+     - The context copies follow ``act_gain_shift[0]`` and
+       ``out_gain_shift[0]``, which are not gated, and whose next state is
+       OA21 of the source, the shared load net and AO21 of the own value
+       with the shared hold and reset nets. The ECO script stops if a
+       sibling is gated. NOR2 and AO22 apply only to a gated register with
+       a reset, which this change has none of.
+     - equivalence of the changed revision
+   * - M5
+     - The 32 new registers are spares under pool names, so a check that
+       pairs registers by name cannot prove ``target[8:0]`` or
+       ``rd_value[10:8]``. Renamed spares would count as 32 removed and
+       32 added cells in the frozen placement.
+     - medium
+     - Spares keep their names, so the frozen kinds see no cell change.
+       Equivalence pairs renamed registers by their next-state functions,
+       and the ECO log lists each RTL register with its spare.
+     - equivalence and ``frozen`` of the changed revision's sign-off
+   * - M6
+     - The fallback of the plan is the all-layer script, which added 261
+       instances in release 1.1, so it cannot pass the change's frozen
+       placement and base layers with no exception for cells.
+     - medium
+     - A fallback runs with release 1.1's frozen table (ports, pins, pin
+       order, outline, clock tree, placement with the new registers
+       excepted) in a configuration of its own, and the metal-only item
+       stays open.
+     - none unless the fallback is used
+   * - M7
+     - The pool reopens the signed-off base after netlist freeze: 1,352
+       spares and their ties, 113 more sinks of the tree, and a base
+       re-closed from +17.6 ps of setup and +6.2 ps of hold. Until a later
+       change uses them, the spares serve no function.
+     - medium
+     - The pool is recorded as a change after freeze, with its reason (a
+       change after the base layers are released must go in by metal
+       alone), and the base is closed and signed off again with the pool.
+     - base revision's sign-off with the pool
+   * - M8
+     - Sixteen tied inputs to a TIELO were given as about 10 fF. At SS the
+       heaviest sixteen of a general island are 22.1 fF of pins, which
+       breaks the 23 fF limit with about 7 um of wire.
+     - medium
+     - At most ten inputs to a tie cell, 14 fF for the heaviest ten.
+     - ``make check-floorplan`` (tie loads); sign-off capacitance on the
+       base
+   * - M9
+     - The specification gave 1,335 spare cells, while the table sums to
+       452 targeted and 900 general, 1,352, and the register region's
+       logic to 52, not 50.
+     - low
+     - Figures corrected.
+     - ``spares:`` line of the placement log
+   * - M10
+     - The specification timed the change at the clock tree with placement
+       estimates and gave no hold check, and paths that start at
+       ``var_thresh`` and ``spread`` gain nothing from the SLVT spare
+       flip-flops.
+     - low
+     - The trial reports every path into the touched endpoints, from any
+       start, at SS and hold at FF, and the metal-only script times the
+       change again on the routed base at both corners before its result
+       is written.
+     - ``make spare-trial``; the changed revision's sign-off
 
 2. Power change, cases found consistent
 =======================================

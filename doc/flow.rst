@@ -64,17 +64,29 @@ not part of CI.
 
 ``make eco-patch``, ``eco-cases``, ``eco-bench`` and ``eco-synth`` apply
 ``eco/mean_threshold.patch`` to a copy under ``build/eco``, write the
-changed revision's cases, run its bench and synthesize it. ``make eco``
-applies the change to a copy of the base revision's routed database with
-``flow/eco.tcl``. The edits of ``flow/eco_edits.tcl`` find every cell and
-net by register name, and the new logic comes from ``eco/mean_delta.sv``
-mapped by ``make eco-delta``. Only new cells are legalised. The changed
-nets are timed with placement estimates and the rest with the base
-extraction, repair keeps the base cells, a second round repairs on the
-routed change's own extraction if anything still misses, and the result
-goes to GDS in ``build/flow/eco``. ``make signoff-eco`` then runs
-``signoff run signoff/prs_top_eco.toml`` and the own checks on the changed
-database.
+changed revision's cases, run its bench and synthesize it.
+
+From release 1.2 the change is made from the base revision's spare pool
+(specification, section 9). ``make place`` places the pool after global
+placement (``flow/spares.tcl`` with the table ``flow/spare_pool.tcl``), and
+``make check-floorplan`` holds it to that table. ``make eco`` copies the
+base revision's routed database and runs ``flow/eco_spare.tcl``. Its edits
+(``flow/eco_spare_edits.tcl``) find every register by name and take every
+cell from a free spare by type and distance, with the new logic of
+``eco/mean_delta.sv`` mapped by ``make eco-spare-delta`` onto the types of
+the targeted reserve. Only the nets whose pins changed are routed again,
+hold is repaired from spare delay cells, and the script stops if any cell
+was added, removed, moved or resized. The result goes to GDS in
+``build/flow/eco``. ``make spare-trial`` maps the change onto the pool of
+the base's clock-tree database and times it at SS and FF before the base
+is routed. ``make spare-report`` lists the spares used by type, the pool
+left by region and the nets and layers that the change rewired.
+
+``make eco-all-layer`` is the change of releases 1.0 and 1.1
+(``flow/eco.tcl`` and ``flow/eco_edits.tcl``), which adds new cells and
+legalises them. It stays as the fallback. ``make signoff-eco`` runs
+``signoff run signoff/prs_top_eco.toml``, the own checks on the changed
+database and the spare report.
 
 5. Releases
 ===========

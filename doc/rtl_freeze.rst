@@ -177,3 +177,15 @@ that the mask refiner's fourth stage loads under ``step_valid[4]`` instead
 of ``step_valid[3]``, and runs seed 1 on it. The run fails with 9,306
 probe differences from cycle 2,075 and ``m_axis_tdata`` 0x37a against
 0x379 at cycle 59,138, where it stops after five port differences.
+
+6. Spare pool
+=============
+
+From release 1.2 the base revision carries 1,352 spare cells and their tie
+cells, placed after global placement (specification, section 9.1). The RTL
+and the synthesized netlist are unchanged, and the spares enter the layout
+only. The pool is a change after the freeze because a change that arrives
+after the base layers are released must go in by metal and via edits alone,
+and the block had no spare cells. The base revision is closed and signed
+off again with the pool. Until a later change takes them, the spares drive
+nothing but the scan chain through their flip-flops.

@@ -138,23 +138,30 @@ report_state "routed"
 # Hold from spare delay cells
 # ----------------------------------------------------------------------------
 
-# Each endpoint under the margin gets the nearest free spare delay cell
-# ahead of its pin, and the two nets are routed again. A round takes every
-# such endpoint at once.
+# Each endpoint of a rewired net under the margin gets the nearest free
+# spare delay cell ahead of its pin, and the two nets are routed again. A
+# round takes every such endpoint at once. Base endpoints are left as the
+# base revision signed them off.
 set margin [expr {$::env(PRS_ECO_HOLD_MARGIN) / 1000.0}]
 set hold_cells {}
 for {set round 2} {$round <= 4} {incr round} {
   set pins {}
-  foreach path [find_timing_paths -path_delay min -slack_max $margin -group_path_count 200 -endpoint_path_count 1] {
-    lappend pins [get_full_name [get_property $path endpoint]]
+  foreach path [find_timing_paths -path_delay min -slack_max $margin -group_path_count 500 -endpoint_path_count 1] {
+    set pin [get_property $path endpoint]
+    set iterm [sta::sta_to_db_pin $pin]
+    if {$iterm ne "NULL" && $iterm ne "" && [$iterm getNet] ne "NULL"
+        && [dict exists $::rerouted [[$iterm getNet] getName]]} {
+      lappend pins $pin
+    }
   }
   if {[llength $pins] == 0} {
     break
   }
   global_route -start_incremental
-  foreach pin_name $pins {
-    set iterm [$block findITerm $pin_name]
-    if {$iterm eq "NULL"} {
+  foreach pin $pins {
+    set pin_name [get_full_name $pin]
+    set iterm [sta::sta_to_db_pin $pin]
+    if {$iterm eq "NULL" || $iterm eq ""} {
       error "eco: hold endpoint $pin_name is not a cell pin"
     }
     set inst [$iterm getInst]

@@ -64,14 +64,21 @@ proc new_net {} {
   return $net
 }
 
+# Spares and their tie nets are marked do not touch in the base, which
+# also bars odb from rewiring them, so a spare loses the mark when it is
+# taken.
 proc connect {inst pin net} {
   set iterm [$inst findITerm $pin]
   if {$iterm eq "NULL"} {
     error "eco: [[$inst getMaster] getName] has no pin $pin"
   }
-  if {[$iterm getNet] ne "NULL"} {
+  $inst setDoNotTouch 0
+  set old [$iterm getNet]
+  if {$old ne "NULL"} {
+    $old setDoNotTouch 0
     $iterm disconnect
   }
+  $net setDoNotTouch 0
   $iterm connect $net
 }
 

@@ -22,6 +22,8 @@ foreach inst [$block getInsts] {
     $inst setPlacementStatus PLACED
     dict set done unfixed $name
   } elseif {[string match *_NOR2x1_* $name] && ![dict exists $done untied]} {
+    $inst setDoNotTouch 0
+    [[$inst findITerm A] getNet] setDoNotTouch 0
     [$inst findITerm A] disconnect
     dict set done untied $name
   } elseif {[string match *_SDFHx1_* $name] && ![dict exists $done gated]} {
@@ -30,6 +32,12 @@ foreach inst [$block getInsts] {
     dict set done gated $name
   } elseif {[string match *_XOR2x1_* $name] && ![dict exists $done removed]} {
     dict set done removed $name
+    $inst setDoNotTouch 0
+    foreach iterm [$inst getITerms] {
+      if {[$iterm getNet] ne "NULL"} {
+        [$iterm getNet] setDoNotTouch 0
+      }
+    }
     odb::dbInst_destroy $inst
   }
 }

@@ -1,0 +1,173 @@
+# ============================================================================
+# spare_report.tcl : spares used, pool left, nets and layers changed
+# ============================================================================
+
+foreach name {REPORT_BASE REPORT_CHANGED} {
+  if {![info exists ::env($name)] || ![file readable $::env($name)]} {
+    puts "spare_report: FAIL no readable database in $name"
+    exit 1
+  }
+}
+
+read_db $::env(REPORT_CHANGED)
+set block [ord::get_db_block]
+set base_db [odb::dbDatabase_create]
+odb::read_db $base_db $::env(REPORT_BASE)
+set base_block [[$base_db getChip] getBlock]
+
+# ----------------------------------------------------------------------------
+# Spares
+# ----------------------------------------------------------------------------
+
+proc tied {net} {
+  if {$net eq "NULL"} {
+    return 0
+  }
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return [string match TIE* [[[$iterm getInst] getMaster] getName]]
+    }
+  }
+  return 0
+}
+
+# A spare is used once an input other than clock and scan leaves its tie
+# net, or an output other than QN drives something.
+proc used {inst} {
+  foreach iterm [$inst getITerms] {
+    set pin [[$iterm getMTerm] getName]
+    if {[[$iterm getMTerm] getSigType] ne "SIGNAL" || $pin in {CLK SE SI QN}} {
+      continue
+    }
+    set net [$iterm getNet]
+    if {[$iterm isInputSignal] && ![tied $net]} {
+      return 1
+    }
+    if {[$iterm isOutputSignal] && $net ne "NULL" && [llength [$net getITerms]] > 1} {
+      return 1
+    }
+  }
+  return 0
+}
+
+set used_kinds [dict create]
+set left [dict create]
+set regions {}
+set spares 0
+foreach inst [$block getInsts] {
+  if {![regexp {^spare_([a-z]+)[0-9]+_(\w+)_[0-9]+$} [$inst getName] -> region type] || [string match TIE* $type]} {
+    continue
+  }
+  incr spares
+  if {[lsearch -exact $regions $region] < 0} {
+    lappend regions $region
+  }
+  if {[used $inst]} {
+    dict incr used_kinds $type
+  } else {
+    dict incr left "$region $type"
+  }
+}
+if {$spares == 0} {
+  puts "spare_report: FAIL no spare cells in $::env(REPORT_CHANGED)"
+  exit 1
+}
+
+set total [tcl::mathop::+ 0 {*}[dict values $used_kinds]]
+puts "spare_report: $total of $spares spares used"
+puts [format "%-12s %6s" type used]
+foreach type [lsort [dict keys $used_kinds]] {
+  puts [format "%-12s %6d" $type [dict get $used_kinds $type]]
+}
+
+puts ""
+puts "spare_report: pool left by region"
+foreach region [lsort $regions] {
+  set items {}
+  set count 0
+  foreach key [lsort [dict keys $left]] {
+    lassign $key key_region type
+    if {$key_region eq $region} {
+      lappend items "$type [dict get $left $key]"
+      incr count [dict get $left $key]
+    }
+  }
+  puts [format "%-10s %5d  %s" $region $count [join $items ", "]]
+}
+
+# ----------------------------------------------------------------------------
+# Wires
+# ----------------------------------------------------------------------------
+
+# A net's wire as a sorted list of layer and box, vias by their cut layer
+proc wire_shapes {net} {
+  set wire [$net getWire]
+  if {$wire eq "NULL"} {
+    return {}
+  }
+  set shapes {}
+  foreach shape [$wire getShapes] {
+    if {[$shape isVia]} {
+      set layer [[[$shape getTechVia] getBottomLayer] getName]-via
+    } else {
+      set layer [[$shape getTechLayer] getName]
+    }
+    lappend shapes "$layer [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]"
+  }
+  return [lsort $shapes]
+}
+
+set rerouted 0
+set layers [dict create]
+foreach net [$block getNets] {
+  if {[$net isSpecial]} {
+    continue
+  }
+  set base_net [$base_block findNet [$net getName]]
+  set before [expr {$base_net eq "NULL" ? {} : [wire_shapes $base_net]}]
+  set after [wire_shapes $net]
+  if {$before eq $after} {
+    continue
+  }
+  incr rerouted
+  foreach shape $before {
+    if {[lsearch -exact -sorted $after $shape] < 0} {
+      dict incr layers [lindex $shape 0]
+    }
+  }
+  foreach shape $after {
+    if {[lsearch -exact -sorted $before $shape] < 0} {
+      dict incr layers [lindex $shape 0]
+    }
+  }
+}
+foreach net [$base_block getNets] {
+  if {![$net isSpecial] && [$block findNet [$net getName]] eq "NULL" && [$net getWire] ne "NULL"} {
+    incr rerouted
+  }
+}
+
+puts ""
+puts "spare_report: $rerouted nets with changed wires"
+puts [format "%-10s %8s" layer shapes]
+foreach layer [lsort [dict keys $layers]] {
+  puts [format "%-10s %8d" $layer [dict get $layers $layer]]
+}
+
+# Cells, fill included, by name, master and place
+set moved 0
+foreach inst [$base_block getInsts] {
+  set other [$block findInst [$inst getName]]
+  if {$other eq "NULL" || [[$other getMaster] getName] ne [[$inst getMaster] getName]
+      || [$other getLocation] ne [$inst getLocation]} {
+    incr moved
+  }
+}
+set added 0
+foreach inst [$block getInsts] {
+  if {[$base_block findInst [$inst getName]] eq "NULL"} {
+    incr added
+  }
+}
+puts ""
+puts "spare_report: $moved base cells removed, moved or resized, $added cells added"
