@@ -678,7 +678,7 @@ eco-spare-delta:
 	test $(words $(ECO_LIBS)) -eq 4 || { echo "eco-spare-delta: Liberty files missing"; exit 1; }
 	test -n "$(SPARE_TYPES)" || { echo "eco-spare-delta: no spare types"; exit 1; }
 	PRS_ROOT=$(CURDIR) DONT_USE_CELLS="$(DONT_USE)" ECO_LIB_FILES="$(ECO_LIBS)" ECO_SPARE_CELLS="$(SPARE_TYPES)" \
-	  ECO_DELTA=$(SPARE_DELTA) ECO_DELTA_V=$(FLOW_DIR_ECO)/results/eco_spare_delta.v \
+	  ECO_DELTA_SOURCES="eco/mean_delta.sv eco/mean_spare.sv" ECO_DELTA=$(SPARE_DELTA) ECO_DELTA_V=$(FLOW_DIR_ECO)/results/eco_spare_delta.v \
 	  yosys -q -l $(FLOW_DIR_ECO)/logs/eco_spare_delta.log -c flow/eco_delta.tcl
 
 # The change mapped onto the pool of RUN after the clock tree and timed at

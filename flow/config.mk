@@ -162,6 +162,10 @@ export PRS_ECO_SETUP_MARGIN        = 20
 export PRS_ECO_ROUTED_SETUP_MARGIN = 10
 export PRS_ECO_HOLD_MARGIN         = 2
 
+# The metal-only change puts a spare buffer on a new net that spans more
+# than this (um), or a third of it with eight loads or more.
+export PRS_SPARE_BUFFER_SPAN       = 20
+
 # ----------------------------------------------------------------------------
 # Reports
 # ----------------------------------------------------------------------------

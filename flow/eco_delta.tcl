@@ -2,7 +2,10 @@
 # eco_delta.tcl : gate netlist of the ECO's new logic
 # ============================================================================
 
-yosys read_verilog -sv $::env(PRS_ROOT)/eco/mean_delta.sv
+set sources [expr {[info exists ::env(ECO_DELTA_SOURCES)] ? $::env(ECO_DELTA_SOURCES) : "eco/mean_delta.sv"}]
+foreach source $sources {
+  yosys read_verilog -sv $::env(PRS_ROOT)/$source
+}
 foreach lib $::env(ECO_LIB_FILES) {
   yosys read_liberty -lib $lib
 }

@@ -502,7 +502,52 @@ proc add_model {model bindings outputs} {
   return $nets
 }
 
-# Detail test in the blend unit
+# A new net that runs far, or far and to many loads, gets a spare buffer
+# beside its driver, because a spare cannot be sized up.
+proc buffer_long_nets {nets} {
+  set added 0
+  foreach net $nets {
+    set source [driver $net]
+    if {$source eq ""} {
+      continue
+    }
+    set xs {}
+    set ys {}
+    set loads {}
+    foreach iterm [$net getITerms] {
+      lassign [location [$iterm getInst]] x y
+      lappend xs $x
+      lappend ys $y
+      if {[$iterm isInputSignal]} {
+        lappend loads $iterm
+      }
+    }
+    set span [expr {([tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]
+                     + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]) / $::units}]
+    if {$span < $::env(PRS_SPARE_BUFFER_SPAN) && ($span < $::env(PRS_SPARE_BUFFER_SPAN) / 3 || [llength $loads] < 8)} {
+      continue
+    }
+    lassign [location [$source getInst]] x y
+    if {[catch {take_spare BUFx4f_ASAP7_75t_SL $x $y} buffer]} {
+      puts "eco: no spare buffer left for [$net getName], $span um"
+      continue
+    }
+    set out [new_net]
+    foreach iterm $loads {
+      $iterm disconnect
+      $iterm connect $out
+    }
+    connect $buffer A $net
+    connect $buffer Y $out
+    incr added
+    puts [format "eco: [$buffer getName] drives [llength $loads] loads of [$net getName] over %.1f um" $span]
+  }
+  return $added
+}
+
+# Detail test in the blend unit. The comparison is made beside its sources
+# in the waist, and only its result crosses to the target flip-flops in the
+# south tier, where one NOR2 a bit clears the target.
 set bindings [dict create]
 for {set bit 0} {$bit < 10} {incr bit} {
   dict set bindings mean_s10_qn\[$bit\] [qn u_blend/mean_s10\[$bit\]]
@@ -516,19 +561,20 @@ for {set bit 0} {$bit < 16} {incr bit} {
 for {set bit 0} {$bit < 18} {incr bit} {
   dict set bindings spread_qn\[$bit\] [qn u_blend/spread\[[expr {$bit + 8}]\]]
 }
-for {set bit 0} {$bit < 9} {incr bit} {
-  dict set bindings scaled_mask_s10_qn\[$bit\] [qn u_blend/scaled_mask_s10\[$bit\]]
-}
-set outputs [dict create]
-for {set bit 0} {$bit < 9} {incr bit} {
-  dict set outputs target_d\[$bit\] [location [register u_blend/target\[$bit\]]]
-}
-set nets [add_model prs_eco_blend $bindings $outputs]
+set nets [add_model prs_spare_test $bindings [dict create]]
+set drop [dict get $nets drop]
 
 # The target flip-flops take the new test. The old test's gates stay in
 # place without loads.
 for {set bit 0} {$bit < 9} {incr bit} {
-  connect [register u_blend/target\[$bit\]] D [dict get $nets target_d\[$bit\]]
+  set target [register u_blend/target\[$bit\]]
+  lassign [location $target] x y
+  set clear [take_spare NOR2x1_ASAP7_75t_SL $x $y]
+  connect $clear A $drop
+  connect $clear B [qn u_blend/scaled_mask_s10\[$bit\]]
+  set out [new_net]
+  connect $clear Y $out
+  connect $target D $out
 }
 
 # MEAN_SHIFT write and read in the register block
@@ -569,6 +615,12 @@ for {set bit 0} {$bit < 3} {incr bit} {
   connect [register u_regs/prog_mean_shift\[$bit\]] D [dict get $nets prog_mean_shift_d\[$bit\]]
   connect [register u_regs/rd_value\[[expr {$bit + 8}]\]] D [dict get $nets rd_value_new\[$bit\]]
 }
+
+# ----------------------------------------------------------------------------
+# Long nets
+# ----------------------------------------------------------------------------
+
+puts "eco: [buffer_long_nets [lrange $new_nets 0 end]] spare buffers on long nets"
 
 # ----------------------------------------------------------------------------
 # Summary

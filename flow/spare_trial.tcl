@@ -5,10 +5,13 @@
 # Run on the database after the clock tree, before routing. The change's
 # nets are placement estimates, the rest of the design too.
 source $::env(SCRIPTS_DIR)/load.tcl
-load_design 4_cts.odb 4_cts.sdc
+set stage [expr {[info exists ::env(TRIAL_STAGE)] ? $::env(TRIAL_STAGE) : "4_cts"}]
+set sdc   [expr {[info exists ::env(TRIAL_SDC)] ? $::env(TRIAL_SDC) : "4_cts"}]
+load_design $stage.odb $sdc.sdc
 
 source $::env(ECO_EDITS)
 
+source $::env(PRS_ROOT)/flow/cts_pre.tcl
 estimate_parasitics -placement
 set ::clock_tree_built 1
 source /opt/signoff/sdc.tcl

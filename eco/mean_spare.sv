@@ -1,0 +1,21 @@
+// ============================================================================
+// mean_spare.sv : detail test of the MEAN_SHIFT change, for spare cells
+// ============================================================================
+
+// The comparison alone. The metal-only change clears each target bit with
+// a NOR2 of drop and the mask's QN beside the target flip-flop, so that a
+// single net crosses from the waist to the south tier.
+module prs_spare_test (
+  input  logic [9:0]  mean_s10_qn,
+  input  logic [2:0]  mean_shift_qn,
+  input  logic [15:0] var_thresh_qn,
+  input  logic [17:0] spread_qn,
+  output logic        drop
+);
+
+  logic [16:0] threshold;
+
+  assign threshold = {1'b0, ~var_thresh_qn} + {7'd0, ~mean_s10_qn >> ~mean_shift_qn};
+  assign drop      = ~spread_qn > {1'b0, threshold};
+
+endmodule
