@@ -407,13 +407,16 @@ SLACK_RUN    ?= build/signoff/prs_top-eco
 SLACK_OUT     = build/threshold_slack
 SLACK_REPORTS = $(SLACK_OUT)/$(notdir $(patsubst %/,%,$(SLACK_RUN)))
 SLACK_TEST    = $(SLACK_OUT)/test
+# The register map of the metal-only change names the spares that hold
+# u_blend/mean_shift. Leave it empty for an all-layer run.
+SLACK_MAP    ?= $(wildcard build/flow/eco/results/eco_registers.txt)
 
 .PHONY: threshold-slack threshold-slack-test
 
 threshold-slack:
 	@rm -rf $(SLACK_REPORTS)
 	@mkdir -p $(SLACK_REPORTS)
-	@SLACK_RUN=$(SLACK_RUN) SLACK_REPORTS=$(SLACK_REPORTS) FLOW_HOME=$(FLOW_HOME) \
+	@SLACK_RUN=$(SLACK_RUN) SLACK_REPORTS=$(SLACK_REPORTS) SLACK_MAP=$(SLACK_MAP) FLOW_HOME=$(FLOW_HOME) \
 	  $(OPENROAD) -exit -no_splash -no_init scripts/threshold_paths.tcl > $(SLACK_REPORTS)/paths.log 2>&1 \
 	  || { tail -3 $(SLACK_REPORTS)/paths.log; exit 1; }
 	@python3 scripts/threshold_slack.py $(SLACK_REPORTS) $(notdir $(patsubst %/,%,$(SLACK_RUN)))
@@ -673,16 +676,21 @@ eco-delta:
 SPARE_TYPES = $(shell tclsh flow/spare_types.tcl)
 SPARE_DELTA = $(FLOW_DIR_ECO)/results/eco_spare_delta.blif
 
+SPARE_BASE_DB ?= $(ECO_BASE)/results/6_final.odb
+
 eco-spare-delta:
 	mkdir -p $(FLOW_DIR_ECO)/results $(FLOW_DIR_ECO)/logs
 	test $(words $(ECO_LIBS)) -eq 4 || { echo "eco-spare-delta: Liberty files missing"; exit 1; }
 	test -n "$(SPARE_TYPES)" || { echo "eco-spare-delta: no spare types"; exit 1; }
 	PRS_ROOT=$(CURDIR) DONT_USE_CELLS="$(DONT_USE)" ECO_LIB_FILES="$(ECO_LIBS)" ECO_SPARE_CELLS="$(SPARE_TYPES)" \
-	  ECO_DELTA_SOURCES="eco/mean_delta.sv eco/mean_spare.sv" ECO_DELTA=$(SPARE_DELTA) ECO_DELTA_V=$(FLOW_DIR_ECO)/results/eco_spare_delta.v \
-	  yosys -q -l $(FLOW_DIR_ECO)/logs/eco_spare_delta.log -c flow/eco_delta.tcl
+	  ECO_DELTA_SOURCES="eco/mean_delta.sv eco/mean_spare.sv" ECO_DELTA=$(SPARE_DELTA) \
+	  ECO_DELTA_V=$(FLOW_DIR_ECO)/results/eco_spare_delta.v ECO_MAP_LOG=$(FLOW_DIR_ECO)/logs/eco_spare_delta.log \
+	  ECO_SPARE_MODELS="prs_spare_shift prs_spare_test prs_eco_regs" ECO_BASE_DB=$(SPARE_BASE_DB) TMPDIR=/tmp \
+	  $(OPENROAD) -exit -no_splash -no_init flow/eco_spare_map.tcl
 
 # The change mapped onto the pool of RUN after the clock tree and timed at
 # SS with placement estimates, before the base goes to routing
+spare-trial: SPARE_BASE_DB = $(RESULTS)/4_cts.odb
 spare-trial: eco-spare-delta
 	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/spare_trial.tcl RUN_LOG_NAME_STEM=spare_trial \
 	  ECO_EDITS=$(CURDIR)/flow/eco_spare_edits.tcl ECO_DELTA=$(CURDIR)/$(SPARE_DELTA)

@@ -249,7 +249,10 @@ specification (section 9.1 and 9.2) and the pool table of
      - Targeted spares are SLVT in the types that the change maps onto,
        placed beside the registers it touches, found by name. The change
        is mapped onto the placed pool and timed at SS before the base is
-       routed, and the pool is moved or resized until the paths meet.
+       routed, and the pool is moved or resized until the paths meet. The
+       comparison is made beside its sources in the waist and one
+       buffered net takes its result to a NOR2 beside each target
+       flip-flop in the south tier.
      - ``make spare-trial`` on the clock-tree database; the changed
        revision's sign-off setup into ``u_blend/target`` and
        ``u_regs/rd_value``

@@ -532,7 +532,7 @@ Duisburg-PRS Floorplan Notes, section 2.
 9.1 Spare pool
 --------------
 
-The base revision carries a pool of 1,352 spare cells in 45 islands, so
+The base revision carries a pool of 1,347 spare cells in 45 islands, so
 that a change after the base layers are released can be made in metal and
 vias alone. Islands are four rows tall, their cells stand a site apart, and
 1.5 um of logic separates neighbouring islands. They are placed after global
@@ -541,35 +541,38 @@ clock tree (``flow/spares.tcl``, with the table in ``flow/spare_pool.tcl``).
 
 The targeted reserve holds the change of section 8. It is sized from the
 patched RTL's new logic mapped by Yosys onto the reserve's own 39 SLVT cell
-types, with every other cell barred (``make eco-spare-delta``). That mapping
-gives 161 cells for the detail test and 31 for the MEAN_SHIFT write and read.
-Its detail test is 547.4 ps deep at SS without wires, against 545.7 ps for
-the unrestricted SLVT library. A smaller set of types gave 575 to 614 ps,
-because the mapper's result depends on the whole library it is given, so the
-reserve keeps every type of the set. Of the 32 new registers, the 23 copies
-in the blend unit load with gated groups, and a spare flip-flop is not gated.
-Each of them takes D from an AOI22 of the group's clock-gate enable with the
-source's QN and of the inverted enable with its own QN, with one inverter for
-each enable. The six context copies follow ungated siblings, whose next-state
+types, with every other cell barred (``make eco-spare-delta``). The detail
+test is mapped as its comparison alone (``eco/mean_spare.sv``), which gives
+139 cells and 504.9 ps at SS without wires. Its sources all lie in the
+waist, while the target flip-flops stand in the south tier, so the result
+crosses once on a buffered net and a NOR2 of it and the mask's QN beside each
+target flip-flop clears the target. The MEAN_SHIFT write and read map to
+31 cells. The mapper's result depends on the whole library it is given (a
+smaller set of types made the whole test 28 to 67 ps slower), so the reserve
+keeps one of each type of the set that the change does not use.
+
+Of the 32 new registers, the 23 copies in the blend unit load with gated
+groups, and a spare flip-flop is not gated. Each of them takes D from an
+AOI22 of the group's clock-gate enable with the source's QN and of the
+inverted enable with its own QN, with one inverter for each of the three
+enables. The six context copies follow ungated siblings, whose next-state
 gates (an inverter, OA21 and AO21, and the source's true value) are copied.
 The three programmed copies hold their value in the mapped logic. Every count
-is then taken 1.5 times and rounded up, per type, as the following table
-shows.
+is then taken 1.5 times and rounded up, per type, with buffers for long nets
+and delay cells for hold, as the following table shows.
 
-==========  ================================================  =======  ==========  ==========  =====
-Region      Islands placed at the centre of                   Islands  Flip-flops  Logic       Hold
-==========  ================================================  =======  ==========  ==========  =====
-threshold   ``u_blend`` spread and var_thresh (7), target     10       20          284         3
-            and scaled_mask_s10 (3)
-mean        ``u_blend/sum1_s8``                               1        15          17          3
-context     ``u_seq`` act_gain_shift and out_gain_shift       2        9           36          2
-register    ``u_regs`` prog_gain_shift and rd_value           2        5 + 4       52          2
-==========  ================================================  =======  ==========  ==========  =====
+==========  ===============================================  =======  ==========  =====  =====
+Region      Islands placed at the centre of                  Islands  Flip-flops  Logic  Hold
+==========  ===============================================  =======  ==========  =====  =====
+threshold   ``u_blend`` spread and var_thresh                9        20          256    3
+target      ``u_blend/target``                               1        0           16     3
+mean        ``u_blend/sum1_s8``                              1        15          17     3
+context     ``u_seq`` act_gain_shift and out_gain_shift      2        9           36     2
+register    ``u_regs`` prog_gain_shift (1) and rd_value (1)  2        5 + 4       52     6
+==========  ===============================================  =======  ==========  =====  =====
 
 The register islands also hold four flip-flops on ``s_axil_aclk`` for the
-host side. The threshold islands hold one of each type of the mapping set
-that the change does not use (AO32, AO211, OAI22, AO33, OA222, AO222, AO322,
-NOR3, BUFx4f). The targeted reserve has 452 cells, 53 of them flip-flops.
+host side. The targeted reserve has 447 cells, 53 of them flip-flops.
 
 The general reserve is 30 islands of 30 cells, about 1% of the 92,000 cells,
 on the coarsest square grid that puts at least 30 points on rows (29 um).
@@ -584,9 +587,9 @@ its scan enable on ``scan_en``. It is stitched into the chain of its clock by
 location, and its D is tied low. Every other spare input is tied through a
 TIELO cell of its island, at most ten inputs to a tie cell (14 fF of pins
 for the heaviest ten at SS, against the 23 fF limit), and spare outputs are
-left open. Spare logic and
-ties are marked do not touch, so that repair leaves them alone. Spare
-flip-flops are not, because the tree builder stops on a flip-flop so marked.
+left open. Spare logic and ties are marked do not touch, so that repair
+leaves them alone. Spare flip-flops are not, because the tree builder stops
+on a flip-flop so marked.
 
 The pool's area and power are budgeted at under one point of utilization and
 under 0.5 mW. 113 flip-flops at about 2.9 uW of clock-pin and leaf power

@@ -7,10 +7,10 @@
 // that only copy a value take it through an inverter that the ECO script
 // finds or adds.
 
-// Detail test with the mean term, and the next target
+// Detail test with the mean term, and the next target. mean_s10 holds the
+// mean term already shifted.
 module prs_eco_blend (
   input  logic [9:0]  mean_s10_qn,
-  input  logic [2:0]  mean_shift_qn,
   input  logic [15:0] var_thresh_qn,
   input  logic [17:0] spread_qn,
   input  logic [8:0]  scaled_mask_s10_qn,
@@ -20,9 +20,26 @@ module prs_eco_blend (
   logic [16:0] threshold;
   logic        keep;
 
-  assign threshold = {1'b0, ~var_thresh_qn} + {7'd0, ~mean_s10_qn >> ~mean_shift_qn};
+  assign threshold = {1'b0, ~var_thresh_qn} + {7'd0, ~mean_s10_qn};
   assign keep      = !(~spread_qn > {1'b0, threshold});
   assign target_d  = keep ? ~scaled_mask_s10_qn : 9'd0;
+
+endmodule
+
+// The mean term shifted by the next MEAN_SHIFT. load is the enable of the
+// clock gate that loads mean_shift.
+module prs_eco_shift (
+  input  logic [9:0] mean_s9_qn,
+  input  logic [2:0] out_mean_shift_qn,
+  input  logic [2:0] mean_shift_qn,
+  input  logic       load,
+  output logic [9:0] mean_s10_d
+);
+
+  logic [2:0] shift_next;
+
+  assign shift_next = load ? ~out_mean_shift_qn : ~mean_shift_qn;
+  assign mean_s10_d = ~mean_s9_qn >> shift_next;
 
 endmodule
 

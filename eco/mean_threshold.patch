@@ -8,18 +8,19 @@
  
    // window from the line store
    input  logic [249:0]  win_luma,
-@@ -557,6 +558,10 @@
+@@ -557,6 +558,11 @@
    // ==========================================================================
  
    logic [15:0]        var_thresh;
 +  logic [2:0]         mean_shift;
++  logic [2:0]         mean_shift_next;
 +  logic [9:0]         mean_s9;
 +  logic [9:0]         mean_s10;
 +  logic [16:0]        threshold;
    logic [8:0]         target;
    logic signed [10:0] band_s11;
    logic [9:0]         luma_s11;
-@@ -564,12 +569,25 @@
+@@ -564,12 +570,29 @@
    always_ff @(posedge clk) begin
      if (slot_first[9]) begin
        var_thresh <= out_var_thresh;
@@ -27,17 +28,21 @@
      end
    end
  
-+  // mean term of the detail threshold
++  // mean term of the detail threshold, stored already shifted. The shift
++  // loads only with a first pixel at stage 9, which also loads the term, so
++  // the term is shifted by the value that the same pixel's test sees.
++  assign mean_shift_next = slot_first[9] ? out_mean_shift : mean_shift;
++
 +  always_ff @(posedge clk) begin
 +    if (slot_valid[8]) begin
 +      mean_s9 <= sum1_s8[12:3];
 +    end
 +    if (slot_valid[9]) begin
-+      mean_s10 <= mean_s9;
++      mean_s10 <= mean_s9 >> mean_shift_next;
 +    end
 +  end
 +
-+  assign threshold = {1'b0, var_thresh} + {7'd0, mean_s10 >> mean_shift};
++  assign threshold = {1'b0, var_thresh} + {7'd0, mean_s10};
 +
    always_ff @(posedge clk) begin
      if (slot_valid[10]) begin

@@ -162,9 +162,11 @@ export PRS_ECO_SETUP_MARGIN        = 20
 export PRS_ECO_ROUTED_SETUP_MARGIN = 10
 export PRS_ECO_HOLD_MARGIN         = 2
 
-# The metal-only change puts a spare buffer on a new net that spans more
-# than this (um), or a third of it with eight loads or more.
-export PRS_SPARE_BUFFER_SPAN       = 20
+# The metal-only change puts a spare buffer within reach of the driver
+# (um) on a new net that spans more than the span (um), or 8 um with eight
+# loads or more.
+export PRS_SPARE_BUFFER_SPAN       = 30
+export PRS_SPARE_BUFFER_REACH      = 6
 
 # ----------------------------------------------------------------------------
 # Reports

@@ -236,7 +236,6 @@ for {set bit 0} {$bit < 3} {incr bit} {
 }
 for {set bit 0} {$bit < 10} {incr bit} {
   connect [register u_blend/mean_s9\[$bit\]] D [true_net [qn u_blend/sum1_s8\[[expr {$bit + 3}]\]]]
-  connect [register u_blend/mean_s10\[$bit\]] D [true_net [qn u_blend/mean_s9\[$bit\]]]
 }
 
 # ----------------------------------------------------------------------------
@@ -336,13 +335,30 @@ proc add_model {model bindings} {
   return $nets
 }
 
+# The mean term, shifted by the next MEAN_SHIFT as mean_s10 stores it. The
+# shift loads under the enable of the gate that clocks var_thresh.
+set gate [driver [[[register u_blend/var_thresh\[0\]] findITerm CLK] getNet]]
+if {$gate eq "" || ![string match ICG* [[[$gate getInst] getMaster] getName]]} {
+  error "eco: u_blend/var_thresh is not behind a clock gate"
+}
+set bindings [dict create]
+dict set bindings load [[[$gate getInst] findITerm ENA] getNet]
+for {set bit 0} {$bit < 10} {incr bit} {
+  dict set bindings mean_s9_qn\[$bit\] [qn u_blend/mean_s9\[$bit\]]
+}
+for {set bit 0} {$bit < 3} {incr bit} {
+  dict set bindings out_mean_shift_qn\[$bit\] [qn u_seq/out_mean_shift\[$bit\]]
+  dict set bindings mean_shift_qn\[$bit\]     [qn u_blend/mean_shift\[$bit\]]
+}
+set nets [add_model prs_eco_shift $bindings]
+for {set bit 0} {$bit < 10} {incr bit} {
+  connect [register u_blend/mean_s10\[$bit\]] D [dict get $nets mean_s10_d\[$bit\]]
+}
+
 # Detail test in the blend unit
 set bindings [dict create]
 for {set bit 0} {$bit < 10} {incr bit} {
   dict set bindings mean_s10_qn\[$bit\] [qn u_blend/mean_s10\[$bit\]]
-}
-for {set bit 0} {$bit < 3} {incr bit} {
-  dict set bindings mean_shift_qn\[$bit\] [qn u_blend/mean_shift\[$bit\]]
 }
 for {set bit 0} {$bit < 16} {incr bit} {
   dict set bindings var_thresh_qn\[$bit\] [qn u_blend/var_thresh\[$bit\]]

@@ -154,6 +154,33 @@ proc take_spare {master_name x y} {
   return $inst
 }
 
+# A free spare of a type within reach (um) of a point, of any flavour, or
+# none. A buffer far from its driver would only lengthen the net.
+proc near_spare {type x y reach} {
+  if {![dict exists $::spares $type]} {
+    return ""
+  }
+  set best -1
+  set best_distance [expr {$reach * $::units}]
+  set index 0
+  foreach inst [dict get $::spares $type] {
+    lassign [location $inst] sx sy
+    set distance [expr {abs($sx - $x) + abs($sy - $y)}]
+    if {$distance <= $best_distance} {
+      set best $index
+      set best_distance $distance
+    }
+    incr index
+  }
+  if {$best < 0} {
+    return ""
+  }
+  set inst [lindex [dict get $::spares $type] $best]
+  dict set ::spares $type [lreplace [dict get $::spares $type] $best $best]
+  lappend ::used_spares $inst
+  return $inst
+}
+
 # ----------------------------------------------------------------------------
 # New flip-flops
 # ----------------------------------------------------------------------------
@@ -184,6 +211,13 @@ for {set bit 0} {$bit < 10} {incr bit} {
   add_register u_blend/mean_s10\[$bit\] u_blend/spread\[[expr {$bit + 8}]\]
   add_register u_blend/mean_s9\[$bit\]  u_blend/sum1_s8\[[expr {$bit + 3}]\]
 }
+
+# The map of RTL registers to spares, for reports on the changed revision
+set map_file [open $::env(RESULTS_DIR)/eco_registers.txt w]
+dict for {name inst} $new_registers {
+  puts $map_file "$name [$inst getName]"
+}
+close $map_file
 
 # ----------------------------------------------------------------------------
 # Copies of a sibling's next-state logic
@@ -313,13 +347,13 @@ proc inverted_enable {enable x y} {
   return $out
 }
 
-proc load_copy {name source group} {
+proc load_copy {name source_qn group} {
   set inst [register $name]
   lassign [location $inst] x y
   set enable [enable_near $group $x $y]
   set mux [take_spare AOI22x1_ASAP7_75t_SL $x $y]
   connect $mux A1 $enable
-  connect $mux A2 [qn $source]
+  connect $mux A2 $source_qn
   connect $mux B1 [inverted_enable $enable $x $y]
   connect $mux B2 [qn $name]
   set out [new_net]
@@ -328,11 +362,10 @@ proc load_copy {name source group} {
 }
 
 for {set bit 0} {$bit < 3} {incr bit} {
-  load_copy u_blend/mean_shift\[$bit\] u_seq/out_mean_shift\[$bit\] {u_blend/var_thresh*}
+  load_copy u_blend/mean_shift\[$bit\] [qn u_seq/out_mean_shift\[$bit\]] {u_blend/var_thresh*}
 }
 for {set bit 0} {$bit < 10} {incr bit} {
-  load_copy u_blend/mean_s9\[$bit\]  u_blend/sum1_s8\[[expr {$bit + 3}]\] {u_blend/square_sum1*}
-  load_copy u_blend/mean_s10\[$bit\] u_blend/mean_s9\[$bit\]             {u_blend/spread*}
+  load_copy u_blend/mean_s9\[$bit\] [qn u_blend/sum1_s8\[[expr {$bit + 3}]\]] {u_blend/square_sum1*}
 }
 
 # ----------------------------------------------------------------------------
@@ -503,7 +536,8 @@ proc add_model {model bindings outputs} {
 }
 
 # A new net that runs far, or far and to many loads, gets a spare buffer
-# beside its driver, because a spare cannot be sized up.
+# beside its driver, because a spare cannot be sized up. A scan input stays
+# on the driver.
 proc buffer_long_nets {nets} {
   set added 0
   foreach net $nets {
@@ -518,18 +552,19 @@ proc buffer_long_nets {nets} {
       lassign [location [$iterm getInst]] x y
       lappend xs $x
       lappend ys $y
-      if {[$iterm isInputSignal]} {
+      if {[$iterm isInputSignal] && [[$iterm getMTerm] getName] ne "SI"} {
         lappend loads $iterm
       }
     }
     set span [expr {([tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]
                      + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]) / $::units}]
-    if {$span < $::env(PRS_SPARE_BUFFER_SPAN) && ($span < $::env(PRS_SPARE_BUFFER_SPAN) / 3 || [llength $loads] < 8)} {
+    if {$span < $::env(PRS_SPARE_BUFFER_SPAN) && ($span < 8 || [llength $loads] < 8)} {
       continue
     }
     lassign [location [$source getInst]] x y
-    if {[catch {take_spare BUFx4f_ASAP7_75t_SL $x $y} buffer]} {
-      puts "eco: no spare buffer left for [$net getName], $span um"
+    set buffer [near_spare BUFx4f $x $y $::env(PRS_SPARE_BUFFER_REACH)]
+    if {$buffer eq ""} {
+      puts "eco: no spare buffer within reach of [$net getName], $span um"
       continue
     }
     set out [new_net]
@@ -545,15 +580,30 @@ proc buffer_long_nets {nets} {
   return $added
 }
 
+# The mean term, shifted by the next MEAN_SHIFT as it is stored. That value
+# is the D input of the mean_shift copies.
+set bindings [dict create]
+for {set bit 0} {$bit < 10} {incr bit} {
+  dict set bindings mean_s9_qn\[$bit\] [qn u_blend/mean_s9\[$bit\]]
+}
+for {set bit 0} {$bit < 3} {incr bit} {
+  dict set bindings shift_next\[$bit\] [[[register u_blend/mean_shift\[$bit\]] findITerm D] getNet]
+}
+set outputs [dict create]
+for {set bit 0} {$bit < 10} {incr bit} {
+  dict set outputs shifted_qn\[$bit\] [location [register u_blend/mean_s10\[$bit\]]]
+}
+set nets [add_model prs_spare_shift $bindings $outputs]
+for {set bit 0} {$bit < 10} {incr bit} {
+  load_copy u_blend/mean_s10\[$bit\] [dict get $nets shifted_qn\[$bit\]] {u_blend/spread*}
+}
+
 # Detail test in the blend unit. The comparison is made beside its sources
 # in the waist, and only its result crosses to the target flip-flops in the
 # south tier, where one NOR2 a bit clears the target.
 set bindings [dict create]
 for {set bit 0} {$bit < 10} {incr bit} {
   dict set bindings mean_s10_qn\[$bit\] [qn u_blend/mean_s10\[$bit\]]
-}
-for {set bit 0} {$bit < 3} {incr bit} {
-  dict set bindings mean_shift_qn\[$bit\] [qn u_blend/mean_shift\[$bit\]]
 }
 for {set bit 0} {$bit < 16} {incr bit} {
   dict set bindings var_thresh_qn\[$bit\] [qn u_blend/var_thresh\[$bit\]]
@@ -620,7 +670,9 @@ for {set bit 0} {$bit < 3} {incr bit} {
 # Long nets
 # ----------------------------------------------------------------------------
 
-puts "eco: [buffer_long_nets [lrange $new_nets 0 end]] spare buffers on long nets"
+# The new registers' outputs count too. Their scan path stays on QN.
+set outputs [lmap inst [dict values $new_registers] {[$inst findITerm QN] getNet}]
+puts "eco: [buffer_long_nets [concat $outputs [lrange $new_nets 0 end]]] spare buffers on long nets"
 
 # ----------------------------------------------------------------------------
 # Summary

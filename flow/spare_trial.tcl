@@ -9,14 +9,23 @@ set stage [expr {[info exists ::env(TRIAL_STAGE)] ? $::env(TRIAL_STAGE) : "4_cts
 set sdc   [expr {[info exists ::env(TRIAL_SDC)] ? $::env(TRIAL_SDC) : "4_cts"}]
 load_design $stage.odb $sdc.sdc
 
-source $::env(ECO_EDITS)
-
+# The base is timed first, so that the change's slack can be read
+# against the base's own on the same estimates.
 source $::env(PRS_ROOT)/flow/cts_pre.tcl
 estimate_parasitics -placement
 set ::clock_tree_built 1
 source /opt/signoff/sdc.tcl
 read_sdc $::env(PRS_ROOT)/flow/repair.sdc
 set_propagated_clock [all_clocks]
+puts "spare_trial: base before the change"
+report_worst_slack -max -digits 1
+report_worst_slack -min -digits 1
+report_checks -path_delay max -to [get_pins -hierarchical {u_blend/target*/D}] -format end -digits 1
+report_checks -path_delay max -to [get_pins -hierarchical {u_regs/rd_value*/D}] -format end -digits 1
+
+source $::env(ECO_EDITS)
+estimate_parasitics -placement
+puts "spare_trial: with the change"
 
 # Threshold and read-back paths, then the worst of the design
 set threshold [get_pins -hierarchical {u_blend/target*/D}]
