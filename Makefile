@@ -685,7 +685,7 @@ eco-spare-delta:
 	PRS_ROOT=$(CURDIR) DONT_USE_CELLS="$(DONT_USE)" ECO_LIB_FILES="$(ECO_LIBS)" ECO_SPARE_CELLS="$(SPARE_TYPES)" \
 	  ECO_DELTA_SOURCES="eco/mean_delta.sv eco/mean_spare.sv" ECO_DELTA=$(SPARE_DELTA) \
 	  ECO_DELTA_V=$(FLOW_DIR_ECO)/results/eco_spare_delta.v ECO_MAP_LOG=$(FLOW_DIR_ECO)/logs/eco_spare_delta.log \
-	  ECO_SPARE_MODELS="prs_spare_shift prs_spare_test prs_eco_regs" ECO_BASE_DB=$(SPARE_BASE_DB) TMPDIR=/tmp \
+	  ECO_SPARE_MODELS="prs_spare_shift prs_spare_test" ECO_BASE_DB=$(SPARE_BASE_DB) TMPDIR=/tmp \
 	  $(OPENROAD) -exit -no_splash -no_init flow/eco_spare_map.tcl
 
 # The change mapped onto the pool of RUN after the clock tree and timed at

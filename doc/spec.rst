@@ -489,7 +489,10 @@ and the detail test of section 3.6 becomes:
 
 S1 >> 3 is 25/32 of the 5x5 mean of Y. The field has a programmed and an
 active copy and travels with the output context, like the other blend
-fields. In the base revision the field reads zero and the threshold is
+fields. The blend stores the mean term already shifted, by the value that
+the field will hold when the same pixel is tested. The field loads only with
+a first pixel, which also loads the term, so the stored term always equals
+(S1 >> 3) >> MEAN_SHIFT, and the shifter stays off the threshold path. In the base revision the field reads zero and the threshold is
 VAR_THRESH alone.
 
 9. Floorplan and clocks
@@ -532,7 +535,7 @@ Duisburg-PRS Floorplan Notes, section 2.
 9.1 Spare pool
 --------------
 
-The base revision carries a pool of 1,347 spare cells in 45 islands, so
+The base revision carries a pool of 1,337 spare cells in 46 islands, so
 that a change after the base layers are released can be made in metal and
 vias alone. Islands are four rows tall, their cells stand a site apart, and
 1.5 um of logic separates neighbouring islands. They are placed after global
@@ -540,16 +543,26 @@ placement at points found by query and fixed before legalization and the
 clock tree (``flow/spares.tcl``, with the table in ``flow/spare_pool.tcl``).
 
 The targeted reserve holds the change of section 8. It is sized from the
-patched RTL's new logic mapped by Yosys onto the reserve's own 39 SLVT cell
-types, with every other cell barred (``make eco-spare-delta``). The detail
-test is mapped as its comparison alone (``eco/mean_spare.sv``), which gives
-139 cells and 504.9 ps at SS without wires. Its sources all lie in the
-waist, while the target flip-flops stand in the south tier, so the result
-crosses once on a buffered net and a NOR2 of it and the mask's QN beside each
-target flip-flop clears the target. The MEAN_SHIFT write and read map to
-31 cells. The mapper's result depends on the whole library it is given (a
-smaller set of types made the whole test 28 to 67 ps slower), so the reserve
-keeps one of each type of the set that the change does not use.
+patched RTL's new logic mapped by Yosys onto the pool's own 42 cell types
+(SLVT for the targeted reserve), with every other cell barred (``make
+eco-spare-delta``). Three modules are mapped (``eco/mean_spare.sv`` and
+``eco/mean_delta.sv``), as the following table shows.
+
+==============================  =====  ========================================
+Module                          Cells  Function
+==============================  =====  ========================================
+``prs_spare_test``              82     comparison of the detail test, 418.9 ps
+                                       at SS without wires
+``prs_spare_shift``             49     mean term shifted by the next MEAN_SHIFT
+``prs_eco_regs``                31     MEAN_SHIFT write and read-back
+==============================  =====  ========================================
+
+The sources of the comparison lie in the waist and the target flip-flops in
+the south tier, so its result crosses once on a buffered net, and a NOR2 of
+it and the mask's QN beside each target flip-flop clears the target. The
+mapper's result depends on the whole set of types it is given (a smaller
+set made the whole test 28 to 67 ps slower), so the threshold islands keep
+one of each type of the set that the change does not use.
 
 Of the 32 new registers, the 23 copies in the blend unit load with gated
 groups, and a spare flip-flop is not gated. Each of them takes D from an
@@ -561,18 +574,19 @@ The three programmed copies hold their value in the mapped logic. Every count
 is then taken 1.5 times and rounded up, per type, with buffers for long nets
 and delay cells for hold, as the following table shows.
 
-==========  ===============================================  =======  ==========  =====  =====
-Region      Islands placed at the centre of                  Islands  Flip-flops  Logic  Hold
-==========  ===============================================  =======  ==========  =====  =====
-threshold   ``u_blend`` spread and var_thresh                9        20          256    3
-target      ``u_blend/target``                               1        0           16     3
-mean        ``u_blend/sum1_s8``                              1        15          17     3
-context     ``u_seq`` act_gain_shift and out_gain_shift      2        9           36     2
-register    ``u_regs`` prog_gain_shift (1) and rd_value (1)  2        5 + 4       52     6
-==========  ===============================================  =======  ==========  =====  =====
+==========  ====================================================  =======  ==========  =====  =====
+Region      Islands placed at the centre of                       Islands  Flip-flops  Logic  Hold
+==========  ====================================================  =======  ==========  =====  =====
+threshold   ``u_blend`` spread and var_thresh                     9        20          243    5
+target      ``u_blend/target``                                    1        0           16     3
+mean        ``u_blend/sum1_s8``                                   1        15          17     3
+context     ``u_seq`` act_gain_shift and out_gain_shift           2        9           36     2
+register    ``u_regs`` rd_addr_core and wr_addr_core (1),         3        5 + 4       53     6
+            prog_gain_shift (1), rd_value (1)
+==========  ====================================================  =======  ==========  =====  =====
 
 The register islands also hold four flip-flops on ``s_axil_aclk`` for the
-host side. The targeted reserve has 447 cells, 53 of them flip-flops.
+host side. The targeted reserve has 437 cells, 53 of them flip-flops.
 
 The general reserve is 30 islands of 30 cells, about 1% of the 92,000 cells,
 on the coarsest square grid that puts at least 30 points on rows (29 um).

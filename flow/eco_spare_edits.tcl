@@ -128,7 +128,7 @@ puts "eco: [tcl::mathop::+ 0 {*}[lmap {type list} $spares {llength $list}]] free
 
 # The nearest free spare of a type. Another threshold flavour counts as
 # 20 um further, since the targeted reserve is SLVT.
-proc take_spare {master_name x y} {
+proc take_spare {master_name x y {clock ""}} {
   regsub {_ASAP7_75t_\w+$} $master_name {} type
   if {![dict exists $::spares $type] || [llength [dict get $::spares $type]] == 0} {
     error "eco: no free spare $type left"
@@ -137,6 +137,10 @@ proc take_spare {master_name x y} {
   set best_distance 1e18
   set index 0
   foreach inst [dict get $::spares $type] {
+    if {$clock ne "" && [clock_port [$inst findITerm CLK]] ne $clock} {
+      incr index
+      continue
+    }
     lassign [location $inst] sx sy
     set distance [expr {abs($sx - $x) + abs($sy - $y)}]
     if {![string match *_SL [[$inst getMaster] getName]]} {
@@ -148,10 +152,40 @@ proc take_spare {master_name x y} {
     }
     incr index
   }
+  if {$best < 0} {
+    error "eco: no free spare $type on $clock left"
+  }
   set inst [lindex [dict get $::spares $type] $best]
   dict set ::spares $type [lreplace [dict get $::spares $type] $best $best]
   lappend ::used_spares $inst
   return $inst
+}
+
+# The clock port behind a clock pin, through buffers and clock gates
+proc clock_port {pin} {
+  for {set depth 0} {$depth < 32} {incr depth} {
+    set net [$pin getNet]
+    if {$net eq "NULL"} {
+      return ""
+    }
+    foreach bterm [$net getBTerms] {
+      return [$bterm getName]
+    }
+    set source [driver $net]
+    if {$source eq ""} {
+      return ""
+    }
+    set inst [$source getInst]
+    if {[string match ICG* [[$inst getMaster] getName]]} {
+      set pin [$inst findITerm CLK]
+    } else {
+      set pin [$inst findITerm A]
+    }
+    if {$pin eq "NULL"} {
+      return ""
+    }
+  }
+  return ""
 }
 
 # A free spare of a type within reach (um) of a point, of any flavour, or
@@ -185,13 +219,15 @@ proc near_spare {type x y reach} {
 # New flip-flops
 # ----------------------------------------------------------------------------
 
-# Each new register takes the spare flip-flop nearest its reference
-# register. Spares already sit on the ungated clock and in the chains.
+# Each new register takes the spare flip-flop on its reference register's
+# clock nearest that register. Spares already sit on the ungated clock and
+# in the chains.
 set new_registers [dict create]
 
 proc add_register {name reference} {
-  lassign [location [register $reference]] x y
-  set inst [take_spare SDFHx1_ASAP7_75t_SL $x $y]
+  set ref [register $reference]
+  lassign [location $ref] x y
+  set inst [take_spare SDFHx1_ASAP7_75t_SL $x $y [clock_port [$ref findITerm CLK]]]
   if {[[$inst findITerm QN] getNet] eq "NULL"} {
     error "eco: spare [$inst getName] is not in a scan chain"
   }
@@ -263,6 +299,13 @@ proc copy_cone {net keys} {
   }
   set source [driver $net]
   set inst [$source getInst]
+
+  # A buffer of the base needs no copy: the copy takes its input's copy.
+  if {[string match BUF* [[$inst getMaster] getName]]} {
+    set out [copy_cone [[$inst findITerm A] getNet] $keys]
+    dict set copies $name $out
+    return $out
+  }
   lassign [location $inst] x y
   set copy [take_spare [[$inst getMaster] getName] $x $y]
   foreach iterm [$inst getITerms] {
@@ -371,66 +414,6 @@ for {set bit 0} {$bit < 10} {incr bit} {
 # ----------------------------------------------------------------------------
 # New logic from the gate netlist
 # ----------------------------------------------------------------------------
-
-# The nearest copy of a net along its buffer tree, for a heavily loaded
-# source such as the core reset. Only nets that already drive logic count,
-# so that the new load joins a leaf of the tree, not its root.
-proc drives_logic {net} {
-  foreach iterm [$net getITerms] {
-    set master [[[$iterm getInst] getMaster] getName]
-    if {[$iterm isInputSignal] && ![string match BUFx* $master] && ![string match HB* $master]} {
-      return 1
-    }
-  }
-  return 0
-}
-
-proc nearest_copy {net x y} {
-  set best $net
-  set source [driver $net]
-  set best_distance 1e18
-  if {$source ne "" && [drives_logic $net]} {
-    lassign [location [$source getInst]] sx sy
-    set best_distance [expr {abs($sx - $x) + abs($sy - $y)}]
-  }
-  set queue [list $net]
-  while {[llength $queue] > 0} {
-    set queue [lassign $queue current]
-    foreach iterm [$current getITerms] {
-      set inst [$iterm getInst]
-      if {![$iterm isInputSignal] || ![string match BUFx* [[$inst getMaster] getName]]} {
-        continue
-      }
-      set out [[$inst findITerm Y] getNet]
-      if {$out eq "NULL"} {
-        continue
-      }
-      lappend queue $out
-      lassign [location $inst] bx by
-      set distance [expr {abs($bx - $x) + abs($by - $y)}]
-      if {$distance < $best_distance && [drives_logic $out]} {
-        set best $out
-        set best_distance $distance
-      }
-    }
-  }
-  return $best
-}
-
-# The true value of a flip-flop output: an inverter already on its QN net.
-# A metal-only change cannot add one, so a missing inverter stops the edit.
-proc true_net {qn_net} {
-  foreach iterm [$qn_net getITerms] {
-    set inst [$iterm getInst]
-    if {[$iterm isInputSignal] && [string match INVx* [[$inst getMaster] getName]]} {
-      set out [[$inst findITerm Y] getNet]
-      if {$out ne "NULL"} {
-        return $out
-      }
-    }
-  }
-  error "eco: no inverter on [$qn_net getName]"
-}
 
 # Point of a bound net: its driver, or for an output its load.
 proc net_point {net} {
@@ -627,43 +610,57 @@ for {set bit 0} {$bit < 9} {incr bit} {
   connect $target D $out
 }
 
-# MEAN_SHIFT write and read in the register block
-set reset_register ""
-dict for {name inst} $registers {
-  if {[string match reset_* $name]} {
-    set reset_register $name
+# MEAN_SHIFT write in the register block. prog_mean_shift loads exactly
+# when prog_gain_shift does, from bits 10:8 of the write data where the gain
+# field takes 6:4, with the same reset value as bit 0 of that field. Its
+# next-state gates are copied like the context copies, so the address
+# decode of the base is shared.
+if {[gated u_regs/prog_gain_shift\[0\]]} {
+  error "eco: u_regs/prog_gain_shift\[0\] is gated, so a copy of its next state misses the enable"
+}
+for {set bit 0} {$bit < 3} {incr bit} {
+  set copies [dict create]
+  set keys [dict create]
+  dict set keys [[qn u_regs/prog_gain_shift\[0\]] getName] [qn u_regs/prog_mean_shift\[$bit\]]
+  dict set keys [[qn u_regs/wr_data_core\[4\]] getName]     [qn u_regs/wr_data_core\[[expr {$bit + 8}]\]]
+  set d [[[register u_regs/prog_gain_shift\[0\]] findITerm D] getNet]
+  connect [register u_regs/prog_mean_shift\[$bit\]] D [copy_cone $d $keys]
+}
+
+# MEAN_SHIFT read-back. The base reads bit 0 of the gain field through a
+# NOR2 of its QN and the inverted select of the SHIFTS address. The same
+# select gates each new bit, and an AO21 with both AND inputs on the base's
+# next value ORs it into rd_value[10:8].
+set select ""
+foreach iterm [[qn u_regs/prog_gain_shift\[0\]] getITerms] {
+  set inst [$iterm getInst]
+  if {[$iterm isInputSignal] && [string match NOR2x* [[$inst getMaster] getName]]} {
+    set other [expr {[[$iterm getMTerm] getName] eq "A" ? "B" : "A"}]
+    set select [[$inst findITerm $other] getNet]
+    set select_cell $inst
   }
 }
-if {$reset_register eq ""} {
-  error "eco: no core reset register"
+if {$select eq ""} {
+  error "eco: no read select of the SHIFTS address found at u_regs/prog_gain_shift\[0\]"
 }
-lassign [location [register u_regs/prog_gain_shift\[0\]]] x y
-set bindings [dict create]
-set reset_net [nearest_copy [true_net [qn $reset_register]] $x $y]
-puts "eco: core reset for the register block from [$reset_net getName]"
-dict set bindings reset           $reset_net
-dict set bindings wr_apply_qn     [qn u_regs/wr_apply]
-dict set bindings wr_ok_q_qn      [qn u_regs/wr_ok_q]
-dict set bindings wr_strb_core_qn [qn u_regs/wr_strb_core\[1\]]
-dict set bindings rd_req_qn       [qn u_regs/rd_req]
-dict set bindings rd_ack_qn       [qn u_regs/rd_ack]
-dict set bindings rd_armed_qn     [qn u_regs/rd_armed]
-for {set bit 0} {$bit < 12} {incr bit} {
-  dict set bindings wr_addr_core_qn\[$bit\] [qn u_regs/wr_addr_core\[$bit\]]
-  dict set bindings rd_addr_core_qn\[$bit\] [qn u_regs/rd_addr_core\[$bit\]]
-}
-set outputs [dict create]
+puts "eco: SHIFTS read select from [$select_cell getName], net [$select getName]"
+lassign [location $select_cell] sx sy
 for {set bit 0} {$bit < 3} {incr bit} {
-  dict set bindings wr_data_core_qn\[$bit\]    [qn u_regs/wr_data_core\[[expr {$bit + 8}]\]]
-  dict set bindings prog_mean_shift_qn\[$bit\] [qn u_regs/prog_mean_shift\[$bit\]]
-  dict set bindings rd_value_d\[$bit\]         [[[register u_regs/rd_value\[[expr {$bit + 8}]\]] findITerm D] getNet]
-  dict set outputs prog_mean_shift_d\[$bit\] [location [register u_regs/prog_mean_shift\[$bit\]]]
-  dict set outputs rd_value_new\[$bit\]      [location [register u_regs/rd_value\[[expr {$bit + 8}]\]]]
-}
-set nets [add_model prs_eco_regs $bindings $outputs]
-for {set bit 0} {$bit < 3} {incr bit} {
-  connect [register u_regs/prog_mean_shift\[$bit\]] D [dict get $nets prog_mean_shift_d\[$bit\]]
-  connect [register u_regs/rd_value\[[expr {$bit + 8}]\]] D [dict get $nets rd_value_new\[$bit\]]
+  set gate [take_spare NOR2x1_ASAP7_75t_SL $sx $sy]
+  connect $gate A [qn u_regs/prog_mean_shift\[$bit\]]
+  connect $gate B $select
+  set field [new_net]
+  connect $gate Y $field
+  set target [register u_regs/rd_value\[[expr {$bit + 8}]\]]
+  set base_next [[$target findITerm D] getNet]
+  lassign [location $target] x y
+  set merge [take_spare AO21x1_ASAP7_75t_SL $x $y]
+  connect $merge A1 $base_next
+  connect $merge A2 $base_next
+  connect $merge B $field
+  set out [new_net]
+  connect $merge Y $out
+  connect $target D $out
 }
 
 # ----------------------------------------------------------------------------

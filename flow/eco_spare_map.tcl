@@ -46,8 +46,9 @@ if {[dict size $free] == 0} {
 }
 
 # Cells that the edits take beside the mapped logic: the load muxes and
-# their enable inverters, the target clears and the context copies
-set extra [dict create AOI22x1 23 INVx1 15 NOR2x1 9 OA21x2 6 AO21x1 6]
+# their enable inverters, the target clears, the copies of the context and
+# programmed registers' next state, and the read-back
+set extra [dict create AOI22x1 23 INVx1 21 NOR2x1 12 OA21x2 12 AO21x1 9]
 
 # ----------------------------------------------------------------------------
 # Mapping rounds

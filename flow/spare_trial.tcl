@@ -35,6 +35,7 @@ foreach corner {slow} {
   report_checks -corner $corner -path_delay max -to $threshold -group_path_count 9 -endpoint_path_count 1 -format end -digits 1
   report_checks -corner $corner -path_delay max -to $readback -group_path_count 3 -endpoint_path_count 1 -format end -digits 1
   report_checks -corner $corner -path_delay max -to $threshold -fields {fanout cap slew} -digits 1
+  report_checks -corner $corner -path_delay max -to $readback -fields {fanout cap slew} -digits 1
 }
 report_checks -corner slow -path_delay max -to $copies -group_path_count 5 -endpoint_path_count 1 -format end -digits 1
 report_checks -corner fast -path_delay min -to [concat $threshold $readback $copies] -group_path_count 10 -endpoint_path_count 1 -format end -digits 1

@@ -50,6 +50,25 @@ source [file dirname [info script]]/sta_load.tcl
 
 set targets    [get_pins -quiet -hierarchical {u_blend/target*/D}]
 set shifts     [get_cells -quiet -hierarchical {u_blend/mean_shift*}]
+
+# In the metal-only revision the new registers are spares, named in the
+# register map that the change writes.
+set map [setting SLACK_MAP ""]
+set shift_bits [dict create]
+if {$map ne ""} {
+  if {![file readable $map]} {
+    stop "no register map $map"
+  }
+  set shifts {}
+  set channel [open $map]
+  foreach line [split [read $channel] \n] {
+    if {[regexp {^u_blend/mean_shift\[(\d+)\] (\S+)$} $line -> bit cell]} {
+      lappend shifts [get_cells $cell]
+      dict set shift_bits $cell $bit
+    }
+  }
+  close $channel
+}
 set read_words [get_pins -quiet -hierarchical {u_regs/rd_value*/D}]
 if {[llength $targets] == 0 || [llength $read_words] == 0} {
   stop "no u_blend/target or u_regs/rd_value flip-flops in $database"
@@ -64,7 +83,9 @@ report_checks -path_delay max -to $targets -group_path_count [llength $targets] 
   -endpoint_path_count 1 -format full_clock_expanded -digits 3 > $reports/target.rpt
 
 foreach flop $shifts {
-  if {![regexp {mean_shift\[(\d+)\]} [get_full_name $flop] -> bit]} {
+  if {[dict exists $shift_bits [get_full_name $flop]]} {
+    set bit [dict get $shift_bits [get_full_name $flop]]
+  } elseif {![regexp {mean_shift\[(\d+)\]} [get_full_name $flop] -> bit]} {
     stop "unexpected flip-flop name [get_full_name $flop]"
   }
   report_checks -path_delay max -from $flop -format full_clock_expanded -digits 3 > $reports/mean_shift_$bit.rpt
