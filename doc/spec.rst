@@ -557,6 +557,11 @@ Module                          Cells  Function
 ``prs_eco_regs``                31     MEAN_SHIFT write and read-back
 ==============================  =====  ========================================
 
+The register islands were sized from the mapped write and read-back. The
+change as made (section 9.2) copies the base's own write gates and read
+select instead, so that no load is added to the address registers, and
+most of that logic stays in the pool for a later change.
+
 The sources of the comparison lie in the waist and the target flip-flops in
 the south tier, so its result crosses once on a buffered net, and a NOR2 of
 it and the mask's QN beside each target flip-flop clears the target. The
@@ -613,16 +618,27 @@ each come to 0.33 mW at the workload.
 ---------------------
 
 The changed revision is made from the pool alone (``make eco``,
-``flow/eco_spare.tcl`` and ``flow/eco_spare_edits.tcl``). Each cell of the
-mapped change takes the nearest free spare of its type, after the cells have
-settled at the mean of their connections. A used input leaves its tie net
-for the new signal, and only the nets whose pins changed are routed again.
-Hold is repaired by putting the nearest free spare delay cell ahead of each
-endpoint under its margin. No cell is added, removed, moved or resized, and
-the fill is unchanged.
+``flow/eco_spare.tcl`` and ``flow/eco_spare_edits.tcl``). The new
+registers take the spare flip-flops on their reference register's clock
+nearest that register. The comparison and the shifted mean term are mapped
+onto the types that the pool can supply (``flow/eco_spare_map.tcl`` bars,
+one a round, any type of which the pool holds too few, and maps again).
+Their cells settle at the mean of their connections and then take the
+nearest free spare of their type. A new net that spans more than 30 um, or
+more than 8 um with eight loads or more, gets a spare buffer within 6 um of
+its driver. The MEAN_SHIFT write copies the next-state gates of
+``prog_gain_shift[0]``, which loads under the same write decode, and the
+read-back gates each new bit with the base's own read select of the SHIFTS
+address (a NOR2 with the bit's QN) and ORs it into ``rd_value[10:8]`` with
+an AO21. No new load therefore lands on the address registers. A used input
+leaves its tie net for the new signal, and only the nets whose pins changed
+are routed again. Hold is repaired by putting the nearest free spare delay
+cell ahead of each rewired endpoint under its margin. The script stops if a
+cell was added, removed, moved or resized, and the fill is unchanged.
 
 Before the base revision is routed, the change is mapped onto the pool of
-the clock-tree database and timed at SS with placement estimates (``make
-spare-trial``). The threshold path into ``u_blend/target`` and the read-back
-into ``u_regs/rd_value`` had +22.9 and +22.6 ps in release 1.1, where the
-change was placed freely.
+the clock-tree database and timed at SS with placement estimates, beside the
+base's own paths on the same estimates (``make spare-trial``). The threshold
+path into ``u_blend/target`` and the read-back into ``u_regs/rd_value`` had
++22.9 and +22.6 ps at sign-off in release 1.1, where the change was placed
+freely. The trials that decided the pool are recorded in run 020.

@@ -54,10 +54,13 @@ set used_kinds [dict create]
 set left [dict create]
 set regions {}
 set spares 0
+set islands [dict create]
 foreach inst [$block getInsts] {
-  if {![regexp {^spare_([a-z]+)[0-9]+_(\w+)_[0-9]+$} [$inst getName] -> region type] || [string match TIE* $type]} {
+  if {![regexp {^spare_(([a-z]+)[0-9]+)_(\w+)_[0-9]+$} [$inst getName] -> island region type] || [string match TIE* $type]} {
     continue
   }
+  lassign [$inst getLocation] x y
+  dict lappend islands $island [list $x $y [used $inst]]
   incr spares
   if {[lsearch -exact $regions $region] < 0} {
     lappend regions $region
@@ -78,6 +81,18 @@ puts "spare_report: $total of $spares spares used"
 puts [format "%-12s %6s" type used]
 foreach type [lsort [dict keys $used_kinds]] {
   puts [format "%-12s %6d" $type [dict get $used_kinds $type]]
+}
+
+puts ""
+puts "spare_report: islands (centre in um, cells, used)"
+foreach island [lsort -dictionary [dict keys $islands]] {
+  set cells [dict get $islands $island]
+  set xs [lmap cell $cells {lindex $cell 0}]
+  set ys [lmap cell $cells {lindex $cell 1}]
+  set taken [tcl::mathop::+ 0 {*}[lmap cell $cells {lindex $cell 2}]]
+  puts [format "%-12s %7.1f %7.1f %4d %4d" $island \
+    [expr {[tcl::mathop::+ {*}$xs] / [llength $xs] / double([$block getDbUnitsPerMicron])}] [expr {[tcl::mathop::+ {*}$ys] / [llength $ys] / double([$block getDbUnitsPerMicron])}] \
+    [llength $cells] $taken]
 }
 
 puts ""
