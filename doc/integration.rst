@@ -657,6 +657,47 @@ revision's worst path (``u_blend/slot_first_col[4]`` to
 ``u_blend/left_b[14]``, +17.6 ps) reads more than +22.6 ps in the changed
 database, and the cause of that difference was not traced.
 
+6.4 Spare pool
+--------------
+
+From release 1.2 the base revision carries 1,337 spare cells in 46 fixed
+islands for changes in metal and vias alone (specification, section 9.1).
+A later change takes a spare by moving its inputs from the island's TIELO
+nets to the new signals. Spare flip-flops already sit on the ungated root
+of their clock and in the scan chains, so they need no change to the tree or
+the chains. ``make spare-report`` prints the islands and what is left in
+each. The islands of run 020 stand as the following table shows (centres
+in um, fixed from placement on).
+
+.. list-table:: Spare islands of run 020.
+   :header-rows: 1
+
+   * - region
+     - islands and centres
+     - cells in each region
+   * - threshold
+     - 9, at x 94.3 to 104.4, y 102.9 to 113.7 (waist, beside the
+       detail test)
+     - 268, of 36 SLVT types with 20 SDFHx1 on ``clk``
+   * - target
+     - 1, at 80.2, 40.7 (south tier, beside ``u_blend/target``)
+     - 19: 14 NOR2x1, 2 BUFx4f, 3 HB4xp67
+   * - mean
+     - 1, at 169.6, 98.7
+     - 35: 15 SDFHx1, 15 AOI22x1, 2 INVx1, 3 HB4xp67
+   * - context
+     - 2, at 84.4, 107.5 and 81.9, 104.8
+     - 47: 9 SDFHx1, 18 INVx1, 9 OA21x2, 9 AO21x1, 2 HB4xp67
+   * - register
+     - 3, at 79.1, 211.7 (address registers), 84.2, 134.2
+       (programmed shifts) and 78.5, 176.1 (read value)
+     - 68, with 5 SDFHx1 on ``clk`` and 4 on ``s_axil_aclk``
+   * - general
+     - 30, on a 29 um grid from 18.1 to 163.1 in x and 15.4 to 218.7 in y
+     - 900, each island 2 SDFHx1, 6 INVx1, 4 NAND2x1, 4 NOR2x1,
+       3 AOI22x1, 3 OAI22x1, XOR2x1, XNOR2x1, FAx1, 2 BUFx2, BUFx4f,
+       HB1xp67, HB4xp67, in the flavour of the logic around it
+
 7. Power
 ========
 

@@ -26,12 +26,18 @@ SIGNOFF PASS in `make signoff NUM_CORES=8` on a clean clone with an empty
 build folder (run 019, `runs/019-release-1.1.rst`) and with `signoff run
 --release` on both configurations. The base revision draws 46.88 mW and
 the changed revision 46.96 mW, against 53.96 and 54.04 mW in release 1.0.
-Later commits change only documents, run records and checks outside the
-flow.
 
 **Release 1.0 is commit 4f17c2d**, with the limits that it had and no
 power goal. The repository carries no tags, so a release is checked out by
 its commit. `doc/flow.rst` (section 5) says how to rebuild either release.
+
+**Release 1.2 is in progress and not signed off.** From it the base
+revision carries a pool of 1,337 spare cells in 46 fixed islands: 437
+targeted cells (SLVT, 53 of them flip-flops) beside the registers of the
+MEAN_SHIFT change, and 900 general cells on a 29 um grid
+(`doc/spec.rst` section 9.1). The changed revision is to be made from
+spares alone, in metal and vias (`make eco`). The main branch builds that
+flow; its state is given under "What is closed and what is open".
 
 ## Targets and results
 
