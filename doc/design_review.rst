@@ -314,8 +314,9 @@ specification (section 9.1 and 9.2) and the pool table of
        stays open.
      - none unless the fallback is used
    * - M7
-     - The pool reopens the signed-off base after netlist freeze: 1,352
-       spares and their ties, 113 more sinks of the tree, and a base
+     - The pool reopens the signed-off base after netlist freeze: 1,337
+       spares as built (1,352 when the row was written) and their ties,
+       113 more sinks of the tree, and a base
        re-closed from +17.6 ps of setup and +6.2 ps of hold. Until a later
        change uses them, the spares serve no function.
      - medium
@@ -336,7 +337,9 @@ specification (section 9.1 and 9.2) and the pool table of
        452 targeted and 900 general, 1,352, and the register region's
        logic to 52, not 50.
      - low
-     - Figures corrected.
+     - Figures corrected. The pool as built (437 targeted and 900
+       general, 1,337) gives its count once, in section 9.1 of the
+       specification.
      - ``spares:`` line of the placement log
    * - M10
      - The specification timed the change at the clock tree with placement

@@ -181,7 +181,7 @@ probe differences from cycle 2,075 and ``m_axis_tdata`` 0x37a against
 6. Spare pool
 =============
 
-From release 1.2 the base revision carries 1,352 spare cells and their tie
+From release 1.2 the base revision carries 1,337 spare cells and their tie
 cells, placed after global placement (specification, section 9.1). The RTL
 and the synthesized netlist are unchanged, and the spares enter the layout
 only. The pool is a change after the freeze because a change that arrives
