@@ -110,4 +110,5 @@ Not run
 =======
 
 The routed base with the third pool, its sign-off and the metal-only change
-on it are given in the sections that follow when they have run.
+on it. Run 021 (``runs/021-pool-base.rst``) rebuilds this pool in a clean
+clone and carries them on.

@@ -1,0 +1,176 @@
+.. ============================================================================
+.. 021-pool-base.rst : run 021, the base revision with its spare pool
+.. ============================================================================
+
+=====================================
+021 Base revision with the spare pool
+=====================================
+
+Run 021 is ``make signoff NUM_CORES=8`` on a fresh clone of commit 2845c66
+with an empty build folder, started at 11:45:00 as the build of release
+1.2. It builds the base revision with the pool of run 020 and would then
+sign it off, make the changed revision as a metal-only ECO and sign that
+off. It had not ended when this record was written (see "State" below), so
+release 1.2 is not built. Beside it, the logic checks were run on its
+placed database, ``make spare-trial`` on its clock-tree database, and
+``make eco`` on its routed database before repair.
+
+Machine
+=======
+
+The run had a machine of 15 cores at 2.0 GHz and 47 GB, which it shared
+with ``.ci/run`` (39 min, passed) and the logic checks named below during
+placement and the tree, ``make spare-trial`` during global routing, and
+the ECO test below during repair. Each stage took 1.5 to 2.6 times its time in run 019, and
+detailed routing 2.4 times with the router alone on the machine:
+
+.. list-table:: Stages of run 021, with run 019's times (from the stage logs' times).
+   :header-rows: 1
+
+   * - stage
+     - ended
+     - time
+     - run 019
+   * - synthesis
+     - 11:48:33
+     - 3 min 33 s
+     - 1 min 45 s
+   * - floorplan and its timing checks
+     - 11:55:14
+     - 6 min 41 s
+     - 4 min 30 s
+   * - placement and its timing checks
+     - 12:21:39
+     - 26 min 25 s
+     - 15 min
+   * - clock tree
+     - 12:47:02
+     - 25 min 23 s
+     - 11 min 34 s
+   * - global route
+     - 13:03:48
+     - 16 min 46 s
+     - 6 min 24 s
+   * - detailed route
+     - 14:54:54
+     - 1 h 51 min 6 s, 31.9 GB peak
+     - 46 min 32 s, 31.7 GB peak
+
+Pool and placement
+==================
+
+The placement log gives the same pool as run 020, island for island:
+
+.. code-block:: text
+
+   spares: 9 threshold islands near 94.7 108.0 um
+   spares: 1 target islands near 81.2 41.1 um
+   spares: 1 mean islands near 169.6 98.8 um
+   spares: 2 context islands near 82.0 107.4 um
+   spares: 1 register islands near 83.3 212.0 um
+   spares: 1 register islands near 82.4 134.1 um
+   spares: 1 register islands near 79.9 176.2 um
+   spares: 30 general islands on a 29 um grid
+   spares: 46 islands, 1337 spare cells
+
+``signoff run signoff/prs_top.toml --only structure,equiv,crossings`` on a
+copy of the global-placement database (``-D run`` set to a folder that
+holds it as ``6_final.odb``, beside the run's synthesized netlist) passed
+all three checks: structure 7 of 7 items (the 4 listed constant outputs
+and 4 listed unread inputs, as in release 1.1), equivalence 6 of 6 with
+``scan_en`` at 0, and crossings 4 of 4. No exception names a spare. These
+are the logic checks alone, on a database before the tree; the final
+database's sign-off has not run.
+
+``make spare-trial RUN=trial``, on a copy of the run's clock-tree database,
+gave the figures of run 020's third trial to 0.1 ps: +16.7 ps into
+``u_blend/target[1]``, -9.9 ps into ``u_regs/rd_value[8]`` (the base's
+``rd_value[5]`` +15.4 ps), on placement estimates at SS. The change took
+246 spares (32 SDFHx1).
+
+Routing
+=======
+
+Global routing had no overflow on any layer, with 741,390 um of wire
+(96,874 nets). Detailed routing ended with no violation after eight
+iterations (19,684, 2,274, 1,286, 28, 3, 2, 2, 0), with 588,039 um of wire
+and 926,255 vias. The repair stage began from these figures, as the pool's
+base did in run 020:
+
+.. code-block:: text
+
+   repair: before
+   worst slack max 7.5
+   worst slack min -28.3
+   tns max 0.0
+   repair: mean arrival of clk 310.0 ps, target 307.0 ps
+   repair: last clk delay buffer BUFx2_ASAP7_75t_SL, mean arrival 306.1 ps
+   repair: 1 delay buffers added to the clk root
+   repair: 335 cells added, 15 resized
+
+``signoff run signoff/prs_top.toml --only power,ir`` on a copy of the
+routed database before repair gave 47.24 mW with the workload's activity,
+against 46.884 mW for release 1.1's base at sign-off. The 0.36 mW between
+them is the pool with its 113 flip-flops on the tree, and the routing of
+this run, less the 335 cells that repair had yet to add; it is no sign-off
+figure. The ir check could not run on that database: 1,616 cells that the
+tree step adds (the clock port buffer, root delay and gate delay buffers
+among them) have no supply net in the clock-tree and routed databases, as
+a query of both showed, and join the supplies by the repair stage's
+``global_connect`` (``flow/repair.tcl``). The check stopped on them.
+
+Metal-only change on the routed database
+========================================
+
+``make eco ECO_BASE=...`` was run on a copy of the run's routed database
+before repair (``5_2_route.odb`` given as ``6_final.odb``), while the run's
+repair stage went on. It is a test of the script on a routed database, not
+the changed revision: the base had not yet had its repair. The edits passed
+their own check:
+
+.. code-block:: text
+
+   eco: 9 spare buffers on long nets
+   eco: 246 spares taken, 214 new nets
+   eco: edited: every cell as in the base
+   eco: round 1, 420 nets with changed pins routed again
+
+The router then read guides for every net (852,269 guides) and took all of
+them through track assignment, keeping the existing wires, as it does
+after ``global_route -end_incremental``. Its memory rose to 23.7 GB in its
+first iteration beside the repair stage's router at 25 GB, and the kernel
+stopped it for lack of memory (its OOM score had been raised so that it,
+not the run, would stop first). Routing of the change, its timing, hold
+rounds and GDS were therefore not reached.
+
+Two ways of routing the touched nets were compared on the flow's small
+example design (``gcd``) on the same platform, by swapping the inputs of two
+gates on its final database. With every net's guides kept, the router
+converged to no violation in 40 s, and 8 of 441 nets ended with wires that
+differ from the base (the 2 touched, 6 more beside them). With the guides of
+every untouched net cleared, it left 18 violations after 20 iterations and
+rerouted 139 nets, since nets without guides are routed afresh. The script
+keeps every guide. On this design that makes the change's routing one pass
+of the router over the whole block, about 30 GB and, on this machine, about
+as long as the base's detailed route.
+
+State
+=====
+
+At the time of this record the run was in its repair stage's detailed
+route, which routes every signal wire again inside its guides. The stages
+still to come are fill, report and GDS, the base revision's sign-off and
+own checks, the metal-only change (another pass of the router), its
+sign-off and own checks, and the views. At the times of this machine they
+take about as long again as the run so far, so the run cannot end within
+one working session here. Its build folder keeps every stage that it
+ended, and the stages are redone only when their inputs' content changes.
+
+Not run
+=======
+
+The base revision's sign-off with the pool, its own checks, the routed
+metal-only change and its sign-off, ``make spare-report`` and
+``make threshold-slack`` on the changed revision, and ``signoff run
+--release``. The figures of release 1.2 in the README stay open until they
+have run.

@@ -35,9 +35,12 @@ its commit. `doc/flow.rst` (section 5) says how to rebuild either release.
 revision carries a pool of 1,337 spare cells in 46 fixed islands: 437
 targeted cells (SLVT, 53 of them flip-flops) beside the registers of the
 MEAN_SHIFT change, and 900 general cells on a 29 um grid
-(`doc/spec.rst` section 9.1). The changed revision is to be made from
-spares alone, in metal and vias (`make eco`). The main branch builds that
-flow; its state is given under "What is closed and what is open".
+(`doc/spec.rst` section 9.1). The changed revision is made from spares
+alone, in metal and vias (`make eco`). Run 021 (`runs/021-pool-base.rst`),
+`make signoff NUM_CORES=8` on a clean clone of commit 2845c66, placed that
+pool, routed the base with no overflow and no violation, and was in its
+repair stage when these figures were written; none of its sign-off has run
+yet. The figures in the tables below are those of releases 1.0 and 1.1.
 
 ## Targets and results
 
@@ -125,6 +128,23 @@ RTL (commit 4f17c2d) beside this revision's in Verilator for 12 runs of
 fail on a faulted copy (`doc/rtl_freeze.rst`, section 5).
 
 Open:
+- Release 1.2. Run 021 has built the base revision with the pool to its
+  routed database (no overflow, no routing violation; before repair +7.5
+  ps of setup and -28.3 ps of hold, which repair takes), and the logic
+  checks (structure, equivalence, crossings) pass on its placed database
+  with no exception for a spare. Still to run: the base revision's
+  sign-off and own checks with the pool, the metal-only change on the
+  routed base and its sign-off, `make spare-report`, and `signoff run
+  --release` on both. On that run's clock-tree database the change maps
+  onto 246 spares with +16.7 ps into `u_blend/target` and -9.9 ps into
+  `u_regs/rd_value[8]` on placement estimates at SS (`make spare-trial`),
+  where the base's own worst path reads +1.1 ps; release 1.1's base moved
+  from such an estimate to +17.6 ps at sign-off, but the read-back's
+  slack at sign-off is not known yet. The change's edits ran on run 021's
+  routed database with every cell as in the base; its routing did not end
+  there, because the router takes every net with a guide through its first
+  pass (about 30 GB, as long as the base's detailed route) and it was
+  stopped for memory beside the base's own router.
 - Margins are thinner than in release 1.0: setup +17.6 ps (1.0: +30.5)
   and hold +6.2 ps (+9.2) on the base revision, and the clk skew 60.9 ps
   (50.6) within its 80 ps limit. The `clk` output ports lost about 95 ps of
@@ -144,7 +164,8 @@ Open:
 
 CI (`make ci`) runs the function checks and the changed revision's bench
 beside the flow through global placement. On a clean clone of commit
-591314e with an empty HOME, `.ci/run` passed in 22 minutes.
+e59fa6a with an empty HOME, `.ci/run` passed in 39 minutes, beside run
+021's placement on the same machine.
 
 ## Tools
 
