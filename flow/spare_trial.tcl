@@ -41,3 +41,8 @@ report_checks -corner slow -path_delay max -to $copies -group_path_count 5 -endp
 report_checks -corner fast -path_delay min -to [concat $threshold $readback $copies] -group_path_count 10 -endpoint_path_count 1 -format end -digits 1
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
+
+# The edited database, unrouted, for the logic checks of the changed
+# revision before the base is routed (signoff --only structure,equiv with
+# -D run set to a folder that holds it as results/6_final.odb)
+orfs_write_db $::env(RESULTS_DIR)/spare_trial.odb
