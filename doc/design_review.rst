@@ -22,7 +22,9 @@ loads), worked on the placed and clock-tree database of that change (run
 M3 come from the review of the spare pool and the metal-only change in the
 plan, and rows M4 to M10 from the review of their derivation in the
 specification (section 9.1 and 9.2) and the pool table of
-``flow/spare_pool.tcl``.
+``flow/spare_pool.tcl``. Rows M11 to M13 are faults of the metal-only
+change that its equivalence check found on the edited, unrouted database
+of run 021; they are open.
 
 .. list-table:: Review findings.
    :header-rows: 1
@@ -352,6 +354,38 @@ specification (section 9.1 and 9.2) and the pool table of
        change again on the routed base at both corners before its result
        is written.
      - ``make spare-trial``; the changed revision's sign-off
+   * - M11
+     - The MEAN_SHIFT write copies the next-state gates of
+       ``prog_gain_shift[0]``, which loads under ``wr_strb_core[0]``. The
+       patched RTL loads ``prog_mean_shift`` under ``wr_strb_core[1]``, so
+       the copy writes the field with the wrong byte strobe. Found by
+       equivalence on the edited database of run 021 (three spares differ).
+     - high
+     - Open. The copy must take the strobe of byte 1, for example by
+       adding ``wr_strb_core[1]`` to the keys of the copied cone.
+     - equivalence of the changed revision on ``spare_trial.odb``
+   * - M12
+     - The read-back ORs the field into the D input of ``rd_value[10:8]``,
+       whose next state is the read word only when ``rd_do`` is set and
+       0 in reset. The OR also acts while the register holds and in reset.
+       Found by the same run (``rd_value[10:8]`` differ).
+     - high
+     - Open. The new term must be gated by the load and reset conditions
+       of ``rd_value``, or enter the read word ahead of that mux.
+     - equivalence of the changed revision on ``spare_trial.odb``
+   * - M13
+     - Equivalence cannot pair the changed revision's registers by name.
+       Synthesis of the base RTL merges ``sum1_column`` and
+       ``sum2_column`` into one wide word and that of the changed RTL does
+       not, and 22 spares standing for new registers are left unpaired.
+       With ``eco/reference_names.py`` every register pairs, but 67 points
+       of ``u_blend`` and one of ``u_mask_refiner`` stay undecided, which
+       fails the check.
+     - high
+     - Open. The reference must name registers as the layout does, and
+       the undecided points must be traced (flattening, or the new
+       structure of ``u_blend``) before the change is routed.
+     - equivalence of the changed revision on ``spare_trial.odb``
 
 2. Power change, cases found consistent
 =======================================

@@ -630,7 +630,10 @@ its driver. The MEAN_SHIFT write copies the next-state gates of
 ``prog_gain_shift[0]``, which loads under the same write decode, and the
 read-back gates each new bit with the base's own read select of the SHIFTS
 address (a NOR2 with the bit's QN) and ORs it into ``rd_value[10:8]`` with
-an AO21. No new load therefore lands on the address registers. A used input
+an AO21. No new load therefore lands on the address registers. Run 021
+found two faults in this write and read-back (design review rows M11 and
+M12: the copied write takes byte strobe 0, and the OR ignores the load and
+reset of ``rd_value``); they are open. A used input
 leaves its tie net for the new signal, and only the nets whose pins changed
 are routed again. Hold is repaired by putting the nearest free spare delay
 cell ahead of each rewired endpoint under its margin. The script stops if a

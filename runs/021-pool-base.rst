@@ -154,6 +154,75 @@ keeps every guide. On this design that makes the change's routing one pass
 of the router over the whole block, about 30 GB and, on this machine, about
 as long as the base's detailed route.
 
+Equivalence of the changed revision before routing
+==================================================
+
+``make spare-trial`` now also writes the edited database, unrouted
+(``spare_trial.odb``). ``signoff run signoff/prs_top_eco.toml --only
+structure,equiv,crossings`` on it (``-D run`` set to a folder that holds it
+as ``6_final.odb``, with the changed RTL's netlist from ``make eco-synth``)
+passed structure (7 of 7) and crossings (4 of 4) and failed equivalence:
+
+.. code-block:: text
+
+   FAIL  equiv        5 of 6 items passed, 220 s
+           fail registers: 127 of 11266 registers' next states differ from
+           the synthesised netlist: u_blend.sum2_column[0][0], ...
+           note: 61 registers of the synthesised netlist have no partner:
+           u_blend.mean_s10[0], ...
+           note: 79 registers of the final netlist have no partner:
+           spare_context0_SDFHx1_1, ...
+
+Two causes of names were found in the netlists:
+
+* Synthesis of the base RTL merges the write ports of ``sum1_column`` and
+  ``sum2_column`` in ``u_blend`` into one wide word, whose registers it
+  names ``sum1_column[0][0]`` to ``[0][54]`` and ``sum2_column[0][0]`` to
+  ``[0][94]``. Synthesis of the changed RTL, with the same script, keeps
+  five words (``sum1_column[0][0]`` to ``[4][10]``). The patch does not
+  touch these arrays. The names of one differ from the other from word 1
+  on, and every register behind them loses its partner.
+* 22 of the 32 spare flip-flops that stand for the new registers were not
+  paired with them (``mean_s10``, ``mean_shift`` and the three
+  ``*_mean_shift`` fields); the 10 of ``mean_s9`` were.
+
+``eco/reference_names.py`` renames the changed RTL's netlist to the
+layout's names: the memory words as the base names them, and, after
+flattening with Yosys, each new register as the spare that the ECO script
+gave it (``eco_registers.txt``). Only names change. With that netlist as
+reference, every register was paired and equivalence still failed:
+
+.. code-block:: text
+
+   FAIL  equiv        5 of 6 items passed, 187 s
+           fail registers: 6 of 11325 registers' next states differ from
+           the synthesised netlist: spare_context0_SDFHx1_4,
+           spare_general17_SDFHx1_1, spare_register1_SDFHx1_1,
+           u_regs.rd_value[10], u_regs.rd_value[8] and 1 more
+
+It also left 67 points undecided (bits of ``u_blend.sum1_s8``,
+``sum2_column`` and ``sum2_s8``, and ``u_mask_refiner.a_mean_13[18]``),
+and an undecided point fails. The three spares are ``prog_mean_shift[2:0]``.
+Reading the RTL against the edits (``flow/eco_spare_edits.tcl``) gives a
+fault for each group of the six:
+
+* The MEAN_SHIFT write copies the next-state gates of
+  ``prog_gain_shift[0]``, which loads when ``wr_strb_core[0]`` is set, while
+  the patched RTL loads ``prog_mean_shift`` when ``wr_strb_core[1]`` is set.
+  The copy keeps strobe 0.
+* The read-back ORs the field into the D input of ``rd_value[10:8]``, but
+  ``rd_value`` loads only with ``rd_do`` and clears in reset. The OR acts in
+  every cycle in which the SHIFTS address is selected, holding or in reset
+  as well.
+
+The undecided points were not traced. The flattened reference has lost the
+hierarchy of the netlist, and ``u_blend`` is synthesized anew from the
+changed RTL; which of the two makes them hard was not found. These are
+faults of the metal-only change, found before it was routed, and they
+stand in ``doc/design_review.rst`` as rows M11 to M13. The bench of the
+changed revision (``make eco-bench``) runs the RTL and not these edits, so
+it could not see them.
+
 State
 =====
 
@@ -169,7 +238,8 @@ ended, and the stages are redone only when their inputs' content changes.
 Not run
 =======
 
-The base revision's sign-off with the pool, its own checks, the routed
+A fix of M11 to M13 and equivalence passing on the edited database. The
+base revision's sign-off with the pool, its own checks, the routed
 metal-only change and its sign-off, ``make spare-report`` and
 ``make threshold-slack`` on the changed revision, and ``signoff run
 --release``. The figures of release 1.2 in the README stay open until they

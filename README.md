@@ -144,7 +144,13 @@ Open:
   routed database with every cell as in the base; its routing did not end
   there, because the router takes every net with a guide through its first
   pass (about 30 GB, as long as the base's detailed route) and it was
-  stopped for memory beside the base's own router.
+  stopped for memory beside the base's own router. Equivalence of the
+  edited, unrouted database against the changed RTL fails: the MEAN_SHIFT
+  write takes the wrong byte strobe and the read-back ignores the load and
+  reset of `rd_value` (`doc/design_review.rst` rows M11 and M12), and the
+  check cannot pair the registers by name without
+  `eco/reference_names.py`, after which 67 points stay undecided (row
+  M13). These must be fixed before the change is routed.
 - Margins are thinner than in release 1.0: setup +17.6 ps (1.0: +30.5)
   and hold +6.2 ps (+9.2) on the base revision, and the clk skew 60.9 ps
   (50.6) within its 80 ps limit. The `clk` output ports lost about 95 ps of
