@@ -378,13 +378,16 @@ of run 021; they are open.
        Synthesis of the base RTL merges ``sum1_column`` and
        ``sum2_column`` into one wide word and that of the changed RTL does
        not, and 22 spares standing for new registers are left unpaired.
-       With ``eco/reference_names.py`` every register pairs, but 67 points
+       With ``eco/reference_names.py`` every register pairs, but 64 points
        of ``u_blend`` and one of ``u_mask_refiner`` stay undecided, which
        fails the check.
      - high
-     - Open. The reference must name registers as the layout does, and
-       the undecided points must be traced (flattening, or the new
-       structure of ``u_blend``) before the change is routed.
+     - Open. The reference must name registers as the layout does. The
+       undecided points are the column sums and squares of ``u_blend``,
+       which the changed RTL's synthesis builds anew, against a solver
+       limit of 100 conflicts; the reference must keep their structure,
+       or a stronger proof must stand in for them, before the change is
+       routed.
      - equivalence of the changed revision on ``spare_trial.odb``
 
 2. Power change, cases found consistent

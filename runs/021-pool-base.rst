@@ -201,8 +201,9 @@ reference, every register was paired and equivalence still failed:
            u_regs.rd_value[10], u_regs.rd_value[8] and 1 more
 
 It also left 67 points undecided (bits of ``u_blend.sum1_s8``,
-``sum2_column`` and ``sum2_s8``, and ``u_mask_refiner.a_mean_13[18]``),
-and an undecided point fails. The three spares are ``prog_mean_shift[2:0]``.
+``sum2_column`` and ``sum2_s8``, and ``u_mask_refiner.a_mean_13[18]``;
+65 with the reference that the script writes, whose register names are
+written without escapes), and an undecided point fails. The three spares are ``prog_mean_shift[2:0]``.
 Reading the RTL against the edits (``flow/eco_spare_edits.tcl``) gives a
 fault for each group of the six:
 
@@ -215,9 +216,17 @@ fault for each group of the six:
   every cycle in which the SHIFTS address is selected, holding or in reset
   as well.
 
-The undecided points were not traced. The flattened reference has lost the
-hierarchy of the netlist, and ``u_blend`` is synthesized anew from the
-changed RTL; which of the two makes them hard was not found. These are
+The undecided points are not caused by flattening: with the memory names
+alone and the hierarchy kept, 63 points were undecided as well. They are
+bits of the column sums and squares of ``u_blend`` (``sum1_s8``, 10;
+``sum2_s8``, 11; the high bits of each ``sum2_column`` word, 43; 65 in all
+with the script's reference) and one bit of ``u_mask_refiner.a_mean_13``.
+``u_blend`` is synthesized anew from the changed RTL, so its adders and
+squarers need not have the base's structure, and the check's solver runs
+with a limit of 100 conflicts (``&fraig -x -C 100; &sat -a -z -C 100`` in
+its ``abc.log.cmd``). A run with ``patience = 16`` in a scratch copy of the
+configuration gave the same 65 points. The bit of ``u_mask_refiner``, a
+unit that the change does not touch, was not traced. These are
 faults of the metal-only change, found before it was routed, and they
 stand in ``doc/design_review.rst`` as rows M11 to M13. The bench of the
 changed revision (``make eco-bench``) runs the RTL and not these edits, so
