@@ -722,6 +722,26 @@ eco: eco-synth eco-spare-delta
 	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco_spare.tcl RUN_LOG_NAME_STEM=5_eco \
 	  ECO_EDITS=$(CURDIR)/flow/eco_spare_edits.tcl ECO_DELTA=$(CURDIR)/$(SPARE_DELTA)
 	$(eco_finish)
+	$(MAKE) --no-print-directory eco-reference
+
+# The changed RTL's netlist with the layout's register names: the memory
+# words of sum1_column and sum2_column as the base synthesis merges them,
+# and each new register under the name of the spare that the ECO gave it
+# (results/eco_registers.txt). Only names change; it is the reference of
+# the changed revision's equivalence. The test must see it stop on a
+# register that the netlist lacks.
+ECO_REFERENCE = $(FLOW_DIR_ECO)/results/eco_reference.v
+REFERENCE_MAP ?= $(FLOW_DIR_ECO)/results/eco_registers.txt
+.PHONY: eco-reference eco-reference-test
+eco-reference:
+	FLOW_HOME=$(FLOW_HOME) python3 eco/reference_names.py $(FLOW_DIR_ECO)/results/1_2_yosys.v \
+	  $(ECO_BASE)/results/1_2_yosys.v $(REFERENCE_MAP) $(ECO_REFERENCE)
+
+eco-reference-test:
+	mkdir -p build/eco_reference_test
+	{ cat $(REFERENCE_MAP); echo "u_regs/no_such_register[0] spare_general0_SDFHx1_0"; } > build/eco_reference_test/registers.txt
+	! FLOW_HOME=$(FLOW_HOME) python3 eco/reference_names.py $(FLOW_DIR_ECO)/results/1_2_yosys.v \
+	  $(ECO_BASE)/results/1_2_yosys.v build/eco_reference_test/registers.txt build/eco_reference_test/reference.v
 
 eco-all-layer: RUN = eco
 eco-all-layer: eco-synth eco-delta

@@ -24,7 +24,7 @@ plan, and rows M4 to M10 from the review of their derivation in the
 specification (section 9.1 and 9.2) and the pool table of
 ``flow/spare_pool.tcl``. Rows M11 to M13 are faults of the metal-only
 change that its equivalence check found on the edited, unrouted database
-of run 021; they are open.
+of run 021, fixed in the same run.
 
 .. list-table:: Review findings.
    :header-rows: 1
@@ -361,18 +361,21 @@ of run 021; they are open.
        the copy writes the field with the wrong byte strobe. Found by
        equivalence on the edited database of run 021 (three spares differ).
      - high
-     - Open. The copy must take the strobe of byte 1, for example by
-       adding ``wr_strb_core[1]`` to the keys of the copied cone.
-     - equivalence of the changed revision on ``spare_trial.odb``
+     - Fixed: ``wr_strb_core[1]`` is a key of the copied cone in place of
+       ``wr_strb_core[0]``.
+     - equivalence of the changed revision on ``spare_trial.odb`` (run
+       021: PASS, 6 of 6)
    * - M12
      - The read-back ORs the field into the D input of ``rd_value[10:8]``,
        whose next state is the read word only when ``rd_do`` is set and
        0 in reset. The OR also acts while the register holds and in reset.
        Found by the same run (``rd_value[10:8]`` differ).
      - high
-     - Open. The new term must be gated by the load and reset conditions
-       of ``rd_value``, or enter the read word ahead of that mux.
-     - equivalence of the changed revision on ``spare_trial.odb``
+     - Fixed: ``rd_do`` and the reset are found as the nets that the
+       next-state gates of ``rd_ack`` and ``rd_value`` share, and each
+       AO21 ORs the gated field only under ``rd_do & !reset``.
+     - equivalence of the changed revision on ``spare_trial.odb`` (run
+       021: PASS, 6 of 6)
    * - M13
      - Equivalence cannot pair the changed revision's registers by name.
        Synthesis of the base RTL merges ``sum1_column`` and
@@ -382,13 +385,13 @@ of run 021; they are open.
        of ``u_blend`` and one of ``u_mask_refiner`` stay undecided, which
        fails the check.
      - high
-     - Open. The reference must name registers as the layout does. The
-       undecided points are the column sums and squares of ``u_blend``,
-       which the changed RTL's synthesis builds anew, against a solver
-       limit of 100 conflicts; the reference must keep their structure,
-       or a stronger proof must stand in for them, before the change is
-       routed.
-     - equivalence of the changed revision on ``spare_trial.odb``
+     - Fixed: ``make eco-reference`` (part of ``make eco``) writes the
+       reference with the layout's names, and the sign-off reads it. With
+       M11 and M12 fixed no point was undecided; why the column sums and
+       squares of ``u_blend`` were undecided beside the faults was not
+       traced.
+     - equivalence of the changed revision on ``spare_trial.odb`` (run
+       021: PASS, 6 of 6); ``make eco-reference-test``
 
 2. Power change, cases found consistent
 =======================================

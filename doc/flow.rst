@@ -80,7 +80,15 @@ was added, removed, moved or resized. The result goes to GDS in
 ``build/flow/eco``. ``make spare-trial`` maps the change onto the pool of
 the base's clock-tree database and times it at SS and FF before the base
 is routed. ``make spare-report`` lists the spares used by type, the pool
-left by region and the nets and layers that the change rewired.
+left by region and the nets and layers that the change rewired. ``make
+eco`` ends with ``make eco-reference``, which writes the changed RTL's
+netlist with the layout's register names as the reference of the changed
+revision's equivalence (``eco/reference_names.py``): the words of two
+arrays of ``u_blend`` as the base synthesis merges them, and each new
+register under the name of its spare. ``make eco-reference-test`` sees it
+stop on a register that the netlist lacks. ``make spare-trial`` also writes
+its edited database, so that the logic checks of the change can run before
+the base is routed.
 
 ``make eco-all-layer`` is the change of releases 1.0 and 1.1
 (``flow/eco.tcl`` and ``flow/eco_edits.tcl``), which adds new cells and

@@ -627,13 +627,14 @@ Their cells settle at the mean of their connections and then take the
 nearest free spare of their type. A new net that spans more than 30 um, or
 more than 8 um with eight loads or more, gets a spare buffer within 6 um of
 its driver. The MEAN_SHIFT write copies the next-state gates of
-``prog_gain_shift[0]``, which loads under the same write decode, and the
-read-back gates each new bit with the base's own read select of the SHIFTS
-address (a NOR2 with the bit's QN) and ORs it into ``rd_value[10:8]`` with
-an AO21. No new load therefore lands on the address registers. Run 021
-found two faults in this write and read-back (design review rows M11 and
-M12: the copied write takes byte strobe 0, and the OR ignores the load and
-reset of ``rd_value``); they are open. A used input
+``prog_gain_shift[0]``, which loads under the same write decode, with byte
+strobe 1 in place of strobe 0. The read-back gates each new bit with the
+base's own read select of the SHIFTS address (a NOR2 with the bit's QN)
+and ORs it into ``rd_value[10:8]`` with an AO21 whose other AND input is
+``rd_do & !reset``, since ``rd_value`` loads only on a read and clears in
+reset (design review rows M11 and M12). No new load therefore lands on the
+address registers. The changed revision's equivalence reads the changed
+RTL's netlist with the layout's register names (``make eco-reference``). A used input
 leaves its tie net for the new signal, and only the nets whose pins changed
 are routed again. Hold is repaired by putting the nearest free spare delay
 cell ahead of each rewired endpoint under its margin. The script stops if a

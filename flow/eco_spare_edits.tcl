@@ -610,10 +610,11 @@ for {set bit 0} {$bit < 9} {incr bit} {
   connect $target D $out
 }
 
-# MEAN_SHIFT write in the register block. prog_mean_shift loads exactly
-# when prog_gain_shift does, from bits 10:8 of the write data where the gain
-# field takes 6:4, with the same reset value as bit 0 of that field. Its
-# next-state gates are copied like the context copies, so the address
+# MEAN_SHIFT write in the register block. prog_mean_shift loads when
+# prog_gain_shift does but under byte strobe 1 where the gain field takes
+# strobe 0, from bits 10:8 of the write data where the gain field takes 6:4,
+# with the same reset value as bit 0 of that field. Its next-state gates are
+# copied like the context copies, with strobe 1 for strobe 0, so the address
 # decode of the base is shared.
 if {[gated u_regs/prog_gain_shift\[0\]]} {
   error "eco: u_regs/prog_gain_shift\[0\] is gated, so a copy of its next state misses the enable"
@@ -623,14 +624,84 @@ for {set bit 0} {$bit < 3} {incr bit} {
   set keys [dict create]
   dict set keys [[qn u_regs/prog_gain_shift\[0\]] getName] [qn u_regs/prog_mean_shift\[$bit\]]
   dict set keys [[qn u_regs/wr_data_core\[4\]] getName]     [qn u_regs/wr_data_core\[[expr {$bit + 8}]\]]
+  dict set keys [[qn u_regs/wr_strb_core\[0\]] getName]     [qn u_regs/wr_strb_core\[1\]]
   set d [[[register u_regs/prog_gain_shift\[0\]] findITerm D] getNet]
   connect [register u_regs/prog_mean_shift\[$bit\]] D [copy_cone $d $keys]
 }
 
 # MEAN_SHIFT read-back. The base reads bit 0 of the gain field through a
 # NOR2 of its QN and the inverted select of the SHIFTS address. The same
-# select gates each new bit, and an AO21 with both AND inputs on the base's
-# next value ORs it into rd_value[10:8].
+# select gates each new bit. rd_value takes the read word only when rd_do
+# is set and clears in reset, so the new term also needs both conditions:
+# rd_value[10:8] take D | (bit & select & rd_do & !reset) by an AO21.
+#
+# The base names neither net. Both are inputs, buffers passed, of the
+# next-state gates of rd_ack and of rd_value[4] and [8] within three
+# levels. Reset is the one that the final AOI21 of rd_value[8] takes on B
+# (its output is 0 while B is 1); rd_do is the one that is left besides the
+# reset's own sources, and it must be exactly one.
+proc source_net {net} {
+  while {1} {
+    set source [driver $net]
+    if {$source eq "" || ![string match BUF* [[[$source getInst] getMaster] getName]]} {
+      return $net
+    }
+    set net [[[$source getInst] findITerm A] getNet]
+  }
+}
+
+proc cone_nets {net depth} {
+  set net [source_net $net]
+  set nets [list [$net getName]]
+  if {$depth == 0} {
+    return $nets
+  }
+  set source [driver $net]
+  if {$source eq "" || [string match SDF* [[[$source getInst] getMaster] getName]]} {
+    return $nets
+  }
+  foreach iterm [[$source getInst] getITerms] {
+    if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
+      lappend nets {*}[cone_nets [$iterm getNet] [expr {$depth - 1}]]
+    }
+  }
+  return [lsort -unique $nets]
+}
+
+proc d_net {name} {
+  return [[[register $name] findITerm D] getNet]
+}
+
+set last [[driver [d_net u_regs/rd_value\[8\]]] getInst]
+if {![string match AOI21* [[$last getMaster] getName]]} {
+  error "eco: the next state of u_regs/rd_value\[8\] ends in [[$last getMaster] getName], not an AOI21"
+}
+set reset_net [source_net [[$last findITerm B] getNet]]
+set shared {}
+foreach name [cone_nets [d_net u_regs/rd_ack] 3] {
+  if {[lsearch -exact [cone_nets [d_net u_regs/rd_value\[4\]] 3] $name] >= 0
+      && [lsearch -exact [cone_nets [d_net u_regs/rd_value\[8\]] 3] $name] >= 0} {
+    lappend shared $name
+  }
+}
+if {[lsearch -exact $shared [$reset_net getName]] < 0} {
+  error "eco: the reset of rd_value\[8\] ([$reset_net getName]) is not shared with rd_ack: $shared"
+}
+# The reset's own sources (the reset flip-flop's QN ahead of its inverter)
+# are shared too, and are not rd_do.
+set reset_sources [cone_nets $reset_net 2]
+set others {}
+foreach name $shared {
+  if {[lsearch -exact $reset_sources $name] < 0} {
+    lappend others $name
+  }
+}
+if {[llength $others] != 1} {
+  error "eco: [llength $others] candidates for rd_do beside reset: $others"
+}
+set rd_do_net [$::block findNet [lindex $others 0]]
+puts "eco: read-back reset [$reset_net getName], rd_do [$rd_do_net getName]"
+
 set select ""
 foreach iterm [[qn u_regs/prog_gain_shift\[0\]] getITerms] {
   set inst [$iterm getInst]
@@ -645,6 +716,18 @@ if {$select eq ""} {
 }
 puts "eco: SHIFTS read select from [$select_cell getName], net [$select getName]"
 lassign [location $select_cell] sx sy
+
+# load = rd_do & !reset, once for the three bits
+set invert [take_spare INVx1_ASAP7_75t_SL $sx $sy]
+connect $invert A $rd_do_net
+set rd_do_n [new_net]
+connect $invert Y $rd_do_n
+set both [take_spare NOR2x1_ASAP7_75t_SL $sx $sy]
+connect $both A $rd_do_n
+connect $both B $reset_net
+set load [new_net]
+connect $both Y $load
+
 for {set bit 0} {$bit < 3} {incr bit} {
   set gate [take_spare NOR2x1_ASAP7_75t_SL $sx $sy]
   connect $gate A [qn u_regs/prog_mean_shift\[$bit\]]
@@ -655,9 +738,9 @@ for {set bit 0} {$bit < 3} {incr bit} {
   set base_next [[$target findITerm D] getNet]
   lassign [location $target] x y
   set merge [take_spare AO21x1_ASAP7_75t_SL $x $y]
-  connect $merge A1 $base_next
-  connect $merge A2 $base_next
-  connect $merge B $field
+  connect $merge A1 $field
+  connect $merge A2 $load
+  connect $merge B $base_next
   set out [new_net]
   connect $merge Y $out
   connect $target D $out

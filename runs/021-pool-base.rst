@@ -232,6 +232,38 @@ stand in ``doc/design_review.rst`` as rows M11 to M13. The bench of the
 changed revision (``make eco-bench``) runs the RTL and not these edits, so
 it could not see them.
 
+Both faults were then fixed in ``flow/eco_spare_edits.tcl``:
+
+* The write's copy takes ``wr_strb_core[1]`` for ``wr_strb_core[0]`` (a key
+  of the copied cone beside the data bit), which copies the strobe's gates
+  too.
+* The read-back takes its load condition from the base. ``rd_do`` and the
+  reset are the nets, buffers passed, that the next-state gates of
+  ``rd_ack``, ``rd_value[4]`` and ``rd_value[8]`` share within three
+  levels; the reset is the B input of ``rd_value[8]``'s final AOI21, and
+  the script stops unless exactly one other net is left. An inverter and a
+  NOR2 make ``rd_do & !reset`` once, and each AO21 takes the gated field on
+  A1, that condition on A2 and the base's next value on B.
+
+``make spare-trial`` then took 264 spares (232 new nets) and found the
+read-back net ``u_regs/_04481_`` and the reset ``reset_blend``. On its
+edited database, with the reference that ``make eco-reference`` writes
+(``eco/reference_names.py``, now part of ``make eco``, and
+``signoff/prs_top_eco.toml`` reads it):
+
+.. code-block:: text
+
+   PASS  structure    7 of 7 items passed, 60 s
+   PASS  equiv        6 of 6 items passed, 130 s
+
+No point was left undecided. Why the 62 to 67 points of the earlier runs
+were undecided beside the six faulty registers was not traced. The same
+trial gives +16.7 ps into ``u_blend/target`` as before and -3.8 ps into
+``u_regs/rd_value[8]`` (from -9.9 ps), on placement estimates at SS,
+since the base's next value now enters the AO21 on B. ``make
+eco-reference-test`` sees the script stop on a register map with a
+register that the netlist lacks.
+
 State
 =====
 
@@ -247,8 +279,7 @@ ended, and the stages are redone only when their inputs' content changes.
 Not run
 =======
 
-A fix of M11 to M13 and equivalence passing on the edited database. The
-base revision's sign-off with the pool, its own checks, the routed
+The equivalence of the routed change. The base revision's sign-off with the pool, its own checks, the routed
 metal-only change and its sign-off, ``make spare-report`` and
 ``make threshold-slack`` on the changed revision, and ``signoff run
 --release``. The figures of release 1.2 in the README stay open until they

@@ -19,10 +19,14 @@ variant = "eco"
 run     = "build/flow/eco"
 base    = "build/flow/base"
 
-# The patched RTL synthesized with the base settings (make eco-synth), and
-# the database that the ECO script writes from the base revision's.
+# The reference netlist, and the database that the ECO script writes from
+# the base revision's.
 [files]
-synth = "$run/results/1_2_yosys.v"
+# The patched RTL synthesized with the base settings, with the layout's
+# register names (make eco-reference, eco/reference_names.py): the base
+# synthesis merges the words of two arrays of u_blend and the changed one
+# does not, and the new registers are spares that keep their pool names.
+synth = "$run/results/eco_reference.v"
 odb   = "$run/results/6_final.odb"
 gds   = "$run/results/6_final.gds"
 

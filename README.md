@@ -136,21 +136,20 @@ Open:
   sign-off and own checks with the pool, the metal-only change on the
   routed base and its sign-off, `make spare-report`, and `signoff run
   --release` on both. On that run's clock-tree database the change maps
-  onto 246 spares with +16.7 ps into `u_blend/target` and -9.9 ps into
+  onto 264 spares with +16.7 ps into `u_blend/target` and -3.8 ps into
   `u_regs/rd_value[8]` on placement estimates at SS (`make spare-trial`),
   where the base's own worst path reads +1.1 ps; release 1.1's base moved
   from such an estimate to +17.6 ps at sign-off, but the read-back's
-  slack at sign-off is not known yet. The change's edits ran on run 021's
-  routed database with every cell as in the base; its routing did not end
-  there, because the router takes every net with a guide through its first
-  pass (about 30 GB, as long as the base's detailed route) and it was
-  stopped for memory beside the base's own router. Equivalence of the
-  edited, unrouted database against the changed RTL fails: the MEAN_SHIFT
-  write takes the wrong byte strobe and the read-back ignores the load and
-  reset of `rd_value` (`doc/design_review.rst` rows M11 and M12), and the
-  check cannot pair the registers by name without
-  `eco/reference_names.py`, after which 67 points stay undecided (row
-  M13). These must be fixed before the change is routed.
+  slack at sign-off is not known yet. Equivalence of the change's edited,
+  unrouted database against the changed RTL first failed on two faults of
+  the edits (the MEAN_SHIFT write's byte strobe, and a read-back that
+  ignored `rd_value`'s load and reset) and on register names; with those
+  fixed and the reference named as the layout (`make eco-reference`) it
+  passes 6 of 6 (`doc/design_review.rst` rows M11 to M13). The change's
+  routing has not run to its end: the router takes every net with a
+  guide through its first pass (about 30 GB, as long as the base's
+  detailed route), and the one try was stopped for memory beside the
+  base's own router.
 - Margins are thinner than in release 1.0: setup +17.6 ps (1.0: +30.5)
   and hold +6.2 ps (+9.2) on the base revision, and the clk skew 60.9 ps
   (50.6) within its 80 ps limit. The `clk` output ports lost about 95 ps of
