@@ -19,4 +19,4 @@ run,rtl,stage,wns_ps,tns_ps,hold_ps,overflow,drc,cell_area_um2,cells,note
 018-power-levers,b473779,GDS,17.6,0,6.2,0,0,12651,91065,load enables in base filter and mask refiner; split gates leaves and branches sized for 40 ps; clk 280.5-341.4 ps skew 60.9; power 46.884 mW; sign-off passes all but goals and record (stale power row and 1.0 figures)
 019-release,dd93b4e,GDS,17.6,0,6.2,0,0,12651,91065,make signoff from a clean clone of release 1.1 in 4 h 21 min; base equal to run 018 (46.884 mW) and changed revision ECO of 261 (setup 22.6 ps; hold 6.0 ps; 46.956 mW); SIGNOFF PASS 29 and 30 checks in the run and with --release; all own checks and both pin order checks pass
 020-spare-pool,b512f76,clock tree (estimates),1.1,,,,,,,spare pool of 1337 cells in 46 islands; change mapped onto the pool after the tree in three trials (last: +16.7 ps into target and -9.9 ps into rd_value[8] at SS on placement estimates; base own worst +1.1 ps)
-021-pool-base,2845c66,detailed route (before repair),7.5,0.0,-28.3,0,0,,,make signoff on a clean clone with the pool of run 020; routed with no overflow and no violation; stages 1.5 to 2.6 times run 019's on this machine; not ended when recorded; metal-only ECO edits ran on its routed database and its routing was stopped for memory
+021-pool-base,2845c66,detailed route (before repair),7.5,0.0,-28.3,0,0,,,make signoff on a clean clone with the pool of run 020; routed with no overflow and no violation; stages 1.5 to 2.6 times run 019's on this machine; not ended when recorded; metal-only ECO edits ran on its routed database and its routing was stopped for memory; equivalence of the edited database failed on two faults of the edits and on register names, and passes 6 of 6 after their fix (read-back -3.8 ps on estimates)
