@@ -40,7 +40,10 @@ alone, in metal and vias (`make eco`). Run 021 (`runs/021-pool-base.rst`),
 `make signoff NUM_CORES=8` on a clean clone of commit 2845c66, placed that
 pool, routed the base with no overflow and no violation, and was in its
 repair stage when these figures were written; none of its sign-off has run
-yet. The figures in the tables below are those of releases 1.0 and 1.1.
+yet. Commit 78ad058 then fixed three faults of the change's edits that its
+equivalence check found before routing (`doc/design_review.rst` rows M11
+to M13); it changes no input of the base revision's stages. The figures in
+the tables below are those of releases 1.0 and 1.1.
 
 ## Targets and results
 
