@@ -256,7 +256,10 @@ edited database, with the reference that ``make eco-reference`` writes
    PASS  structure    7 of 7 items passed, 60 s
    PASS  equiv        6 of 6 items passed, 130 s
 
-No point was left undecided. Why the 62 to 67 points of the earlier runs
+No point was left undecided. ``--only rtl`` on the same database, against
+the changed RTL itself, passed too (7 of 7 items in 919 s; 91 of 36,354
+compare points, in the column sums of ``u_blend`` among others, rest on
+20,000 random cycles, as that check allows). Why the 62 to 67 points of the earlier runs
 were undecided beside the six faulty registers was not traced. The same
 trial gives +16.7 ps into ``u_blend/target`` as before and -3.8 ps into
 ``u_regs/rd_value[8]`` (from -9.9 ps), on placement estimates at SS,
