@@ -119,6 +119,34 @@ among them) have no supply net in the clock-tree and routed databases, as
 a query of both showed, and join the supplies by the repair stage's
 ``global_connect`` (``flow/repair.tcl``). The check stopped on them.
 
+Repair and final database
+=========================
+
+The repair stage's reroute ended with no violation, and the stage and the
+flow's final report (``6_finish.rpt``, SS) read:
+
+.. code-block:: text
+
+   repair: after
+   worst slack max 0.6
+   worst slack min 8.2
+   tns max 0.0
+   max slew
+   u_line_store/g_line[0].u_sram/hold19006/Y  200.00  265.44  -65.44 (VIOLATED)
+
+The worst setup path runs from ``u_regs/rd_addr_core[5]`` to
+``u_regs/rd_value[5]`` with +0.64 ps, where release 1.1's base had +17.6 ps
+on another path (and this path +22.6 ps in its changed revision). It holds
+a repair buffer on a long wire (``u_regs/wire18748``, BUFx2, 66 ps with
+102 ps of slew) between the inverter of the address bit and its NOR2 decode;
+the register island at the address registers stands near that logic. The
+cause of the other 17 ps was not traced. One hold buffer at an SRAM input
+of the line store misses the 200 ps slew limit by 65 ps. Both are the
+flow's own figures; the sign-off of this database had started at 16:56 and
+had not reported when this record was written. If it confirms them, the
+base needs a repair round on its routed database (slew at that buffer, and
+setup margin at the read path) before it can be signed off.
+
 Metal-only change on the routed database
 ========================================
 
@@ -270,10 +298,9 @@ register that the netlist lacks.
 State
 =====
 
-At the time of this record the run was in its repair stage's detailed
-route, which routes every signal wire again inside its guides. The stages
-still to come are fill, report and GDS, the base revision's sign-off and
-own checks, the metal-only change (another pass of the router), its
+At the time of this record the run had ended repair, fill, report and
+GDS (16:56) and was in the base revision's sign-off. The stages still to
+come are that sign-off, the base's own checks, the metal-only change (another pass of the router), its
 sign-off and own checks, and the views. At the times of this machine they
 take about as long again as the run so far, so the run cannot end within
 one working session here. Its build folder keeps every stage that it

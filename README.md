@@ -38,9 +38,9 @@ MEAN_SHIFT change, and 900 general cells on a 29 um grid
 (`doc/spec.rst` section 9.1). The changed revision is made from spares
 alone, in metal and vias (`make eco`). Run 021 (`runs/021-pool-base.rst`),
 `make signoff NUM_CORES=8` on a clean clone of commit 2845c66, placed that
-pool, routed the base with no overflow and no violation, and was in its
-repair stage when these figures were written; none of its sign-off has run
-yet. Commit 78ad058 then fixed three faults of the change's edits that its
+pool, routed and repaired the base with no overflow and no violation,
+and was in the base's sign-off when these figures were written; none of
+its sign-off has reported yet. Commit 78ad058 then fixed three faults of the change's edits that its
 equivalence check found before routing (`doc/design_review.rst` rows M11
 to M13); it changes no input of the base revision's stages. The figures in
 the tables below are those of releases 1.0 and 1.1.
@@ -132,8 +132,12 @@ fail on a faulted copy (`doc/rtl_freeze.rst`, section 5).
 
 Open:
 - Release 1.2. Run 021 has built the base revision with the pool to its
-  routed database (no overflow, no routing violation; before repair +7.5
-  ps of setup and -28.3 ps of hold, which repair takes), and the logic
+  final database (no overflow, no routing violation). The flow's own
+  final report gives setup +0.6 ps (release 1.1: +17.6 ps), on the path
+  from `u_regs/rd_addr_core[5]` to `u_regs/rd_value[5]`, hold +8.2 ps, and
+  one hold buffer at an SRAM input 65 ps over the 200 ps slew limit; if
+  sign-off confirms them, the base needs a repair round before release.
+  The logic
   checks (structure, equivalence, crossings) pass on its placed database
   with no exception for a spare. Still to run: the base revision's
   sign-off and own checks with the pool, the metal-only change on the
