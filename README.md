@@ -137,17 +137,18 @@ Open:
   from `u_regs/rd_addr_core[5]` to `u_regs/rd_value[5]`, hold +8.2 ps, and
   one hold buffer at an SRAM input 65 ps over the 200 ps slew limit; if
   sign-off confirms them, the base needs a repair round before release.
-  The logic
-  checks (structure, equivalence, crossings) pass on its placed database
+  The logic checks (structure, equivalence, crossings) pass on its placed
+  database
   with no exception for a spare. Still to run: the base revision's
   sign-off and own checks with the pool, the metal-only change on the
   routed base and its sign-off, `make spare-report`, and `signoff run
   --release` on both. On that run's clock-tree database the change maps
   onto 264 spares with +16.7 ps into `u_blend/target` and -3.8 ps into
   `u_regs/rd_value[8]` on placement estimates at SS (`make spare-trial`),
-  where the base's own worst path reads +1.1 ps; release 1.1's base moved
-  from such an estimate to +17.6 ps at sign-off, but the read-back's
-  slack at sign-off is not known yet. Equivalence of the change's edited,
+  where the base's own worst path reads +1.1 ps. That base path ended at
+  +0.6 ps in the final report, so the read-back, which adds an AO21 to the
+  same read path, is likely to miss at sign-off unless the base's read
+  path gains margin first. Equivalence of the change's edited,
   unrouted database against the changed RTL first failed on two faults of
   the edits (the MEAN_SHIFT write's byte strobe, and a read-back that
   ignored `rd_value`'s load and reset) and on register names; with those
