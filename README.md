@@ -145,10 +145,11 @@ Open:
   --release` on both. On that run's clock-tree database the change maps
   onto 264 spares with +16.7 ps into `u_blend/target` and -3.8 ps into
   `u_regs/rd_value[8]` on placement estimates at SS (`make spare-trial`),
-  where the base's own worst path reads +1.1 ps. That base path ended at
-  +0.6 ps in the final report, so the read-back, which adds an AO21 to the
-  same read path, is likely to miss at sign-off unless the base's read
-  path gains margin first. Equivalence of the change's edited,
+  where the base's own worst path reads +1.1 ps. The base's worst path in
+  the final report is the read path into `rd_value[5]` at +0.6 ps, so the
+  read-back, which adds an AO21 after a read path of the same kind, is
+  likely to miss at sign-off unless the base's read path gains margin
+  first. Equivalence of the change's edited,
   unrouted database against the changed RTL first failed on two faults of
   the edits (the MEAN_SHIFT write's byte strobe, and a read-back that
   ignored `rd_value`'s load and reset) and on register names; with those
