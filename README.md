@@ -178,8 +178,9 @@ Open:
 
 CI (`make ci`) runs the function checks and the changed revision's bench
 beside the flow through global placement. On a clean clone of commit
-e59fa6a with an empty HOME, `.ci/run` passed in 39 minutes, beside run
-021's placement on the same machine.
+78ad058 with an empty HOME, `.ci/run` passed in 36 minutes, beside run
+021's repair and sign-off on the same machine; later commits change only
+documents and run records.
 
 ## Tools
 
