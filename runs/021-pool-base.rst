@@ -142,8 +142,13 @@ a repair buffer on a long wire (``u_regs/wire18748``, BUFx2, 66 ps with
 the register island at the address registers stands near that logic. The
 cause of the other 17 ps was not traced. One hold buffer at an SRAM input
 of the line store misses the 200 ps slew limit by 65 ps. Both are the
-flow's own figures; the sign-off of this database had started at 16:56 and
-had not reported when this record was written. If it confirms them, the
+flow's own figures. The sign-off of this database started at 16:56; when
+this record was written it had passed placement (4 of 4), size, structure
+(7 of 7), design (14 of 14), grid (7 of 7), equivalence (6 of 6, with the
+pool and no exception), the bench (16 of 16), coverage, macros (11 of 11)
+and crossings (4 of 4), and its timing, electrical, power, IR, DRC and LVS
+checks had not reported. Its lock check was not applicable, because the
+clone had no locked limits beside it; a release run needs them there. If it confirms them, the
 base needs a repair round on its routed database (slew at that buffer, and
 setup margin at the read path) before it can be signed off.
 
