@@ -137,7 +137,7 @@ Open:
   from `u_regs/rd_addr_core[5]` to `u_regs/rd_value[5]`, hold +8.2 ps, and
   one hold buffer at an SRAM input 65 ps over the 200 ps slew limit; if
   sign-off confirms them, the base needs a repair round before release.
-  Its sign-off had passed 20 checks by this commit (equivalence, bench,
+  Its sign-off had passed 18 checks by this commit (equivalence, bench,
   gate-level simulation, LVS and the clock checks among them); slack,
   electrical, power, IR, DRC, goals and record had not reported.
   The logic checks (structure, equivalence, crossings) pass on its placed
