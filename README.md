@@ -137,9 +137,10 @@ Open:
   from `u_regs/rd_addr_core[5]` to `u_regs/rd_value[5]`, hold +8.2 ps, and
   one hold buffer at an SRAM input 65 ps over the 200 ps slew limit; if
   sign-off confirms them, the base needs a repair round before release.
-  Its sign-off had passed 18 checks by this commit (equivalence, bench,
-  gate-level simulation, LVS and the clock checks among them); slack,
-  electrical, power, IR, DRC, goals and record had not reported.
+  Its sign-off had passed 20 checks by this commit (slack, 36 of 36 items,
+  equivalence, bench, gate-level simulation, LVS and the clock checks
+  among them); electrical, power, IR, DRC, goals and record had not
+  reported.
   The logic checks (structure, equivalence, crossings) pass on its placed
   database
   with no exception for a spare. Still to run: the base revision's
