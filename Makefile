@@ -54,6 +54,7 @@ PLACE_INPUTS     = flow/place_post.tcl flow/clock_gates.tcl flow/spares.tcl flow
 CTS_INPUTS       = flow/cts_pre.tcl flow/clock_branches.tcl flow/cts.tcl
 ROUTE_INPUTS     =
 REPAIR_INPUTS    = flow/repair.tcl flow/repair.sdc
+SWAP_INPUTS      = flow/swap.tcl
 
 SYNTH_SECTIONS     = Design "Libraries and corners" Synthesis
 FLOORPLAN_SECTIONS = Floorplan
@@ -61,6 +62,7 @@ PLACE_SECTIONS     = Placement
 CTS_SECTIONS       = "Clock tree"
 ROUTE_SECTIONS     = Routing
 REPAIR_SECTIONS    = Repair
+SWAP_SECTIONS      =
 
 SYNTH_FIRST     = 1_1_yosys_canonicalize.rtlil
 FLOORPLAN_FIRST = 2_1_floorplan.odb
@@ -68,6 +70,7 @@ PLACE_FIRST     = 3_1_place_gp_skip_io.odb
 CTS_FIRST       = 4_1_cts.odb
 ROUTE_FIRST     = 5_1_grt.odb
 REPAIR_FIRST    = 5_2_repair.odb
+SWAP_FIRST      = 5_2_swap.odb
 
 # $(call refresh,STAGE)
 define refresh
@@ -90,7 +93,7 @@ endef
 # Stages
 # ----------------------------------------------------------------------------
 
-.PHONY: synth floorplan place cts grt route repair finish
+.PHONY: synth floorplan place cts grt route repair swap finish
 
 synth:
 	$(call refresh,SYNTH)
@@ -122,7 +125,7 @@ grt: cts
 	$(ORFS) grt
 
 # Detailed routing alone. Its database is kept as 5_2_detail.odb, because
-# the repair stage writes its result over 5_2_route.odb for the fill and
+# the swap stage writes its result over 5_2_route.odb for the fill and
 # finish steps of ORFS.
 route: grt
 	$(ORFS) $(CURDIR)/$(RESULTS)/5_2_route.odb
@@ -136,10 +139,19 @@ repair: route
 	if [ ! -f $(RESULTS)/5_2_repair.odb ] || [ $(RESULTS)/5_2_detail.odb -nt $(RESULTS)/5_2_repair.odb ]; then \
 	  $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/repair.tcl RUN_LOG_NAME_STEM=5_2_repair; \
 	  [ $(RESULTS)/5_2_repair.odb -nt $(RESULTS)/5_2_detail.odb ] || { echo "repair: no new database"; exit 1; }; \
-	  cp -p $(RESULTS)/5_2_repair.odb $(RESULTS)/5_2_route.odb; \
 	fi
 
-finish: repair
+# Flavour swaps for the slew misses that repair leaves, on the repaired
+# database; no cell moves and no wire changes
+swap: repair
+	$(call refresh,SWAP)
+	if [ ! -f $(RESULTS)/5_2_swap.odb ] || [ $(RESULTS)/5_2_repair.odb -nt $(RESULTS)/5_2_swap.odb ]; then \
+	  $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/swap.tcl RUN_LOG_NAME_STEM=5_2_swap; \
+	  [ $(RESULTS)/5_2_swap.odb -nt $(RESULTS)/5_2_repair.odb ] || { echo "swap: no new database"; exit 1; }; \
+	  cp -p $(RESULTS)/5_2_swap.odb $(RESULTS)/5_2_route.odb; \
+	fi
+
+finish: swap
 	$(ORFS) finish
 
 # Net names that clash with instance names, which simulators reject. Run
