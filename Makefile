@@ -154,6 +154,21 @@ swap: repair
 finish: swap
 	$(ORFS) finish
 
+# The swap stage must stop where no flavour mends a miss within its bounds:
+# on a repaired database that has a slew miss, a hold floor of 500 ps
+# leaves no flavour. Run 021's repaired database has one.
+.PHONY: swap-test
+swap-test:
+	test -f $(RESULTS)/5_2_repair.odb || { echo "swap-test: no repaired database in $(RESULTS)"; exit 1; }
+	rm -rf build/swap_test
+	mkdir -p build/swap_test/results build/swap_test/logs
+	for file in 5_2_repair.odb 5_2_repair.spef 5_1_grt.sdc; do ln -s $(CURDIR)/$(RESULTS)/$$file build/swap_test/results/; done
+	! $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/swap.tcl RUN_LOG_NAME_STEM=swap_test PRS_REPAIR_HOLD_MARGIN=500 \
+	  RESULTS_DIR=$(CURDIR)/build/swap_test/results LOG_DIR=$(CURDIR)/build/swap_test/logs
+	grep -q "swap: no flavour" build/swap_test/logs/swap_test.log
+	test ! -f build/swap_test/results/5_2_swap.odb
+	@echo "swap-test: the stage stopped on a miss that it could not mend"
+
 # Net names that clash with instance names, which simulators reject. Run
 # 006 needed it on its final database, and later trees name their nets apart.
 .PHONY: rename-nets
