@@ -24,11 +24,25 @@ and ``signoff run --early`` on the placed database.
 ==============
 
 The flow stages are ``make synth floorplan place cts grt route repair
-finish``, each redone when the content of its inputs changes. ``repair``
-repairs slew, setup and hold on the routed database with extracted
-parasitics and ``flow/repair.sdc``, centres the clk window with a delay
-buffer at the clk root, gives new global routes to the touched nets only,
-and routes every signal wire again inside its guides.
+swap finish``, each redone when the content of its inputs changes.
+``repair`` repairs slew, setup and hold on the routed database with
+extracted parasitics and ``flow/repair.sdc``, centres the clk window with a
+delay buffer at the clk root, gives new global routes to the touched nets
+only, and routes every signal wire again inside its guides.
+
+``swap`` (from release 1.2, ``flow/swap.tcl``) reads the repaired database
+with the repair stage's extraction and gives each driver that is still over
+its slew limit the slowest faster flavour of the same cell (RVT, LVT, SLVT)
+that brings it 5% under the limit, while the cell's hold slack stays at
+least the repair hold margin (10 ps) and its setup slack not negative. The
+flavours share outline and pins, so no cell moves and no wire changes. The
+stage stops if a miss remains. In run 021 repair left one such miss, the
+hold buffer ``u_line_store/g_line[0].u_sram/hold19006`` (HB4xp67, RVT) into
+an SRAM data pin with 11.2 fF of load: 265.4 ps in RVT, 215.9 ps in LVT,
+186.6 ps in SLVT, with 80.7 ps of hold slack left. ``make swap-test`` runs
+the stage on a repaired database with a slew miss and a hold floor of
+500 ps, and must see it stop without writing a database (run 021's
+repaired database serves).
 
 ``make signoff`` builds every stage to GDS, runs ``signoff run
 signoff/prs_top.toml`` and then the own checks (``scan-shift``,
