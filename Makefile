@@ -733,6 +733,7 @@ define eco_start
 	test -f $(ECO_BASE)/results/6_final.odb || { echo "eco: no base database in $(ECO_BASE)"; exit 1; }
 	cp -p $(ECO_BASE)/results/6_final.odb $(RESULTS)/eco_base.odb
 	cp -p $(ECO_BASE)/results/6_final.sdc $(RESULTS)/eco_base.sdc
+	cp -p $(ECO_BASE)/results/6_final.spef $(RESULTS)/eco_base.spef
 	rm -f $(RESULTS)/5_route.odb
 endef
 

@@ -162,6 +162,10 @@ export PRS_ECO_SETUP_MARGIN        = 20
 export PRS_ECO_ROUTED_SETUP_MARGIN = 10
 export PRS_ECO_HOLD_MARGIN         = 2
 
+# The metal-only change mends hold on global-route estimates before its one
+# detailed route (ps), so that no second route is needed.
+export PRS_ECO_PREROUTE_HOLD_MARGIN = 10
+
 # The metal-only change puts a spare buffer within reach of the driver
 # (um) on a new net that spans more than the span (um), or 8 um with eight
 # loads or more.

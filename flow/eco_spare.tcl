@@ -78,38 +78,38 @@ global_route -start_incremental
 source $::env(ECO_EDITS)
 check_cells "edited"
 
+# Timing from here on, first on global-route estimates
+set ::clock_tree_built 1
+source /opt/signoff/sdc.tcl
+read_sdc $::env(PRS_ROOT)/flow/repair.sdc
+set_propagated_clock [all_clocks]
+define_process_corner -ext_model_index 0 X
+
 # ----------------------------------------------------------------------------
 # Routing of the changed nets
 # ----------------------------------------------------------------------------
 
+# A detailed route takes every net with a guide through its first pass, as
+# long as the base's own detailed route, so hold is mended on global-route
+# estimates ahead of it, and a round after it only for what remains.
 set rerouted [dict create]
-proc route_touched {round} {
+proc route_global {round} {
   set touched [touched_nets]
   foreach net $touched {
     dict set ::rerouted [$net getName] 1
     if {[$net getWire] ne "NULL"} {
       odb::dbWire_destroy [$net getWire]
     }
-  }
-  puts "eco: round $round, [llength $touched] nets with changed pins routed again"
-  global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/eco_congestion_$round.rpt
-  detailed_route -output_drc $::env(REPORTS_DIR)/eco_drc_$round.rpt -output_maze $::env(RESULTS_DIR)/eco_maze.log \
-    -droute_end_iter 64 -verbose 1 -drc_report_iter_step 5
-  foreach net $touched {
     dict set ::pins_before [$net getName] [net_pins $net]
   }
+  puts "eco: round $round, [llength $touched] nets with changed pins get new global routes"
+  global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/eco_congestion_$round.rpt
 }
-route_touched 1
-
-# ----------------------------------------------------------------------------
-# Timing on the extraction
-# ----------------------------------------------------------------------------
-
-set ::clock_tree_built 1
-source /opt/signoff/sdc.tcl
-read_sdc $::env(PRS_ROOT)/flow/repair.sdc
-set_propagated_clock [all_clocks]
-define_process_corner -ext_model_index 0 X
+proc route_detailed {round} {
+  puts "eco: detailed route $round, [dict size $::rerouted] nets changed so far"
+  detailed_route -output_drc $::env(REPORTS_DIR)/eco_drc_$round.rpt -output_maze $::env(RESULTS_DIR)/eco_maze.log \
+    -droute_end_iter 64 -verbose 1 -drc_report_iter_step 5
+}
 
 # Extraction drops the router's min-area patches, so the database is
 # written ahead of it.
@@ -131,20 +131,17 @@ proc report_state {label} {
   report_checks -path_delay max -fields {slew cap fanout} -digits 1
   report_checks -path_delay min -digits 1
 }
-extract
-report_state "routed"
 
 # ----------------------------------------------------------------------------
 # Hold from spare delay cells
 # ----------------------------------------------------------------------------
 
-# Each endpoint of a rewired net under the margin gets the nearest free
-# spare delay cell ahead of its pin, and the two nets are routed again. A
-# round takes every such endpoint at once. Base endpoints are left as the
-# base revision signed them off.
-set margin [expr {$::env(PRS_ECO_HOLD_MARGIN) / 1000.0}]
+# Each endpoint of a rewired net under the margin (ps, the Liberty's time
+# unit) gets the nearest free spare delay cell ahead of its pin, if its
+# setup slack can carry one. Base endpoints are left as the base revision
+# signed them off.
 set hold_cells {}
-for {set round 2} {$round <= 4} {incr round} {
+proc hold_endpoints {margin} {
   set pins {}
   foreach path [find_timing_paths -path_delay min -slack_max $margin -group_path_count 500 -endpoint_path_count 1] {
     set pin [get_property $path endpoint]
@@ -154,12 +151,18 @@ for {set round 2} {$round <= 4} {incr round} {
       lappend pins $pin
     }
   }
-  if {[llength $pins] == 0} {
-    break
-  }
-  global_route -start_incremental
+  return $pins
+}
+proc add_hold_cells {pins setup_floor} {
+  set added 0
   foreach pin $pins {
     set pin_name [get_full_name $pin]
+    set setup [get_property $pin slack_max]
+    set hold [get_property $pin slack_min]
+    if {$setup < $setup_floor} {
+      puts [format "eco: %s hold %.1f ps left: setup slack %.1f ps under %.1f ps" $pin_name $hold $setup $setup_floor]
+      continue
+    }
     set iterm [sta::sta_to_db_pin $pin]
     if {$iterm eq "NULL" || $iterm eq ""} {
       error "eco: hold endpoint $pin_name is not a cell pin"
@@ -175,11 +178,57 @@ for {set round 2} {$round <= 4} {incr round} {
     connect $delay A $net
     connect $delay Y $out
     $iterm connect $out
-    lappend hold_cells $delay
-    puts "eco: [$delay getName] ahead of $pin_name"
+    lappend ::hold_cells $delay
+    puts [format "eco: %s ahead of %s (hold %.1f ps, setup %.1f ps)" [$delay getName] $pin_name $hold $setup]
+    incr added
+  }
+  return $added
+}
+
+# Before the detailed route, timing takes the base revision's extraction,
+# and the nets that the change made or rewired count only their pins' load.
+# Global-route estimates put the clk tree's insertion at 236 ps, where its
+# extraction gives 341 ps, so they mislead hold; the base extraction with
+# no wire on the new nets errs to the short side, which is the safe one for
+# hold. A spare delay cell takes some 60 ps at SS, so an endpoint takes one
+# only with 80 ps of setup slack.
+route_global 1
+foreach corner $::env(CORNERS) {
+  read_spef -corner $corner $::env(RESULTS_DIR)/eco_base.spef
+}
+report_state "global route, base extraction"
+set pins [hold_endpoints $::env(PRS_ECO_PREROUTE_HOLD_MARGIN)]
+if {[llength $pins] > 0} {
+  global_route -start_incremental
+  set added [add_hold_cells $pins 80.0]
+  check_cells "hold before routing"
+  route_global 2
+  report_state "global route with $added hold cells, base extraction"
+}
+# A trial of the change on estimates stops here (make eco-global).
+if {[info exists ::env(ECO_GLOBAL_ONLY)] && $::env(ECO_GLOBAL_ONLY) eq "1"} {
+  orfs_write_db $::env(RESULTS_DIR)/eco_global.odb
+  puts "eco: stopped after global route"
+  exit 0
+}
+
+route_detailed 1
+extract
+report_state "routed"
+
+# After it, rounds for what remains under the final margin
+for {set round 2} {$round <= 4} {incr round} {
+  set pins [hold_endpoints $::env(PRS_ECO_HOLD_MARGIN)]
+  if {[llength $pins] == 0} {
+    break
+  }
+  global_route -start_incremental
+  if {[add_hold_cells $pins 0.0] == 0} {
+    error "eco: hold endpoints under the margin remain, and none can take a delay cell"
   }
   check_cells "hold round $round"
-  route_touched $round
+  route_global [expr {$round + 1}]
+  route_detailed $round
   extract
   report_state "hold round $round"
 }
