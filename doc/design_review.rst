@@ -24,7 +24,8 @@ plan, and rows M4 to M10 from the review of their derivation in the
 specification (section 9.1 and 9.2) and the pool table of
 ``flow/spare_pool.tcl``. Rows M11 to M13 are faults of the metal-only
 change that its equivalence check found on the edited, unrouted database
-of run 021, fixed in the same run.
+of run 021, fixed in the same run. Rows M14 and M15 were found on run
+021's final database when its build was resumed (run 022).
 
 .. list-table:: Review findings.
    :header-rows: 1
@@ -392,6 +393,35 @@ of run 021, fixed in the same run.
        traced.
      - equivalence of the changed revision on ``spare_trial.odb`` (run
        021: PASS, 6 of 6); ``make eco-reference-test``
+   * - M14
+     - The metal-only script's hold rounds took ``PRS_ECO_HOLD_MARGIN``
+       (2) divided by 1,000 as the margin, as if OpenSTA read nanoseconds.
+       The Liberty's time unit is the picosecond, so the margin was
+       0.002 ps, and a rewired endpoint at +1 ps of hold would have
+       passed. Its one detailed route costs as long as the base's, so a
+       hold round after it doubles the change's run. Found by reading the
+       script against a report of run 021's database.
+     - medium
+     - Fixed: the margins are given in ps. Hold is mended before the
+       detailed route on the base extraction, with the new and rewired
+       nets at their pins' load, which errs to the short side, for every
+       rewired endpoint under ``PRS_ECO_PREROUTE_HOLD_MARGIN`` (10 ps)
+       with 80 ps of setup slack; rounds after the route remain for what
+       is still under 2 ps.
+     - the ``eco:`` lines of the change's log (run 022: 8 spare delay
+       cells before the route, endpoints at +2.5 to +9.9 ps)
+   * - M15
+     - The repair stage runs hold repair after ``repair_design``, so a
+       hold buffer that it adds is not held to the slew limit. In run 021
+       ``u_line_store/g_line[0].u_sram/hold19006`` (HB4xp67, RVT) drove
+       an SRAM data pin at 265.4 ps against 200 ps, and the sign-off's
+       electrical check failed on it in both modes.
+     - medium
+     - Fixed by the swap stage (``flow/swap.tcl``): a faster flavour of
+       the same cell, with no move and no new wire, checked against hold
+       and setup; the stage stops if a miss remains.
+     - the sign-off's electrical check (run 022: 13 of 13);
+       ``make swap-test``
 
 2. Power change, cases found consistent
 =======================================
