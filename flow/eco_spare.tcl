@@ -105,10 +105,35 @@ proc route_global {round} {
   puts "eco: round $round, [llength $touched] nets with changed pins get new global routes"
   global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/eco_congestion_$round.rpt
 }
+
+# The base was routed before its fill, and the router's pin access reads the
+# fill's M1 obstructions (DECAP cells): with the fill in place the change's
+# route stopped 20 minutes in with DRT-1231 on a spare full adder's input
+# whose net it had not touched. The fill leaves for each detailed route and
+# comes back afterwards as it was, by name, master, place and orientation,
+# which check_cells then holds.
 proc route_detailed {round} {
-  puts "eco: detailed route $round, [dict size $::rerouted] nets changed so far"
+  set fillers {}
+  foreach inst [$::block getInsts] {
+    if {[[$inst getMaster] getType] eq "CORE_SPACER"} {
+      lappend fillers [list [$inst getName] [[$inst getMaster] getName] [$inst getOrient] \
+                            [$inst getLocation] [$inst getPlacementStatus]]
+    }
+  }
+  remove_fillers
+  puts "eco: detailed route $round, [dict size $::rerouted] nets changed so far, [llength $fillers] fill cells set aside"
   detailed_route -output_drc $::env(REPORTS_DIR)/eco_drc_$round.rpt -output_maze $::env(RESULTS_DIR)/eco_maze.log \
     -droute_end_iter 64 -verbose 1 -drc_report_iter_step 5
+  set db [ord::get_db]
+  foreach filler $fillers {
+    lassign $filler name master orient location status
+    set inst [odb::dbInst_create $::block [$db findMaster $master] $name]
+    $inst setOrient $orient
+    $inst setLocation {*}$location
+    $inst setPlacementStatus $status
+  }
+  global_connect
+  puts "eco: [llength $fillers] fill cells back in place"
 }
 
 # Extraction drops the router's min-area patches, so the database is
