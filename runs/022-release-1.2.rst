@@ -1,0 +1,116 @@
+.. ============================================================================
+.. 022-release-1.2.rst : run 022, run 021's build resumed to both sign-offs
+.. ============================================================================
+
+=============================================
+022 Release 1.2: run 021's build resumed
+=============================================
+
+Run 022 resumes run 021's build folder (``/var/cache/prs/rel12``, a clone
+made at 2845c66 with an empty build folder) with the commits after it
+pulled in: the fixes of the change's edits (rows M11 to M13 of the review),
+the swap stage (``flow/swap.tcl``, row M15) and the change's hold before
+its detailed route (row M14). None of them changes an input of the base
+revision's stages up to repair: their stamps, sums of the scripts and of
+their sections of ``flow/config.mk``, were unchanged, so synthesis to
+repair were kept as run 021 built them, and only swap, finish and what
+follows ran. ``make swap`` ran first, then ``make signoff NUM_CORES=8``
+(commit ec1b04c for the change), with the base's views made beside the
+change's detailed route. The clone was placed beside the locked files, so
+the lock check ran (it was not applicable in run 021).
+
+This is not a rebuild from an empty folder at one commit: the stages up
+to repair are run 021's at 2845c66, and the later ones run 022's. A whole
+``make signoff`` takes about ten hours on this machine (run 021's stage
+times), longer than a working session.
+
+Swap stage
+==========
+
+``make swap`` at 18:32, on run 021's repaired database with its extraction:
+
+.. code-block:: text
+
+   swap: before
+   worst slack max 0.6
+   worst slack min 8.2
+   tns max 0.0
+   u_line_store/g_line[0].u_sram/hold19006/Y  200.00  265.44  -65.44 (VIOLATED)
+   swap: 1 slew misses
+   swap: u_line_store/g_line[0].u_sram/hold19006/Y HB4xp67_ASAP7_75t_R -> HB4xp67_ASAP7_75t_L: slew 215.9 ps (limit 200.0), hold 91.3 ps, setup 355.4 ps
+   swap: u_line_store/g_line[0].u_sram/hold19006/Y HB4xp67_ASAP7_75t_R -> HB4xp67_ASAP7_75t_SL: slew 186.6 ps (limit 200.0), hold 80.7 ps, setup 388.5 ps
+   swap: 1 cells swapped
+   swap: after
+   worst slack max 0.6
+   worst slack min 8.2
+   tns max 0.0
+
+The buffer drives 11.2 fF (5.0 fF of SRAM pin, 6.2 fF of wire) from
+(99.0, 129.6) um to the pin ``wd_in[5]`` of line SRAM 0 at (82.6, 142.8)
+um. ``make swap-test`` then ran the stage on the same database with a hold
+floor of 500 ps: it stopped with ``swap: no flavour of HB4xp67_ASAP7_75t_R
+brings ... under 190.0 ps within the slack bounds`` and wrote no database.
+
+Finish (fill, final report, GDS) ended at 18:50:17. The flow's final
+report gives setup +0.64 ps and no negative slack.
+
+Sign-off of the base revision
+=============================
+
+``signoff run signoff/prs_top.toml`` in the run, 18:51 to 19:22 (1,877 s):
+
+.. code-block:: text
+
+   PASS  lock         2 of 2 items passed, 0 s
+   PASS  electrical   13 of 13 items passed, 732 s
+   PASS  slack        36 of 36 items passed, 738 s
+   PASS  drc          3 of 3 items passed, 1537 s
+   PASS  ir           2 of 2 items passed, 1678 s
+   PASS  goals        3 of 3 items passed, 0 s
+   PASS  record       15 of 15 items passed, 0 s
+   figures: bench_pixels_per_clock=1 synth_cells=91065 die_area_um2=41740 core_area_um2=40857
+            cell_area_um2=12852 wire_length_um=5.8927e+05 power_mw=47.249 period_ns=0.8889
+            setup_slack_ns=0.000637 hold_slack_ns=0.008177 timed_endpoints=63596 exceptions=1
+            excepted_endpoints=0
+   SIGNOFF PASS prs_top-base: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+(Lines of other passing checks left out.) Against release 1.1's record the
+figures stand within 2%: cell area +1.6% (the pool), wire length +0.9%,
+power +0.8%, setup slack 17.0 ps lower, which is 1.9% of the period. Other
+figures of the run: static IR drop 1.28%, 0 DRC violations in the 88
+windows drawn, 0 router violations, 928,922 vias, utilization 74.9%.
+
+The worst setup path at SS is ``u_regs/rd_addr_core[5]`` to
+``u_regs/rd_value[5]`` with +0.6 ps. It runs through the address fan-out
+of the register file's read mux (``place16386``, ``place16385``,
+``_14108_``, the repair wire buffer ``wire18748`` of 73.7 ps, then eight
+buffers and gates). Release 1.1 had +17.6 ps on another path. Whether the
+pool's register island beside the address registers lengthened this path
+was not traced. The read-back of the change enters ``rd_value[10:8]``,
+which had +60.9 ps (``[8]``) and over +148 ps (``[9]``, ``[10]``) at SS on
+the flow's extraction, so it does not meet this path.
+
+The own checks passed:
+
+.. code-block:: text
+
+   own check scan_shift: PASS
+   own check four_state: PASS
+   own check clock_tree: PASS
+   own check port_hold: PASS
+   own check cells: PASS
+
+   clk              11189     274.2     308.0     335.3      61.1     362.3
+   s_axil_aclk        166     311.2     320.7     330.6      19.4     353.6
+   inputs        92       23.7         0  scan_in[2]
+   outputs       59       24.9         0  m_axis_tdata[5]
+   SLVT share, final          25.3%, 24570 of 97097              <= 35%       pass
+
+The clock lines give min, mean, max, skew and late arrival in ps at SS,
+the port hold lines the worst slack at FF. ``make views check-pin-order
+RUN=base`` passed (162 pins).
+
+Changed revision
+================
+
+To be completed by the run.

@@ -31,47 +31,50 @@ the changed revision 46.96 mW, against 53.96 and 54.04 mW in release 1.0.
 power goal. The repository carries no tags, so a release is checked out by
 its commit. `doc/flow.rst` (section 5) says how to rebuild either release.
 
-**Release 1.2 is in progress and not signed off.** From it the base
+**Release 1.2 is in progress and not released.** From it the base
 revision carries a pool of 1,337 spare cells in 46 fixed islands: 437
 targeted cells (SLVT, 53 of them flip-flops) beside the registers of the
 MEAN_SHIFT change, and 900 general cells on a 29 um grid
 (`doc/spec.rst` section 9.1). The changed revision is made from spares
-alone, in metal and vias (`make eco`). Run 021 (`runs/021-pool-base.rst`),
-`make signoff NUM_CORES=8` on a clean clone of commit 2845c66, placed that
-pool, routed and repaired the base with no overflow and no violation,
-and was in the base's sign-off when these figures were written; none of
-its sign-off has reported yet. Commit 78ad058 then fixed three faults of the change's edits that its
-equivalence check found before routing (`doc/design_review.rst` rows M11
-to M13); it changes no input of the base revision's stages. The figures in
-the tables below are those of releases 1.0 and 1.1.
+alone, in metal and vias (`make eco`). The base revision with the pool is
+signed off: SIGNOFF PASS, 29 checks with the lock and the record against
+release 1.1 (run 022, `runs/022-release-1.2.rst`, which resumed run 021's
+build of commit 2845c66 with the later commits pulled in; no input of the
+stages up to repair had changed). A swap stage after repair
+(`flow/swap.tcl`) mended the one slew miss that repair left. The changed
+revision's routing, its sign-off, the hand-off views of the changed
+revision, `signoff run --release` on both, and a `make signoff` from an
+empty folder at one commit have not run yet. The 1.2 column below is the
+base revision's in run 022.
 
 ## Targets and results
 
-The figures of release 1.0 are run 016's and those of release 1.1 run
-019's. "Sign-off" is `signoff run` on the final database; the own checks are
-the make targets named.
+The figures of release 1.0 are run 016's, those of release 1.1 run
+019's and those of the 1.2 base revision run 022's. "Sign-off" is
+`signoff run` on the final database; the own checks are the make targets
+named.
 
-| target | specification | 1.0 base | 1.0 changed | 1.1 base | 1.1 changed | source |
-|---|---|---|---|---|---|---|
-| throughput | 1 pixel per clock | 1.0000 | 1.0000 | 1.0000 | 1.0000 | bench |
-| setup at 888.9 ps | not negative at SS, 5% OCV, 27 ps uncertainty | +30.5 ps | +4.8 ps | +17.6 ps | +22.6 ps | sign-off |
-| hold | not negative at every corner, 8 ps uncertainty | +9.2 ps | +5.2 ps | +6.2 ps | +6.0 ps | sign-off |
-| shift mode | timed at 10 ns | setup +6,298 ps | met | setup +6,278 ps | setup +6,257 ps | sign-off |
-| clk insertion and skew | at most 350 ps and 80 ps | 347.0 ps, 50.6 ps | 346.9 ps, 50.5 ps | 341.4 ps, 60.9 ps | 339.8 ps, 59.3 ps | `make check-clock-tree` |
-| s_axil_aclk insertion and skew | at most 350 ps and 80 ps | 317.3 ps, 11.2 ps | 317.3 ps, 10.9 ps | 328.4 ps, 20.3 ps | 328.7 ps, 20.4 ps | `make check-clock-tree` |
-| arrival window | 270 to 350 ps at every sink | 296.4 to 347.0 ps | 296.4 to 346.9 ps | 280.5 to 341.4 ps | 280.5 to 339.8 ps | `make check-clock-tree` |
-| port hold against the window | neighbours at 270 and 350 ps, FF | +23.0 ps, +27.7 ps | +26.2 ps, +28.2 ps | +29.4 ps, +22.4 ps | +29.2 ps, +24.2 ps | `make check-port-hold` |
-| slew, capacitance, port buffers | Liberty and 200 ps, a buffer at every port | met | met | met | met | sign-off |
-| outline | aspect at most 1.3, 52% at start, die at most 41,741 um2 | 1.25, 51.8%, 41,740 um2 | frozen | 1.25, 41,740 um2 | frozen | `make check-cells`, sign-off |
-| SLVT share | at most 35% of cells | 23.9% | 24.0% | 25.1% | 25.3% | `make check-cells` |
-| signal layers, routing, DRC, LVS | M1 to M7, no marker | met | met | met | met | sign-off |
-| static IR drop | at most 3% per rail | 1.40%, 1.42% | 1.40%, 1.42% | 1.29%, 1.34% | 1.29%, 1.33% | sign-off |
-| power | at most 50.0 mW (from 1.1) | 53.96 mW | 54.04 mW | 46.88 mW | 46.96 mW | sign-off |
-| equivalence, RTL against netlist | proved, or random cycles | met | met | met | met | sign-off |
-| gate-level bench | every run on both netlists | 24 of 24 | 24 of 24 | 24 of 24 | 24 of 24 | sign-off |
-| scan, reset | every chain shifts, no control output unknown | 8 of 8, 12 of 12 | 8 of 8, 12 of 12 | 8 of 8, 12 of 12 | 8 of 8, 12 of 12 | `make scan-shift`, `make four-state` |
-| coverage, mutants | 90%; 85% of 30, 70% of 20 | 99.9%, 99.4%; 29, 20 | | 99.9%, 99.4%; 29, 20 | 99.9%, 99.4%; 29, 20 | sign-off |
-| ECO | at most 300 instances, frozen tree, macros and pins | | 261 added | | 261 added | sign-off |
+| target | specification | 1.0 base | 1.0 changed | 1.1 base | 1.1 changed | 1.2 base | source |
+|---|---|---|---|---|---|---|---|
+| throughput | 1 pixel per clock | 1.0000 | 1.0000 | 1.0000 | 1.0000 | 1.0000 | bench |
+| setup at 888.9 ps | not negative at SS, 5% OCV, 27 ps uncertainty | +30.5 ps | +4.8 ps | +17.6 ps | +22.6 ps | +0.6 ps | sign-off |
+| hold | not negative at every corner, 8 ps uncertainty | +9.2 ps | +5.2 ps | +6.2 ps | +6.0 ps | +8.2 ps | sign-off |
+| shift mode | timed at 10 ns | setup +6,298 ps | met | setup +6,278 ps | setup +6,257 ps | setup +6,245 ps | sign-off |
+| clk insertion and skew | at most 350 ps and 80 ps | 347.0 ps, 50.6 ps | 346.9 ps, 50.5 ps | 341.4 ps, 60.9 ps | 339.8 ps, 59.3 ps | 335.3 ps, 61.1 ps | `make check-clock-tree` |
+| s_axil_aclk insertion and skew | at most 350 ps and 80 ps | 317.3 ps, 11.2 ps | 317.3 ps, 10.9 ps | 328.4 ps, 20.3 ps | 328.7 ps, 20.4 ps | 330.6 ps, 19.4 ps | `make check-clock-tree` |
+| arrival window | 270 to 350 ps at every sink | 296.4 to 347.0 ps | 296.4 to 346.9 ps | 280.5 to 341.4 ps | 280.5 to 339.8 ps | 274.2 to 335.3 ps | `make check-clock-tree` |
+| port hold against the window | neighbours at 270 and 350 ps, FF | +23.0 ps, +27.7 ps | +26.2 ps, +28.2 ps | +29.4 ps, +22.4 ps | +29.2 ps, +24.2 ps | +23.7 ps, +24.9 ps | `make check-port-hold` |
+| slew, capacitance, port buffers | Liberty and 200 ps, a buffer at every port | met | met | met | met | met (worst slew 186.6 ps) | sign-off |
+| outline | aspect at most 1.3, 52% at start, die at most 41,741 um2 | 1.25, 51.8%, 41,740 um2 | frozen | 1.25, 41,740 um2 | frozen | 1.25, 41,740 um2 | `make check-cells`, sign-off |
+| SLVT share | at most 35% of cells | 23.9% | 24.0% | 25.1% | 25.3% | 25.3% | `make check-cells` |
+| signal layers, routing, DRC, LVS | M1 to M7, no marker | met | met | met | met | met | sign-off |
+| static IR drop | at most 3% per rail | 1.40%, 1.42% | 1.40%, 1.42% | 1.29%, 1.34% | 1.29%, 1.33% | 1.28%, 1.25% | sign-off |
+| power | at most 50.0 mW (from 1.1) | 53.96 mW | 54.04 mW | 46.88 mW | 46.96 mW | 47.25 mW | sign-off |
+| equivalence, RTL against netlist | proved, or random cycles | met | met | met | met | met | sign-off |
+| gate-level bench | every run on both netlists | 24 of 24 | 24 of 24 | 24 of 24 | 24 of 24 | 24 of 24 | sign-off |
+| scan, reset | every chain shifts, no control output unknown | 8 of 8, 12 of 12 | 8 of 8, 12 of 12 | 8 of 8, 12 of 12 | 8 of 8, 12 of 12 | 8 of 8, 12 of 12 | `make scan-shift`, `make four-state` |
+| coverage, mutants | 90%; 85% of 30, 70% of 20 | 99.9%, 99.4%; 29, 20 | | 99.9%, 99.4%; 29, 20 | 99.9%, 99.4%; 29, 20 | 99.9%, 99.4%; 29, 20 | sign-off |
+| ECO | at most 300 instances, frozen tree, macros and pins | | 261 added | | 261 added |  | sign-off |
 
 ## Power
 
@@ -131,40 +134,28 @@ RTL (commit 4f17c2d) beside this revision's in Verilator for 12 runs of
 fail on a faulted copy (`doc/rtl_freeze.rst`, section 5).
 
 Open:
-- Release 1.2. Run 021 has built the base revision with the pool to its
-  final database (no overflow, no routing violation). The flow's own
-  final report gives setup +0.6 ps (release 1.1: +17.6 ps), on the path
-  from `u_regs/rd_addr_core[5]` to `u_regs/rd_value[5]`, hold +8.2 ps, and
-  one hold buffer at an SRAM input 65 ps over the 200 ps slew limit; if
-  sign-off confirms them, the base needs a repair round before release.
-  Its sign-off had passed 20 checks by this commit (slack, 36 of 36 items,
-  equivalence, bench, gate-level simulation, LVS and the clock checks
-  among them); electrical, power, IR, DRC, goals and record had not
-  reported.
-  The logic checks (structure, equivalence, crossings) pass on its placed
-  database
-  with no exception for a spare. Still to run: the base revision's
-  sign-off and own checks with the pool, the metal-only change on the
-  routed base and its sign-off, `make spare-report`, and `signoff run
-  --release` on both. On that run's clock-tree database the change maps
-  onto 264 spares with +16.7 ps into `u_blend/target` and -3.8 ps into
-  `u_regs/rd_value[8]` on placement estimates at SS (`make spare-trial`),
-  where the base's own worst path reads +1.1 ps. The base's worst path in
-  the final report is the read path into `rd_value[5]` at +0.6 ps, so the
-  read-back, which adds an AO21 after a read path of the same kind, is
-  likely to miss at sign-off unless the base's read path gains margin
-  first. Equivalence of the change's edited,
-  unrouted database against the changed RTL first failed on two faults of
-  the edits (the MEAN_SHIFT write's byte strobe, and a read-back that
-  ignored `rd_value`'s load and reset) and on register names; with those
-  fixed and the reference named as the layout (`make eco-reference`) it
-  passes 6 of 6 (`doc/design_review.rst` rows M11 to M13). The change's
-  routing has not run to its end: the router takes every net with a
-  guide through its first pass (about 30 GB, as long as the base's
-  detailed route), and the one try was stopped for memory beside the
-  base's own router.
-- Margins are thinner than in release 1.0: setup +17.6 ps (1.0: +30.5)
-  and hold +6.2 ps (+9.2) on the base revision, and the clk skew 60.9 ps
+- Release 1.2. The base revision with the pool is signed off in run 022
+  (above). Its worst setup path, `u_regs/rd_addr_core[5]` to
+  `u_regs/rd_value[5]`, has +0.6 ps at SS, against release 1.1's +17.6 ps
+  on another path; the path runs through the register file's address
+  fan-out and a repair wire buffer of 73.7 ps, and whether the pool's
+  register island lengthened it was not traced. The change's read-back
+  enters `rd_value[10:8]`, which keep +60.9 ps and more. Still to run:
+  the metal-only change to its end, its sign-off and own checks, `make
+  spare-report`, `make threshold-slack`, its hand-off views, the record
+  of both revisions' figures (`runs/signoff.csv` holds release 1.1's, and
+  the change's disturbance figure falls from 261), `signoff run
+  --release` on both, and `make signoff` from an empty folder at one
+  commit. The change's first detailed route (run 022) stopped with
+  DRT-1231 at the input of a spare full adder whose net it had not
+  touched; the router's pin access then read the DECAP fill's M1, which
+  the base revision's own routes never saw. The script now sets the
+  fill aside for each detailed route and puts it back as it was. The
+  change's hold is now mended before its detailed route (8 spare delay
+  cells in run 022), and its margin had been read as 0.002 ps
+  (`doc/design_review.rst` rows M14 and M15).
+- Margins are thinner than in release 1.0: setup +17.6 ps (1.0: +30.5;
+  1.2 base: +0.6) and hold +6.2 ps (+9.2) on the base revision of 1.1, and the clk skew 60.9 ps
   (50.6) within its 80 ps limit. The `clk` output ports lost about 95 ps of
   setup slack to hold buffers that repair added for port hold, and keep
   more than 200 ps (`doc/integration.rst`, section 5.2).
@@ -182,9 +173,9 @@ Open:
 
 CI (`make ci`) runs the function checks and the changed revision's bench
 beside the flow through global placement. On a clean clone of commit
-78ad058 with an empty HOME, `.ci/run` passed in 36 minutes, beside run
-021's repair and sign-off on the same machine; later commits change only
-documents and run records.
+239e9d9 with an empty HOME, `.ci/run` passed in 31 minutes, beside run
+022's change on the same machine; later commits change the metal-only
+change's script and documents, which CI does not run.
 
 ## Tools
 
