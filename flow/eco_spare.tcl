@@ -217,6 +217,24 @@ proc add_hold_cells {pins setup_floor} {
 # no wire on the new nets errs to the short side, which is the safe one for
 # hold. A spare delay cell takes some 60 ps at SS, so an endpoint takes one
 # only with 80 ps of setup slack.
+# The islands' tie nets lose their wires too and are routed again inside
+# their guides. With them kept, the first detailed route stopped twice with
+# DRT-1231 at the input of a spare full adder on an untouched tie net, with
+# the fill in place and with it set aside (run 022). Their pins are the
+# spares' own, so nothing outside the islands moves for them.
+set tie_nets 0
+foreach net [$block getNets] {
+  if {[regexp {^spare_.*_TIELOx1_[0-9]+_low$} [$net getName]] && [$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+    dict set rerouted [$net getName] 1
+    incr tie_nets
+  }
+}
+puts "eco: $tie_nets spare tie nets lose their wires"
+if {$tie_nets == 0} {
+  error "eco: no spare tie net found"
+}
+
 route_global 1
 foreach corner $::env(CORNERS) {
   read_spef -corner $corner $::env(RESULTS_DIR)/eco_base.spef
