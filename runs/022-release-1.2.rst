@@ -113,4 +113,64 @@ RUN=base`` passed (162 pins).
 Changed revision
 ================
 
-To be completed by the run.
+``make signoff-eco`` ran the metal-only change on the base's final
+database three times. Each time the edits and the hold before routing came
+out the same:
+
+.. code-block:: text
+
+   eco: 1337 free spares of 44 types
+   eco: read-back reset reset_blend, rd_do u_regs/_04481_
+   eco: 264 spares taken, 232 new nets
+   eco: edited: every cell as in the base
+   eco: round 1, 447 nets with changed pins get new global routes
+   eco: global route, base extraction
+   worst slack max 0.6
+   worst slack min 2.5
+   eco: spare_mean0_HB4xp67_34 ahead of spare_mean0_SDFHx1_5/D (hold 2.5 ps, setup 541.9 ps)
+   ...
+   eco: spare_target0_HB4xp67_18 ahead of u_blend/target[3]$_SDFFCE_PN0P_/D (hold 9.9 ps, setup 233.9 ps)
+   eco: hold before routing: every cell as in the base
+   eco: round 2, 22 nets with changed pins get new global routes
+   eco: global route with 8 hold cells, base extraction
+
+Eight spare delay cells went ahead of the seven copies of the mean
+registers in island ``mean0`` (+2.5 to +8.2 ps on the base extraction with
+the new nets at pin load) and of ``u_blend/target[3]`` (+9.9 ps). On
+global-route estimates alone the clk tree's insertion read 236 ps against
+341 ps extracted, and the worst hold -17.1 ps on a base SRAM input, so
+those estimates were not used for hold.
+
+The detailed routes:
+
+.. list-table:: Detailed routes of the change in run 022.
+   :header-rows: 1
+
+   * - try
+     - start
+     - what was rerouted
+     - result
+   * - 1
+     - 19:46
+     - the 460 nets whose pins changed; all other wires and guides kept,
+       fill in place
+     - stopped at 20% of the first pass (about 20 min, 28.6 GB) with
+       ``DRT-1231 Pin spare_general23_FAx1_24/A does not have access
+       point``; that pin's net, the tie net of island ``general23``, was
+       not touched
+   * - 2
+     - 20:37
+     - the same, with the fill (106,251 cells, DECAP among them) set
+       aside for the route and put back by name, master, place and
+       orientation
+     - stopped at the same pin and point
+   * - 3
+     - 21:17
+     - the same, and the 294 tie nets of the islands lose their wires and
+       are routed again inside their guides (650 nets)
+     - passed the point; see below
+
+The pin access summary of try 1 gave no pin without an access point
+(``#stdCellPinNoAp = 0``), so the pin lost its access only where the
+router had to reach it with the base's wires in place. Why the base's own
+route reached it and the change's did not was not traced.
