@@ -744,11 +744,21 @@ define eco_finish
 	$(ORFS) do-gds
 endef
 
-eco: RUN = eco
-eco: eco-synth eco-spare-delta
+# make eco is make eco-route then make eco-finish. The second alone takes
+# a routed change (results/5_route.odb of the first) to GDS and writes the
+# reference, so that a change whose route ended need not be routed again.
+.PHONY: eco-route eco-finish
+eco: eco-route
+	$(MAKE) --no-print-directory eco-finish
+
+eco-route: RUN = eco
+eco-route: eco-synth eco-spare-delta
 	$(eco_start)
 	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco_spare.tcl RUN_LOG_NAME_STEM=5_eco \
 	  ECO_EDITS=$(CURDIR)/flow/eco_spare_edits.tcl ECO_DELTA=$(CURDIR)/$(SPARE_DELTA)
+
+eco-finish: RUN = eco
+eco-finish:
 	$(eco_finish)
 	$(MAKE) --no-print-directory eco-reference
 
@@ -792,8 +802,11 @@ spare-report-test:
 
 # The changed revision's sign-off, and the own checks on its database with
 # the base floorplan for the utilization at floorplan
-.PHONY: signoff-eco
+.PHONY: signoff-eco signoff-eco-checks
 signoff-eco: eco
+	$(MAKE) --no-print-directory signoff-eco-checks
+
+signoff-eco-checks:
 	status=0; \
 	$(SIGNOFF) run signoff/prs_top_eco.toml || status=1; \
 	RUN=eco FLOORPLAN_DB=$(ECO_BASE)/results/2_floorplan.odb OWN_CHECKS_DIR=build/own_checks_eco \
