@@ -89,7 +89,10 @@ base revision's routed database and runs ``flow/eco_spare.tcl``. Its edits
 cell from a free spare by type and distance, with the new logic of
 ``eco/mean_delta.sv`` mapped by ``make eco-spare-delta`` onto the types of
 the targeted reserve. Only the nets whose pins changed get new global
-routes and lose their wires. Before the one detailed route, every rewired
+routes and lose their wires, with the islands' tie nets, which lose their
+wires and are routed again inside their guides (with them kept, the route
+stopped on DRT-1231 at a spare's input in run 022). The fill is set aside
+for each detailed route and put back as it was. Before the one detailed route, every rewired
 endpoint under 10 ps of hold (``PRS_ECO_PREROUTE_HOLD_MARGIN``) on the
 base revision's extraction, with the new nets at their pins' load, takes
 the nearest free spare delay cell if it has 80 ps of setup slack; after
@@ -98,7 +101,11 @@ route keeps every other wire and guide, and takes every guided net
 through its first pass, so it lasts about as long as the base's. The
 script stops if any cell was added, removed, moved or resized. With
 ``ECO_GLOBAL_ONLY=1`` it stops after the global route and writes
-``eco_global.odb``, a trial of the change on the routed base. The result goes to GDS in
+``eco_global.odb``, a trial of the change on the routed base. ``make eco``
+is ``make eco-route`` (the script) then ``make eco-finish`` (GDS and the
+reference below), and ``make signoff-eco`` is ``make eco`` then ``make
+signoff-eco-checks``; a change whose route has ended goes on with ``make
+eco-finish signoff-eco-checks``. The result goes to GDS in
 ``build/flow/eco``. ``make spare-trial`` maps the change onto the pool of
 the base's clock-tree database and times it at SS and FF before the base
 is routed. ``make spare-report`` lists the spares used by type, the pool
