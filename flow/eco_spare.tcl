@@ -235,6 +235,22 @@ if {$tie_nets == 0} {
   error "eco: no spare tie net found"
 }
 
+# So do the nets of the clock ports, from each port to its first delay
+# buffer: with its wires kept, the route ended its third pass and then
+# stopped on DRT-0206 (s_axil_aclk: one pin not reached) in run 022.
+foreach port {clk s_axil_aclk} {
+  set bterm [$block findBTerm $port]
+  if {$bterm eq "NULL" || [$bterm getNet] eq "NULL"} {
+    error "eco: no net on port $port"
+  }
+  set net [$bterm getNet]
+  if {[$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+  }
+  dict set rerouted [$net getName] 1
+  puts "eco: [$net getName] loses its wires ([llength [$net getITerms]] cell pins)"
+}
+
 route_global 1
 foreach corner $::env(CORNERS) {
   read_spef -corner $corner $::env(RESULTS_DIR)/eco_base.spef
