@@ -168,9 +168,25 @@ The detailed routes:
      - 21:17
      - the same, and the 294 tie nets of the islands lose their wires and
        are routed again inside their guides (650 nets)
-     - passed the point; see below
+     - passed that point; violations 1,246 after the first pass (32 GB),
+       152 after the second, 124 after the third; then stopped at 22:25
+       in post-processing with ``DRT-0206 checkConnectivity error``:
+       ``s_axil_aclk 1 pin not visited``, the net from the port to its
+       first delay buffer, which the change had not touched
+   * - 4
+     - 22:28
+     - the same, and the nets of the ``clk`` and ``s_axil_aclk`` ports
+       lose their wires too
+     - see "State" below
 
 The pin access summary of try 1 gave no pin without an access point
 (``#stdCellPinNoAp = 0``), so the pin lost its access only where the
 router had to reach it with the base's wires in place. Why the base's own
-route reached it and the change's did not was not traced.
+route reached it and the change's did not was not traced. Each of tries 3
+and 4 also reroutes nets that the change did not touch (the tie nets
+inside the islands, and two clock port nets); no cell moves for them, and
+the base layers stay as they are. A route that keeps every untouched
+wire, as the plan asks, has not been reached. The fallback left, every
+signal wire routed again inside its guides as the repair stage does, has
+routed this design twice without a violation (runs 021 and 019), but
+changes every routing layer.
