@@ -146,13 +146,16 @@ Open:
   of both revisions' figures (`runs/signoff.csv` holds release 1.1's, and
   the change's disturbance figure falls from 261), `signoff run
   --release` on both, and `make signoff` from an empty folder at one
-  commit. The change's first detailed route (run 022) stopped with
-  DRT-1231 at the input of a spare full adder whose net it had not
-  touched; the router's pin access then read the DECAP fill's M1, which
-  the base revision's own routes never saw. The script now sets the
-  fill aside for each detailed route and puts it back as it was. The
-  change's hold is now mended before its detailed route (8 spare delay
-  cells in run 022), and its margin had been read as 0.002 ps
+  commit. The change's detailed route, which keeps every wire it need
+  not touch, has not yet ended cleanly (run 022): it stopped twice on
+  DRT-1231 at a spare full adder's input on an untouched island tie net
+  (with the DECAP fill in place and with it set aside), and once, after
+  three passes down to 124 violations, on DRT-0206 on the untouched
+  `s_axil_aclk` port net. The script now routes the islands' tie nets
+  and the two clock port nets again as well, and sets the fill aside for
+  the route; that fourth try was running when this was written. The
+  change's hold is mended before its detailed route (8 spare delay cells
+  in run 022), and its margin had been read as 0.002 ps
   (`doc/design_review.rst` rows M14 and M15).
 - Margins are thinner than in release 1.0: setup +17.6 ps (1.0: +30.5;
   1.2 base: +0.6) and hold +6.2 ps (+9.2) on the base revision of 1.1, and the clk skew 60.9 ps
