@@ -635,10 +635,14 @@ and ORs it into ``rd_value[10:8]`` with an AO21 whose other AND input is
 reset (design review rows M11 and M12). No new load therefore lands on the
 address registers. The changed revision's equivalence reads the changed
 RTL's netlist with the layout's register names (``make eco-reference``). A used input
-leaves its tie net for the new signal, and only the nets whose pins changed
-are routed again. Hold is repaired by putting the nearest free spare delay
-cell ahead of each rewired endpoint under its margin. The script stops if a
-cell was added, removed, moved or resized, and the fill is unchanged.
+leaves its tie net for the new signal. The nets whose pins changed are
+routed again, and so are the islands' tie nets and the two clock port nets,
+inside their old guides, since with their wires kept the router stopped on
+them (run 022); every other wire is kept. Hold is repaired by putting the
+nearest free spare delay cell ahead of each rewired endpoint under its
+margin, before the detailed route on the base's extraction and after it on
+the change's. The fill is set aside for each detailed route and put back as
+it was. The script stops if a cell was added, removed, moved or resized.
 
 Before the base revision is routed, the change is mapped onto the pool of
 the clock-tree database and timed at SS with placement estimates, beside the
