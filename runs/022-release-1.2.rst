@@ -190,3 +190,33 @@ wire, as the plan asks, has not been reached. The fallback left, every
 signal wire routed again inside its guides as the repair stage does, has
 routed this design twice without a violation (runs 021 and 019), but
 changes every routing layer.
+
+State
+=====
+
+When this record was last written, try 4's detailed route had started at
+22:42 (652 nets changed, 106,251 fill cells set aside), with the router
+alone on the machine apart from ``.ci/run``. Try 3 had needed 68 minutes
+from its route's start to the stop in post-processing, so try 4 was not
+expected to end before the session did. What remains of release 1.2:
+
+* the change's route to its end (``make eco-route``), then ``make
+  eco-finish signoff-eco-checks`` and ``make handoff`` (the base's views
+  are made and checked);
+* ``make threshold-slack`` on the change's sign-off;
+* ``signoff run ... --record`` for both revisions and a commit of
+  ``runs/signoff.csv`` (the change's disturbance figure was 261 in release
+  1.1 and is 0 added, removed, resized or moved cells in a metal-only
+  change);
+* ``signoff run --release`` on both configurations;
+* the pool left by region in the integration notes, from ``make
+  spare-report``;
+* ``make signoff`` from an empty folder at one commit, about ten hours on
+  this machine.
+
+If the route cannot be brought to a clean end keeping the untouched wires,
+the next try is every signal wire routed again inside its guides, as the
+repair stage does, which changes every routing layer and stays listed as a
+miss against the plan's "only the nets whose pins changed"; after that the
+fallback of the specification, the all-layer change (``make
+eco-all-layer``), with the metal-only item in ``signoff/pending``.
