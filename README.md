@@ -40,7 +40,8 @@ alone, in metal and vias (`make eco`). The base revision with the pool is
 signed off: SIGNOFF PASS, 29 checks with the lock and the record against
 release 1.1 (run 022, `runs/022-release-1.2.rst`, which resumed run 021's
 build of commit 2845c66 with the later commits pulled in; no input of the
-stages up to repair had changed). A swap stage after repair
+stages up to repair had changed, and swap, finish and the sign-off ran at
+commit 77396d0, whose base stages equal those of this commit). A swap stage after repair
 (`flow/swap.tcl`) mended the one slew miss that repair left. The changed
 revision's routing, its sign-off, the hand-off views of the changed
 revision, `signoff run --release` on both, and a `make signoff` from an
