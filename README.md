@@ -177,9 +177,8 @@ Open:
 
 CI (`make ci`) runs the function checks and the changed revision's bench
 beside the flow through global placement. On a clean clone of commit
-239e9d9 with an empty HOME, `.ci/run` passed in 31 minutes, beside run
-022's change on the same machine; later commits change the metal-only
-change's script and documents, which CI does not run.
+5ec9baa with an empty HOME, `.ci/run` passed in 35 minutes, beside run
+022's change on the same machine; later commits change only documents.
 
 ## Tools
 
