@@ -22,7 +22,7 @@ the lock check ran (it was not applicable in run 021).
 This is not a rebuild from an empty folder at one commit: the stages up
 to repair are run 021's at 2845c66, and the later ones run 022's. A whole
 ``make signoff`` takes about ten hours on this machine (run 021's stage
-times), longer than a working session.
+times).
 
 Swap stage
 ==========
@@ -198,7 +198,7 @@ When this record was last written, try 4's detailed route had started at
 22:42 (652 nets changed, 106,251 fill cells set aside), with the router
 alone on the machine apart from ``.ci/run``. Try 3 had needed 68 minutes
 from its route's start to the stop in post-processing, so try 4 was not
-expected to end before the session did. What remains of release 1.2:
+expected to end before this record was committed. What remains of release 1.2:
 
 * the change's route to its end (``make eco-route``), then ``make
   eco-finish signoff-eco-checks`` and ``make handoff`` (the base's views
