@@ -196,7 +196,8 @@ State
 
 When this record was last written, try 4's detailed route had started at
 22:42 (652 nets changed, 106,251 fill cells set aside), with the router
-alone on the machine apart from ``.ci/run``. Try 3 had needed 68 minutes
+alone on the machine apart from ``.ci/run``. Its first pass ended with
+1,255 violations (try 3: 1,246), and its second pass was at 70% at 23:34. Try 3 had needed 68 minutes
 from its route's start to the stop in post-processing, so try 4 was not
 expected to end before this record was committed. What remains of release 1.2:
 
