@@ -751,11 +751,56 @@ endef
 eco: eco-route
 	$(MAKE) --no-print-directory eco-finish
 
+# The edits and their global route (eco_spare.tcl), then rounds of a
+# detailed route of the changed nets alone with every other net held
+# (eco_route.py) and its timing (eco_spare_check.tcl). A round whose
+# rewired endpoints are all over the hold margin ends the loop; otherwise
+# eco_spare.tcl puts spare delay cells ahead of them, and the next round
+# routes those nets.
+ECO_ROUNDS = 4
+ECO_SPARE = $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco_spare.tcl \
+  ECO_EDITS=$(CURDIR)/flow/eco_spare_edits.tcl ECO_DELTA=$(CURDIR)/$(SPARE_DELTA)
+
 eco-route: RUN = eco
 eco-route: eco-synth eco-spare-delta
 	$(eco_start)
-	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco_spare.tcl RUN_LOG_NAME_STEM=5_eco \
-	  ECO_EDITS=$(CURDIR)/flow/eco_spare_edits.tcl ECO_DELTA=$(CURDIR)/$(SPARE_DELTA)
+	rm -f $(RESULTS)/eco_global.odb $(RESULTS)/eco_routed.odb $(RESULTS)/eco_hold_pins.txt
+	$(ECO_SPARE) RUN_LOG_NAME_STEM=5_eco
+	round=1; while :; do \
+	  $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco_route.py RUN_LOG_NAME_STEM=5_eco_route_$$round \
+	    ECO_ROUTE_IN=$(CURDIR)/$(RESULTS)/eco_global.odb ECO_ROUTE_NETS=$(CURDIR)/$(RESULTS)/eco_route_nets.txt \
+	    ECO_ROUTE_OUT=$(CURDIR)/$(RESULTS)/eco_routed.odb ECO_ROUTE_DRC=$(CURDIR)/$(REPORTS)/eco_drc_$$round.rpt \
+	    || exit 1; \
+	  $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco_spare_check.tcl RUN_LOG_NAME_STEM=5_eco_check_$$round || exit 1; \
+	  if [ ! -s $(RESULTS)/eco_hold_pins.txt ]; then break; fi; \
+	  if [ $$round -ge $(ECO_ROUNDS) ]; then \
+	    echo "eco: rewired endpoints under the hold margin after $(ECO_ROUNDS) rounds"; exit 1; fi; \
+	  round=$$((round + 1)); \
+	  cp $(RESULTS)/eco_hold_pins.txt $(RESULTS)/eco_hold_pins_$$round.txt; \
+	  $(ECO_SPARE) RUN_LOG_NAME_STEM=5_eco_hold_$$round \
+	    ECO_HOLD_PINS=$(CURDIR)/$(RESULTS)/eco_hold_pins_$$round.txt ECO_ROUND=$$round || exit 1; \
+	done
+	cp -p $(RESULTS)/eco_routed.odb $(RESULTS)/5_route.odb
+
+# The route script must stop on a list that names a net missing from the
+# database, and on one that names a net that still has its wires.
+.PHONY: eco-route-test
+eco-route-test: RUN = eco
+eco-route-test:
+	test -f $(RESULTS)/eco_global.odb || { echo "eco-route-test: no $(RESULTS)/eco_global.odb"; exit 1; }
+	mkdir -p build/eco_route_test
+	{ cat $(RESULTS)/eco_route_nets.txt; echo no_such_net; } > build/eco_route_test/missing.txt
+	{ cat $(RESULTS)/eco_route_nets.txt; echo s_axil_aclk; } > build/eco_route_test/held.txt
+	for case in missing held; do \
+	  ECO_ROUTE_IN=$(RESULTS)/eco_global.odb ECO_ROUTE_NETS=build/eco_route_test/$$case.txt \
+	  ECO_ROUTE_OUT=build/eco_route_test/$$case.odb ECO_ROUTE_DRC=build/eco_route_test/$$case.rpt \
+	    $(OPENROAD) -python -threads 2 -exit -no_splash flow/eco_route.py > build/eco_route_test/$$case.log 2>&1; \
+	  status=$$?; grep '^eco_route: ' build/eco_route_test/$$case.log; \
+	  test $$status -eq 1 || { echo "eco-route-test: case $$case did not stop"; exit 1; }; \
+	  test ! -f build/eco_route_test/$$case.odb || { echo "eco-route-test: case $$case wrote a database"; exit 1; }; \
+	done
+	grep -q 'FAIL 1 nets to route are not in the database, first no_such_net' build/eco_route_test/missing.log
+	grep -q 'FAIL net s_axil_aclk to route still has a wire' build/eco_route_test/held.log
 
 eco-finish: RUN = eco
 eco-finish:

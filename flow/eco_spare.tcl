@@ -3,12 +3,24 @@
 # ============================================================================
 
 # The edits in ECO_EDITS take spare cells only. Only the nets whose pins
-# changed lose their wires and are routed again; every cell, filler and
-# other wire stays as the base revision has it. Hold is repaired with spare
-# delay cells.
+# changed lose their wires and get new global routes; every cell, filler
+# and other wire stays as the base revision has it. Hold is repaired with
+# spare delay cells ahead of the route. The script ends with the global
+# route (eco_global.odb) and the list of nets to route
+# (eco_route_nets.txt); flow/eco_route.py routes them in detail with every
+# other net held, and flow/eco_spare_check.tcl times the result.
+#
+# With ECO_HOLD_PINS set, the script makes a hold round on the routed
+# change (eco_routed.odb) instead: each pin of that file gets a spare delay
+# cell ahead of it.
 
 source $::env(SCRIPTS_DIR)/load.tcl
-load_design eco_base.odb eco_base.sdc
+set hold_round [expr {[info exists ::env(ECO_HOLD_PINS)] && $::env(ECO_HOLD_PINS) ne ""}]
+if {$hold_round} {
+  load_design eco_routed.odb eco_base.sdc
+} else {
+  load_design eco_base.odb eco_base.sdc
+}
 set block [ord::get_db_block]
 
 # ----------------------------------------------------------------------------
@@ -74,9 +86,22 @@ proc check_cells {label} {
 # Edits
 # ----------------------------------------------------------------------------
 
-global_route -start_incremental
-source $::env(ECO_EDITS)
-check_cells "edited"
+# The nets that the change has rewired so far, routed again in detail
+set rerouted [dict create]
+if {$hold_round} {
+  set handle [open $::env(RESULTS_DIR)/eco_route_nets.txt]
+  foreach name [split [string trim [read $handle]] "\n"] {
+    dict set rerouted $name 1
+  }
+  close $handle
+  # The pool alone: the edits are in the database already.
+  set ::eco_pool_only 1
+  source $::env(ECO_EDITS)
+} else {
+  global_route -start_incremental
+  source $::env(ECO_EDITS)
+  check_cells "edited"
+}
 
 # Timing from here on, first on global-route estimates
 set ::clock_tree_built 1
@@ -89,10 +114,8 @@ define_process_corner -ext_model_index 0 X
 # Routing of the changed nets
 # ----------------------------------------------------------------------------
 
-# A detailed route takes every net with a guide through its first pass, as
-# long as the base's own detailed route, so hold is mended on global-route
-# estimates ahead of it, and a round after it only for what remains.
-set rerouted [dict create]
+# Hold is mended on the base extraction ahead of the detailed route, and
+# in rounds after it only for what remains.
 proc route_global {round} {
   set touched [touched_nets]
   foreach net $touched {
@@ -104,47 +127,6 @@ proc route_global {round} {
   }
   puts "eco: round $round, [llength $touched] nets with changed pins get new global routes"
   global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/eco_congestion_$round.rpt
-}
-
-# The base was routed before its fill, and the router's pin access reads the
-# fill's M1 obstructions (DECAP cells): with the fill in place the change's
-# route stopped 20 minutes in with DRT-1231 on a spare full adder's input
-# whose net it had not touched. The fill leaves for each detailed route and
-# comes back afterwards as it was, by name, master, place and orientation,
-# which check_cells then holds.
-proc route_detailed {round} {
-  set fillers {}
-  foreach inst [$::block getInsts] {
-    if {[[$inst getMaster] getType] eq "CORE_SPACER"} {
-      lappend fillers [list [$inst getName] [[$inst getMaster] getName] [$inst getOrient] \
-                            [$inst getLocation] [$inst getPlacementStatus]]
-    }
-  }
-  remove_fillers
-  puts "eco: detailed route $round, [dict size $::rerouted] nets changed so far, [llength $fillers] fill cells set aside"
-  detailed_route -output_drc $::env(REPORTS_DIR)/eco_drc_$round.rpt -output_maze $::env(RESULTS_DIR)/eco_maze.log \
-    -droute_end_iter 64 -verbose 1 -drc_report_iter_step 5
-  set db [ord::get_db]
-  foreach filler $fillers {
-    lassign $filler name master orient location status
-    set inst [odb::dbInst_create $::block [$db findMaster $master] $name]
-    $inst setOrient $orient
-    $inst setLocation {*}$location
-    $inst setPlacementStatus $status
-  }
-  global_connect
-  puts "eco: [llength $fillers] fill cells back in place"
-}
-
-# Extraction drops the router's min-area patches, so the database is
-# written ahead of it.
-proc extract {} {
-  orfs_write_db $::env(RESULTS_DIR)/5_route.odb
-  extract_parasitics -ext_model_file $::env(RCX_RULES)
-  write_spef $::env(RESULTS_DIR)/5_route.spef
-  foreach corner $::env(CORNERS) {
-    read_spef -corner $corner $::env(RESULTS_DIR)/5_route.spef
-  }
 }
 
 proc report_state {label} {
@@ -210,6 +192,53 @@ proc add_hold_cells {pins setup_floor} {
   return $added
 }
 
+# Each held net keeps its wires through the detailed route (eco_route.py),
+# so the islands' untouched tie nets and the clock port nets, which stopped
+# the router in run 022 when every net was routed again, stay as they are.
+
+proc write_result {} {
+  orfs_write_db $::env(RESULTS_DIR)/eco_global.odb
+  set handle [open $::env(RESULTS_DIR)/eco_route_nets.txt w]
+  foreach name [lsort [dict keys $::rerouted]] {
+    puts $handle $name
+  }
+  close $handle
+  set kinds [dict create]
+  foreach inst $::used_spares {
+    regsub {_ASAP7_75t_\w+$} [[$inst getMaster] getName] {} kind
+    dict incr kinds $kind
+  }
+  puts "eco: [llength $::used_spares] spares taken in this session, [llength $::hold_cells] of them for hold"
+  foreach kind [lsort [dict keys $kinds]] {
+    puts [format "eco:   spare %-12s %4d" $kind [dict get $kinds $kind]]
+  }
+  puts "eco: [dict size $::rerouted] nets to route in detail"
+}
+
+if {$hold_round} {
+  # The routed change with its extraction gives the pins under the margin
+  # again; their number must be that of eco_spare_check.tcl's list.
+  set round $::env(ECO_ROUND)
+  foreach corner $::env(CORNERS) {
+    read_spef -corner $corner $::env(RESULTS_DIR)/eco_routed.spef
+  }
+  set pins [hold_endpoints $::env(PRS_ECO_HOLD_MARGIN)]
+  set handle [open $::env(ECO_HOLD_PINS)]
+  set listed [llength [split [string trim [read $handle]] "\n"]]
+  close $handle
+  if {[llength $pins] != $listed} {
+    error "eco: hold round $round finds [llength $pins] pins under the margin, the check listed $listed"
+  }
+  global_route -start_incremental
+  if {[add_hold_cells $pins 0.0] == 0} {
+    error "eco: hold endpoints under the margin remain, and none can take a delay cell"
+  }
+  check_cells "hold round $round"
+  route_global after_route_$round
+  write_result
+  exit 0
+}
+
 # Before the detailed route, timing takes the base revision's extraction,
 # and the nets that the change made or rewired count only their pins' load.
 # Global-route estimates put the clk tree's insertion at 236 ps, where its
@@ -217,40 +246,6 @@ proc add_hold_cells {pins setup_floor} {
 # no wire on the new nets errs to the short side, which is the safe one for
 # hold. A spare delay cell takes some 60 ps at SS, so an endpoint takes one
 # only with 80 ps of setup slack.
-# The islands' tie nets lose their wires too and are routed again inside
-# their guides. With them kept, the first detailed route stopped twice with
-# DRT-1231 at the input of a spare full adder on an untouched tie net, with
-# the fill in place and with it set aside (run 022). Their pins are the
-# spares' own, so nothing outside the islands moves for them.
-set tie_nets 0
-foreach net [$block getNets] {
-  if {[regexp {^spare_.*_TIELOx1_[0-9]+_low$} [$net getName]] && [$net getWire] ne "NULL"} {
-    odb::dbWire_destroy [$net getWire]
-    dict set rerouted [$net getName] 1
-    incr tie_nets
-  }
-}
-puts "eco: $tie_nets spare tie nets lose their wires"
-if {$tie_nets == 0} {
-  error "eco: no spare tie net found"
-}
-
-# So do the nets of the clock ports, from each port to its first delay
-# buffer: with its wires kept, the route ended its third pass and then
-# stopped on DRT-0206 (s_axil_aclk: one pin not reached) in run 022.
-foreach port {clk s_axil_aclk} {
-  set bterm [$block findBTerm $port]
-  if {$bterm eq "NULL" || [$bterm getNet] eq "NULL"} {
-    error "eco: no net on port $port"
-  }
-  set net [$bterm getNet]
-  if {[$net getWire] ne "NULL"} {
-    odb::dbWire_destroy [$net getWire]
-  }
-  dict set rerouted [$net getName] 1
-  puts "eco: [$net getName] loses its wires ([llength [$net getITerms]] cell pins)"
-}
-
 route_global 1
 foreach corner $::env(CORNERS) {
   read_spef -corner $corner $::env(RESULTS_DIR)/eco_base.spef
@@ -264,45 +259,4 @@ if {[llength $pins] > 0} {
   route_global 2
   report_state "global route with $added hold cells, base extraction"
 }
-# A trial of the change on estimates stops here (make eco-global).
-if {[info exists ::env(ECO_GLOBAL_ONLY)] && $::env(ECO_GLOBAL_ONLY) eq "1"} {
-  orfs_write_db $::env(RESULTS_DIR)/eco_global.odb
-  puts "eco: stopped after global route"
-  exit 0
-}
-
-route_detailed 1
-extract
-report_state "routed"
-
-# After it, rounds for what remains under the final margin
-for {set round 2} {$round <= 4} {incr round} {
-  set pins [hold_endpoints $::env(PRS_ECO_HOLD_MARGIN)]
-  if {[llength $pins] == 0} {
-    break
-  }
-  global_route -start_incremental
-  if {[add_hold_cells $pins 0.0] == 0} {
-    error "eco: hold endpoints under the margin remain, and none can take a delay cell"
-  }
-  check_cells "hold round $round"
-  route_global [expr {$round + 1}]
-  route_detailed $round
-  extract
-  report_state "hold round $round"
-}
-
-# ----------------------------------------------------------------------------
-# Result
-# ----------------------------------------------------------------------------
-
-check_cells "routed"
-set kinds [dict create]
-foreach inst $used_spares {
-  regsub {_ASAP7_75t_\w+$} [[$inst getMaster] getName] {} kind
-  dict incr kinds $kind
-}
-puts "eco: [llength $used_spares] spares used, [llength $hold_cells] of them for hold, [dict size $rerouted] nets routed again"
-foreach kind [lsort [dict keys $kinds]] {
-  puts [format "eco:   spare %-12s %4d" $kind [dict get $kinds $kind]]
-}
+write_result

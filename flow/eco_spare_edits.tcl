@@ -215,6 +215,12 @@ proc near_spare {type x y reach} {
   return $inst
 }
 
+# A hold round on the routed change needs the pool alone: the edits are in
+# its database already (flow/eco_spare.tcl with ECO_HOLD_PINS).
+if {[info exists ::eco_pool_only] && $::eco_pool_only} {
+  return
+}
+
 # ----------------------------------------------------------------------------
 # New flip-flops
 # ----------------------------------------------------------------------------
