@@ -764,13 +764,15 @@ ECO_SPARE = $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco_spare.tcl \
 eco-route: RUN = eco
 eco-route: eco-synth eco-spare-delta
 	$(eco_start)
-	rm -f $(RESULTS)/eco_global.odb $(RESULTS)/eco_routed.odb $(RESULTS)/eco_hold_pins.txt
+	rm -f $(RESULTS)/eco_global.odb $(RESULTS)/eco_routed.odb $(RESULTS)/eco_hold_pins.txt $(RESULTS)/eco_released_*.txt
 	$(ECO_SPARE) RUN_LOG_NAME_STEM=5_eco
 	round=1; while :; do \
 	  $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco_route.py RUN_LOG_NAME_STEM=5_eco_route_$$round \
-	    ECO_ROUTE_IN=$(CURDIR)/$(RESULTS)/eco_global.odb ECO_ROUTE_NETS=$(CURDIR)/$(RESULTS)/eco_route_nets.txt \
+	    ECO_ROUTE_IN=$(CURDIR)/$(RESULTS)/eco_global.odb ECO_ROUTE_NETS=$(CURDIR)/$(RESULTS)/eco_route_now.txt \
 	    ECO_ROUTE_OUT=$(CURDIR)/$(RESULTS)/eco_routed.odb ECO_ROUTE_DRC=$(CURDIR)/$(REPORTS)/eco_drc_$$round.rpt \
+	    ECO_ROUTE_RELEASED=$(CURDIR)/$(RESULTS)/eco_released_$$round.txt \
 	    || exit 1; \
+	  cat $(RESULTS)/eco_released_$$round.txt >> $(RESULTS)/eco_route_nets.txt; \
 	  $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco_spare_check.tcl RUN_LOG_NAME_STEM=5_eco_check_$$round || exit 1; \
 	  if [ ! -s $(RESULTS)/eco_hold_pins.txt ]; then break; fi; \
 	  if [ $$round -ge $(ECO_ROUNDS) ]; then \
@@ -789,11 +791,12 @@ eco-route-test: RUN = eco
 eco-route-test:
 	test -f $(RESULTS)/eco_global.odb || { echo "eco-route-test: no $(RESULTS)/eco_global.odb"; exit 1; }
 	mkdir -p build/eco_route_test
-	{ cat $(RESULTS)/eco_route_nets.txt; echo no_such_net; } > build/eco_route_test/missing.txt
-	{ cat $(RESULTS)/eco_route_nets.txt; echo s_axil_aclk; } > build/eco_route_test/held.txt
+	{ cat $(RESULTS)/eco_route_now.txt; echo no_such_net; } > build/eco_route_test/missing.txt
+	{ cat $(RESULTS)/eco_route_now.txt; echo s_axil_aclk; } > build/eco_route_test/held.txt
 	for case in missing held; do \
 	  ECO_ROUTE_IN=$(RESULTS)/eco_global.odb ECO_ROUTE_NETS=build/eco_route_test/$$case.txt \
 	  ECO_ROUTE_OUT=build/eco_route_test/$$case.odb ECO_ROUTE_DRC=build/eco_route_test/$$case.rpt \
+	  ECO_ROUTE_RELEASED=build/eco_route_test/$$case.released \
 	    $(OPENROAD) -python -threads 2 -exit -no_splash flow/eco_route.py > build/eco_route_test/$$case.log 2>&1; \
 	  status=$$?; grep '^eco_route: ' build/eco_route_test/$$case.log; \
 	  test $$status -eq 1 || { echo "eco-route-test: case $$case did not stop"; exit 1; }; \

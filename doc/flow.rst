@@ -88,21 +88,38 @@ base revision's routed database and runs ``flow/eco_spare.tcl``. Its edits
 (``flow/eco_spare_edits.tcl``) find every register by name and take every
 cell from a free spare by type and distance, with the new logic of
 ``eco/mean_delta.sv`` mapped by ``make eco-spare-delta`` onto the types of
-the targeted reserve. Only the nets whose pins changed get new global
-routes and lose their wires, with the islands' tie nets, which lose their
-wires and are routed again inside their guides (with them kept, the route
-stopped on DRT-1231 at a spare's input in run 022). The fill is set aside
-for each detailed route and put back as it was. Before the one detailed route, every rewired
+the targeted reserve. Only the nets whose pins changed lose their wires
+and get new global routes. Before the detailed route, every rewired
 endpoint under 10 ps of hold (``PRS_ECO_PREROUTE_HOLD_MARGIN``) on the
 base revision's extraction, with the new nets at their pins' load, takes
-the nearest free spare delay cell if it has 80 ps of setup slack; after
-it, rounds of the same kind take what is still under 2 ps. The detailed
-route keeps every other wire and guide, and takes every guided net
-through its first pass, so it lasts about as long as the base's. The
-script stops if any cell was added, removed, moved or resized. With
-``ECO_GLOBAL_ONLY=1`` it stops after the global route and writes
-``eco_global.odb``, a trial of the change on the routed base. ``make eco``
-is ``make eco-route`` (the script) then ``make eco-finish`` (GDS and the
+the nearest free spare delay cell if it has 80 ps of setup slack. The
+script stops if any cell was added, removed, moved or resized, and ends
+with the global route (``eco_global.odb``) and the list of nets to route
+(``eco_route_nets.txt``).
+
+The detailed route (``flow/eco_route.py``) routes those nets alone. The
+router takes every net that has a guide through its passes and moves
+neighbours of the nets it routes, whatever their wire type, and in run 022
+a route of the whole design stopped on nets that the change had not
+touched (DRT-1231 at an island's tie net, DRT-0206 at a clock port net).
+So every other signal net is made special for the route: its wire object
+is detached from it, and its segments, vias and patches stand in as
+special wires, which the router keeps as fixed obstructions of that net;
+its guides are set aside. The access points that the base's route left are
+cleared first, since the router's writer crashed on them with nets held.
+After the route the special wires go, each held net gets its own wire
+object and guides back, and the script compares each wire, opcode by
+opcode, with a record taken before the route. It stops on a held net that
+changed, on a listed net without a wire and on a violation. The fill stays
+in place. ``flow/eco_spare_check.tcl`` then checks the cells against the
+base, extracts the routed change and times it; every endpoint on a
+rewired net under 2 ps of hold (``PRS_ECO_HOLD_MARGIN``) starts a hold
+round, in which ``flow/eco_spare.tcl`` with ``ECO_HOLD_PINS`` puts spare
+delay cells ahead of them on the routed database, and the new nets are
+routed the same way (at most four rounds). ``make eco-route-test`` sees
+the route script stop on a list that names a missing net and on one that
+names a net with wires. ``make eco``
+is ``make eco-route`` (these scripts) then ``make eco-finish`` (GDS and the
 reference below), and ``make signoff-eco`` is ``make eco`` then ``make
 signoff-eco-checks``; a change whose route has ended goes on with ``make
 eco-finish signoff-eco-checks``. The result goes to GDS in

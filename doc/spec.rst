@@ -635,14 +635,14 @@ and ORs it into ``rd_value[10:8]`` with an AO21 whose other AND input is
 reset (design review rows M11 and M12). No new load therefore lands on the
 address registers. The changed revision's equivalence reads the changed
 RTL's netlist with the layout's register names (``make eco-reference``). A used input
-leaves its tie net for the new signal. The nets whose pins changed are
-routed again, and so are the islands' tie nets and the two clock port nets,
-inside their old guides, since with their wires kept the router stopped on
-them (run 022); every other wire is kept. Hold is repaired by putting the
+leaves its tie net for the new signal. Only the nets whose pins changed
+are routed again (``flow/eco_route.py``): for that route every other
+signal net is held as special wires of its own shapes, which the router
+cannot move, and gets its wires back unchanged afterwards; the fill stays
+in place. Hold is repaired by putting the
 nearest free spare delay cell ahead of each rewired endpoint under its
 margin, before the detailed route on the base's extraction and after it on
-the change's. The fill is set aside for each detailed route and put back as
-it was. The script stops if a cell was added, removed, moved or resized.
+the change's. The script stops if a cell was added, removed, moved or resized.
 
 Before the base revision is routed, the change is mapped onto the pool of
 the clock-tree database and timed at SS with placement estimates, beside the

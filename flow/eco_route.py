@@ -10,6 +10,9 @@
 #                    keeps its wires exactly
 #   ECO_ROUTE_OUT    routed database
 #   ECO_ROUTE_DRC    the router's violation report
+#   ECO_ROUTE_RELEASED  written: the held nets released and routed again
+#   ECO_ROUTE_PASSES, ECO_ROUTE_END_ITER  router passes (3) and the
+#                    iterations of each (12)
 #
 # The router takes every net that has a guide through its passes and moves
 # neighbours of the nets it routes, whatever their wire type. A net that
@@ -214,27 +217,88 @@ print(f"eco_route: {len(route_nets)} nets to route; {len(held)} nets held, "
       f"{len(records)} with wires: {boxes} segments and patches, {vias} vias "
       f"({patches} patches in the wires)", flush=True)
 
-# Pin access is made again by the router. Its writer crashed on the access
-# points that the base's route had left in the database once nets were held.
-aps = list(block.getAccessPoints())
-for inst in block.getInsts():
-    for iterm in inst.getITerms():
-        iterm.clearPrefAccessPoints()
-for ap in aps:
-    odb.dbAccessPoint.destroy(ap)
-print(f"eco_route: {len(aps)} access points of the base cleared", flush=True)
+# Pin access is made again by the router before each pass. Its writer
+# crashed on the access points that the base's route had left in the
+# database once nets were held.
+def clear_access_points():
+    aps = list(block.getAccessPoints())
+    for inst in block.getInsts():
+        for iterm in inst.getITerms():
+            iterm.clearPrefAccessPoints()
+    for ap in aps:
+        odb.dbAccessPoint.destroy(ap)
+    return len(aps)
 
-design.evalTclString(
-    f"detailed_route -output_drc {drc_report} -output_maze {output}.maze.log "
-    f"-droute_end_iter 64 -verbose 1 -drc_report_iter_step 5")
 
-# The violations that the router left
-violations = 0
-with open(drc_report) as handle:
-    for line in handle:
-        if line.startswith("violation type:"):
-            violations += 1
-print(f"eco_route: {violations} violations left by the router", flush=True)
+def restore_guides(net):
+    for layer, via_layer, box, congested, to_term, jumper in guides.pop(net.getName()):
+        guide = odb.dbGuide.create(net, layer, via_layer, box, congested)
+        guide.setIsConnectedToTerm(to_term)
+        guide.setIsJumper(jumper)
+
+
+def read_violations(report):
+    """Each violation of a router report as (type, [net names])."""
+    found = []
+    with open(report) as handle:
+        for line in handle:
+            line = line.strip()
+            if line.startswith("violation type:"):
+                found.append((line.split(":", 1)[1].strip(), []))
+            elif line.startswith("srcs:"):
+                if not found:
+                    stop(f"{report}: sources before a violation")
+                found[-1][1].extend(src[4:] for src in line.split()[1:] if src.startswith("net:"))
+    return found
+
+
+# A held net that the router cannot pass (a short or spacing fault between
+# it and a routed net, most often at a spare's pin under a held wire) is
+# released: it loses its held shapes and old wire and is routed again
+# inside its own guides in the next pass. Each released net is a net that
+# the change did not touch but that is routed again, and is listed.
+passes = int(os.environ.get("ECO_ROUTE_PASSES", "3"))
+end_iter = int(os.environ.get("ECO_ROUTE_END_ITER", "12"))
+released = []
+held_names = {net.getName() for net in held}
+for route_pass in range(1, passes + 1):
+    print(f"eco_route: pass {route_pass}, {clear_access_points()} access points cleared, "
+          f"{len(route_nets)} nets to route", flush=True)
+    report = drc_report if route_pass == passes else f"{drc_report}.{route_pass}"
+    design.evalTclString(
+        f"detailed_route -output_drc {report} -output_maze {output}.maze.log "
+        f"-droute_end_iter {end_iter} -verbose 1 -drc_report_iter_step 5")
+    found = read_violations(report)
+    print(f"eco_route: pass {route_pass}, {len(found)} violations left by the router", flush=True)
+    for kind, nets in found:
+        print(f"eco_route:   {kind}: {' '.join(nets)}", flush=True)
+    if not found:
+        if report != drc_report:
+            os.replace(report, drc_report)
+        break
+    blockers = sorted({name for _, nets in found for name in nets if name in held_names})
+    if not blockers or route_pass == passes:
+        if report != drc_report:
+            os.replace(report, drc_report)
+        break
+    for name in blockers:
+        net = block.findNet(name)
+        net.destroySWires()
+        net.clearSpecial()
+        restore_guides(net)
+        if name in records:
+            wire, _ = records.pop(name)
+            odb.dbWire.destroy(wire)
+        held.remove(net)
+        held_names.discard(name)
+        route_nets.append(net)
+        released.append(name)
+        print(f"eco_route: pass {route_pass}, held net {name} released", flush=True)
+violations = len(found)
+with open(env("ECO_ROUTE_RELEASED"), "w") as handle:
+    for name in released:
+        handle.write(name + "\n")
+print(f"eco_route: {len(released)} held nets released and routed again", flush=True)
 
 # Give the held nets back their own wires.
 for net in held:
@@ -245,10 +309,7 @@ for net in held:
         if net.getWire() is not None:
             stop(f"held net {net.getName()} got a wire from the router")
         wire.attach(net)
-    for layer, via_layer, box, congested, to_term, jumper in guides[net.getName()]:
-        guide = odb.dbGuide.create(net, layer, via_layer, box, congested)
-        guide.setIsConnectedToTerm(to_term)
-        guide.setIsJumper(jumper)
+    restore_guides(net)
 changed = 0
 for net in held:
     if net.getName() in records:

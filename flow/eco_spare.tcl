@@ -6,8 +6,9 @@
 # changed lose their wires and get new global routes; every cell, filler
 # and other wire stays as the base revision has it. Hold is repaired with
 # spare delay cells ahead of the route. The script ends with the global
-# route (eco_global.odb) and the list of nets to route
-# (eco_route_nets.txt); flow/eco_route.py routes them in detail with every
+# route (eco_global.odb), the nets to route in detail (eco_route_now.txt)
+# and every net rewired so far (eco_route_nets.txt); flow/eco_route.py
+# routes the first in detail with every
 # other net held, and flow/eco_spare_check.tcl times the result.
 #
 # With ECO_HOLD_PINS set, the script makes a hold round on the routed
@@ -116,10 +117,12 @@ define_process_corner -ext_model_index 0 X
 
 # Hold is mended on the base extraction ahead of the detailed route, and
 # in rounds after it only for what remains.
+set route_now [dict create]
 proc route_global {round} {
   set touched [touched_nets]
   foreach net $touched {
     dict set ::rerouted [$net getName] 1
+    dict set ::route_now [$net getName] 1
     if {[$net getWire] ne "NULL"} {
       odb::dbWire_destroy [$net getWire]
     }
@@ -203,6 +206,11 @@ proc write_result {} {
     puts $handle $name
   }
   close $handle
+  set handle [open $::env(RESULTS_DIR)/eco_route_now.txt w]
+  foreach name [lsort [dict keys $::route_now]] {
+    puts $handle $name
+  }
+  close $handle
   set kinds [dict create]
   foreach inst $::used_spares {
     regsub {_ASAP7_75t_\w+$} [[$inst getMaster] getName] {} kind
@@ -212,7 +220,7 @@ proc write_result {} {
   foreach kind [lsort [dict keys $kinds]] {
     puts [format "eco:   spare %-12s %4d" $kind [dict get $kinds $kind]]
   }
-  puts "eco: [dict size $::rerouted] nets to route in detail"
+  puts "eco: [dict size $::route_now] nets to route in detail, [dict size $::rerouted] rewired so far"
 }
 
 if {$hold_round} {
