@@ -796,7 +796,7 @@ eco-route-test:
 	for case in missing held; do \
 	  ECO_ROUTE_IN=$(RESULTS)/eco_global.odb ECO_ROUTE_NETS=build/eco_route_test/$$case.txt \
 	  ECO_ROUTE_OUT=build/eco_route_test/$$case.odb ECO_ROUTE_DRC=build/eco_route_test/$$case.rpt \
-	  ECO_ROUTE_RELEASED=build/eco_route_test/$$case.released \
+	  ECO_ROUTE_RELEASED=build/eco_route_test/$$case.released NUM_CORES=2 \
 	    $(OPENROAD) -python -threads 2 -exit -no_splash flow/eco_route.py > build/eco_route_test/$$case.log 2>&1; \
 	  status=$$?; grep '^eco_route: ' build/eco_route_test/$$case.log; \
 	  test $$status -eq 1 || { echo "eco-route-test: case $$case did not stop"; exit 1; }; \

@@ -257,6 +257,9 @@ def read_violations(report):
 # released: it loses its held shapes and old wire and is routed again
 # inside its own guides in the next pass. Each released net is a net that
 # the change did not touch but that is routed again, and is listed.
+# openroad -python does not hand its -threads to the router: without this
+# the router ran on one thread (cpu time equal to elapsed time).
+design.evalTclString(f"set_thread_count {int(env('NUM_CORES'))}")
 passes = int(os.environ.get("ECO_ROUTE_PASSES", "3"))
 end_iter = int(os.environ.get("ECO_ROUTE_END_ITER", "12"))
 released = []
