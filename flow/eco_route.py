@@ -195,7 +195,10 @@ for net in held:
         if dump:
             for r in rects:
                 dump.write(f"{net.getName()} {r[1].getName()} {r[2]} {r[3]} {r[4]} {r[5]}\n")
-        records[net.getName()] = (wire, signature(net, wire))
+        xs = [v for shape in shapes for v in ((shape[2], shape[4]) if shape[0] == "box" else (shape[2],))]
+        ys = [v for shape in shapes for v in ((shape[3], shape[5]) if shape[0] == "box" else (shape[3],))]
+        extent = (min(xs), min(ys), max(xs), max(ys)) if xs else None
+        records[net.getName()] = (wire, signature(net, wire), extent)
         wire.detach()
         swire = odb.dbSWire_create(net, "ROUTED")
         for shape in shapes:
@@ -237,6 +240,32 @@ def restore_guides(net):
         guide.setIsJumper(jumper)
 
 
+# A released net's base guides need not cover its pins (an island's tie net
+# stopped the router with DRT-0218 on its own), so it gets new guides: its
+# pins' and old wire's box, widened by 6 um, on every layer from M1
+# to the top routing layer.
+def net_box(net):
+    """(x1, y1, x2, y2) around a net's cell pins."""
+    boxes = [iterm.getBBox() for iterm in net.getITerms()]
+    if not boxes:
+        stop(f"released net {net.getName()} has no cell pin")
+    return (min(b.xMin() for b in boxes), min(b.yMin() for b in boxes),
+            max(b.xMax() for b in boxes), max(b.yMax() for b in boxes))
+
+
+def set_box_guides(net, box):
+    guides.pop(net.getName(), None)
+    net.clearGuides()
+    step = 6 * block.getDbUnitsPerMicron()
+    die = block.getDieArea()
+    wide = odb.Rect(max(die.xMin(), box[0] - step), max(die.yMin(), box[1] - step),
+                    min(die.xMax(), box[2] + step), min(die.yMax(), box[3] + step))
+    top = db_tech.findLayer(os.environ.get("MAX_ROUTING_LAYER", "M7")).getRoutingLevel()
+    for layer in db_tech.getLayers():
+        if layer.getType() == "ROUTING" and 1 <= layer.getRoutingLevel() <= top:
+            odb.dbGuide.create(net, layer, layer, wide, False)
+
+
 def read_violations(report):
     """Each violation of a router report as (type, [net names])."""
     found = []
@@ -264,6 +293,30 @@ passes = int(os.environ.get("ECO_ROUTE_PASSES", "3"))
 end_iter = int(os.environ.get("ECO_ROUTE_END_ITER", "12"))
 released = []
 held_names = {net.getName() for net in held}
+def release(name, when):
+    net = block.findNet(name)
+    if net is None or name not in held_names:
+        stop(f"{when}: {name} is not a held net")
+    net.destroySWires()
+    net.clearSpecial()
+    box = net_box(net)
+    if name in records:
+        wire, _, extent = records.pop(name)
+        if extent is not None:
+            box = (min(box[0], extent[0]), min(box[1], extent[1]),
+                   max(box[2], extent[2]), max(box[3], extent[3]))
+        odb.dbWire.destroy(wire)
+    set_box_guides(net, box)
+    held.remove(net)
+    held_names.discard(name)
+    route_nets.append(net)
+    released.append(name)
+    print(f"eco_route: {when}, held net {name} released", flush=True)
+
+
+# ECO_ROUTE_RELEASE names held nets to release before the first pass.
+for name in os.environ.get("ECO_ROUTE_RELEASE", "").split():
+    release(name, "before pass 1")
 for route_pass in range(1, passes + 1):
     print(f"eco_route: pass {route_pass}, {clear_access_points()} access points cleared, "
           f"{len(route_nets)} nets to route", flush=True)
@@ -271,6 +324,8 @@ for route_pass in range(1, passes + 1):
     design.evalTclString(
         f"detailed_route -output_drc {report} -output_maze {output}.maze.log "
         f"-droute_end_iter {end_iter} -verbose 1 -drc_report_iter_step 5")
+    if not os.path.exists(report):
+        stop(f"pass {route_pass}: the router wrote no report (see the router's errors above)")
     found = read_violations(report)
     print(f"eco_route: pass {route_pass}, {len(found)} violations left by the router", flush=True)
     for kind, nets in found:
@@ -285,18 +340,7 @@ for route_pass in range(1, passes + 1):
             os.replace(report, drc_report)
         break
     for name in blockers:
-        net = block.findNet(name)
-        net.destroySWires()
-        net.clearSpecial()
-        restore_guides(net)
-        if name in records:
-            wire, _ = records.pop(name)
-            odb.dbWire.destroy(wire)
-        held.remove(net)
-        held_names.discard(name)
-        route_nets.append(net)
-        released.append(name)
-        print(f"eco_route: pass {route_pass}, held net {name} released", flush=True)
+        release(name, f"pass {route_pass}")
 violations = len(found)
 with open(env("ECO_ROUTE_RELEASED"), "w") as handle:
     for name in released:
@@ -308,7 +352,7 @@ for net in held:
     net.destroySWires()
     net.clearSpecial()
     if net.getName() in records:
-        wire, _ = records[net.getName()]
+        wire = records[net.getName()][0]
         if net.getWire() is not None:
             stop(f"held net {net.getName()} got a wire from the router")
         wire.attach(net)
@@ -316,7 +360,7 @@ for net in held:
 changed = 0
 for net in held:
     if net.getName() in records:
-        wire, before = records[net.getName()]
+        wire, before, _ = records[net.getName()]
         if net.getWire() is None or signature(net, net.getWire()) != before:
             print(f"eco_route: held net {net.getName()} changed", flush=True)
             changed += 1
