@@ -764,15 +764,26 @@ ECO_SPARE = $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco_spare.tcl \
 eco-route: RUN = eco
 eco-route: eco-synth eco-spare-delta
 	$(eco_start)
-	rm -f $(RESULTS)/eco_global.odb $(RESULTS)/eco_routed.odb $(RESULTS)/eco_hold_pins.txt $(RESULTS)/eco_released_*.txt
+	rm -f $(RESULTS)/eco_global.odb $(RESULTS)/eco_hold_pins.txt
 	$(ECO_SPARE) RUN_LOG_NAME_STEM=5_eco
+	$(MAKE) --no-print-directory eco-detail
+
+# The rounds of detailed route and timing alone, from the global route of
+# eco_spare.tcl (results/eco_global.odb, the latest round's), so that a
+# change whose edits have run need not make them again
+.PHONY: eco-detail
+eco-detail: RUN = eco
+eco-detail:
+	test -f $(RESULTS)/eco_global.odb || { echo "eco: no global route of the change"; exit 1; }
+	rm -f $(RESULTS)/eco_routed.odb $(RESULTS)/5_route.odb $(RESULTS)/eco_released_*.txt
 	round=1; while :; do \
 	  $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco_route.py RUN_LOG_NAME_STEM=5_eco_route_$$round \
 	    ECO_ROUTE_IN=$(CURDIR)/$(RESULTS)/eco_global.odb ECO_ROUTE_NETS=$(CURDIR)/$(RESULTS)/eco_route_now.txt \
 	    ECO_ROUTE_OUT=$(CURDIR)/$(RESULTS)/eco_routed.odb ECO_ROUTE_DRC=$(CURDIR)/$(REPORTS)/eco_drc_$$round.rpt \
 	    ECO_ROUTE_RELEASED=$(CURDIR)/$(RESULTS)/eco_released_$$round.txt \
 	    || exit 1; \
-	  cat $(RESULTS)/eco_released_$$round.txt >> $(RESULTS)/eco_route_nets.txt; \
+	  sort -u $(RESULTS)/eco_route_nets.txt $(RESULTS)/eco_released_$$round.txt > $(RESULTS)/eco_route_nets.tmp \
+	    && mv $(RESULTS)/eco_route_nets.tmp $(RESULTS)/eco_route_nets.txt || exit 1; \
 	  $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco_spare_check.tcl RUN_LOG_NAME_STEM=5_eco_check_$$round || exit 1; \
 	  if [ ! -s $(RESULTS)/eco_hold_pins.txt ]; then break; fi; \
 	  if [ $$round -ge $(ECO_ROUNDS) ]; then \
