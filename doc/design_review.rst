@@ -25,7 +25,8 @@ specification (section 9.1 and 9.2) and the pool table of
 ``flow/spare_pool.tcl``. Rows M11 to M13 are faults of the metal-only
 change that its equivalence check found on the edited, unrouted database
 of run 021, fixed in the same run. Rows M14 and M15 were found on run
-021's final database when its build was resumed (run 022).
+021's final database when its build was resumed (run 022), and row M16
+on the change's routes of runs 022 and 023.
 
 .. list-table:: Review findings.
    :header-rows: 1
@@ -422,6 +423,24 @@ of run 021, fixed in the same run. Rows M14 and M15 were found on run
        and setup; the stage stops if a miss remains.
      - the sign-off's electrical check (run 022: 13 of 13);
        ``make swap-test``
+
+   * - M16
+     - The metal-only change's detailed route took every net with a guide
+       through its passes and could move the neighbours of the nets it
+       routed, so "only the nets whose pins changed are routed again" did
+       not hold by construction. In run 022 that route stopped on nets the
+       change had not touched: DRT-1231 at an island's tie net and
+       DRT-0206 at the s_axil_aclk port net, and rerouting them went
+       against the plan.
+     - high
+     - ``flow/eco_route.py``: every other signal net is held for the
+       route as special wires of its own shapes (segments, vias and
+       patches) and gets its wire object back afterwards, compared opcode
+       by opcode. A held net that the router cannot pass is released and
+       routed again inside its guides, and listed.
+     - the ``eco_route:`` lines of the change's log (run 023);
+       ``make eco-route-test``; the frozen check of the changed
+       revision's sign-off
 
 2. Power change, cases found consistent
 =======================================

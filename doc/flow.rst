@@ -109,17 +109,28 @@ its guides are set aside. The access points that the base's route left are
 cleared first, since the router's writer crashed on them with nets held.
 After the route the special wires go, each held net gets its own wire
 object and guides back, and the script compares each wire, opcode by
-opcode, with a record taken before the route. It stops on a held net that
-changed, on a listed net without a wire and on a violation. The fill stays
-in place. ``flow/eco_spare_check.tcl`` then checks the cells against the
+opcode, with a record taken before the route. The router runs in passes
+of 12 iterations (``ECO_ROUTE_PASSES``, 3, and ``ECO_ROUTE_END_ITER``); a
+held net named in a violation after a pass, most often a held wire over a
+spare's pin, is released: it loses its held shapes and old wire and is
+routed again in the next pass, inside new guides (its pins' and old
+wire's box widened by 6 um, on M1 to M7), since the base guides of an
+island's tie net did not cover its pins. The released nets are listed
+(``eco_released_N.txt``) and counted with the change's rewired nets;
+``ECO_ROUTE_RELEASE`` names nets to release before the first pass. The script sets the router's thread count itself, since
+``openroad -python`` does not pass ``-threads`` on to it. It stops on a
+held net that changed, on a listed net without a wire and on a violation
+left after the last pass. The fill stays in place. ``flow/eco_spare_check.tcl`` then checks the cells against the
 base, extracts the routed change and times it; every endpoint on a
 rewired net under 2 ps of hold (``PRS_ECO_HOLD_MARGIN``) starts a hold
 round, in which ``flow/eco_spare.tcl`` with ``ECO_HOLD_PINS`` puts spare
 delay cells ahead of them on the routed database, and the new nets are
 routed the same way (at most four rounds). ``make eco-route-test`` sees
 the route script stop on a list that names a missing net and on one that
-names a net with wires. ``make eco``
-is ``make eco-route`` (these scripts) then ``make eco-finish`` (GDS and the
+names a net with wires. ``make eco-route`` is the edits and their global route followed by
+``make eco-detail``, the rounds of detailed route and timing, which can
+also run alone on the latest global route. ``make eco``
+is ``make eco-route`` then ``make eco-finish`` (GDS and the
 reference below), and ``make signoff-eco`` is ``make eco`` then ``make
 signoff-eco-checks``; a change whose route has ended goes on with ``make
 eco-finish signoff-eco-checks``. The result goes to GDS in

@@ -242,7 +242,7 @@ def restore_guides(net):
 
 # A released net's base guides need not cover its pins (an island's tie net
 # stopped the router with DRT-0218 on its own), so it gets new guides: its
-# pins' and old wire's box, widened by 6 um, on every layer from M1
+# pins' and old wire's box, widened by 6 um to the gcell grid, on every layer from M1
 # to the top routing layer.
 def net_box(net):
     """(x1, y1, x2, y2) around a net's cell pins."""
@@ -258,8 +258,14 @@ def set_box_guides(net, box):
     net.clearGuides()
     step = 6 * block.getDbUnitsPerMicron()
     die = block.getDieArea()
-    wide = odb.Rect(max(die.xMin(), box[0] - step), max(die.yMin(), box[1] - step),
-                    min(die.xMax(), box[2] + step), min(die.yMax(), box[3] + step))
+    # on the gcell grid, which the router reads guides by
+    grid = block.getGCellGrid()
+    xs, ys = list(grid.getGridX()) + [die.xMax()], list(grid.getGridY()) + [die.yMax()]
+    x1 = max([x for x in xs if x <= box[0] - step] or [die.xMin()])
+    y1 = max([y for y in ys if y <= box[1] - step] or [die.yMin()])
+    x2 = min([x for x in xs if x >= box[2] + step] or [die.xMax()])
+    y2 = min([y for y in ys if y >= box[3] + step] or [die.yMax()])
+    wide = odb.Rect(x1, y1, x2, y2)
     top = db_tech.findLayer(os.environ.get("MAX_ROUTING_LAYER", "M7")).getRoutingLevel()
     for layer in db_tech.getLayers():
         if layer.getType() == "ROUTING" and 1 <= layer.getRoutingLevel() <= top:
