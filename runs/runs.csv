@@ -21,3 +21,4 @@ run,rtl,stage,wns_ps,tns_ps,hold_ps,overflow,drc,cell_area_um2,cells,note
 020-spare-pool,b512f76,clock tree (estimates),1.1,,,,,,,spare pool of 1337 cells in 46 islands; change mapped onto the pool after the tree in three trials (last: +16.7 ps into target and -9.9 ps into rd_value[8] at SS on placement estimates; base own worst +1.1 ps)
 021-pool-base,2845c66,detailed route (before repair),7.5,0.0,-28.3,0,0,,,make signoff on a clean clone with the pool of run 020; routed with no overflow and no violation; stages 1.5 to 2.6 times run 019's on this machine; not ended when recorded; metal-only ECO edits ran on its routed database and its routing was stopped for memory; equivalence of the edited database failed on two faults of the edits and on register names, and passes 6 of 6 after their fix (read-back -3.8 ps on estimates)
 022-release-1.2,9d82262,GDS (base),0.6,0,8.2,0,0,12852,91065,run 021 build resumed with later commits; swap stage mended the slew miss (hold19006 to SLVT); base SIGNOFF PASS 29 checks with lock and record (47.249 mW; IR 1.28%); own checks and base views pass; change: first detailed route stopped on DRT-1231 with the fill in place; second run with the fill set aside
+023-release-1.2-rebuild,9d4ec7a,GDS (base); detailed route (change),0.6,0,8.2,0,0,12852,91065,make signoff from an empty folder on a clean clone: base equal to run 022 in every figure (SIGNOFF PASS 29 checks; --release PASS; own checks and base views pass); change routed with every untouched net held: 471 to 7 violations (shorts at spare pins under held wires); release of six held nets failed on guides and memory

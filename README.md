@@ -37,21 +37,23 @@ targeted cells (SLVT, 53 of them flip-flops) beside the registers of the
 MEAN_SHIFT change, and 900 general cells on a 29 um grid
 (`doc/spec.rst` section 9.1). The changed revision is made from spares
 alone, in metal and vias (`make eco`). The base revision with the pool is
-signed off: SIGNOFF PASS, 29 checks with the lock and the record against
-release 1.1 (run 022, `runs/022-release-1.2.rst`, which resumed run 021's
-build of commit 2845c66 with the later commits pulled in; no input of the
-stages up to repair had changed, and swap, finish and the sign-off ran at
-commit 77396d0, whose base stages equal those of this commit). A swap stage after repair
-(`flow/swap.tcl`) mended the one slew miss that repair left. The changed
-revision's routing, its sign-off, the hand-off views of the changed
-revision, `signoff run --release` on both, and a `make signoff` from an
-empty folder at one commit have not run yet. The 1.2 column below is the
-base revision's in run 022.
+signed off: run 023 (`runs/023-release-1.2-rebuild.rst`) rebuilt it with
+`make signoff NUM_CORES=8` from an empty build folder on a clean clone of
+9d4ec7a, and every figure of run 022 came back; SIGNOFF PASS with 29
+checks (lock and record against release 1.1 among them), `signoff run
+--release` SIGNOFF PASS, every own check and the base views with their
+pin order check pass. The later commits change no input of a base stage.
+The changed revision's route is not closed: its detailed route now holds
+every net that the change did not touch (`flow/eco_route.py`), and its
+last full pass left seven shorts at spare pins under held wires; the
+release of those nets is being tried. Its sign-off, views, the record of
+its figures and the release runs have not run. The 1.2 column below is
+the base revision's, in runs 022 and 023 alike.
 
 ## Targets and results
 
 The figures of release 1.0 are run 016's, those of release 1.1 run
-019's and those of the 1.2 base revision run 022's. "Sign-off" is
+019's and those of the 1.2 base revision run 022's and run 023's (equal). "Sign-off" is
 `signoff run` on the final database; the own checks are the make targets
 named.
 
@@ -135,29 +137,29 @@ RTL (commit 4f17c2d) beside this revision's in Verilator for 12 runs of
 fail on a faulted copy (`doc/rtl_freeze.rst`, section 5).
 
 Open:
-- Release 1.2. The base revision with the pool is signed off in run 022
-  (above). Its worst setup path, `u_regs/rd_addr_core[5]` to
+- Release 1.2. The base revision with the pool is signed off (runs 022
+  and 023). Its worst setup path, `u_regs/rd_addr_core[5]` to
   `u_regs/rd_value[5]`, has +0.6 ps at SS, against release 1.1's +17.6 ps
-  on another path; the path runs through the register file's address
-  fan-out and a repair wire buffer of 73.7 ps, and whether the pool's
-  register island lengthened it was not traced. The change's read-back
-  enters `rd_value[10:8]`, which keep +60.9 ps and more. Still to run:
-  the metal-only change to its end, its sign-off and own checks, `make
+  on another path. The clocks give this path 13.4 ps more than in release
+  1.1's changed revision, where it had +22.6 ps; its data path is about
+  35 ps longer, zigzagging some 390 um across the register file's area,
+  in which three islands of the register reserve stand. That they caused
+  it was not proved (run 023). The change's read-back enters
+  `rd_value[10:8]`, which keep +60.9 ps and more. Still to run: the
+  metal-only change to its end, its sign-off and own checks, `make
   spare-report`, `make threshold-slack`, its hand-off views, the record
-  of both revisions' figures (`runs/signoff.csv` holds release 1.1's, and
-  the change's disturbance figure falls from 261), `signoff run
-  --release` on both, and `make signoff` from an empty folder at one
-  commit. The change's detailed route, which keeps every wire it need
-  not touch, has not yet ended cleanly (run 022): it stopped twice on
-  DRT-1231 at a spare full adder's input on an untouched island tie net
-  (with the DECAP fill in place and with it set aside), and once, after
-  three passes down to 124 violations, on DRT-0206 on the untouched
-  `s_axil_aclk` port net. The script now routes the islands' tie nets
-  and the two clock port nets again as well, and sets the fill aside for
-  the route; that fourth try was running when this was written. The
-  change's hold is mended before its detailed route (8 spare delay cells
-  in run 022), and its margin had been read as 0.002 ps
-  (`doc/design_review.rst` rows M14 and M15).
+  of its figures (`runs/signoff.csv` holds release 1.1's; the change's
+  disturbance figure falls from 261), `signoff run --release` on the
+  changed revision, and `make signoff` ending with status 0 at one
+  commit. The change's detailed route holds every untouched net as fixed
+  wires and gives them back unchanged (`doc/design_review.rst` row M16).
+  In run 023 its first pass left seven shorts where new nets reach spare
+  pins under held wires; releasing the six held nets involved and
+  routing them again failed twice on their guides (DRT-0218, DRT-0215)
+  and once for memory. Routing those nets again is itself a miss against
+  the plan's "only the nets whose pins changed", to be listed with them.
+  If the route cannot close, the fallback is `make eco-all-layer` with
+  the metal-only item in `signoff/pending`.
 - Margins are thinner than in release 1.0: setup +17.6 ps (1.0: +30.5;
   1.2 base: +0.6) and hold +6.2 ps (+9.2) on the base revision of 1.1, and the clk skew 60.9 ps
   (50.6) within its 80 ps limit. The `clk` output ports lost about 95 ps of
@@ -177,8 +179,9 @@ Open:
 
 CI (`make ci`) runs the function checks and the changed revision's bench
 beside the flow through global placement. On a clean clone of commit
-5ec9baa with an empty HOME, `.ci/run` passed in 35 minutes, beside run
-022's change on the same machine; later commits change only documents.
+938f8a2 with an empty HOME, `.ci/run` passed in 21 minutes, beside run
+023's change on the same machine; later commits change only the change's
+route script and documents, which CI does not run.
 
 ## Tools
 
