@@ -375,7 +375,12 @@ for net in held:
         changed += 1
 if changed:
     stop(f"{changed} held nets changed")
-unrouted = [net.getName() for net in route_nets if net.getWire() is None]
+# A rewired net left with one pin (a driver whose loads moved to spares)
+# needs no wire.
+single = [net.getName() for net in route_nets
+          if len(list(net.getITerms())) + len(list(net.getBTerms())) < 2]
+unrouted = [net.getName() for net in route_nets if net.getWire() is None and net.getName() not in single]
+print(f"eco_route: {len(single)} nets to route have one pin and need no wire", flush=True)
 if unrouted:
     stop(f"{len(unrouted)} nets to route have no wire, first {unrouted[0]}")
 print(f"eco_route: {len(records)} held nets have their wires as before; "

@@ -181,3 +181,54 @@ grew from 10 to 47 GB in three minutes, while ``.ci/run`` ran beside it,
 and was killed for memory (05:12). Whether the second router call in one
 session or the off-grid guides made it grow was not found. From 05f2888
 the boxes follow the gcell grid (570 nm).
+
+Fourth try: the six released before the route
+---------------------------------------------
+
+``make eco-detail ECO_ROUTE_PASSES=1 ECO_ROUTE_RELEASE="..."`` at 05f2888
+(05:26) released the same six nets before a single pass of 12 iterations,
+with guides on the gcell grid. Pin access and the pass ran on eight
+threads at 11.7 GB. The violations went 496, ..., 102, 66, 6, 4, 4 and
+then 1 for the last five iterations:
+
+.. code-block:: text
+
+   eco_route: pass 1, 1 violations left by the router
+   eco_route:   Short: eco_net_174 eco_net_175
+   eco_route: 6 held nets released and routed again
+   eco_route: FAIL 30 nets to route have no wire, first u_blend/_01864_
+
+No held net was reported changed: the comparison of every held wire with
+its record ran before the stop and passed. The stop itself was a fault of
+the script: a query of the change's global-route database shows that all
+30 nets without a wire have one pin (``u_blend/_01864_``: one cell pin,
+no port), drivers whose loads the change moved to spares, which need no
+wire. From the commit after 05f2888 such nets are counted and left out of
+that check; the fixed script has not run on the design. The one short
+left is between two of the change's own nets, which later iterations or
+a second pass may clear; that has not been tried.
+
+State
+=====
+
+At the end of this run the base revision of release 1.2 is built, signed
+off (in ``make signoff`` and with ``--release``) and has its views; the
+changed revision's detailed route has reached one violation between two
+new nets, with six untouched nets released and routed again, and has not
+ended. Everything of the run sits in ``/var/cache/prs/rel12`` on this
+machine, which a later session may not get back.
+
+Not run
+=======
+
+A clean end of the change's route, its timing check and hold rounds,
+``make eco-finish``, the changed revision's sign-off and own checks,
+``make spare-report``, ``make threshold-slack``, the changed revision's
+views, ``signoff run --record`` for the changed revision (its record
+still holds release 1.1's figures, with a disturbance of 261),
+``signoff run --release`` on the changed revision, and a ``make signoff``
+that ends with status 0 at one commit. ``make eco-route-test`` has not
+run (it needs the change's global-route database, which this run has, but
+there was no time left). The held-net comparison of ``flow/eco_route.py``
+has not been seen to fail on a held wire that changed; the route tries on
+a small block and this design only ever passed it.

@@ -44,9 +44,9 @@ checks (lock and record against release 1.1 among them), `signoff run
 --release` SIGNOFF PASS, every own check and the base views with their
 pin order check pass. The later commits change no input of a base stage.
 The changed revision's route is not closed: its detailed route now holds
-every net that the change did not touch (`flow/eco_route.py`), and its
-last full pass left seven shorts at spare pins under held wires; the
-release of those nets is being tried. Its sign-off, views, the record of
+every net that the change did not touch (`flow/eco_route.py`). With six
+held nets over spare pins released and routed again, its last pass ended
+with one short between two of the change's own nets. Its sign-off, views, the record of
 its figures and the release runs have not run. The 1.2 column below is
 the base revision's, in runs 022 and 023 alike.
 
@@ -154,9 +154,11 @@ Open:
   commit. The change's detailed route holds every untouched net as fixed
   wires and gives them back unchanged (`doc/design_review.rst` row M16).
   In run 023 its first pass left seven shorts where new nets reach spare
-  pins under held wires; releasing the six held nets involved and
-  routing them again failed twice on their guides (DRT-0218, DRT-0215)
-  and once for memory. Routing those nets again is itself a miss against
+  pins under held wires. Releasing the six held nets involved failed
+  twice on their guides (DRT-0218, DRT-0215) and once for memory; with
+  them released before the route, one short between two new nets
+  remained, and the script then stopped on 30 one-pin nets without a
+  wire, a fault of its own check, fixed but not yet rerun. Routing those nets again is itself a miss against
   the plan's "only the nets whose pins changed", to be listed with them.
   If the route cannot close, the fallback is `make eco-all-layer` with
   the metal-only item in `signoff/pending`.
