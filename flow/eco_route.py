@@ -11,6 +11,7 @@
 #   ECO_ROUTE_OUT    routed database
 #   ECO_ROUTE_DRC    the router's violation report
 #   ECO_ROUTE_RELEASED  written: the held nets released and routed again
+#   ECO_ROUTE_RELEASE   held nets to release before the first pass
 #   ECO_ROUTE_PASSES, ECO_ROUTE_END_ITER  router passes (3) and the
 #                    iterations of each (12)
 #

@@ -2,9 +2,9 @@
 .. 023-release-1.2-rebuild.rst : run 023, 1.2 rebuilt from an empty folder
 .. ============================================================================
 
-===================================================
+====================================================
 023 Release 1.2: rebuilt, and the change routed held
-===================================================
+====================================================
 
 Run 022's build folder was lost with its machine. Run 023 is ``make
 signoff NUM_CORES=8`` on a clean clone of commit 9d4ec7a with an empty
