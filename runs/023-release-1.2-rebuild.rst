@@ -203,18 +203,40 @@ its record ran before the stop and passed. The stop itself was a fault of
 the script: a query of the change's global-route database shows that all
 30 nets without a wire have one pin (``u_blend/_01864_``: one cell pin,
 no port), drivers whose loads the change moved to spares, which need no
-wire. From the commit after 05f2888 such nets are counted and left out of
-that check; the fixed script has not run on the design. The one short
+wire. From bf47d58 such nets are counted and left out of that check
+(run in the fifth try below). The one short
 left is between two of the change's own nets, which later iterations or
 a second pass may clear; that has not been tried.
+
+Fifth try
+---------
+
+The same at fa556db with one pass of 20 iterations (05:41 to 05:54) ended
+with two violations, and the fixed check passed the one-pin nets:
+
+.. code-block:: text
+
+   eco_route: pass 1, 2 violations left by the router
+   eco_route:   Short: u_line_store/_02121_ eco_net_99
+   eco_route:   Short: eco_net_174 eco_net_175
+   eco_route: 6 held nets released and routed again
+   eco_route: 30 nets to route have one pin and need no wire
+   eco_route: 96984 held nets have their wires as before; 466 nets routed
+   eco_route: FAIL 2 violations; routed database written to .../eco_routed.odb
+
+The short between ``eco_net_174`` and ``eco_net_175`` stayed through both
+tries; the later iterations of the longer pass opened a new short against
+another held net of the line store. Releasing it in a second pass has not
+been tried.
 
 State
 =====
 
 At the end of this run the base revision of release 1.2 is built, signed
 off (in ``make signoff`` and with ``--release``) and has its views; the
-changed revision's detailed route has reached one violation between two
-new nets, with six untouched nets released and routed again, and has not
+changed revision's detailed route has reached one or two violations (a
+short between two new nets, and in the longer pass one against a held
+net), with six untouched nets released and routed again, and has not
 ended. Everything of the run sits in ``/var/cache/prs/rel12`` on this
 machine, which a later session may not get back.
 

@@ -45,8 +45,8 @@ checks (lock and record against release 1.1 among them), `signoff run
 pin order check pass. The later commits change no input of a base stage.
 The changed revision's route is not closed: its detailed route now holds
 every net that the change did not touch (`flow/eco_route.py`). With six
-held nets over spare pins released and routed again, its last pass ended
-with one short between two of the change's own nets. Its sign-off, views, the record of
+held nets over spare pins released and routed again, its last passes
+ended with one and two shorts (run 023). Its sign-off, views, the record of
 its figures and the release runs have not run. The 1.2 column below is
 the base revision's, in runs 022 and 023 alike.
 
@@ -157,8 +157,8 @@ Open:
   pins under held wires. Releasing the six held nets involved failed
   twice on their guides (DRT-0218, DRT-0215) and once for memory; with
   them released before the route, one short between two new nets
-  remained, and the script then stopped on 30 one-pin nets without a
-  wire, a fault of its own check, fixed but not yet rerun. Routing those nets again is itself a miss against
+  remained after 12 iterations, and two shorts after 20 (that one and one
+  against another held net); every other held net kept its wires. Routing those nets again is itself a miss against
   the plan's "only the nets whose pins changed", to be listed with them.
   If the route cannot close, the fallback is `make eco-all-layer` with
   the metal-only item in `signoff/pending`.
