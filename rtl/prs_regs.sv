@@ -27,6 +27,7 @@ module prs_regs (
 
   // core clock domain
   input  logic         clk,
+  input  logic         rst_n,
   input  logic         reset,
 
   // programmed fields
@@ -60,35 +61,42 @@ module prs_regs (
   // Boundary registers (s_axil_aclk)
   // ==========================================================================
 
+  // Address bits [1:0] select no register, so only the word address is kept.
   logic        aresetn_q;
-  logic [11:0] awaddr_q;
+  logic [11:2] awaddr_q;
   logic        awvalid_q;
   logic [31:0] wdata_q;
   logic [3:0]  wstrb_q;
   logic        wvalid_q;
-  logic [11:0] araddr_q;
+  logic [11:2] araddr_q;
   logic        arvalid_q;
 
   always_ff @(posedge s_axil_aclk) begin
     aresetn_q <= s_axil_aresetn;
-    awaddr_q  <= s_axil_awaddr;
+    awaddr_q  <= s_axil_awaddr[11:2];
     awvalid_q <= s_axil_awvalid;
     wdata_q   <= s_axil_wdata;
     wstrb_q   <= s_axil_wstrb;
     wvalid_q  <= s_axil_wvalid;
-    araddr_q  <= s_axil_araddr;
+    araddr_q  <= s_axil_araddr[11:2];
     arvalid_q <= s_axil_arvalid;
   end
 
   logic axil_reset;
+  logic core_low_q;
   logic core_reset_q;
+  logic core_reset_seen;
 
   assign axil_reset = !aresetn_q;
 
-  // The core reset is a level from the clk tree, sampled on s_axil_aclk.
+  // Core reset seen on s_axil_aclk: the pin itself, from the first edge that
+  // samples it low, and the register block's reset level until it ends.
   always_ff @(posedge s_axil_aclk) begin
+    core_low_q   <= !rst_n;
     core_reset_q <= reset;
   end
+
+  assign core_reset_seen = core_low_q || core_reset_q;
 
   // ==========================================================================
   // AXI4-Lite engine (s_axil_aclk)
@@ -106,10 +114,12 @@ module prs_regs (
   logic        aw_full;
   logic        w_full;
   logic        ar_full;
-  logic [11:0] wr_addr;
+  logic        wr_abort;
+  logic        rd_abort;
+  logic [11:2] wr_addr;
   logic [31:0] wr_data;
   logic [3:0]  wr_strb;
-  logic [11:0] rd_addr;
+  logic [11:2] rd_addr;
   logic        wr_req;
   logic        rd_req;
   logic        wr_ack;
@@ -122,6 +132,10 @@ module prs_regs (
   assign w_handshake  = wvalid_q && wready_seen;
   assign ar_handshake = arvalid_q && arready_seen;
 
+  // The readies take the rst_n pin directly, so that no handshake is taken
+  // from the edge after the first one that samples it low. The register
+  // block enters its reset one clk cycle later.
+
   always_ff @(posedge s_axil_aclk) begin
     if (axil_reset) begin
       s_axil_awready <= 1'b0;
@@ -131,20 +145,25 @@ module prs_regs (
       wready_seen    <= 1'b0;
       arready_seen   <= 1'b0;
     end else begin
-      s_axil_awready <= !s_axil_awready && !aw_full && !aw_handshake && !core_reset_q;
-      s_axil_wready  <= !s_axil_wready && !w_full && !w_handshake && !core_reset_q;
-      s_axil_arready <= !s_axil_arready && !ar_full && !ar_handshake && !core_reset_q;
+      s_axil_awready <= !s_axil_awready && !aw_full && !aw_handshake && !core_reset_q && rst_n;
+      s_axil_wready  <= !s_axil_wready && !w_full && !w_handshake && !core_reset_q && rst_n;
+      s_axil_arready <= !s_axil_arready && !ar_full && !ar_handshake && !core_reset_q && rst_n;
       awready_seen   <= s_axil_awready;
       wready_seen    <= s_axil_wready;
       arready_seen   <= s_axil_arready;
     end
   end
 
+  // A transfer held in the engine while the core reset is seen is marked
+  // aborted, and ends with SLVERR and no request to the core, however long
+  // it waits for its second channel or for the response channel.
+
   // write channel
   always_ff @(posedge s_axil_aclk) begin
     if (axil_reset) begin
       aw_full       <= 1'b0;
       w_full        <= 1'b0;
+      wr_abort      <= 1'b0;
       wr_req        <= 1'b0;
       s_axil_bvalid <= 1'b0;
       s_axil_bresp  <= RESP_OKAY;
@@ -156,10 +175,11 @@ module prs_regs (
         w_full <= 1'b1;
       end
 
-      if (wr_req && core_reset_q) begin
+      if (wr_req && core_reset_seen) begin
         wr_req        <= 1'b0;
         aw_full       <= 1'b0;
         w_full        <= 1'b0;
+        wr_abort      <= 1'b0;
         s_axil_bvalid <= 1'b1;
         s_axil_bresp  <= RESP_SLVERR;
       end else if (wr_req && wr_ack) begin
@@ -169,7 +189,17 @@ module prs_regs (
         s_axil_bvalid <= 1'b1;
         s_axil_bresp  <= wr_resp;
       end else if (aw_full && w_full && !wr_req && !wr_ack && !s_axil_bvalid) begin
-        wr_req <= 1'b1;
+        if (wr_abort || core_reset_seen) begin
+          aw_full       <= 1'b0;
+          w_full        <= 1'b0;
+          wr_abort      <= 1'b0;
+          s_axil_bvalid <= 1'b1;
+          s_axil_bresp  <= RESP_SLVERR;
+        end else begin
+          wr_req <= 1'b1;
+        end
+      end else if (core_reset_seen && (aw_full || w_full || aw_handshake || w_handshake)) begin
+        wr_abort <= 1'b1;
       end
 
       if (s_axil_bvalid && s_axil_bready) begin
@@ -195,6 +225,7 @@ module prs_regs (
   always_ff @(posedge s_axil_aclk) begin
     if (axil_reset) begin
       ar_full       <= 1'b0;
+      rd_abort      <= 1'b0;
       rd_req        <= 1'b0;
       s_axil_rvalid <= 1'b0;
       s_axil_rresp  <= RESP_OKAY;
@@ -204,9 +235,10 @@ module prs_regs (
         ar_full <= 1'b1;
       end
 
-      if (rd_req && core_reset_q) begin
+      if (rd_req && core_reset_seen) begin
         rd_req        <= 1'b0;
         ar_full       <= 1'b0;
+        rd_abort      <= 1'b0;
         s_axil_rvalid <= 1'b1;
         s_axil_rresp  <= RESP_SLVERR;
         s_axil_rdata  <= 32'd0;
@@ -217,7 +249,17 @@ module prs_regs (
         s_axil_rresp  <= rd_resp;
         s_axil_rdata  <= rd_value;
       end else if (ar_full && !rd_req && !rd_ack && !s_axil_rvalid) begin
-        rd_req <= 1'b1;
+        if (rd_abort || core_reset_seen) begin
+          ar_full       <= 1'b0;
+          rd_abort      <= 1'b0;
+          s_axil_rvalid <= 1'b1;
+          s_axil_rresp  <= RESP_SLVERR;
+          s_axil_rdata  <= 32'd0;
+        end else begin
+          rd_req <= 1'b1;
+        end
+      end else if (core_reset_seen && (ar_full || ar_handshake)) begin
+        rd_abort <= 1'b1;
       end
 
       if (s_axil_rvalid && s_axil_rready) begin
@@ -243,10 +285,12 @@ module prs_regs (
   localparam logic [31:0] BLOCK_ID        = 32'h5052_5301;
 
   logic [2:0]  status_errors;
-  logic [11:0] wr_addr_core;
+  logic [11:2] wr_addr_core;
   logic [31:0] wr_data_core;
   logic [3:0]  wr_strb_core;
-  logic [11:0] rd_addr_core;
+  logic [11:2] rd_addr_core;
+  logic [11:0] wr_word_addr;
+  logic [11:0] rd_word_addr;
   logic        wr_armed;
   logic        rd_armed;
   logic [2:0]  irq_enable;
@@ -286,14 +330,16 @@ module prs_regs (
     rd_addr_core <= rd_addr;
   end
 
-  assign locked      = commit_pending || bank_hold;
-  assign byte_mask   = {{8{wr_strb_core[3]}}, {8{wr_strb_core[2]}}, {8{wr_strb_core[1]}}, {8{wr_strb_core[0]}}};
-  assign wr_do       = wr_req && !wr_ack && !wr_busy && wr_armed;
-  assign rd_do       = rd_req && !rd_ack && rd_armed;
-  assign wr_table    = (wr_addr_core[11:9] == 3'b010) && (wr_addr_core[8:2] < 7'd96);
-  assign rd_table    = (rd_addr_core[11:9] == 3'b010) && (rd_addr_core[8:2] < 7'd96);
-  assign wr_index    = wr_addr_core[8:2];
-  assign rd_index    = rd_addr_core[8:2];
+  assign wr_word_addr = {wr_addr_core, 2'b00};
+  assign rd_word_addr = {rd_addr_core, 2'b00};
+  assign locked       = commit_pending || bank_hold;
+  assign byte_mask    = {{8{wr_strb_core[3]}}, {8{wr_strb_core[2]}}, {8{wr_strb_core[1]}}, {8{wr_strb_core[0]}}};
+  assign wr_do        = wr_req && !wr_ack && !wr_busy && wr_armed;
+  assign rd_do        = rd_req && !rd_ack && rd_armed;
+  assign wr_table     = (wr_addr_core[11:9] == 3'b010) && (wr_addr_core[8:2] < 7'd96);
+  assign rd_table     = (rd_addr_core[11:9] == 3'b010) && (rd_addr_core[8:2] < 7'd96);
+  assign wr_index     = wr_addr_core[8:2];
+  assign rd_index     = rd_addr_core[8:2];
 
   assign stripe_word   = {4'd0, prog_height, 5'd0, prog_width};
   assign stripe_merged = (stripe_word & ~byte_mask) | (wr_data_core & byte_mask);
@@ -303,7 +349,7 @@ module prs_regs (
   // write decode and response
   always_comb begin
     wr_ok = 1'b0;
-    case (wr_addr_core)
+    case (wr_word_addr)
       ADDR_CTRL, ADDR_STRENGTH, ADDR_VAR_THRESH, ADDR_EPS, ADDR_SHIFTS: begin
         wr_ok = !locked;
       end
@@ -332,7 +378,7 @@ module prs_regs (
       prog_gain_shift  <= 3'd2;
       irq_enable       <= 3'd0;
     end else if (wr_apply && wr_ok_q) begin
-      case (wr_addr_core)
+      case (wr_word_addr)
         ADDR_CTRL: begin
           if (wr_strb_core[0]) begin
             prog_enable <= wr_data_core[0];
@@ -401,7 +447,7 @@ module prs_regs (
     if (reset) begin
       status_errors <= 3'd0;
     end else begin
-      if (wr_apply && (wr_addr_core == ADDR_STATUS) && wr_strb_core[0]) begin
+      if (wr_apply && (wr_word_addr == ADDR_STATUS) && wr_strb_core[0]) begin
         status_errors <= (status_errors & ~wr_data_core[2:0]) | {error_gap, error_tlast, error_tuser};
       end else begin
         status_errors <= status_errors | {error_gap, error_tlast, error_tuser};
@@ -442,7 +488,7 @@ module prs_regs (
     end else begin
       wr_busy     <= wr_do;
       wr_ok_q     <= wr_ok;
-      wr_commit_q <= wr_do && (wr_addr_core == ADDR_COMMIT) && wr_strb_core[0] && wr_data_core[0] && !locked;
+      wr_commit_q <= wr_do && (wr_word_addr == ADDR_COMMIT) && wr_strb_core[0] && wr_data_core[0] && !locked;
       wr_bank0_q  <= wr_do && wr_ok && wr_table && active_bank;
       wr_bank1_q  <= wr_do && wr_ok && wr_table && !active_bank;
     end
@@ -501,7 +547,7 @@ module prs_regs (
   always_comb begin
     rd_word = 32'd0;
     rd_ok   = 1'b1;
-    case (rd_addr_core)
+    case (rd_word_addr)
       ADDR_ID:         rd_word = BLOCK_ID;
       ADDR_CTRL:       rd_word = {31'd0, prog_enable};
       ADDR_COMMIT:     rd_word = {31'd0, locked};

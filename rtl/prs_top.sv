@@ -139,6 +139,7 @@ module prs_top #(
     .s_axil_rready    (s_axil_rready),
     .irq              (irq),
     .clk              (clk),
+    .rst_n            (rst_n),
     .reset            (reset_regs),
     .commit_pending   (commit_pending),
     .prog_enable      (prog_enable),

@@ -98,6 +98,11 @@ what   = "unread_input"
 names  = ["s_axil_wdata[28]", "s_axil_wdata[29]", "s_axil_wdata[30]", "s_axil_wdata[31]"]
 reason = "no writable field lies above bit 27 (the end of STRIPE HEIGHT)"
 
+[[allow]]
+what   = "unread_input"
+names  = ["s_axil_awaddr[0]", "s_axil_awaddr[1]", "s_axil_araddr[0]", "s_axil_araddr[1]"]
+reason = "address bits [1:0] select no register: an access reaches the word that holds its address"
+
 # ============================================================================
 # Ports the locked budgets leave out
 # ============================================================================
