@@ -49,14 +49,14 @@ module prs_eco_regs (
   input  logic        reset,
   input  logic        wr_apply_qn,
   input  logic        wr_ok_q_qn,
-  input  logic [11:0] wr_addr_core_qn,
+  input  logic [11:2] wr_addr_core_qn,
   input  logic        wr_strb_core_qn,
   input  logic [2:0]  wr_data_core_qn,
   input  logic [2:0]  prog_mean_shift_qn,
   input  logic        rd_req_qn,
   input  logic        rd_ack_qn,
   input  logic        rd_armed_qn,
-  input  logic [11:0] rd_addr_core_qn,
+  input  logic [11:2] rd_addr_core_qn,
   input  logic [2:0]  rd_value_d,
   output logic [2:0]  prog_mean_shift_d,
   output logic [2:0]  rd_value_new
@@ -67,8 +67,8 @@ module prs_eco_regs (
   logic write_mean;
   logic read_shifts;
 
-  assign write_mean  = !wr_apply_qn && !wr_ok_q_qn && (~wr_addr_core_qn == ADDR_SHIFTS) && !wr_strb_core_qn;
-  assign read_shifts = !reset && !rd_req_qn && rd_ack_qn && !rd_armed_qn && (~rd_addr_core_qn == ADDR_SHIFTS);
+  assign write_mean  = !wr_apply_qn && !wr_ok_q_qn && (~wr_addr_core_qn == ADDR_SHIFTS[11:2]) && !wr_strb_core_qn;
+  assign read_shifts = !reset && !rd_req_qn && rd_ack_qn && !rd_armed_qn && (~rd_addr_core_qn == ADDR_SHIFTS[11:2]);
 
   assign prog_mean_shift_d = reset ? 3'd0 : (write_mean ? ~wr_data_core_qn : ~prog_mean_shift_qn);
   assign rd_value_new      = rd_value_d | ({3{read_shifts}} & ~prog_mean_shift_qn);

@@ -53,7 +53,7 @@
      end
 --- a/rtl/prs_regs.sv
 +++ b/rtl/prs_regs.sv
-@@ -39,6 +39,7 @@
+@@ -40,6 +40,7 @@
    output logic [15:0]  prog_eps,
    output logic [2:0]   prog_range_shift,
    output logic [2:0]   prog_gain_shift,
@@ -61,15 +61,15 @@
    output logic [863:0] ring_table0,
    output logic [863:0] ring_table1,
  
-@@ -330,6 +331,7 @@
+@@ -376,6 +377,7 @@
        prog_eps         <= 16'd1296;
        prog_range_shift <= 3'd2;
        prog_gain_shift  <= 3'd2;
 +      prog_mean_shift  <= 3'd0;
        irq_enable       <= 3'd0;
      end else if (wr_apply && wr_ok_q) begin
-       case (wr_addr_core)
-@@ -373,6 +375,9 @@
+       case (wr_word_addr)
+@@ -419,6 +421,9 @@
            if (wr_strb_core[0]) begin
              prog_gain_shift <= wr_data_core[6:4];
            end
@@ -79,7 +79,7 @@
          end
          ADDR_IRQ_ENABLE: begin
            if (wr_strb_core[0]) begin
-@@ -511,7 +516,7 @@
+@@ -557,7 +562,7 @@
        ADDR_STRENGTH:   rd_word = {23'd0, prog_strength};
        ADDR_VAR_THRESH: rd_word = {16'd0, prog_var_thresh};
        ADDR_EPS:        rd_word = {16'd0, prog_eps};
@@ -122,7 +122,7 @@
    logic        octx_bank;
    logic [3:0]  octx_line_base;
    logic [2:0]  octx_slot_base;
-@@ -270,6 +274,7 @@
+@@ -293,6 +297,7 @@
        act_eps         <= 16'd1296;
        act_range_shift <= 3'd2;
        act_gain_shift  <= 3'd2;
@@ -130,7 +130,7 @@
        act_bank        <= 1'b0;
        act_width14     <= 15'd21504;
        act_line_base   <= 4'd0;
-@@ -288,6 +293,7 @@
+@@ -311,6 +316,7 @@
          act_eps         <= prog_eps;
          act_range_shift <= prog_range_shift;
          act_gain_shift  <= prog_gain_shift;
@@ -138,7 +138,7 @@
          act_bank        <= !act_bank;
          act_width14     <= prog_width14;
        end
-@@ -305,6 +311,7 @@
+@@ -328,6 +334,7 @@
        octx_eps         <= 16'd1296;
        octx_range_shift <= 3'd2;
        octx_gain_shift  <= 3'd2;
@@ -146,7 +146,7 @@
        octx_bank        <= 1'b0;
        octx_line_base   <= 4'd0;
        octx_slot_base   <= 3'd0;
-@@ -318,6 +325,7 @@
+@@ -341,6 +348,7 @@
        octx_eps         <= act_eps;
        octx_range_shift <= act_range_shift;
        octx_gain_shift  <= act_gain_shift;
@@ -154,7 +154,7 @@
        octx_bank        <= act_bank;
        octx_line_base   <= act_line_base;
        octx_slot_base   <= act_slot_base;
-@@ -446,6 +454,7 @@
+@@ -469,6 +477,7 @@
    assign out_strength   = octx_strength;
    assign out_var_thresh = octx_var_thresh;
    assign out_gain_shift = octx_gain_shift;
@@ -172,7 +172,7 @@
    logic [863:0] ring_table0;
    logic [863:0] ring_table1;
    logic         commit_taken;
-@@ -149,6 +150,7 @@
+@@ -150,6 +151,7 @@
      .prog_eps         (prog_eps),
      .prog_range_shift (prog_range_shift),
      .prog_gain_shift  (prog_gain_shift),
@@ -180,7 +180,7 @@
      .ring_table0      (ring_table0),
      .ring_table1      (ring_table1),
      .commit_taken     (commit_taken),
-@@ -186,6 +188,7 @@
+@@ -187,6 +189,7 @@
    logic [8:0]  out_strength;
    logic [15:0] out_var_thresh;
    logic [2:0]  out_gain_shift;
@@ -188,7 +188,7 @@
    logic        job_start;
    logic        job_arrival;
    logic [10:0] job_row;
-@@ -216,6 +219,7 @@
+@@ -217,6 +220,7 @@
      .prog_eps         (prog_eps),
      .prog_range_shift (prog_range_shift),
      .prog_gain_shift  (prog_gain_shift),
@@ -196,7 +196,7 @@
      .commit_taken     (commit_taken),
      .bank_hold        (bank_hold),
      .active_bank      (active_bank),
-@@ -245,6 +249,7 @@
+@@ -246,6 +250,7 @@
      .out_strength     (out_strength),
      .out_var_thresh   (out_var_thresh),
      .out_gain_shift   (out_gain_shift),
@@ -204,7 +204,7 @@
      .job_start        (job_start),
      .job_arrival      (job_arrival),
      .job_row          (job_row),
-@@ -480,6 +485,7 @@
+@@ -481,6 +486,7 @@
      .out_strength   (out_strength),
      .out_var_thresh (out_var_thresh),
      .out_gain_shift (out_gain_shift),

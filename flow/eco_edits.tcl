@@ -398,7 +398,7 @@ dict set bindings wr_strb_core_qn [qn u_regs/wr_strb_core\[1\]]
 dict set bindings rd_req_qn       [qn u_regs/rd_req]
 dict set bindings rd_ack_qn       [qn u_regs/rd_ack]
 dict set bindings rd_armed_qn     [qn u_regs/rd_armed]
-for {set bit 0} {$bit < 12} {incr bit} {
+for {set bit 2} {$bit < 12} {incr bit} {
   dict set bindings wr_addr_core_qn\[$bit\] [qn u_regs/wr_addr_core\[$bit\]]
   dict set bindings rd_addr_core_qn\[$bit\] [qn u_regs/rd_addr_core\[$bit\]]
 }
