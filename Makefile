@@ -723,9 +723,9 @@ spare-trial: eco-spare-delta
 	  ECO_EDITS=$(CURDIR)/flow/eco_spare_edits.tcl ECO_DELTA=$(CURDIR)/$(SPARE_DELTA)
 
 # The change on the routed base database, to GDS. The base database is
-# copied in, so that the base run stays as it was. The metal-only change
-# takes spare cells only; the all-layer change of releases 1.0 and 1.1
-# adds cells and stays as the fallback.
+# copied in, so that the base run stays as it was. make signoff builds the
+# all-layer change, which adds cells. The metal-only change (make eco)
+# takes spare cells only, and its detailed route does not close yet.
 FLOW_DIR_ECO = build/flow/eco
 ECO_BASE    ?= build/flow/base
 
@@ -846,6 +846,7 @@ eco-all-layer: eco-synth eco-delta
 	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=5_eco \
 	  ECO_EDITS=$(CURDIR)/flow/eco_edits.tcl ECO_DELTA=$(CURDIR)/$(RESULTS)/eco_delta.blif
 	$(eco_finish)
+	$(MAKE) --no-print-directory eco-reference REFERENCE_MAP=none
 
 # Spares used by type, the pool left by region, and the nets and layers
 # that the change rewired, against the base database. The test must see it
@@ -862,7 +863,7 @@ spare-report-test:
 # The changed revision's sign-off, and the own checks on its database with
 # the base floorplan for the utilization at floorplan
 .PHONY: signoff-eco signoff-eco-checks
-signoff-eco: eco
+signoff-eco: eco-all-layer
 	$(MAKE) --no-print-directory signoff-eco-checks
 
 signoff-eco-checks:

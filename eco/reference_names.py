@@ -17,14 +17,15 @@
 #   spare flip-flop of the pool, whose name it keeps (frozen placement
 #   counts a renamed cell as removed and added). The ECO script writes each
 #   pair to eco_registers.txt. The reference is flattened and each such
-#   register takes its spare's name.
+#   register takes its spare's name. The all-layer change adds its
+#   registers under their own names, and its map is given as none.
 #
 # Only names change. The equivalence check then pairs the registers by
 # name and proves their next states as for every other register, so a
 # wrong pair fails it. Any name that is not found exactly once stops the
 # script.
 #
-# Usage: reference_names.py ECO_NETLIST BASE_NETLIST REGISTER_MAP OUTPUT
+# Usage: reference_names.py ECO_NETLIST BASE_NETLIST REGISTER_MAP|none OUTPUT
 # with FLOW_HOME set (the Liberty views that flattening needs).
 
 import glob
@@ -99,9 +100,9 @@ def flatten(netlist, output):
 
 def main():
     if len(sys.argv) != 5:
-        stop("usage: reference_names.py ECO_NETLIST BASE_NETLIST REGISTER_MAP OUTPUT")
+        stop("usage: reference_names.py ECO_NETLIST BASE_NETLIST REGISTER_MAP|none OUTPUT")
     eco_path, base_path, map_path, output = sys.argv[1:]
-    for path in (eco_path, base_path, map_path):
+    for path in (eco_path, base_path) + (() if map_path == "none" else (map_path,)):
         if not os.path.isfile(path):
             stop(f"{path} is missing")
     eco = open(eco_path).read()
@@ -111,9 +112,12 @@ def main():
         eco, renamed = merge_memory_names(eco, base, name)
         print(f"reference_names: {name}: {renamed} registers take the base's names")
 
-    pairs = [line.split() for line in open(map_path) if line.strip()]
-    if not pairs or any(len(pair) != 2 for pair in pairs):
-        stop(f"{map_path} does not hold one register and one spare a line")
+    if map_path == "none":
+        pairs = []
+    else:
+        pairs = [line.split() for line in open(map_path) if line.strip()]
+        if not pairs or any(len(pair) != 2 for pair in pairs):
+            stop(f"{map_path} does not hold one register and one spare a line")
 
     with tempfile.TemporaryDirectory() as work:
         merged = os.path.join(work, "merged.v")
