@@ -144,10 +144,13 @@ pixel. ``m_axis_tvalid`` is low in every other cycle, and ``m_axis_tdata``,
 3. Registers
 ============
 
-The registers are 32 bits wide at word addresses. Byte strobes are honoured.
-Unmapped addresses read zero and respond SLVERR, and writes to them are
-ignored with SLVERR. The register map is given in the following table, where
-P marks a programmed field (copied to its active copy at commit).
+The registers are 32 bits wide at word addresses. Address bits [1:0] select
+no register. An access reaches the word that holds its address, in the
+register range and the table range alike, and the byte strobes of a write
+select the bytes that it changes. An address whose word holds no register or
+table entry reads zero and responds SLVERR, and a write to it is ignored with
+SLVERR. The register map is given in the following table, where P marks a
+programmed field (copied to its active copy at commit).
 
 .. list-table:: Register map.
    :header-rows: 1
@@ -224,8 +227,8 @@ P marks a programmed field (copied to its active copy at commit).
      - [2:0] RANGE_SHIFT, [6:4] GAIN_SHIFT
      - RW, P
      - 2, 2
-     - base-filter range quantization and gain recursion step; bits
-       [10:8] are reserved and read zero
+     - base-filter range quantization and gain recursion step, bits
+       [10:8] reserved
    * - 0x400 to 0x57C
      - RING[ring][i]
      - [8:0]
@@ -233,7 +236,8 @@ P marks a programmed field (copied to its active copy at commit).
      - see below
      - ring table entry at 0x400 + 4 x (16 x ring + i), idle bank
 
-A valid STRIPE has WIDTH a multiple of 8 from 64 to 1,536 and HEIGHT a
+Bits not listed in the map read zero, and writes to them are ignored. A
+valid STRIPE has WIDTH a multiple of 8 from 64 to 1,536 and HEIGHT a
 multiple of 4 from 16 to 4,092. The ring tables reset to
 T[ring][i] = (256 - 16 i) >> (ring >> 1) in both banks.
 
@@ -263,6 +267,8 @@ address or resource.
      - the order is free: the commit takes that start or the next
    * - a table write while COMMIT reads 1
      - SLVERR, no change
+   * - COMMIT set while COMMIT reads 1
+     - OKAY, no change (no second commit is queued)
    * - STATUS written with 1 in the cycle an error sets the same bit
      - the bit stays set
    * - a stripe start during the flush
@@ -275,14 +281,30 @@ address or resource.
 --------------
 
 ``rst_n`` resets the whole ``clk`` domain: the pipeline, the sequencer, the
-programmed and active registers, both table banks and STATUS. It must be low
-for at least 2 ``clk`` cycles. While it is in effect the pixel input is
-ignored, ``m_axis_tvalid`` is low from the second cycle after the cycle in
-which ``rst_n`` is first sampled low, and the AXI4-Lite engine accepts no
-transfer. A register transfer outstanding when it asserts completes with
-SLVERR and no effect. The first pixel accepted after it is the one presented
-in the first cycle in which ``rst_n`` is sampled high, and it must carry
-``tuser``. No output pixel that was in flight appears after the reset.
+programmed and active registers, IRQ_ENABLE, both table banks and STATUS. It
+must be low for at least 2 ``clk`` cycles. In this section k is the ``clk``
+cycle in which ``rst_n`` is first sampled low, and e the first later cycle in
+which it is sampled high.
+
+While the reset is in effect the pixel input is ignored, and
+``m_axis_tvalid`` is low from cycle k + 2. The first pixel accepted after the
+reset is the one presented in cycle e, and it must carry ``tuser``. No output
+pixel that was in flight appears after the reset.
+
+The register logic, including a waiting commit, is in reset from cycle k + 2
+through cycle e + 1. A handshake on AW, W or AR can still be taken in cycle k
+or k + 1, depending on the phase of ``s_axil_aclk``. From cycle k + 2 none is
+taken until ``awready``, ``wready`` and ``arready`` are asserted again, four
+or five ``clk`` cycles after cycle e, again depending on that phase. A
+transfer offered in cycle e therefore waits for its handshake and is then
+served normally.
+
+A register transfer outstanding in cycle k, or taken while ``rst_n`` is
+sampled low, completes with SLVERR and no effect. One that the core has
+carried out before its reset acts can respond OKAY within six ``clk`` cycles
+of cycle k, and the reset clears its effect. Both rules hold however long the
+transfer waits, whether for its W channel or behind a response that
+``bready`` or ``rready`` holds back.
 
 5.2 Register interface reset
 ----------------------------
@@ -290,14 +312,16 @@ in the first cycle in which ``rst_n`` is sampled high, and it must carry
 ``s_axil_aresetn`` resets the AXI4-Lite engine and ``irq`` only. It must be
 low for at least one ``s_axil_aclk`` cycle. The core keeps processing with
 its current registers. A write outstanding when it asserts takes effect
-completely or not at all, and gets no response. ``bvalid``, ``rvalid`` and
-``irq`` are low from the second ``s_axil_aclk`` cycle after the cycle in
-which the reset is first sampled low. After it ends, ``awready``, ``wready``
-and ``arready`` are first asserted in the second ``s_axil_aclk`` cycle after
-the cycle in which ``s_axil_aresetn`` is first sampled high, so a transfer
-offered right after the reset waits for its handshake. The ready signals of
-an idle channel toggle, and a handshake is taken in any cycle in which valid
-and ready are both high.
+completely or not at all. ``bvalid``, ``rvalid`` and ``irq`` are low from the
+second ``s_axil_aclk`` cycle after the cycle in which the reset is first
+sampled low. In the first such cycle the response of a write or a read can
+still appear, but only for a transfer that is complete, and a master reset by
+the same signal does not take it. After the reset ends, ``awready``,
+``wready`` and ``arready`` are first asserted in the second ``s_axil_aclk``
+cycle after the cycle in which ``s_axil_aresetn`` is first sampled high, so a
+transfer offered right after the reset waits for its handshake. The ready
+signals of an idle channel toggle, and a handshake is taken in any cycle in
+which valid and ready are both high.
 
 5.3 Both resets
 ---------------

@@ -94,14 +94,15 @@ a sticky bit of STATUS, and ``irq`` follows the enabled bits.
      - the pixel is taken as an ordinary pixel of the running stripe
    * - a pixel without ``tuser`` while no stripe is being received
      - TUSER_ERR
-     - the pixel is dropped
+     - the pixel is dropped and its ``tlast`` is not checked
    * - ``tlast`` set off column W - 1, or clear at column W - 1
      - TLAST_ERR
      - counting is unchanged
    * - a narrower stripe inside the gap of section 2.2
      - GAP_ERR
-     - the stripe is refused: its pixels are dropped up to the next ``tuser``,
-       without further TUSER_ERR, and the flush of the predecessor completes
+     - the stripe is refused and its pixels are dropped up to the next
+       ``tuser`` without further TUSER_ERR or TLAST_ERR, while the flush of
+       the predecessor completes
 
 3. Arithmetic
 =============
@@ -444,7 +445,15 @@ A register write takes two ``clk`` cycles in the core. The first decodes
 the address and registers the entry select, the bank and the merged value,
 and the second writes the register and raises the acknowledge. The write
 response therefore never leaves before the write has taken effect, and a
-read or a commit that the host issues after it sees the new value.
+read or a commit that the host issues after it sees the new value. At the
+ports one register write takes 12 ``clk`` cycles with ``bready`` high, from
+the AW and W handshake to the B handshake.
+
+With stripes back to back, each start falls in the predecessor's flush, and
+the host can load the next set only in the last (H - 14) x W cycles of a
+stripe, after COMMIT reads 0. A full reload of the 96 table entries takes
+about 1,200 cycles, so it needs a stripe with (H - 14) x W of at least that,
+or a gap before the next stripe.
 
 The sequencer keeps two contexts: the input context (the stripe being
 received) and the output context (the stripe whose rows leave the block). The
