@@ -35,10 +35,13 @@ must be exact.
 A scoreboard keeps a copy of every register and of both table banks. Every
 write answered OKAY updates it, and every read answered OKAY must match it.
 A read that overlaps a write of its address may return the old or the new
-value, as section 4 of the Duisburg-PRS Interface allows. A write that met
-a reset may or may not have acted, so the word keeps both values until a
-read settles it. While a commit is pending the idle bank is not known, and a
-table read may then return the entry of either bank.
+value, as section 4 of the Duisburg-PRS Interface allows. A core reset
+clears every write taken before it ended, also one answered OKAY. A write
+cut by the register interface reset may or may not have acted, so the word
+keeps both values until a read settles it. An access is kept against the
+word that holds its address, since address bits [1:0] select no register.
+While a commit is pending the idle bank is not known, and a table read may
+then return the entry of either bank.
 
 Both SRAM macros are replaced by behavioural models (``tb/fakeram_256x64.sv``
 and ``tb/fakeram_256x128.sv``). Read data is valid only in the cycle after a
@@ -91,10 +94,15 @@ cycle of the edge that samples it.
        ready, and the testbench's own requests obey the same rule.
      - R1
    * - core reset
-     - ``m_axis_tvalid`` is low from cycle k0 + 3 when ``rst_n`` is first
-       sampled low in cycle k0. No output of a pixel taken before the reset
-       appears after it, and no AXI4-Lite transfer is taken from the sixth
-       cycle of the reset on.
+     - ``m_axis_tvalid`` is low from cycle k + 3 when ``rst_n`` is first
+       sampled low in cycle k, and no output of a pixel taken before the
+       reset appears after it. No AW, W or AR handshake is taken from cycle
+       k + 2 through cycle e + 1, where e is the first cycle that samples
+       ``rst_n`` high again. A transfer taken before cycle e whose response
+       was not shown before cycle k ends SLVERR, or OKAY if that response is
+       shown by cycle k + 6. In either case the reset clears its effect. A
+       write counts as taken at its first handshake on AW or W, and one taken
+       from cycle e on is served normally.
      - interface 5.1
    * - register interface reset
      - ``bvalid``, ``rvalid`` and ``irq`` are low from cycle j0 + 3 of
@@ -172,12 +180,12 @@ first output pixel to the last, inclusive, and gives the activity for power.
      - Reset values, the read-only ID, every register by word and by byte
        strobes, reserved SHIFTS bits, invalid and extreme STRIPE values,
        a STRIPE height of 19 written through its byte strobe, unmapped
-       addresses, COMMIT written with 0, reads and writes together on one
-       address and on two, STATUS and ``irq``, writes without commit during
-       a stripe. Twelve write pairs, in which the second write is offered
-       as soon as the first is accepted, change a byte of the entry just
-       written, STRIPE by halves, and a field and then an entry, and each is
-       read back. Every entry of each bank is written with distinct values
+       addresses, the byte addresses of section 3.1, COMMIT written with 0,
+       reads and writes together on one address and on two, STATUS and
+       ``irq``, writes without commit during a stripe. Twelve write pairs,
+       in which the second write is offered as soon as the first is
+       accepted, change a byte of the entry just written, STRIPE by halves,
+       and a field and then an entry, and each is read back. Every entry of each bank is written with distinct values
        and read back, and a stripe runs on each bank with exactly those
        tables. N = 0 ties the ready inputs high, 1
        raises them one cycle after valid, 2 stalls them at random.
@@ -189,7 +197,7 @@ first output pixel to the last, inclusive, and gives the activity for power.
        random starts and lengths with reads under way; a reset with every
        enable low after setting STATUS, ``irq``, a pending commit and the
        other bank; ``rst_n`` swept over every cycle of a write and of a
-       read.
+       read; the requests held across ``rst_n`` of section 3.1.
      - R9, R10, interface 5.1
    * - ``+test=reset_axi``
      - ``s_axil_aresetn`` in mid-traffic with a write under way (all or
@@ -221,6 +229,74 @@ be programmed before the first cycle after it. Those stripes are sent for 16
 rows only, which settle output rows 0 and 1, because output row r depends on
 input rows up to r + 13.
 
+3.1 Byte addresses and requests across a core reset
+---------------------------------------------------
+
+Two parts of the runs above test the register interface at addresses with
+bits [1:0] set and with requests held in the engine across ``rst_n``. The
+design description allows twelve runs and holds twelve, so ``unaligned``
+runs inside every registers run and ``reset_edges`` at the end of
+``reset_core``. Each also runs alone after a power-up, with the plusargs
+``+test=unaligned`` or ``+test=reset_edges``. In the following table k and
+e are the cycles of the core reset check in section 2.
+
+.. list-table:: Tests of byte addresses and of requests across a core reset.
+   :header-rows: 1
+   :widths: 16 62 22
+
+   * - part
+     - content
+     - cover
+   * - ``unaligned``
+     - Reads of 0x001, 0x019 and 0x025 return ID, STRENGTH and SHIFTS with
+       OKAY, and a write of 0x500 to 0x025 with strobes 0010 answers OKAY
+       and leaves SHIFTS unchanged. Every byte address of every register is
+       read. Each programmed register is written at byte offsets 1 to 3 with
+       random strobes of that lane and above, and STRIPE sizes that such a
+       write leaves invalid are refused. Writes above byte 0 of IRQ_ENABLE and
+       COMMIT change nothing, one of STATUS answers OKAY and one of ID
+       answers SLVERR.
+     - interface 3
+   * - ``unaligned``
+     - Table reads of 0x401 to 0x403 return entry 0 and 0x57F entry 95. A
+       write to 0x405 with strobes 0010 sets bit 8 of entry 1, and twelve
+       random entries are written and read back at byte addresses. Reads
+       and writes at eight byte addresses outside every register and entry
+       answer SLVERR, and the reads return zero.
+     - interface 3
+   * - ``reset_edges``
+     - A write and a read of STRENGTH are offered with valid held, and a
+       12-cycle ``rst_n`` starts at each of 22 offsets from 8 cycles before
+       the offer to 13 after it, so in both ``s_axil_aclk`` phases. STRENGTH
+       then holds its reset value unless the write was taken from cycle e
+       on.
+     - interface 5.1
+   * - ``reset_edges``
+     - A write of VAR_THRESH is offered at cycle k + 1 of a 2-cycle
+       ``rst_n``, then at cycle k, each with either phase of the idle ready
+       signals. VAR_THRESH then reads 200 unless the write was taken from
+       cycle e on.
+     - interface 5.1
+   * - ``reset_edges``
+     - With ``bready`` low, a write of STRENGTH is answered and held, a
+       write of 0x84DB to VAR_THRESH is taken, and an 8-cycle ``rst_n``
+       follows, in both phases. The first write must end OKAY, and both
+       registers then read their reset values.
+     - interface 5.1
+   * - ``reset_edges``
+     - With ``rready`` low, a read of VAR_THRESH is answered and held, a
+       read of STRENGTH is taken, and an 8-cycle ``rst_n`` follows, in both
+       phases. The first read must end OKAY with the value written before.
+     - interface 5.1
+   * - ``reset_edges``
+     - A write of 0x1A5 to 0x494 (ring 2, entry 5) has its AW taken before an
+       8-cycle ``rst_n`` and its W about 70 cycles after it, then its W
+       before and its AW after. The entry then reads its reset value.
+     - interface 5.1
+
+The second transfer of the last three cases is answered long after cycle
+k + 6, so the core reset check allows it SLVERR alone.
+
 4. Running
 ==========
 
@@ -236,7 +312,7 @@ and must be run after a change of the model or of a case.
 
 All runs pass on the full RTL. The following table gives each run's size
 with the default seed and its time on one core of the development machine,
-built with Verilator 5.046 at -O1. Together the runs take about 6.0 s.
+built with Verilator 5.046 at -O1. Together the runs take about 3.7 s.
 
 .. list-table:: Runs on the full RTL.
    :header-rows: 1
@@ -251,52 +327,52 @@ built with Verilator 5.046 at -O1. Together the runs take about 6.0 s.
      - 119,933
      - 98,304
      - 4
-     - 1.2
+     - 0.70
    * - edges
      - 63,955
      - 38,656
      - 481
-     - 0.7
+     - 0.37
    * - framing
      - 26,531
      - 16,640
      - 101
-     - 0.3
+     - 0.16
    * - overlap
      - 98,197
      - 68,608
      - 213
-     - 1.0
+     - 0.57
    * - commit
      - 24,873
      - 15,104
      - 1,148
-     - 0.3
+     - 0.15
    * - random
      - 45,783
      - 30,464
      - 1,273
-     - 0.4
+     - 0.27
    * - registers (each of three)
-     - 17,273 to 22,661
+     - 19,129 to 25,555
      - 3,072
-     - 918 to 919
-     - 0.2
+     - 1,049 to 1,050
+     - 0.11 to 0.15
    * - reset_core
-     - 73,121
-     - 13,122
-     - 1,037
-     - 0.7
+     - 74,431
+     - 12,807
+     - 1,120
+     - 0.45
    * - reset_axi
      - 17,625
      - 8,192
      - 424
-     - 0.2
+     - 0.12
    * - reset_both
      - 87,799
      - 13,568
      - 583
-     - 0.8
+     - 0.51
 
 The workload gives ``FIGURE pixels_per_clock 1.0000``: 98,304 output pixels
 in 98,304 cycles.
@@ -344,6 +420,54 @@ fault, the run and the line of the check.
 
 With ``+fault_late=10`` and ``+fault_stale=12`` every registers run passes,
 because a request that follows the response is decoded only after that delay.
+
+5.2 Register interface tests shown failing
+------------------------------------------
+
+The core reset check and the parts of section 3.1 were run on the RTL of
+commit 75cc542, whose ``prs_regs`` decodes all twelve address bits and
+gates its ready signals with the registered core reset alone. ``RTL`` named
+the files of that commit for ``prs_regs`` and ``prs_top``, and
+``BENCH_BUILD`` a folder of its own. A run stops after 20 errors, so the
+lines of the later cases come from a copy of the testbench with a higher
+error limit, which is not kept. The following table gives the first
+failing line of each case. Every case passes on the RTL of this revision.
+
+.. list-table:: Register interface tests on the RTL of commit 75cc542.
+   :header-rows: 1
+   :widths: 30 70
+
+   * - case
+     - failing line
+   * - ``reset_core``, ``rst_n`` swept over a write
+     - ``AXI4-Lite handshake (aw 1 w 1 ar 0) at cycle k + 2 of rst_n,
+       sampled low from 66445 to 66446``, then ``write taken at 66475
+       answered OKAY at 66485, after rst_n sampled low from 66474 to 66475;
+       expected SLVERR``
+   * - ``reset_edges``, 12-cycle ``rst_n``
+     - ``AXI4-Lite handshake (aw 1 w 1 ar 1) at cycle k + 2 of rst_n,
+       sampled low from 335``, and at k + 3 and k + 4 for later offsets
+   * - ``reset_edges``, write as a 2-cycle ``rst_n`` starts
+     - ``write taken at 883 answered OKAY at 893, after rst_n sampled low
+       from 883 to 884; expected SLVERR``, and VAR_THRESH then reads 0x84DB
+   * - ``reset_edges``, write held by ``bready``
+     - ``write taken at 1019 answered OKAY at 1065, after rst_n sampled low
+       from 1024 to 1031; expected SLVERR``, and VAR_THRESH then reads
+       0x84DB
+   * - ``reset_edges``, read held by ``rready``
+     - ``read taken at 1241 answered OKAY at 1285, after rst_n sampled low
+       from 1246 to 1253; expected SLVERR``, with the data 0x100 of after
+       the reset
+   * - ``reset_edges``, write split by ``rst_n``
+     - ``write taken at 1389 answered OKAY at 1491, after rst_n sampled low
+       from 1394 to 1401; expected SLVERR``, and entry 37 then reads 0x1A5,
+       in both orders
+   * - ``unaligned``, registers
+     - ``read of 001: response 10, expected 00``, and the same for every
+       byte address of a register, read or written
+   * - ``unaligned``, tables
+     - none, because that RTL already decoded table entries on the word
+       address
 
 6. Netlist checks
 =================
@@ -454,6 +578,8 @@ The patched testbench reads its cases from ``tests/cases/eco``. SHIFTS
 has the mask 0x777 in the scoreboard and in the register mirror, so every
 read of SHIFTS checks MEAN_SHIFT. The registers run writes 0xFFFF to SHIFTS
 and reads 0x777 back, then writes MEAN_SHIFT alone through byte strobe 1.
+Through the same mask, the write of 0x500 to 0x025 in ``unaligned`` must
+set MEAN_SHIFT to 5.
 Image kind 4 is a highlight: luma from 697 to 1,015 in steps of 5 along
 rows and columns, one pixel in 32 a pore whose depth is spread from 2 to
 480 on a log scale, and mask 200 to 231.

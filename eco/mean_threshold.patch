@@ -237,7 +237,7 @@
        default: begin
          if ((hash & 31) == 0)
            luma = hash[5] ? 1023 : 0;
-@@ -1492,7 +1499,7 @@
+@@ -1591,7 +1598,7 @@
      case (index)
        0: return 32'($urandom_range(0, 1));
        1: return (32'(4 * $urandom_range(4, 1023)) << 16) | 32'(8 * $urandom_range(8, 192));
@@ -246,7 +246,7 @@
        default: return $urandom & PROG_MASK[index];
      endcase
    endfunction
-@@ -1943,10 +1950,13 @@
+@@ -2048,10 +2055,13 @@
      write_reg(IRQ_ENABLE_ADDR, 32'h7, strb);
      expect_reg(IRQ_ENABLE_ADDR, irq_enable, 32'h7, "IRQ_ENABLE strobes 1110,");
  
@@ -264,7 +264,7 @@
  
      // invalid and extreme stripe sizes
      foreach (invalid_sizes[i]) begin
-@@ -2537,6 +2547,43 @@
+@@ -3066,6 +3076,43 @@
      check_status();
    endtask
  
@@ -308,10 +308,10 @@
    // ==========================================================================
    // Start
    // ==========================================================================
-@@ -2548,9 +2595,9 @@
-     trace = $test$plusargs("trace");
+@@ -3078,9 +3125,9 @@
      master_mode = ready_mode == 2 ? 2 : 0;
-     case_name = test_name;
+     // the parts of a run that have no stripes of their own take its cases
+     case_name = test_name == "unaligned" ? "registers" : test_name == "reset_edges" ? "reset_core" : test_name;
 -    $readmemh({"tests/cases/", case_name, "_stripes.hex"}, stripe_words);
 -    $readmemh({"tests/cases/", case_name, "_configs.hex"}, config_words);
 -    $readmemh({"tests/cases/", case_name, "_expected.hex"}, expected_words);
@@ -321,8 +321,8 @@
      for (int s = 0; s < MAX_STRIPES; s++) begin
        started_at[s]      = -1;
        last_pixel_at[s]   = -1;
-@@ -2576,6 +2623,7 @@
-       "reset_core": test_reset_core();
+@@ -3114,6 +3161,7 @@
+       end
        "reset_axi":  test_reset_axi();
        "reset_both": test_reset_both();
 +      "mean_shift": test_mean_shift();

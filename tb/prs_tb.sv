@@ -337,6 +337,10 @@ module prs_tb;
   int     core_low_run  = 0;
   bit     outputs_armed = 1'b0;
 
+  // every core reset so far, high edge -1 while it lasts
+  longint episode_low  [$];
+  longint episode_high [$];
+
   function automatic void check_slot(slot_t slot, bit tolerant);
     int w;
     int r;
@@ -367,6 +371,8 @@ module prs_tb;
     if (rst_n !== 1'b1) begin
       if (core_low_run == 0) begin
         core_low_at = cycle;
+        episode_low.push_back(cycle);
+        episode_high.push_back(-1);
         reset_mirror();
         board_reset_event(1'b1);
         if (trace)
@@ -375,6 +381,7 @@ module prs_tb;
       core_low_run++;
     end else if (core_low_run != 0) begin
       core_high_at = cycle;
+      episode_high[episode_high.size() - 1] = cycle;
       board_reset_event(1'b0);
       if (trace)
         $display("trace cycle %0d: rst_n sampled high", cycle);
@@ -453,6 +460,45 @@ module prs_tb;
   logic [31:0] last_wdata;
   logic [3:0]  last_wstrb;
 
+  // handshake cycles of the transfers not yet answered, and the cycle in
+  // which the latest response was first shown
+  longint aw_taken [$];
+  longint w_taken  [$];
+  longint ar_taken [$];
+  longint b_shown_at = -1;
+  longint r_shown_at = -1;
+
+  // A transfer meets a core reset when it was taken before the reset ended
+  // and its response was not shown before the reset began.
+  function automatic bit core_reset_met(longint taken, longint shown, output longint low_at,
+                                        output longint high_at);
+    for (int i = episode_low.size() - 1; i >= 0; i--) begin
+      if (episode_high[i] >= 0 && taken >= episode_high[i])
+        break;
+      if (shown >= episode_low[i]) begin
+        low_at  = episode_low[i];
+        high_at = episode_high[i];
+        return 1'b1;
+      end
+    end
+    return 1'b0;
+  endfunction
+
+  // Such a transfer ends SLVERR. OKAY is allowed only for a response shown
+  // by cycle k + 6, from a core that acted before its reset did.
+  function automatic void judge_core_reset_response(string what, longint taken, longint shown,
+                                                    logic [1:0] resp);
+    longint low_at;
+    longint high_at;
+    if (!core_reset_met(taken, shown, low_at, high_at))
+      return;
+    if (resp === OKAY && shown > low_at + 6)
+      fail($sformatf("%s taken at %0d answered OKAY at %0d, after rst_n sampled low from %0d to %0d; expected SLVERR",
+                     what, taken, shown, low_at, high_at < 0 ? cycle : high_at - 1));
+    else if (resp !== OKAY && resp !== SLVERR)
+      fail($sformatf("%s taken at %0d across rst_n answered %b", what, taken, resp));
+  endfunction
+
   function automatic void monitor_axi();
     aclk_cycle++;
     previous = smp;
@@ -484,6 +530,9 @@ module prs_tb;
         b_count  = 0;
         ar_count = 0;
         r_count  = 0;
+        aw_taken.delete();
+        w_taken.delete();
+        ar_taken.delete();
       end
       axi_low_run++;
       previous_awvalid = 1'b0;
@@ -559,9 +608,35 @@ module prs_tb;
         fail("read response without an outstanding read");
     end
 
-    // no transfer is accepted while rst_n is in effect
-    if (core_low_run >= 6 && (smp.aw_hs || smp.w_hs || smp.ar_hs))
-      fail("AXI4-Lite handshake while rst_n is in effect");
+    // no handshake from cycle k + 2 of a core reset through cycle e + 1
+    if ((smp.aw_hs || smp.w_hs || smp.ar_hs) && core_low_at >= 0 && cycle >= core_low_at + 2 &&
+        (core_low_run != 0 || cycle <= core_high_at + 1))
+      fail($sformatf("AXI4-Lite handshake (aw %b w %b ar %b) at cycle k + %0d of rst_n, sampled low from %0d%s",
+                     smp.aw_hs, smp.w_hs, smp.ar_hs, cycle - core_low_at, core_low_at,
+                     core_low_run != 0 ? "" : $sformatf(" to %0d", core_high_at - 1)));
+
+    // responses of transfers that met a core reset
+    if (smp.aw_hs)
+      aw_taken.push_back(cycle);
+    if (smp.w_hs)
+      w_taken.push_back(cycle);
+    if (smp.ar_hs)
+      ar_taken.push_back(cycle);
+    if (smp.bvalid === 1'b1 && !(previous.bvalid === 1'b1 && !previous.b_hs)) begin
+      b_shown_at = cycle;
+      if (aw_taken.size() != 0 && w_taken.size() != 0) begin
+        longint aw_at;
+        longint w_at;
+        aw_at = aw_taken.pop_front();
+        w_at  = w_taken.pop_front();
+        judge_core_reset_response("write", aw_at < w_at ? aw_at : w_at, cycle, smp.bresp);
+      end
+    end
+    if (smp.rvalid === 1'b1 && !(previous.rvalid === 1'b1 && !previous.r_hs)) begin
+      r_shown_at = cycle;
+      if (ar_taken.size() != 0)
+        judge_core_reset_response("read", ar_taken.pop_front(), cycle, smp.rresp);
+    end
   endfunction
 
   always @(posedge clk) begin
@@ -609,8 +684,6 @@ module prs_tb;
   endfunction
 
   function automatic logic [31:0] board_mask(logic [11:0] addr);
-    if (addr[1:0] != 2'd0)
-      return 32'h0;
     if (board_table(addr))
       return 32'h1ff;
     if (addr == ID_ADDR)
@@ -642,13 +715,17 @@ module prs_tb;
       board_before[key].delete();
       board_at[key] = -1;
     end
-    board[ID_ADDR >> 2].push_back(ID_VALUE);
-    board[IRQ_ENABLE_ADDR >> 2].push_back(32'h0);
+
+    // Each word is assigned, not pushed. Verilator 5.046 carries the queue of
+    // a push_back on an element with a computed index from one loop pass to
+    // the next, which left every word holding the reset values before it.
+    board[ID_ADDR >> 2]         = '{ID_VALUE};
+    board[IRQ_ENABLE_ADDR >> 2] = '{32'h0};
     for (int i = 0; i < PROGRAMMED; i++)
-      board[PROG_ADDR[i] >> 2].push_back(PROG_RESET[i]);
+      board[PROG_ADDR[i] >> 2] = '{PROG_RESET[i]};
     for (int i = 0; i < 96; i++) begin
-      board[BOARD_FIELDS + i].push_back(32'(default_entry(i)));
-      board[BOARD_FIELDS + 96 + i].push_back(32'(default_entry(i)));
+      board[BOARD_FIELDS + i]      = '{32'(default_entry(i))};
+      board[BOARD_FIELDS + 96 + i] = '{32'(default_entry(i))};
     end
     board_idle      = 1;
     board_pending   = 1'b0;
@@ -670,7 +747,7 @@ module prs_tb;
 
   function automatic bit board_commit_flying();
     foreach (flights[f])
-      if (flights[f].addr == COMMIT_ADDR)
+      if (flights[f].addr[11:2] == COMMIT_ADDR[11:2])
         return 1'b1;
     return 1'b0;
   endfunction
@@ -692,7 +769,8 @@ module prs_tb;
 
   // Called once per write, when it is answered or when a reset drops it.
   // `acted` is 1 when the write took effect, 0 when it did not and 2 when
-  // either is possible.
+  // either is possible. Address bits [1:0] select no register, so the word
+  // that holds the address is written.
   function automatic void board_write(logic [11:0] addr, logic [31:0] data, logic [3:0] strb, int acted);
     logic [31:0] mask;
     logic [31:0] merged;
@@ -700,6 +778,7 @@ module prs_tb;
     int          keys[$];
     if (acted == 0)
       return;
+    addr[1:0] = 2'd0;
     if (addr == COMMIT_ADDR) begin
       if (strb[0] && data[0]) begin
         if (board_pending || acted == 2)
@@ -749,6 +828,7 @@ module prs_tb;
     logic [31:0] allowed[$];
     int          keys[$];
     bit          settled;
+    addr[1:0] = 2'd0;
     if (addr == COMMIT_ADDR || addr == STATUS_ADDR) begin
       if (accepted_at <= board_commit_at || board_commit_flying())
         return;
@@ -787,7 +867,7 @@ module prs_tb;
             allowed.push_back(board_before[keys[k]][i]);
       end
       foreach (flights[f])
-        if (flights[f].addr == addr) begin
+        if (flights[f].addr[11:2] == addr[11:2]) begin
           settled = 1'b0;
           foreach (board[keys[k]][i])
             allowed.push_back(merge(board[keys[k]][i], flights[f].data, flights[f].strb) & mask);
@@ -795,8 +875,7 @@ module prs_tb;
     end
     if (board_has(allowed, data & mask)) begin
       if (settled && allowed.size() > 1) begin
-        board[keys[0]].delete();
-        board[keys[0]].push_back(data & mask);
+        board[keys[0]] = '{data & mask};
       end
       return;
     end
@@ -810,6 +889,7 @@ module prs_tb;
 
   int ready_mode  = 0;  // 0 ready tied high, 1 one cycle after valid, 2 random
   int master_mode = 0;  // 0 address and data together, 2 random skew
+  bit ready_by_test = 1'b0;  // bready and rready left to the test
   int axi_generation = 0;  // advanced by every s_axil_aresetn; requests of an older one are dropped
   bit write_busy  = 1'b0;
   bit read_busy   = 1'b0;
@@ -828,7 +908,7 @@ module prs_tb;
       if (s_axil_aresetn !== 1'b1) begin
         s_axil_bready = 1'b0;
         s_axil_rready = 1'b0;
-      end else begin
+      end else if (!ready_by_test) begin
         case (ready_mode)
           0: begin
             s_axil_bready = 1'b1;
@@ -849,10 +929,24 @@ module prs_tb;
 
   longint write_count = 0;
   longint read_count  = 0;
+  longint last_write_taken;
   longint last_write_accepted;
+  longint last_write_shown;
   longint last_write_response;
   longint last_read_accepted;
+  longint last_read_shown;
   longint last_read_response;
+
+  // Effect of an answered write for board_write. Only a write taken from the
+  // first cycle that samples rst_n high survives the last core reset, since
+  // the reset clears even a write that it met and that answered OKAY.
+  function automatic int write_acted(logic [1:0] resp, longint taken);
+    if (resp !== OKAY)
+      return 0;
+    if (episode_high[episode_high.size() - 1] < 0 || taken < episode_high[episode_high.size() - 1])
+      return 0;
+    return 1;
+  endfunction
 
   task automatic axi_write(input logic [11:0] addr, input logic [31:0] data, input logic [3:0] strb,
                            output logic [1:0] resp, output bit responded);
@@ -860,7 +954,6 @@ module prs_tb;
     int  w_wait;
     int  waited;
     int  generation;
-    int  epoch;
     bit  aw_done;
     bit  w_done;
     axi_step();
@@ -875,9 +968,10 @@ module prs_tb;
     responded  = 1'b0;
     resp       = 2'bxx;
     waited     = 0;
+    last_write_taken    = -1;
     last_write_accepted = -1;
+    last_write_shown    = -1;
     last_write_response = -1;
-    epoch = reset_epoch;
     flights.push_back('{addr, data, strb});
 
     // address and data
@@ -913,6 +1007,8 @@ module prs_tb;
         s_axil_wdata  = $urandom;
         s_axil_wstrb  = 4'($urandom);
       end
+      if ((aw_done || w_done) && last_write_taken < 0)
+        last_write_taken = cycle;
       if (++waited > AXI_TIMEOUT) begin
         fail($sformatf("write to %03x not accepted", addr));
         break;
@@ -931,6 +1027,7 @@ module prs_tb;
         resp = smp.bresp;
         responded = 1'b1;
         write_count++;
+        last_write_shown    = b_shown_at;
         last_write_response = cycle;
         break;
       end
@@ -941,7 +1038,7 @@ module prs_tb;
     end
     void'(flights.pop_front());
     if (responded)
-      board_write(addr, data, strb, resp !== OKAY ? 0 : board_met_reset(epoch) ? 2 : 1);
+      board_write(addr, data, strb, write_acted(resp, last_write_taken));
     else
       board_write(addr, data, strb, aw_done && w_done ? 2 : 0);
     write_busy = 1'b0;
@@ -966,6 +1063,7 @@ module prs_tb;
     data      = 'x;
     waited    = 0;
     last_read_accepted = -1;
+    last_read_shown    = -1;
     last_read_response = -1;
     epoch = reset_epoch;
 
@@ -1003,6 +1101,7 @@ module prs_tb;
         data = smp.rdata;
         responded = 1'b1;
         read_count++;
+        last_read_shown    = r_shown_at;
         last_read_response = cycle;
         break;
       end
@@ -1591,7 +1690,9 @@ module prs_tb;
   endtask
 
   // Judges a write that was under way when rst_n was asserted, and returns
-  // the value the register must hold after the reset.
+  // the value that the register must hold after the reset. Only a write
+  // taken from the first cycle that samples rst_n high acts. monitor_axi
+  // judges the response of every write that met the reset.
   function automatic logic [31:0] judge_core_reset_write(logic [1:0] resp, bit responded, logic [31:0] value,
                                                          logic [31:0] reset_value, longint low_at,
                                                          longint high_at);
@@ -1599,32 +1700,36 @@ module prs_tb;
       fail("write under rst_n got no response");
       return reset_value;
     end
-    if (last_write_accepted >= high_at) begin
+    if (last_write_taken >= high_at) begin
       if (resp !== OKAY)
-        fail($sformatf("write accepted at %0d after rst_n (%0d to %0d) responded %b", last_write_accepted, low_at,
-                       high_at, resp));
+        fail($sformatf("write taken at %0d after rst_n (%0d to %0d) responded %b", last_write_taken, low_at,
+                       high_at - 1, resp));
       else if (trace)
-        $display("trace: write accepted at %0d after rst_n (%0d to %0d), response at %0d", last_write_accepted,
-                 low_at, high_at, last_write_response);
+        $display("trace: write taken at %0d after rst_n (%0d to %0d), response at %0d", last_write_taken,
+                 low_at, high_at - 1, last_write_response);
       return value;
     end
-    // The engine still takes a handshake in the first cycles of rst_n, since
-    // the reset is registered. Such a write reaches the core after its reset
-    // and is served normally, so only its response tells which case it was.
-    if (last_write_accepted >= low_at) begin
-      if (resp === OKAY)
-        return value;
-      if (resp !== SLVERR)
-        fail($sformatf("write accepted at %0d during rst_n (%0d to %0d) responded %b", last_write_accepted, low_at,
-                       high_at, resp));
-      return reset_value;
-    end
-    if (last_write_response < low_at && resp !== OKAY)
-      fail($sformatf("write completed before rst_n responded %b", resp));
-    if (last_write_response >= low_at + 8 && resp !== SLVERR)
-      fail($sformatf("write outstanding at rst_n (accepted %0d, reset %0d to %0d, response %0d) responded %b, expected SLVERR",
-                     last_write_accepted, low_at, high_at, last_write_response, resp));
+    if (last_write_shown < low_at && resp !== OKAY)
+      fail($sformatf("write answered before rst_n responded %b", resp));
     return reset_value;
+  endfunction
+
+  // The same for a read: a read taken from the first cycle that samples
+  // rst_n high is served normally, and OKAY data is one of the two values
+  // that the word can hold.
+  function automatic void judge_core_reset_read(logic [11:0] addr, logic [31:0] data, logic [1:0] resp,
+                                                bit responded, logic [31:0] expected, logic [31:0] other,
+                                                longint low_at, longint high_at);
+    if (!responded)
+      fail($sformatf("read of %03x under rst_n got no response", addr));
+    else if (last_read_accepted >= high_at && resp !== OKAY)
+      fail($sformatf("read of %03x taken at %0d after rst_n (%0d to %0d) responded %b", addr, last_read_accepted,
+                     low_at, high_at - 1, resp));
+    else if (last_read_shown < low_at && resp !== OKAY)
+      fail($sformatf("read of %03x answered before rst_n responded %b", addr, resp));
+    else if (resp === OKAY && data !== expected && data !== other)
+      fail($sformatf("read of %03x under rst_n returned %08x, expected %08x%s", addr, data, expected,
+                     other !== expected ? $sformatf(" or %08x", other) : ""));
   endfunction
 
   // --------------------------------------------------------------------------
@@ -1974,6 +2079,9 @@ module prs_tb;
     for (int i = 0; i < 96; i += 7)
       expect_reg(RING_ADDR + 12'(4 * i), 32'(tables[active_bank ^ 1][i]), 32'h1ff, "after unmapped writes,");
 
+    // byte addresses
+    unaligned_accesses();
+
     // back-to-back writes: a byte of the entry just written, the other half
     // of STRIPE, and a second entry or field
     for (int n = 0; n < 12; n++) begin
@@ -2089,6 +2197,97 @@ module prs_tb;
     run_stripes(2, 2);
     wait_quiet();
     check_status();
+  endtask
+
+  // --------------------------------------------------------------------------
+  // Addresses with bits [1:0] set
+  // --------------------------------------------------------------------------
+
+  // Strobes of the lanes below the address are low, as a byte or halfword
+  // store gives them.
+  function automatic logic [3:0] strobes_from(int offset);
+    return 4'($urandom_range(1, (1 << (4 - offset)) - 1) << offset);
+  endfunction
+
+  task automatic unaligned_accesses();
+    logic [31:0] data;
+    logic [31:0] value;
+    logic [31:0] merged;
+    logic [3:0]  strb;
+    int          index;
+    int          offset;
+    logic [11:0] words [10]   = '{ID_ADDR, CTRL_ADDR, COMMIT_ADDR, STATUS_ADDR, IRQ_ENABLE_ADDR, STRIPE_ADDR,
+                                  STRENGTH_ADDR, VAR_THRESH_ADDR, EPS_ADDR, SHIFTS_ADDR};
+    logic [11:0] unmapped [8] = '{12'h029, 12'h02a, 12'h02b, 12'h3fd, 12'h3ff, 12'h581, 12'h5fe, 12'hfff};
+
+    // ID, STRENGTH and SHIFTS, then byte 1 of SHIFTS
+    expect_reg(12'h001, ID_VALUE, 32'hffff_ffff, "ID at 001,");
+    expect_reg(12'h019, programmed[2], PROG_MASK[2], "STRENGTH at 019,");
+    expect_reg(12'h025, programmed[5], 32'h777, "SHIFTS at 025,");
+    write_reg(12'h025, 32'h0000_0500, 4'b0010);
+    programmed[5] = merge(programmed[5], 32'h0000_0500, 4'b0010) & PROG_MASK[5];
+    expect_reg(SHIFTS_ADDR, programmed[5], 32'h777, "SHIFTS after byte 1 written at 025,");
+
+    // every byte address of every register
+    foreach (words[i])
+      for (offset = 1; offset < 4; offset++)
+        read_reg(words[i] + 12'(offset), data);
+
+    // programmed registers by byte addresses
+    for (int i = 0; i < PROGRAMMED; i++) begin
+      for (offset = 1; offset < 4; offset++) begin
+        strb   = strobes_from(offset);
+        value  = random_field(i);
+        merged = merge(programmed[i], value, strb) & PROG_MASK[i];
+        if (i == 1 && !valid_stripe(merged)) begin
+          write_reg(PROG_ADDR[i] + 12'(offset), value, strb, SLVERR);
+        end else begin
+          write_reg(PROG_ADDR[i] + 12'(offset), value, strb);
+          programmed[i] = merged;
+        end
+        expect_reg(PROG_ADDR[i] + 12'($urandom_range(0, 3)), programmed[i], PROG_MASK[i],
+                   $sformatf("write at %03x with strobes %b,", PROG_ADDR[i] + 12'(offset), strb));
+      end
+    end
+
+    // no field above byte 0: IRQ_ENABLE and STATUS keep theirs, COMMIT stays clear
+    write_reg(IRQ_ENABLE_ADDR + 12'h1, 32'h0707_0700, 4'b1110);
+    expect_reg(IRQ_ENABLE_ADDR, irq_enable, 32'h7, "IRQ_ENABLE after a write at 011,");
+    write_reg(STATUS_ADDR + 12'h1, 32'h0000_0700, 4'b0010);
+    write_reg(COMMIT_ADDR + 12'h1, 32'h0101_0100, 4'b1110);
+    expect_reg(COMMIT_ADDR, 32'h0, 32'h1, "COMMIT after a write at 009,");
+    write_reg(ID_ADDR + 12'h2, 32'hffff_0000, 4'b1100, SLVERR);
+    expect_reg(ID_ADDR + 12'h3, ID_VALUE, 32'hffff_ffff, "ID after a write at 002,");
+
+    // table entries: 0x401 to 0x403 reach entry 0, 0x405 entry 1
+    for (offset = 1; offset < 4; offset++)
+      expect_reg(RING_ADDR + 12'(offset), 32'(tables[active_bank ^ 1][0]), 32'h1ff, "entry 0 by byte address,");
+    value = 32'(tables[active_bank ^ 1][1]) ^ 32'h100;
+    write_reg(RING_ADDR + 12'h5, value, 4'b0010);
+    tables[active_bank ^ 1][1] = value[8:0];
+    expect_reg(RING_ADDR + 12'h4, value, 32'h1ff, "entry 1 after byte 1 written at 405,");
+    expect_reg(RING_ADDR + 12'h17f, 32'(tables[active_bank ^ 1][95]), 32'h1ff, "entry 95 at 57f,");
+    for (int n = 0; n < 12; n++) begin
+      index  = $urandom_range(0, 95);
+      offset = $urandom_range(1, 3);
+      strb   = strobes_from(offset);
+      value  = $urandom;
+      merged = merge(32'(tables[active_bank ^ 1][index]), value, strb) & 32'h1ff;
+      write_reg(RING_ADDR + 12'(4 * index + offset), value, strb);
+      tables[active_bank ^ 1][index] = merged[8:0];
+      expect_reg(RING_ADDR + 12'(4 * index + $urandom_range(0, 3)), merged, 32'h1ff,
+                 $sformatf("entry %0d after strobes %b at byte %0d,", index, strb, offset));
+    end
+
+    // words outside every register and entry
+    foreach (unmapped[i]) begin
+      read_reg(unmapped[i], data, SLVERR);
+      if (data !== 32'h0)
+        fail($sformatf("unmapped read of %03x returned %08x", unmapped[i], data));
+      write_reg(unmapped[i], 32'hffff_ffff, strobes_from(int'(unmapped[i][1:0])), SLVERR);
+    end
+    for (int i = 0; i < PROGRAMMED; i++)
+      expect_reg(PROG_ADDR[i], programmed[i], PROG_MASK[i], "after unmapped byte addresses,");
   endtask
 
   // --------------------------------------------------------------------------
@@ -2215,19 +2414,349 @@ module prs_tb;
           core_reset_into(2, -1);
         end
       join
-      if (!responded)
-        fail($sformatf("read under rst_n at %0d got no response", delay));
-      else if (resp === OKAY && data !== ID_VALUE)
-        fail($sformatf("read under rst_n at %0d returned %08x", delay, data));
-      else if (resp !== OKAY && last_read_response >= core_low_at + 4 && last_read_accepted < core_high_at &&
-               resp !== SLVERR)
-        fail($sformatf("read outstanding at rst_n responded %b", resp));
+      judge_core_reset_read(ID_ADDR, data, resp, responded, ID_VALUE, ID_VALUE, core_low_at, core_high_at);
     end
+
+    // requests held in the engine across rst_n
+    reset_edge_cases();
 
     // and the pipeline still works
     run_stripes(8, 9);
     wait_quiet();
     check_status();
+  endtask
+
+  // --------------------------------------------------------------------------
+  // Requests held across a core reset
+  // --------------------------------------------------------------------------
+
+  // Each channel of these requests is driven on its own, and bready and
+  // rready are driven by the test, so that a request can wait in the
+  // engine for its response channel or for its second half.
+  typedef struct {
+    logic [11:0] addr;
+    logic [31:0] data;
+    logic [3:0]  strb;
+    longint      taken;
+    longint      shown;
+    bit          answered;
+    logic [1:0]  resp;
+    logic [31:0] rdata;
+  } held_t;
+
+  held_t held_writes[$];
+  held_t held_reads[$];
+  int    held_aw;
+  int    held_w;
+  int    held_b;
+  int    held_ar;
+  int    held_r;
+  bit    held_aw_stop;
+  bit    held_w_stop;
+
+  task automatic held_begin();
+    axi_step();
+    while (write_busy || read_busy || axi_low_run != 0)
+      axi_step();
+    write_busy    = 1'b1;
+    read_busy     = 1'b1;
+    ready_by_test = 1'b1;
+    s_axil_bready = 1'b0;
+    s_axil_rready = 1'b0;
+    held_writes.delete();
+    held_reads.delete();
+    held_aw      = 0;
+    held_w       = 0;
+    held_b       = 0;
+    held_ar      = 0;
+    held_r       = 0;
+    held_aw_stop = 1'b0;
+    held_w_stop  = 1'b0;
+  endtask
+
+  function automatic void held_write(logic [11:0] addr, logic [31:0] data, logic [3:0] strb);
+    held_writes.push_back('{addr, data, strb, -1, -1, 1'b0, 2'bxx, 'x});
+  endfunction
+
+  function automatic void held_read(logic [11:0] addr);
+    held_reads.push_back('{addr, 'x, 'x, -1, -1, 1'b0, 2'bxx, 'x});
+  endfunction
+
+  // One drive point: handshakes and responses of the last edge are
+  // recorded, then each channel offers its next request.
+  task automatic held_step();
+    axi_step();
+
+    // requests taken
+    if (s_axil_awvalid && smp.aw_hs) begin
+      s_axil_awvalid = 1'b0;
+      if (held_writes[held_aw].taken < 0)
+        held_writes[held_aw].taken = cycle;
+      held_aw++;
+    end
+    if (s_axil_wvalid && smp.w_hs) begin
+      s_axil_wvalid = 1'b0;
+      if (held_writes[held_w].taken < 0)
+        held_writes[held_w].taken = cycle;
+      held_w++;
+    end
+    if (s_axil_arvalid && smp.ar_hs) begin
+      s_axil_arvalid = 1'b0;
+      held_reads[held_ar].taken = cycle;
+      held_ar++;
+    end
+
+    // responses shown and taken
+    if (held_b < held_writes.size() && smp.bvalid === 1'b1) begin
+      if (held_writes[held_b].shown < 0)
+        held_writes[held_b].shown = cycle;
+      if (smp.b_hs) begin
+        held_writes[held_b].answered = 1'b1;
+        held_writes[held_b].resp     = smp.bresp;
+        held_b++;
+        write_count++;
+      end
+    end
+    if (held_r < held_reads.size() && smp.rvalid === 1'b1) begin
+      if (held_reads[held_r].shown < 0)
+        held_reads[held_r].shown = cycle;
+      if (smp.r_hs) begin
+        held_reads[held_r].answered = 1'b1;
+        held_reads[held_r].resp     = smp.rresp;
+        held_reads[held_r].rdata    = smp.rdata;
+        held_r++;
+        read_count++;
+      end
+    end
+
+    // next requests
+    if (!s_axil_awvalid && !held_aw_stop && held_aw < held_writes.size()) begin
+      s_axil_awvalid = 1'b1;
+      s_axil_awaddr  = held_writes[held_aw].addr;
+    end
+    if (!s_axil_wvalid && !held_w_stop && held_w < held_writes.size()) begin
+      s_axil_wvalid = 1'b1;
+      s_axil_wdata  = held_writes[held_w].data;
+      s_axil_wstrb  = held_writes[held_w].strb;
+    end
+    if (!s_axil_arvalid && held_ar < held_reads.size()) begin
+      s_axil_arvalid = 1'b1;
+      s_axil_araddr  = held_reads[held_ar].addr;
+    end
+  endtask
+
+  // Steps until `count` writes (or reads) show their response, at most
+  // `limit` drive points.
+  task automatic held_until_shown(input bit reads, input int count, input int limit = 100);
+    for (int i = 0; i < limit; i++) begin
+      if (!reads && count <= held_writes.size() && held_writes[count - 1].shown >= 0)
+        return;
+      if (reads && count <= held_reads.size() && held_reads[count - 1].shown >= 0)
+        return;
+      held_step();
+    end
+    fail($sformatf("held %s %0d never answered", reads ? "read" : "write", count - 1));
+  endtask
+
+  // Steps until every channel has taken what it offers, at most `limit`
+  // drive points. A request that the engine does not take yet stays offered.
+  task automatic held_until_taken(input int limit);
+    for (int i = 0; i < limit; i++) begin
+      held_step();
+      if (!s_axil_awvalid && !s_axil_wvalid && !s_axil_arvalid)
+        return;
+    end
+  endtask
+
+  // rst_n for `length` clk edges from the next drive point, from the edge
+  // after it when `late` is set. The held requests are served throughout.
+  task automatic held_core_reset(input int length, input bit late);
+    fork
+      core_reset_into(length, -1, !late);
+      repeat (length + 4)
+        held_step();
+    join
+  endtask
+
+  // Releases every channel, takes every response and hands the writes that
+  // acted to the scoreboard.
+  task automatic held_finish();
+    held_aw_stop  = 1'b0;
+    held_w_stop   = 1'b0;
+    s_axil_bready = 1'b1;
+    s_axil_rready = 1'b1;
+    for (int i = 0; i < AXI_TIMEOUT && (held_b < held_writes.size() || held_r < held_reads.size()); i++)
+      held_step();
+    if (held_b < held_writes.size() || held_r < held_reads.size())
+      fail($sformatf("held requests not answered: %0d of %0d writes, %0d of %0d reads", held_b,
+                     held_writes.size(), held_r, held_reads.size()));
+    if (trace) begin
+      foreach (held_writes[i])
+        $display("trace: held write %0d to %03x taken %0d, answered %0d with %b", i, held_writes[i].addr,
+                 held_writes[i].taken, held_writes[i].shown, held_writes[i].resp);
+      foreach (held_reads[i])
+        $display("trace: held read %0d of %03x taken %0d, answered %0d with %b %08x", i, held_reads[i].addr,
+                 held_reads[i].taken, held_reads[i].shown, held_reads[i].resp, held_reads[i].rdata);
+    end
+    foreach (held_writes[i])
+      if (held_writes[i].answered)
+        board_write(held_writes[i].addr, held_writes[i].data, held_writes[i].strb,
+                    write_acted(held_writes[i].resp, held_writes[i].taken));
+    ready_by_test = 1'b0;
+    write_busy    = 1'b0;
+    read_busy     = 1'b0;
+  endtask
+
+  function automatic void expect_held(string what, held_t request, logic [1:0] resp, bit check_data = 1'b0,
+                                     logic [31:0] rdata = 32'h0);
+    if (request.resp !== resp)
+      fail($sformatf("%s (taken %0d, answered %0d): response %b, expected %b", what, request.taken,
+                     request.shown, request.resp, resp));
+    else if (check_data && request.rdata !== rdata)
+      fail($sformatf("%s (taken %0d, answered %0d): data %08x, expected %08x", what, request.taken,
+                     request.shown, request.rdata, rdata));
+  endfunction
+
+  task automatic reset_edge_cases();
+    logic [31:0] data;
+    logic [31:0] value;
+    logic [31:0] prior;
+    logic [31:0] after;
+    logic [1:0]  write_resp;
+    logic [1:0]  read_resp;
+    bit          write_responded;
+    bit          read_responded;
+
+    // a write and a read of STRENGTH offered, valid held, through a 12-cycle
+    // rst_n that starts 8 cycles before the offer to 13 after it
+    for (int offset = -8; offset <= 13; offset++) begin
+      prior = programmed[2];
+      value = 32'h040 + 32'(offset + 8);
+      fork
+        begin
+          axi_step();
+          wait_cycles(offset < 0 ? -offset : 0);
+          fork
+            axi_write(STRENGTH_ADDR, value, 4'hf, write_resp, write_responded);
+            axi_read(STRENGTH_ADDR, data, read_resp, read_responded);
+          join
+        end
+        begin
+          axi_step();
+          wait_cycles(offset > 0 ? offset : 0);
+          core_reset_into(12, -1);
+        end
+      join
+      after = judge_core_reset_write(write_resp, write_responded, value, PROG_RESET[2], core_low_at, core_high_at);
+      if (last_read_accepted >= core_high_at)
+        judge_core_reset_read(STRENGTH_ADDR, data, read_resp, read_responded, PROG_RESET[2],
+                              last_write_taken >= core_high_at ? value : PROG_RESET[2], core_low_at, core_high_at);
+      else
+        judge_core_reset_read(STRENGTH_ADDR, data, read_resp, read_responded, prior, value, core_low_at,
+                              core_high_at);
+      if (trace)
+        $display("trace: rst_n %0d to %0d, write taken %0d answered %0d with %b, read taken %0d answered %0d with %b",
+                 core_low_at, core_high_at - 1, last_write_taken, last_write_shown, write_resp, last_read_accepted,
+                 last_read_shown, read_resp);
+      expect_reg(STRENGTH_ADDR, after, PROG_MASK[2], $sformatf("12-cycle rst_n at offset %0d,", offset));
+      programmed[2] = after;
+    end
+
+    // a write of VAR_THRESH offered as a 2-cycle rst_n starts, first at the
+    // edge after the one that samples rst_n low and then at that edge, each
+    // with either phase of the idle readies
+    for (int late = 0; late < 2; late++) begin
+      for (int shift = 0; shift < 2; shift++) begin
+        repeat (shift)
+          axi_step();
+        value = 32'h84db ^ 32'(2 * late + shift);
+        fork
+          axi_write(VAR_THRESH_ADDR, value, 4'hf, write_resp, write_responded);
+          begin
+            axi_step();
+            core_reset_into(2, -1, late == 1);
+          end
+        join
+        after = judge_core_reset_write(write_resp, write_responded, value, PROG_RESET[3], core_low_at,
+                                       core_high_at);
+        if (trace)
+          $display("trace: rst_n %0d to %0d, write taken %0d answered %0d with %b", core_low_at, core_high_at - 1,
+                   last_write_taken, last_write_shown, write_resp);
+        expect_reg(VAR_THRESH_ADDR, after, PROG_MASK[3], $sformatf("write offered as rst_n starts (late %0d),", late));
+        programmed[3] = after;
+      end
+    end
+
+    // a write behind a response held by bready, then rst_n
+    for (int late = 0; late < 2; late++) begin
+      held_begin();
+      held_write(STRENGTH_ADDR, 32'h0ab, 4'hf);
+      held_until_shown(1'b0, 1);
+      held_write(VAR_THRESH_ADDR, 32'h84db, 4'hf);
+      held_until_taken(8);
+      repeat (2)
+        held_step();
+      held_core_reset(8, late);
+      repeat (4)
+        held_step();
+      held_finish();
+      expect_held("write before rst_n, held by bready", held_writes[0], OKAY);
+      if (held_writes[1].taken >= core_high_at)
+        expect_held("write taken after rst_n", held_writes[1], OKAY);
+      expect_reg(STRENGTH_ADDR, PROG_RESET[2], PROG_MASK[2], "write answered before rst_n,");
+      expect_reg(VAR_THRESH_ADDR, held_writes[1].taken >= core_high_at ? 32'h84db : PROG_RESET[3], PROG_MASK[3],
+                 $sformatf("write held by bready across rst_n (late %0d),", late));
+      programmed[3] = held_writes[1].taken >= core_high_at ? 32'h84db : PROG_RESET[3];
+    end
+
+    // a read behind read data held by rready, then rst_n
+    for (int late = 0; late < 2; late++) begin
+      write_reg(VAR_THRESH_ADDR, 32'h3c5a);
+      write_reg(STRENGTH_ADDR, 32'h0cd);
+      programmed[2] = 32'h0cd;
+      programmed[3] = 32'h3c5a;
+      held_begin();
+      held_read(VAR_THRESH_ADDR);
+      held_until_shown(1'b1, 1);
+      held_read(STRENGTH_ADDR);
+      held_until_taken(8);
+      repeat (2)
+        held_step();
+      held_core_reset(8, late);
+      repeat (4)
+        held_step();
+      held_finish();
+      expect_held("read before rst_n, held by rready", held_reads[0], OKAY, 1'b1, 32'h3c5a);
+      if (held_reads[1].taken >= core_high_at)
+        expect_held("read taken after rst_n", held_reads[1], OKAY, 1'b1, PROG_RESET[2]);
+      else if (held_reads[1].resp === OKAY)
+        expect_held("read taken before rst_n", held_reads[1], OKAY, 1'b1, 32'h0cd);
+    end
+
+    // a write split by rst_n: AW before it and W after it, then the reverse
+    for (int order = 0; order < 2; order++) begin
+      held_begin();
+      s_axil_bready = 1'b1;
+      s_axil_rready = 1'b1;
+      held_aw_stop  = order == 1;
+      held_w_stop   = order == 0;
+      held_write(RING_ADDR + 12'h094, 32'h1a5, 4'hf);
+      held_until_taken(8);
+      repeat (2)
+        held_step();
+      held_core_reset(8, order == 1);
+      repeat (30)
+        held_step();
+      held_finish();
+      expect_reg(RING_ADDR + 12'h094, 32'(default_entry(37)), 32'h1ff,
+                 $sformatf("entry 37 written with %s before rst_n and %s after it,", order == 0 ? "AW" : "W",
+                           order == 0 ? "W" : "AW"));
+    end
+
+    // served normally afterwards
+    write_reg(STRENGTH_ADDR, 32'h0ee);
+    programmed[2] = 32'h0ee;
+    expect_reg(STRENGTH_ADDR, 32'h0ee, PROG_MASK[2], "after the held requests,");
   endtask
 
   // --------------------------------------------------------------------------
@@ -2547,7 +3076,8 @@ module prs_tb;
     void'($value$plusargs("ready=%d", ready_mode));
     trace = $test$plusargs("trace");
     master_mode = ready_mode == 2 ? 2 : 0;
-    case_name = test_name;
+    // the parts of a run that have no stripes of their own take its cases
+    case_name = test_name == "unaligned" ? "registers" : test_name == "reset_edges" ? "reset_core" : test_name;
     $readmemh({"tests/cases/", case_name, "_stripes.hex"}, stripe_words);
     $readmemh({"tests/cases/", case_name, "_configs.hex"}, config_words);
     $readmemh({"tests/cases/", case_name, "_expected.hex"}, expected_words);
@@ -2573,7 +3103,15 @@ module prs_tb;
       end
       "commit":     test_commit();
       "registers":  test_registers();
+      "unaligned": begin
+        power_up();
+        unaligned_accesses();
+      end
       "reset_core": test_reset_core();
+      "reset_edges": begin
+        power_up();
+        reset_edge_cases();
+      end
       "reset_axi":  test_reset_axi();
       "reset_both": test_reset_both();
       default: begin
