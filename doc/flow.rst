@@ -80,8 +80,19 @@ not part of CI.
 ``eco/mean_threshold.patch`` to a copy under ``build/eco``, write the
 changed revision's cases, run its bench and synthesize it.
 
-From release 1.2 the change is made from the base revision's spare pool
-(specification, section 9). ``make place`` places the pool after global
+``make eco-all-layer`` makes the change as releases 1.0 and 1.1 did
+(``flow/eco.tcl`` and ``flow/eco_edits.tcl``): it copies the base
+revision's routed database, adds the new cells, legalises them, repairs the
+change's timing and routes the nets whose pins changed, then writes the GDS
+and the reference netlist below. ``make signoff-eco`` runs it, then
+``signoff run signoff/prs_top_eco.toml``, the own checks on the changed
+database and the spare report, and ``make signoff`` builds the changed
+revision this way.
+
+The metal-only change, made from the base revision's spare pool alone
+(specification, section 9), is not part of ``make signoff``: its detailed
+route has not closed (runs 022 and 023), and it was last run at commit
+75cc542. ``make place`` places the pool after global
 placement (``flow/spares.tcl`` with the table ``flow/spare_pool.tcl``), and
 ``make check-floorplan`` holds it to that table. ``make eco`` copies the
 base revision's routed database and runs ``flow/eco_spare.tcl``. Its edits
@@ -131,8 +142,7 @@ names a net with wires. ``make eco-route`` is the edits and their global route f
 ``make eco-detail``, the rounds of detailed route and timing, which can
 also run alone on the latest global route. ``make eco``
 is ``make eco-route`` then ``make eco-finish`` (GDS and the
-reference below), and ``make signoff-eco`` is ``make eco`` then ``make
-signoff-eco-checks``; a change whose route has ended goes on with ``make
+reference below); a change whose route has ended goes on with ``make
 eco-finish signoff-eco-checks``. The result goes to GDS in
 ``build/flow/eco``. ``make spare-trial`` maps the change onto the pool of
 the base's clock-tree database and times it at SS and FF before the base
@@ -142,16 +152,12 @@ eco`` ends with ``make eco-reference``, which writes the changed RTL's
 netlist with the layout's register names as the reference of the changed
 revision's equivalence (``eco/reference_names.py``): the words of two
 arrays of ``u_blend`` as the base synthesis merges them, and each new
-register under the name of its spare. ``make eco-reference-test`` sees it
+register under the name of its spare (``make eco-all-layer`` writes it
+with no spares). ``make eco-reference-test`` sees it
 stop on a register that the netlist lacks. ``make spare-trial`` also writes
 its edited database, so that the logic checks of the change can run before
 the base is routed.
 
-``make eco-all-layer`` is the change of releases 1.0 and 1.1
-(``flow/eco.tcl`` and ``flow/eco_edits.tcl``), which adds new cells and
-legalises them. It stays as the fallback. ``make signoff-eco`` runs
-``signoff run signoff/prs_top_eco.toml``, the own checks on the changed
-database and the spare report.
 
 5. Releases
 ===========

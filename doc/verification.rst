@@ -421,54 +421,6 @@ fault, the run and the line of the check.
 With ``+fault_late=10`` and ``+fault_stale=12`` every registers run passes,
 because a request that follows the response is decoded only after that delay.
 
-5.2 Register interface tests shown failing
-------------------------------------------
-
-The core reset check and the parts of section 3.1 were run on the RTL of
-commit 75cc542, whose ``prs_regs`` decodes all twelve address bits and
-gates its ready signals with the registered core reset alone. ``RTL`` named
-the files of that commit for ``prs_regs`` and ``prs_top``, and
-``BENCH_BUILD`` a folder of its own. A run stops after 20 errors, so the
-lines of the later cases come from a copy of the testbench with a higher
-error limit, which is not kept. The following table gives the first
-failing line of each case. Every case passes on the RTL of this revision.
-
-.. list-table:: Register interface tests on the RTL of commit 75cc542.
-   :header-rows: 1
-   :widths: 30 70
-
-   * - case
-     - failing line
-   * - ``reset_core``, ``rst_n`` swept over a write
-     - ``AXI4-Lite handshake (aw 1 w 1 ar 0) at cycle k + 2 of rst_n,
-       sampled low from 66445 to 66446``, then ``write taken at 66475
-       answered OKAY at 66485, after rst_n sampled low from 66474 to 66475;
-       expected SLVERR``
-   * - ``reset_edges``, 12-cycle ``rst_n``
-     - ``AXI4-Lite handshake (aw 1 w 1 ar 1) at cycle k + 2 of rst_n,
-       sampled low from 335``, and at k + 3 and k + 4 for later offsets
-   * - ``reset_edges``, write as a 2-cycle ``rst_n`` starts
-     - ``write taken at 883 answered OKAY at 893, after rst_n sampled low
-       from 883 to 884; expected SLVERR``, and VAR_THRESH then reads 0x84DB
-   * - ``reset_edges``, write held by ``bready``
-     - ``write taken at 1019 answered OKAY at 1065, after rst_n sampled low
-       from 1024 to 1031; expected SLVERR``, and VAR_THRESH then reads
-       0x84DB
-   * - ``reset_edges``, read held by ``rready``
-     - ``read taken at 1241 answered OKAY at 1285, after rst_n sampled low
-       from 1246 to 1253; expected SLVERR``, with the data 0x100 of after
-       the reset
-   * - ``reset_edges``, write split by ``rst_n``
-     - ``write taken at 1389 answered OKAY at 1491, after rst_n sampled low
-       from 1394 to 1401; expected SLVERR``, and entry 37 then reads 0x1A5,
-       in both orders
-   * - ``unaligned``, registers
-     - ``read of 001: response 10, expected 00``, and the same for every
-       byte address of a register, read or written
-   * - ``unaligned``, tables
-     - none, because that RTL already decoded table entries on the word
-       address
-
 6. Netlist checks
 =================
 
