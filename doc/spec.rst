@@ -626,7 +626,13 @@ each come to 0.33 mW at the workload.
 9.2 Metal-only change
 ---------------------
 
-The changed revision is made from the pool alone (``make eco``,
+The metal-only change below is not part of ``make signoff``, because its
+detailed route does not close (runs 022 and 023). The delivered changed
+revision is made by the all-layer ECO of releases 1.0 and 1.1 (``make
+eco-all-layer``), which adds its 32 flip-flops and their logic as new
+cells beside the pool and leaves the pool unused.
+
+The metal-only change is made from the pool alone (``make eco``,
 ``flow/eco_spare.tcl`` and ``flow/eco_spare_edits.tcl``). The new
 registers take the spare flip-flops on their reference register's clock
 nearest that register. The comparison and the shifted mean term are mapped
