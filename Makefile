@@ -126,11 +126,14 @@ grt: cts
 
 # Detailed routing alone. Its database is kept as 5_2_detail.odb, because
 # the swap stage writes its result over 5_2_route.odb for the fill and
-# finish steps of ORFS.
+# finish steps of ORFS. The copy takes the time of the route's log, which
+# is written after the database, so that a later make does not take the
+# swapped database for a new route.
 route: grt
 	$(ORFS) $(CURDIR)/$(RESULTS)/5_2_route.odb
 	if [ ! -f $(RESULTS)/5_2_detail.odb ] || [ $(RUN_DIR)/logs/5_2_route.log -nt $(RESULTS)/5_2_detail.odb ]; then \
 	  cp -p $(RESULTS)/5_2_route.odb $(RESULTS)/5_2_detail.odb; \
+	  touch -r $(RUN_DIR)/logs/5_2_route.log $(RESULTS)/5_2_detail.odb; \
 	fi
 
 # Timing and electrical repair on the routed database, then reroute
