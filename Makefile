@@ -55,6 +55,7 @@ CTS_INPUTS       = flow/cts_pre.tcl flow/clock_branches.tcl flow/cts.tcl
 ROUTE_INPUTS     =
 REPAIR_INPUTS    = flow/repair.tcl flow/repair.sdc
 SWAP_INPUTS      = flow/swap.tcl
+SINKS_INPUTS     = flow/clock_sinks.tcl
 
 SYNTH_SECTIONS     = Design "Libraries and corners" Synthesis
 FLOORPLAN_SECTIONS = Floorplan
@@ -63,6 +64,7 @@ CTS_SECTIONS       = "Clock tree"
 ROUTE_SECTIONS     = Routing
 REPAIR_SECTIONS    = Repair
 SWAP_SECTIONS      =
+SINKS_SECTIONS     =
 
 SYNTH_FIRST     = 1_1_yosys_canonicalize.rtlil
 FLOORPLAN_FIRST = 2_1_floorplan.odb
@@ -71,6 +73,7 @@ CTS_FIRST       = 4_1_cts.odb
 ROUTE_FIRST     = 5_1_grt.odb
 REPAIR_FIRST    = 5_2_repair.odb
 SWAP_FIRST      = 5_2_swap.odb
+SINKS_FIRST     = 5_2_sinks.odb
 
 # $(call refresh,STAGE)
 define refresh
@@ -93,7 +96,7 @@ endef
 # Stages
 # ----------------------------------------------------------------------------
 
-.PHONY: synth floorplan place cts grt route repair swap finish
+.PHONY: synth floorplan place cts grt route repair swap sinks finish
 
 synth:
 	$(call refresh,SYNTH)
@@ -154,7 +157,17 @@ swap: repair
 	  cp -p $(RESULTS)/5_2_swap.odb $(RESULTS)/5_2_route.odb; \
 	fi
 
-finish: swap
+# Leaf buffers for flip-flops far from their clock driver, on the swapped
+# database; only the nets at a new buffer are routed again
+sinks: swap
+	$(call refresh,SINKS)
+	if [ ! -f $(RESULTS)/5_2_sinks.odb ] || [ $(RESULTS)/5_2_swap.odb -nt $(RESULTS)/5_2_sinks.odb ]; then \
+	  $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/clock_sinks.tcl RUN_LOG_NAME_STEM=5_2_sinks; \
+	  [ $(RESULTS)/5_2_sinks.odb -nt $(RESULTS)/5_2_swap.odb ] || { echo "sinks: no new database"; exit 1; }; \
+	  cp -p $(RESULTS)/5_2_sinks.odb $(RESULTS)/5_2_route.odb; \
+	fi
+
+finish: sinks
 	$(ORFS) finish
 
 # The swap stage must stop where no flavour mends a miss within its bounds:
