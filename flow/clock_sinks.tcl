@@ -73,15 +73,22 @@ dict for {name iterms} $far {
     lappend pins [get_pins [string map {[ \\[ ] \\]} [[$iterm getInst] getName]]/CLK]
   }
   set location [list [expr {$sum_x / [llength $iterms]}] [expr {$sum_y / [llength $iterms]}]]
+  # insert_buffer appends a number to the names that it is given.
   insert_buffer -buffer_cell $buffer_cell -load_pins $pins -location $location \
     -buffer_name clock_sink_$count -net_name clock_sink_$count
-  set new_net [$block findNet clock_sink_$count]
-  if {$new_net eq "NULL"} {
-    error "clock_sinks: no net clock_sink_$count after the buffer on $name"
+  set buffer ""
+  foreach inst [$block getInsts] {
+    if {[string match clock_sink_${count}* [$inst getName]]} {
+      set buffer $inst
+    }
   }
+  if {$buffer eq ""} {
+    error "clock_sinks: no buffer clock_sink_$count on $name"
+  }
+  set new_net [[$buffer findITerm Y] getNet]
   $new_net setSigType CLOCK
-  lappend touched $name clock_sink_$count
-  puts "clock_sinks: clock_sink_$count at $location drives [llength $iterms] flip-flops of $name"
+  lappend touched $name [$new_net getName]
+  puts "clock_sinks: [$buffer getName] at $location drives [llength $iterms] flip-flops of $name on [$new_net getName]"
   incr count
 }
 puts "clock_sinks: $count leaf buffers added"
