@@ -24,7 +24,7 @@ and ``signoff run --early`` on the placed database.
 ==============
 
 The flow stages are ``make synth floorplan place cts grt route repair
-swap finish``, each redone when the content of its inputs changes.
+swap sinks finish``, each redone when the content of its inputs changes.
 ``repair`` repairs slew, setup and hold on the routed database with
 extracted parasitics and ``flow/repair.sdc``, centres the clk window with a
 delay buffer at the clk root, gives new global routes to the touched nets
@@ -43,6 +43,19 @@ an SRAM data pin with 11.2 fF of load: 265.4 ps in RVT, 215.9 ps in LVT,
 the stage on a repaired database with a slew miss and a hold floor of
 500 ps, and must see it stop without writing a database (run 021's
 repaired database serves).
+
+``sinks`` (``flow/clock_sinks.tcl``) mends two kinds of clock sink that
+the tree builder can leave on the swapped database. A flip-flop clock pin
+more than 60 um from its driver, such as a spare island's flip-flop at the
+far end of a branch net, had up to 77.7 ps of slew at the typical corner
+(limit 60) and gets a BUFx4f of the tree's type at the centre of the far
+pins of its net. A gated leaf whose flip-flops all take the clock before
+275 ps at SS (the window's low end of 270 ps plus 5 ps) gets a BUFx4f ahead
+of them, in the fastest flavour that brings its earliest flip-flop to
+275 ps. Hold is then repaired to the repair margin, the new cells alone
+are legalised, and every signal wire is routed again inside its guides,
+because a route of the touched nets alone stopped with DRT-1231 at a pin
+of an untouched net. In run 024 it added one buffer of each kind.
 
 ``make signoff`` builds every stage to GDS, runs ``signoff run
 signoff/prs_top.toml`` and then the own checks (``scan-shift``,

@@ -15,8 +15,7 @@
 # window's low end (270 ps at SS) plus a margin gets a buffer ahead of them
 # too, in the flavour that brings its earliest flip-flop nearest that
 # target. In run 024 the ten flip-flops behind one split gate of
-# u_base_filter took the clock at 259.4 ps, 25 ps before any other. Only
-# the nets at a new buffer are routed again.
+# u_base_filter took the clock at 259.4 ps, 25 ps before any other.
 
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design 5_2_swap.odb 5_1_grt.sdc
@@ -147,8 +146,12 @@ foreach net [$block getNets] {
 
 global_route -start_incremental
 
+set instances_before [dict create]
+foreach inst [$block getInsts] {
+  dict set instances_before [$inst getName] 1
+}
+
 set count 0
-set touched {}
 dict for {name iterms} $far {
   set pins {}
   set sum_x 0.0
@@ -174,7 +177,6 @@ dict for {name iterms} $far {
   }
   set new_net [[$buffer findITerm Y] getNet]
   $new_net setSigType CLOCK
-  lappend touched $name [$new_net getName]
   puts "clock_sinks: [$buffer getName] at $location drives [llength $iterms] flip-flops of $name on [$new_net getName]"
   incr count
 }
@@ -216,16 +218,29 @@ dict for {name iterms} $early {
   if {$chosen eq ""} {
     error "clock_sinks: no flavour of [lindex $flavours 0] brings $name to $target ps"
   }
-  lappend touched $name [$new_net getName]
   puts "clock_sinks: [$buffer getName] ($chosen) at $location drives [llength $iterms] flip-flops of $name on [$new_net getName]"
   incr count
 }
 puts "clock_sinks: $count leaf buffers added"
 
-# Only the new buffers move in legalization.
+# ----------------------------------------------------------------------------
+# Hold
+# ----------------------------------------------------------------------------
+
+# The buffers move the arrival at their flip-flops, and the route below
+# moves every slack by a few picoseconds, so hold is brought back to the
+# repair margin first, with the kit's hold buffers as in the repair stage.
+set_dont_use $::env(DONT_USE_CELLS)
+unset_dont_use [get_lib_cells {*/HB1xp67_* */HB2xp67_* */HB3xp67_* */HB4xp67_*}]
+repair_timing -hold -hold_margin $::env(PRS_REPAIR_HOLD_MARGIN)
+
+# Only the new cells move in legalization.
 set placed {}
 foreach inst [$block getInsts] {
-  if {[$inst getPlacementStatus] eq "PLACED" && ![string match clock_sink_* [$inst getName]]} {
+  if {[$inst getPlacementStatus] eq "PLACED" && ![dict exists $instances_before [$inst getName]]} {
+    continue
+  }
+  if {[$inst getPlacementStatus] eq "PLACED"} {
     $inst setPlacementStatus LOCKED
     lappend placed $inst
   }
@@ -236,19 +251,23 @@ foreach inst $placed {
 }
 check_placement -verbose
 global_connect
+puts "clock_sinks: [expr {[llength [$block getInsts]] - [dict size $instances_before]}] cells added"
 
 # ----------------------------------------------------------------------------
-# Routing of the touched nets
+# Routing again
 # ----------------------------------------------------------------------------
 
+# A route of the touched nets alone stopped with DRT-1231 at a pin of an
+# untouched net (run 024), so every signal wire is routed again inside its
+# guides, as in the repair stage.
 global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/clock_sinks_congestion.rpt
-foreach name $touched {
-  set net [$block findNet $name]
-  if {[$net getWire] ne "NULL"} {
+foreach net [$block getNets] {
+  if {![$net isSpecial] && [$net getWire] ne "NULL"} {
     odb::dbWire_destroy [$net getWire]
   }
 }
-detailed_route -output_drc $::env(REPORTS_DIR)/clock_sinks_drc.rpt -droute_end_iter 64 -verbose 1
+detailed_route -output_drc $::env(REPORTS_DIR)/clock_sinks_drc.rpt -droute_end_iter 64 -verbose 1 \
+  -drc_report_iter_step 5
 orfs_write_db $::env(RESULTS_DIR)/5_2_sinks.odb
 
 # ----------------------------------------------------------------------------
