@@ -44,6 +44,10 @@ Commit     Change                                                  Report
 b473779    Load enables on the data registers of the base filter   Run 017 power, 53.96 mW against the goal of 50.0 mW, with
            and mask refiner stages, from the valid of the stage    2,886 flip-flops of the two units clocked in every cycle
            that feeds them (2,654 flip-flops behind clock gates)   and 2,812 idle in an average cycle (section 5)
+b841aed    AXI4-Lite readies gated by the ``rst_n`` pin,           Handshakes taken up to five cycles into a core reset,
+           transfers held across a core reset end SLVERR,          transfers held in the engine served OKAY after it, and
+           register decodes on address bits [11:2]                 SLVERR at register addresses with bits [1:0] set
+                                                                   (run 024)
 =========  ======================================================  ==========================================================
 
 3. Packed register arrays
