@@ -114,22 +114,36 @@ foreach region [lsort $regions] {
 # Wires
 # ----------------------------------------------------------------------------
 
-# A net's wire as a sorted list of layer and box, vias by their cut layer
-proc wire_shapes {net} {
+# A net's wire as its encoded entries (opcode and operand), which the
+# database's Tcl interface gives one by one, and the layers that it uses:
+# the layer of each path and the bottom layer of each via.
+set tech [[ord::get_db] getTech]
+proc wire_entries {net} {
   set wire [$net getWire]
   if {$wire eq "NULL"} {
     return {}
   }
-  set shapes {}
-  foreach shape [$wire getShapes] {
-    if {[$shape isVia]} {
-      set layer [[[$shape getTechVia] getBottomLayer] getName]-via
-    } else {
-      set layer [[$shape getTechLayer] getName]
-    }
-    lappend shapes "$layer [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]"
+  set entries {}
+  for {set index 0} {$index < [$wire count]} {incr index} {
+    lappend entries "[$wire getOpcode $index]:[$wire getData $index]"
   }
-  return [lsort $shapes]
+  return $entries
+}
+
+proc wire_layers {entries} {
+  set names {}
+  foreach entry $entries {
+    lassign [split $entry :] opcode data
+    switch [expr {$opcode & 0x1f}] {
+      0 - 1 - 2 - 13 {
+        lappend names [[odb::dbTechLayer_getTechLayer $::tech $data] getName]
+      }
+      8 {
+        lappend names [[[odb::dbTechVia_getTechVia $::tech $data] getBottomLayer] getName]-via
+      }
+    }
+  }
+  return [lsort -unique $names]
 }
 
 set rerouted 0
@@ -139,21 +153,14 @@ foreach net [$block getNets] {
     continue
   }
   set base_net [$base_block findNet [$net getName]]
-  set before [expr {$base_net eq "NULL" ? {} : [wire_shapes $base_net]}]
-  set after [wire_shapes $net]
+  set before [expr {$base_net eq "NULL" ? {} : [wire_entries $base_net]}]
+  set after [wire_entries $net]
   if {$before eq $after} {
     continue
   }
   incr rerouted
-  foreach shape $before {
-    if {[lsearch -exact -sorted $after $shape] < 0} {
-      dict incr layers [lindex $shape 0]
-    }
-  }
-  foreach shape $after {
-    if {[lsearch -exact -sorted $before $shape] < 0} {
-      dict incr layers [lindex $shape 0]
-    }
+  foreach layer [lsort -unique [concat [wire_layers $before] [wire_layers $after]]] {
+    dict incr layers $layer
   }
 }
 foreach net [$base_block getNets] {
@@ -164,7 +171,7 @@ foreach net [$base_block getNets] {
 
 puts ""
 puts "spare_report: $rerouted nets with changed wires"
-puts [format "%-10s %8s" layer shapes]
+puts [format "%-10s %8s" layer nets]
 foreach layer [lsort [dict keys $layers]] {
   puts [format "%-10s %8d" $layer [dict get $layers $layer]]
 }
