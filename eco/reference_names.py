@@ -20,6 +20,11 @@
 #   register takes its spare's name. The all-layer change adds its
 #   registers under their own names, and its map is given as none.
 #
+# - Numbered flip-flops. Synthesis names a flip-flop that keeps no RTL name
+#   by a number, which differs between the two runs. Where a module holds
+#   one such flip-flop in each netlist, the changed netlist's takes the
+#   base's number (the two names are swapped within the module).
+#
 # Only names change. The equivalence check then pairs the registers by
 # name and proves their next states as for every other register, so a
 # wrong pair fails it. Any name that is not found exactly once stops the
@@ -76,6 +81,46 @@ def merge_memory_names(eco, base, name):
     return eco, renamed
 
 
+def numbered_registers(text):
+    """Flip-flops that synthesis named by a number alone: {module: [name]}."""
+    found = {}
+    module = None
+    for line in text.splitlines():
+        match = re.match(r"module (\S+)", line)
+        if match:
+            module = match.group(1)
+            continue
+        match = re.match(r"\s+(?:DFF|SDF)\w*\s+(_\d+_)\s+\(", line)
+        if match and module:
+            found.setdefault(module, []).append(match.group(1))
+    return found
+
+
+def pair_numbered_registers(eco, base):
+    """Give a module's one numbered flip-flop the base's number, by a swap."""
+    eco_registers = numbered_registers(eco)
+    base_registers = numbered_registers(base)
+    if sorted(eco_registers) != sorted(base_registers):
+        stop(f"numbered flip-flops lie in modules {sorted(eco_registers)} and {sorted(base_registers)}")
+    renamed = 0
+    for module, names in eco_registers.items():
+        if len(names) != 1 or len(base_registers[module]) != 1:
+            stop(f"{module}: {len(names)} and {len(base_registers[module])} numbered flip-flops cannot be paired")
+        old, new = names[0], base_registers[module][0]
+        if old == new:
+            continue
+        start = eco.index(f"module {module} ")
+        end = eco.index("endmodule", start)
+        token = r"(?<![\w$\\.])%s(?!\w)"
+        block = re.sub(token % old, "\0", eco[start:end])
+        block = re.sub(token % new, old, block)
+        block = block.replace("\0", new)
+        eco = eco[:start] + block + eco[end:]
+        print(f"reference_names: {module} {old} is {new}")
+        renamed += 1
+    return eco, renamed
+
+
 def flatten(netlist, output):
     libs = os.path.join(os.environ["FLOW_HOME"], "platforms", "asap7", "lib", "NLDM")
     views = []
@@ -111,6 +156,8 @@ def main():
     for name in ("sum1_column", "sum2_column"):
         eco, renamed = merge_memory_names(eco, base, name)
         print(f"reference_names: {name}: {renamed} registers take the base's names")
+    eco, renamed = pair_numbered_registers(eco, base)
+    print(f"reference_names: {renamed} numbered flip-flops take the base's numbers")
 
     if map_path == "none":
         pairs = []
