@@ -23,6 +23,6 @@ prs_top-eco,hold_slack_ns,0.005981
 prs_top-eco,period_ns,0.8889
 prs_top-eco,power_mw,46.9557
 prs_top-eco,setup_slack_ns,0.022612
-prs_top-eco,synth_cells,91067
+prs_top-eco,synth_cells,86321
 prs_top-eco,timed_endpoints,63417
 prs_top-eco,wire_length_um,588005
