@@ -187,6 +187,7 @@ Release  Commit   Built by               Power goal
 =======  =======  =====================  ================
 1.0      4f17c2d  run 016, 3 h 51 min    none
 1.1      dd93b4e  run 019, 4 h 21 min    at most 50.0 mW
+1.2      90f265c  run 024 (section 5.1)  at most 50.0 mW
 =======  =======  =====================  ================
 
 A release is built and judged with these commands (release 1.1 shown):
@@ -200,12 +201,32 @@ A release is built and judged with these commands (release 1.1 shown):
    signoff run signoff/prs_top.toml --release --out build/signoff_release/base
    signoff run signoff/prs_top_eco.toml --release --out build/signoff_release/eco
 
-Release 1.0 is checked out the same way at 4f17c2d. ``make signoff`` must
+Release 1.0 is checked out the same way at 4f17c2d, and release 1.2 at
+90f265c. ``make signoff`` must
 end with status 0, and each release run with SIGNOFF PASS. Release 1.0
 keeps the limits of its own ``signoff/prs_top.limits.toml``, which has no
 power goal. Against the limits of release 1.1 its sign-off fails the power
 goal (53.957 and 54.037 mW) and the lock check, and every other check
 stands as in run 016.
+
+5.1 How release 1.2 was built
+-----------------------------
+
+Release 1.2 was not built by one ``make signoff`` from an empty folder. Run
+024 built the base revision with ``make finish NUM_CORES=8`` on a clean
+clone of b841aed with an empty build folder; the later commits, which
+change no input of those stages, were pulled into the same folder. The
+stage ``sinks`` then ran on the swapped database and ``make finish``
+wrote the final database and GDS again. The remaining steps of ``make
+signoff`` ran by hand in that folder at a93d3d4 to 90f265c (later
+commits there change only the spare report, the reference netlist's
+register names and the record), side by side to save time, each with the
+command that ``make signoff`` gives it: the own checks
+and the views of the base revision, ``make eco-all-layer``, the own checks
+and views of the changed revision and ``make spare-report``. The sign-off
+of each revision is ``signoff run --release``, which runs every check of
+``signoff run`` and holds the release bars. A rebuild of release 1.2 with
+the commands above repeats all of it in one run.
 
 6. Probes and reports
 =====================

@@ -129,7 +129,13 @@ sum of which bits 16 to 23 are kept, so it equals the design (section 7 of
 Duisburg-PRS Verification).
 
 ``make rtl-compare`` compares the released RTL (``rtl/`` of commit
-4f17c2d, release 1.0) with the RTL of this revision in Verilator. Both are
+4f17c2d, release 1.0) with the RTL of this revision in Verilator. The
+results below are those of the RTL of release 1.1 (run 019). Since the
+register interface mend (b841aed) every run fails at its first core reset,
+where the two RTLs differ in ``s_axil_awready``, ``s_axil_wready`` and
+``s_axil_arready`` by design, and the comparison has not been made to
+leave those cycles out; ``make rtl-compare-test`` then cannot tell its
+fault from the mend. Both are
 built with their assertions and driven with the same inputs, and every
 output port is compared at both ``clk`` edges of every cycle. The results
 of the mask refiner (``ab`` and ``mean``) and of the base filter (``base``)

@@ -22,3 +22,4 @@ run,rtl,stage,wns_ps,tns_ps,hold_ps,overflow,drc,cell_area_um2,cells,note
 021-pool-base,2845c66,detailed route (before repair),7.5,0.0,-28.3,0,0,,,make signoff on a clean clone with the pool of run 020; routed with no overflow and no violation; stages 1.5 to 2.6 times run 019's on this machine; not ended when recorded; metal-only ECO edits ran on its routed database and its routing was stopped for memory; equivalence of the edited database failed on two faults of the edits and on register names, and passes 6 of 6 after their fix (read-back -3.8 ps on estimates)
 022-release-1.2,9d82262,GDS (base),0.6,0,8.2,0,0,12852,91065,run 021 build resumed with later commits; swap stage mended the slew miss (hold19006 to SLVT); base SIGNOFF PASS 29 checks with lock and record (47.249 mW; IR 1.28%); own checks and base views pass; change: first detailed route stopped on DRT-1231 with the fill in place; second run with the fill set aside
 023-release-1.2-rebuild,9d4ec7a,GDS (base); detailed route (change),0.6,0,8.2,0,0,12852,91065,make signoff from an empty folder on a clean clone: base equal to run 022 in every figure (SIGNOFF PASS 29 checks; --release PASS; own checks and base views pass); change routed with every untouched net held: 471 to 7 violations (shorts at spare pins under held wires); release of six held nets failed on guides and memory
+024-release-1.2,b841aed,GDS (both revisions),29.7,0,8.2,0,0,12886,91214,register interface mend; make finish from an empty folder on a clean clone (GDS in 2 h 24 min); first sign-off failed clocks (clock-pin slew 77.7 ps at TT on three spare flip-flops) and the own clock-tree check (clk skew 81.9 ps and 10 sinks at 259.4 ps); stage sinks added two leaf buffers and 13 hold buffers and routed again; base --release SIGNOFF PASS 29 checks; all-layer change of 266 instances in two rounds with --release 29 passed and equiv failed (8 registers undecided); own checks and views with pin order pass on both
