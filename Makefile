@@ -864,6 +864,31 @@ eco-all-layer: eco-synth eco-delta
 	$(eco_finish)
 	$(MAKE) --no-print-directory eco-reference REFERENCE_MAP=none
 
+# The next states of u_blend low_sum_s6 in the changed revision, proved
+# between its reference netlist and its layout's netlist by BDDs. The two
+# syntheses build this unchanged sum in different adder structures, and
+# sign-off's equivalence leaves bits of it undecided (signoff/pending). Bits
+# 0 to 2 reach no output and are in neither netlist. The test must see it
+# fail on a layout netlist in which low_sum_s6[6] and [7] trade names.
+NEXT_STATE_OUT       = build/next_state
+NEXT_STATE_REGISTERS = $(foreach b,3 4 5 6 7 8 9 10 11 12 13,'u_blend/low_sum_s6[$(b)]')
+
+.PHONY: eco-next-state eco-next-state-test
+eco-next-state:
+	FLOW_HOME=$(FLOW_HOME) python3 scripts/next_state_proof.py $(ECO_REFERENCE) \
+	  $(FLOW_DIR_ECO)/results/6_final.v $(NEXT_STATE_OUT)/proof $(NEXT_STATE_REGISTERS)
+
+eco-next-state-test:
+	rm -rf $(NEXT_STATE_OUT)/test
+	mkdir -p $(NEXT_STATE_OUT)/test
+	sed -e 's/low_sum_s6\[6\]\$$_DFFE_PP_/SWAPPED_NAME/' -e 's/low_sum_s6\[7\]\$$_DFFE_PP_/low_sum_s6[6]$$_DFFE_PP_/' \
+	  -e 's/SWAPPED_NAME/low_sum_s6[7]$$_DFFE_PP_/' $(FLOW_DIR_ECO)/results/6_final.v > $(NEXT_STATE_OUT)/test/swapped.v
+	test $$(grep -c 'low_sum_s6\[[67]\]\$$_DFFE_PP_' $(NEXT_STATE_OUT)/test/swapped.v) -eq 2
+	! FLOW_HOME=$(FLOW_HOME) python3 scripts/next_state_proof.py $(ECO_REFERENCE) $(NEXT_STATE_OUT)/test/swapped.v \
+	  $(NEXT_STATE_OUT)/test 'u_blend/low_sum_s6[6]' 'u_blend/low_sum_s6[7]' > $(NEXT_STATE_OUT)/test/proof.log 2>&1
+	cat $(NEXT_STATE_OUT)/test/proof.log
+	grep -q '^next_state_proof: FAIL the next states differ' $(NEXT_STATE_OUT)/test/proof.log
+
 # Spares used by type, the pool left by region, and the nets and layers
 # that the change rewired, against the base database. The test must see it
 # stop on a changed database that is missing.
@@ -886,7 +911,7 @@ signoff-eco-checks:
 	status=0; \
 	$(SIGNOFF) run signoff/prs_top_eco.toml || status=1; \
 	RUN=eco FLOORPLAN_DB=$(ECO_BASE)/results/2_floorplan.odb OWN_CHECKS_DIR=build/own_checks_eco \
-	  scripts/own_checks.sh $(addprefix eco_,$(OWN_CHECKS)) || status=1; \
+	  scripts/own_checks.sh $(addprefix eco_,$(OWN_CHECKS)) eco_next_state=eco-next-state || status=1; \
 	$(MAKE) --no-print-directory spare-report || status=1; \
 	exit $$status
 
