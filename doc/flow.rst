@@ -167,7 +167,25 @@ revision's equivalence (``eco/reference_names.py``): the words of two
 arrays of ``u_blend`` as the base synthesis merges them, and each new
 register under the name of its spare (``make eco-all-layer`` writes it
 with no spares). ``make eco-reference-test`` sees it
-stop on a register that the netlist lacks. ``make spare-trial`` also writes
+stop on a register that the netlist lacks.
+
+``make eco-next-state`` proves the next states of ``u_blend/low_sum_s6``
+(bits 3 to 13; bits 0 to 2 reach no output and are in neither netlist)
+equal between that reference and the changed layout's netlist
+(``scripts/next_state_proof.py``). It stands in for the sign-off's
+equivalence, which leaves bits 6 to 13 undecided because the two syntheses
+build this unchanged sum in different adder structures (the ``tool:`` row
+of ``signoff/pending``). For each register it builds the D cone through
+the scan mux with ``scan_en`` held at 0, enabled by the clock gates on the
+register's clock path, stopping at flip-flops, macro outputs and ports.
+Sources are paired by register name, and a source that one netlist lacks
+fails the proof. Yosys gives each cell its Liberty function and builds a
+miter, and ABC collapses it into BDDs. The proof passes only if the miter
+is the constant 0. Any netlist line, cell, clock path or ABC output that
+the script cannot read fails it. ``make eco-next-state-test`` swaps the
+names of bits 6 and 7 in a copy of the layout netlist and sees the proof
+fail with ``the next states differ``. The own checks of the changed
+revision run it. ``make spare-trial`` also writes
 its edited database, so that the logic checks of the change can run before
 the base is routed.
 

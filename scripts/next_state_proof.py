@@ -400,6 +400,9 @@ def main():
              ", ".join(f"{(ref_cone.sources.get(s) or lay_cone.sources.get(s))} ({w})" for s, w in zip(only, where)))
 
     inputs = sorted(ref_cone.sources)
+    with open(os.path.join(outdir, "sources.txt"), "w") as handle:
+        for i in inputs:
+            handle.write(f"{i} {ref_cone.sources[i]}\n")
     verilog = os.path.join(outdir, "cones.v")
     with open(verilog, "w") as handle:
         for tag in ("reference", "layout"):
