@@ -205,7 +205,7 @@ Release  Commit   Built by               Power goal
 =======  =======  =====================  ================
 1.0      4f17c2d  run 016, 3 h 51 min    none
 1.1      dd93b4e  run 019, 4 h 21 min    at most 50.0 mW
-1.2      90f265c  run 024 (section 5.1)  at most 50.0 mW
+1.2      320e327  run 024 (section 5.1)  at most 50.0 mW
 =======  =======  =====================  ================
 
 A release is built and judged with these commands (release 1.1 shown):
@@ -220,8 +220,11 @@ A release is built and judged with these commands (release 1.1 shown):
    signoff run signoff/prs_top_eco.toml --release --out build/signoff_release/eco
 
 Release 1.0 is checked out the same way at 4f17c2d, and release 1.2 at
-90f265c. ``make signoff`` must
-end with status 0, and each release run with SIGNOFF PASS. Release 1.0
+320e327. ``make signoff`` must
+end with status 0, and each release run with SIGNOFF PASS, except the
+changed revision of release 1.2, whose release run fails ``equiv`` on the
+``tool:`` row of ``signoff/pending`` while ``make eco-next-state``, one of
+its own checks, passes. Release 1.0
 keeps the limits of its own ``signoff/prs_top.limits.toml``, which has no
 power goal. Against the limits of release 1.1 its sign-off fails the power
 goal (53.957 and 54.037 mW) and the lock check, and every other check
@@ -243,7 +246,10 @@ command that ``make signoff`` gives it: the own checks
 and the views of the base revision, ``make eco-all-layer``, the own checks
 and views of the changed revision and ``make spare-report``. The sign-off
 of each revision is ``signoff run --release``, which runs every check of
-``signoff run`` and holds the release bars. A rebuild of release 1.2 with
+``signoff run`` and holds the release bars. Run 025 pulled commits 3fdbd66 and 320e327 into the same
+folder, which add ``make eco-next-state`` and change no input of a stage,
+ran that proof and ran ``signoff run --release`` on both revisions again
+at 3fdbd66. A rebuild of release 1.2 with
 the commands above repeats all of it in one run.
 
 6. Probes and reports

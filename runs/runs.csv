@@ -19,7 +19,8 @@ run,rtl,stage,wns_ps,tns_ps,hold_ps,overflow,drc,cell_area_um2,cells,note
 018-power-levers,b473779,GDS,17.6,0,6.2,0,0,12651,91065,load enables in base filter and mask refiner; split gates leaves and branches sized for 40 ps; clk 280.5-341.4 ps skew 60.9; power 46.884 mW; sign-off passes all but goals and record (stale power row and 1.0 figures)
 019-release,dd93b4e,GDS,17.6,0,6.2,0,0,12651,91065,make signoff from a clean clone of release 1.1 in 4 h 21 min; base equal to run 018 (46.884 mW) and changed revision ECO of 261 (setup 22.6 ps; hold 6.0 ps; 46.956 mW); SIGNOFF PASS 29 and 30 checks in the run and with --release; all own checks and both pin order checks pass
 020-spare-pool,b512f76,clock tree (estimates),1.1,,,,,,,spare pool of 1337 cells in 46 islands; change mapped onto the pool after the tree in three trials (last: +16.7 ps into target and -9.9 ps into rd_value[8] at SS on placement estimates; base own worst +1.1 ps)
-021-pool-base,2845c66,detailed route (before repair),7.5,0.0,-28.3,0,0,,,make signoff on a clean clone with the pool of run 020; routed with no overflow and no violation; stages 1.5 to 2.6 times run 019's on this machine; not ended when recorded; metal-only ECO edits ran on its routed database and its routing was stopped for memory; equivalence of the edited database failed on two faults of the edits and on register names, and passes 6 of 6 after their fix (read-back -3.8 ps on estimates)
+021-pool-base,2845c66,detailed route (before repair),7.5,0.0,-28.3,0,0,,,make signoff on a clean clone with the pool of run 020; routed with no overflow and no violation; stages 1.5 to 2.6 times run 019's on this machine; not ended when recorded; metal-only ECO edits ran on its routed database and its routing was stopped for memory; equivalence of the edited database failed on two faults of the edits and on register names; it passes 6 of 6 after their fix (read-back -3.8 ps on estimates)
 022-release-1.2,9d82262,GDS (base),0.6,0,8.2,0,0,12852,91065,run 021 build resumed with later commits; swap stage mended the slew miss (hold19006 to SLVT); base SIGNOFF PASS 29 checks with lock and record (47.249 mW; IR 1.28%); own checks and base views pass; change: first detailed route stopped on DRT-1231 with the fill in place; second run with the fill set aside
 023-release-1.2-rebuild,9d4ec7a,GDS (base); detailed route (change),0.6,0,8.2,0,0,12852,91065,make signoff from an empty folder on a clean clone: base equal to run 022 in every figure (SIGNOFF PASS 29 checks; --release PASS; own checks and base views pass); change routed with every untouched net held: 471 to 7 violations (shorts at spare pins under held wires); release of six held nets failed on guides and memory
 024-release-1.2,b841aed,GDS (both revisions),29.7,0,8.2,0,0,12886,91214,register interface mend; make finish from an empty folder on a clean clone (GDS in 2 h 24 min); first sign-off failed clocks (clock-pin slew 77.7 ps at TT on three spare flip-flops) and the own clock-tree check (clk skew 81.9 ps and 10 sinks at 259.4 ps); stage sinks added two leaf buffers and 13 hold buffers and routed again; base --release SIGNOFF PASS 29 checks; all-layer change of 266 instances in two rounds with --release 29 passed and equiv failed (8 registers undecided); own checks and views with pin order pass on both
+025-changed-equivalence,b841aed,sign-off on run 024 databases (changed revision),22.9,0,7.7,0,0,12921,,no build; equiv of the changed revision leaves low_sum_s6[6..13] undecided at a fixed ABC limit of 50000 conflicts (patience 16 the same); tool row in signoff/pending; make eco-next-state proves low_sum_s6[3..13] equal by BDDs in about 30 s and fails on swapped names; changed SIGNOFF OPEN 29 passed at 3fdbd66; power split of 1.2 (47.346 and 47.427 mW); threshold-slack target +30.2 ps

@@ -19,8 +19,12 @@ logic waist and the channels.
 
 ## Status
 
-**Release 1.2 is commit 90f265c.** Its figures come from run 024
-(`runs/024-release-1.2.rst`). It adds to release 1.1:
+**Release 1.2 is commit 320e327.** Its layout and figures come from run
+024 (`runs/024-release-1.2.rst`), built at the inputs of commit 90f265c,
+which the later commits do not change. Run 025
+(`runs/025-changed-equivalence.rst`) added the changed revision's own
+next-state proof and ran the sign-off again at commit 3fdbd66. Release 1.2
+adds to release 1.1:
 
 - a pool of 1,337 spare cells in 46 fixed islands in the base revision:
   437 targeted cells (SLVT, 53 of them flip-flops) beside the registers of
@@ -34,15 +38,22 @@ logic waist and the channels.
   window (the flow stage `sinks`).
 
 The base revision is signed off at release 1.2: `signoff run --release`
-gives SIGNOFF PASS (29 checks, lock and record included), and its own
-checks and pin order check pass. **The changed revision is not signed
-off**: its `--release` run passes 29 checks and fails `equiv`, where the
-next states of 8 of 11,315 registers (`u_blend/low_sum_s6[6]` to `[13]`
-among them) stayed undecided; every other register, output, clock, reset
-and macro input is proved, and its own checks and pin order check pass.
-The miss stands in `signoff/pending`. Release 1.2 was not built by one
-`make signoff`: its steps ran by hand in one build folder, side by side,
-as `doc/flow.rst` section 5.1 gives them.
+gives SIGNOFF PASS (29 checks, lock and record included; run 024 at
+90f265c, run 025 at 3fdbd66), and its own checks and pin order check
+pass. **The changed revision is not signed off by the command**: its
+`signoff run` gives SIGNOFF OPEN, 29 checks passed and `equiv` open on a
+`tool:` row of `signoff/pending`, and its `--release` run fails that
+check. The sign-off's proof leaves the next states of
+`u_blend/low_sum_s6[6]` to `[13]` undecided: it stops at a fixed limit of
+50,000 conflicts, which `patience` does not raise, and the two syntheses
+build this unchanged sum in different adder structures. `make
+eco-next-state` stands in for it and proves the eleven bits of
+`low_sum_s6` that the netlists keep equal between the reference and the
+layout, by BDDs. Every other register, output, clock, reset and macro
+input is proved by the sign-off, and the changed revision's own checks and
+pin order check pass. Release 1.2 was not built by one `make signoff`: its
+steps ran by hand in one build folder, side by side, as `doc/flow.rst`
+section 5.1 gives them.
 
 The changed revision is made by the all-layer ECO on the base revision's
 routed database, as in releases 1.0 and 1.1. The metal-only change from
@@ -58,8 +69,9 @@ carries no tags, so a release is checked out by its commit. `doc/flow.rst`
 ## Targets and results
 
 The figures of release 1.1 are run 019's and those of release 1.2 run
-024's; release 1.0's are in `runs/016-release.rst`. "Sign-off" is `signoff
-run` on the final database; the own checks are the make targets named.
+024's (the power split run 025's); release 1.0's are in
+`runs/016-release.rst`. "Sign-off" is `signoff run` on the final database;
+the own checks are the make targets named.
 
 | target | specification | 1.1 base | 1.1 changed | 1.2 base | 1.2 changed | source |
 |---|---|---|---|---|---|---|
@@ -77,7 +89,7 @@ run` on the final database; the own checks are the make targets named.
 | signal layers, routing, DRC, LVS | M1 to M7, no marker | met | met | met | met | sign-off |
 | static IR drop | at most 3% per rail | 1.29%, 1.34% | 1.29%, 1.33% | 1.28%, 1.37% | 1.28%, 1.37% | sign-off |
 | power | at most 50.0 mW | 46.88 mW | 46.96 mW | 47.35 mW | 47.43 mW | sign-off |
-| equivalence, RTL against netlist | proved, or random cycles | met | met | met | 8 of 11,315 registers undecided, the rest proved | sign-off |
+| equivalence, RTL against netlist | proved, or random cycles | met | met | met | 8 of 11,315 registers undecided by sign-off (`tool:` row), proved by `make eco-next-state`; the rest proved | sign-off |
 | gate-level bench | every run on both netlists | 24 of 24 | 24 of 24 | 24 of 24 | 24 of 24 | sign-off |
 | scan, reset | every chain shifts, no control output unknown | 8 of 8, 12 of 12 | 8 of 8, 12 of 12 | 8 of 8, 12 of 12 | 8 of 8, 12 of 12 | `make scan-shift`, `make four-state` |
 | coverage, mutants | 90%; 85% of 30, 70% of 20 | 99.9%, 99.4%; 29, 20 | 99.9%, 99.4%; 29, 20 | 99.9%, 99.4%; 29, 20 | 99.9%, 99.4%; 29, 20 | sign-off |
@@ -87,25 +99,24 @@ run` on the final database; the own checks are the make targets named.
 
 `make power-breakdown` splits the sign-off's own power report by part, with
 the workload's activity at the typical corner. Release 1.0's split is run
-017's (its base rebuilt, 53.957 mW as in run 016), release 1.1's run 019's.
-It was not run for release 1.2, whose sign-off gives 47.35 mW (base) and
-47.43 mW (changed).
+017's (its base rebuilt, 53.957 mW as in run 016), release 1.1's run 019's
+and release 1.2's run 025's, on run 024's sign-off.
 The SRAM adders of the specification are fixed at 21.70 mW.
 
-| part | 1.0, run 017 (mW) | 1.1, run 019 (mW) |
-|---|---|---|
-| clock port buffers and root delay chains | 0.04 | 0.04 |
-| clock H-tree buffers | 1.43 | 0.77 |
-| clock branch buffers | 0.93 | 0.39 |
-| clock leaf buffers and leaf nets | 7.11 | 4.32 |
-| split and SRAM clock gates | 1.36 | 1.77 |
-| flip-flops, clock pins | 5.69 | 3.02 |
-| flip-flops, data | 2.25 | 1.80 |
-| logic, buffers, inverters | 6.24 | 5.85 |
-| SRAM macros, Liberty views | 7.22 | 7.22 |
-| SRAM macros, specification adders | 21.70 | 21.70 |
-| total, base revision | 53.96 | 46.88 |
-| total, changed revision (sign-off) | 54.04 (run 016) | 46.96 |
+| part | 1.0, run 017 (mW) | 1.1, run 019 (mW) | 1.2, run 025 (mW) |
+|---|---|---|---|
+| clock port buffers and root delay chains | 0.04 | 0.04 | 0.04 |
+| clock H-tree buffers | 1.43 | 0.77 | 0.83 |
+| clock branch buffers | 0.93 | 0.39 | 0.46 |
+| clock leaf buffers and leaf nets | 7.11 | 4.32 | 4.45 |
+| split and SRAM clock gates | 1.36 | 1.77 | 1.75 |
+| flip-flops, clock pins | 5.69 | 3.02 | 3.15 |
+| flip-flops, data | 2.25 | 1.80 | 1.83 |
+| logic, buffers, inverters | 6.24 | 5.85 | 5.92 |
+| SRAM macros, Liberty views | 7.22 | 7.22 | 7.22 |
+| SRAM macros, specification adders | 21.70 | 21.70 | 21.70 |
+| total, base revision | 53.96 | 46.88 | 47.35 |
+| total, changed revision (sign-off) | 54.04 (run 016) | 46.96 | 47.43 |
 
 Two changes gave the saving. Load enables on the data registers of the base
 filter and the mask refiner put 2,654 more flip-flops behind clock gates
@@ -137,11 +148,10 @@ division by 9, equals the design, so no test can catch it
 (`doc/verification.rst`, section 7).
 
 Open:
-- The changed revision of release 1.2: 8 registers' next states undecided
-  in its equivalence (`signoff/pending`). Its first run also found one
-  register, `u_line_store/_15022_`, unpaired because synthesis had
-  numbered it differently; the reference netlist now pairs such
-  flip-flops (run 024). The proof has not been run again with more time.
+- The changed revision of release 1.2 is not signed off by the command:
+  its equivalence leaves 8 registers' next states undecided, a `tool:` row
+  of `signoff/pending` for which `make eco-next-state` stands in (run 025).
+  The sign-off gives SIGNOFF OPEN, and `--release` fails.
 - The metal-only change. Its detailed route holds every untouched net as
   fixed wires and gives them back unchanged (`flow/eco_route.py`,
   `doc/design_review.rst` row M16); in run 023 its last passes ended with
@@ -173,9 +183,8 @@ Open:
 
 CI (`make ci`) runs the function checks and the changed revision's bench
 beside the flow through global placement. On a clean clone of commit
-a93d3d4 with an empty HOME, `.ci/run` passed in 15 minutes; the later
-commits change only `scripts/spare_report.tcl`, `eco/reference_names.py`,
-the record of sign-off figures and documents, none of which CI runs.
+320e327 with an empty HOME, `.ci/run` passed in 18 minutes; the later
+commits change only documents and run records, which CI does not run.
 
 ## Tools
 
