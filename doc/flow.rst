@@ -249,8 +249,12 @@ of each revision is ``signoff run --release``, which runs every check of
 ``signoff run`` and holds the release bars. Run 025 pulled commits 3fdbd66 and 320e327 into the same
 folder, which add ``make eco-next-state`` and change no input of a stage,
 ran that proof and ran ``signoff run --release`` on both revisions again
-at 3fdbd66. A rebuild of release 1.2 with
-the commands above repeats all of it in one run.
+at 3fdbd66. Run 025 also ran ``make signoff NUM_CORES=8`` on a clean
+clone of 320e327 with an empty build folder: its base revision equals run
+024's (the same DEF and GDS but for the GDS's dates, SIGNOFF PASS with the
+same figures, own checks passed). That run was stopped in the changed
+revision's ECO, so one run of the commands above has not yet built the
+changed revision of release 1.2.
 
 6. Probes and reports
 =====================

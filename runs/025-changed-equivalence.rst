@@ -2,16 +2,17 @@
 .. 025-changed-equivalence.rst : run 025, the changed revision's equivalence
 .. ============================================================================
 
-===========================================================
-025 Changed revision's equivalence, and 1.2's power split
-===========================================================
+====================================================================
+025 Changed revision's equivalence, base rebuilt, 1.2's power split
+====================================================================
 
-Run 025 builds nothing. It works on run 024's databases of both revisions
+Run 025 works on run 024's databases of both revisions
 (``runs/024-release-1.2.rst``), in the build folder of that run, on a
 machine of 15 cores and 47 GB. It looks into the changed revision's
 equivalence miss, adds an own proof of the registers that the sign-off
 left undecided, runs the sign-off again at commit 3fdbd66, and runs the
-reports that run 024 did not. Commits 3fdbd66 and 320e327 add
+reports that run 024 did not. Beside that, ``make signoff`` rebuilt the
+base revision from an empty folder on a clean clone of 320e327. Commits 3fdbd66 and 320e327 add
 ``scripts/next_state_proof.py``, two make targets, one line of ``make
 signoff-eco-checks`` and the pending row. They change no input of a
 stage, so run 024's databases stand for them.
@@ -130,6 +131,52 @@ figures of run 024. The base revision's figures equal run 024's.
 CI (``.ci/run``) passed on a clean clone of 320e327 with an empty HOME in
 17 min 37 s.
 
+Base revision rebuilt by make signoff
+=====================================
+
+``make signoff NUM_CORES=8`` ran on a clean clone of 320e327 with an empty
+build folder, from 21:36, beside the sign-off runs above. It reached the
+base revision's GDS at 00:29 (2 h 53 min) and its sign-off at 00:48:
+
+.. code-block:: text
+
+   figures: bench_pixels_per_clock=1 synth_cells=91214 die_area_um2=41740 core_area_um2=40857
+            cell_area_um2=12886 wire_length_um=5.8992e+05 power_mw=47.346 period_ns=0.8889
+            setup_slack_ns=0.029653 hold_slack_ns=0.008212 timed_endpoints=63518 exceptions=1
+            excepted_endpoints=0
+   SIGNOFF PASS prs_top-base: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   own check scan_shift: PASS
+   own check four_state: PASS
+   own check clock_tree: PASS
+   own check port_hold: PASS
+   own check cells: PASS
+
+Every figure equals run 024's. The final DEF equals run 024's byte for
+byte once the build folder's name is taken out of both, and the GDS
+equals it record for record except the dates in its library and structure
+headers. The synthesized netlist (with the same change of folder name),
+the metrics of placement, clock tree and global route, the route guides
+and the logs of the detailed route and of the stage ``sinks`` are the
+same as run 024's, apart from run times. The stages took 33 min to global
+route, 42 min of detailed route, 45 min of repair and 42 min of ``sinks``.
+
+The run then built the changed revision (``make eco-all-layer``) from
+00:50. Its ECO log equals run 024's line for line, apart from run times,
+through the first round:
+
+.. code-block:: text
+
+   eco: placed: cells added 262, removed 0, resized 1, moved 0, total 263
+   eco: routed
+   worst slack max 22.3
+   worst slack min 7.9
+   eco: 6 misses
+   eco: 391 nets with changed pins get new guides
+
+It was stopped at 01:43, in the second round's detailed route, to end the
+session with no run in progress. The changed revision's GDS, sign-off and
+own checks were not reached in it.
+
 Reports of release 1.2
 ======================
 
@@ -206,5 +253,7 @@ Failed or not run
   global route (``eco_global.odb``), which release 1.2 does not build.
 - ``make rtl-compare`` still fails since the register interface mend, as
   in run 024.
-- Release 1.2 was still not built by one ``make signoff`` from an empty
-  folder (``doc/flow.rst`` section 5.1).
+- The changed revision of release 1.2 was not rebuilt by one ``make
+  signoff`` from an empty folder: the run above was stopped in its ECO.
+- ``make eco-next-state`` ran on run 024's databases only; the rebuild
+  above stopped before it.

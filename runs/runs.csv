@@ -23,4 +23,4 @@ run,rtl,stage,wns_ps,tns_ps,hold_ps,overflow,drc,cell_area_um2,cells,note
 022-release-1.2,9d82262,GDS (base),0.6,0,8.2,0,0,12852,91065,run 021 build resumed with later commits; swap stage mended the slew miss (hold19006 to SLVT); base SIGNOFF PASS 29 checks with lock and record (47.249 mW; IR 1.28%); own checks and base views pass; change: first detailed route stopped on DRT-1231 with the fill in place; second run with the fill set aside
 023-release-1.2-rebuild,9d4ec7a,GDS (base); detailed route (change),0.6,0,8.2,0,0,12852,91065,make signoff from an empty folder on a clean clone: base equal to run 022 in every figure (SIGNOFF PASS 29 checks; --release PASS; own checks and base views pass); change routed with every untouched net held: 471 to 7 violations (shorts at spare pins under held wires); release of six held nets failed on guides and memory
 024-release-1.2,b841aed,GDS (both revisions),29.7,0,8.2,0,0,12886,91214,register interface mend; make finish from an empty folder on a clean clone (GDS in 2 h 24 min); first sign-off failed clocks (clock-pin slew 77.7 ps at TT on three spare flip-flops) and the own clock-tree check (clk skew 81.9 ps and 10 sinks at 259.4 ps); stage sinks added two leaf buffers and 13 hold buffers and routed again; base --release SIGNOFF PASS 29 checks; all-layer change of 266 instances in two rounds with --release 29 passed and equiv failed (8 registers undecided); own checks and views with pin order pass on both
-025-changed-equivalence,b841aed,sign-off on run 024 databases (changed revision),22.9,0,7.7,0,0,12921,,no build; equiv of the changed revision leaves low_sum_s6[6..13] undecided at a fixed ABC limit of 50000 conflicts (patience 16 the same); tool row in signoff/pending; make eco-next-state proves low_sum_s6[3..13] equal by BDDs in about 30 s and fails on swapped names; changed SIGNOFF OPEN 29 passed at 3fdbd66; power split of 1.2 (47.346 and 47.427 mW); threshold-slack target +30.2 ps
+025-changed-equivalence,b841aed,sign-off on run 024 databases (changed revision); base rebuilt to GDS,22.9,0,7.7,0,0,12921,,sign-off again on run 024's databases; equiv of the changed revision leaves low_sum_s6[6..13] undecided at a fixed ABC limit of 50000 conflicts (patience 16 the same); tool row in signoff/pending; make eco-next-state proves low_sum_s6[3..13] equal by BDDs in about 30 s and fails on swapped names; changed SIGNOFF OPEN 29 passed at 3fdbd66; power split of 1.2 (47.346 and 47.427 mW); threshold-slack target +30.2 ps; make signoff from an empty folder on a clean clone of 320e327 rebuilt the base equal to run 024 (same DEF and GDS records; SIGNOFF PASS same figures; own checks pass) and was stopped in the change's second ECO round (its first round equal to run 024's)

@@ -51,9 +51,13 @@ eco-next-state` stands in for it and proves the eleven bits of
 `low_sum_s6` that the netlists keep equal between the reference and the
 layout, by BDDs. Every other register, output, clock, reset and macro
 input is proved by the sign-off, and the changed revision's own checks and
-pin order check pass. Release 1.2 was not built by one `make signoff`: its
-steps ran by hand in one build folder, side by side, as `doc/flow.rst`
-section 5.1 gives them.
+pin order check pass. Release 1.2 was first built by hand in one build
+folder, side by side, as `doc/flow.rst` section 5.1 gives it. In run 025,
+one `make signoff` from an empty folder on a clean clone of 320e327 rebuilt
+the base revision equal to run 024's (the same DEF and GDS, SIGNOFF PASS
+with the same figures, own checks passed); that run was stopped in the
+changed revision's ECO, so the changed revision has not been rebuilt by
+it.
 
 The changed revision is made by the all-layer ECO on the base revision's
 routed database, as in releases 1.0 and 1.1. The metal-only change from
@@ -169,6 +173,8 @@ Open:
 - The `s_axil_aclk` insertion is 347.2 ps on the base revision and
   349.7 ps on the changed one, against its limit of 350 ps, at the three
   spare flip-flops behind the leaf buffer of the stage `sinks`.
+- The changed revision has not been rebuilt by one `make signoff` from an
+  empty folder; run 025 stopped in its ECO for the end of the session.
 - Power levers not tried: clock wires on layers with less capacitance,
   downsizing data cells with setup slack after routing, and RVT
   flip-flops. Standard-cell leakage is 0.31 mW, so threshold swaps would
