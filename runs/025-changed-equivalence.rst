@@ -173,8 +173,8 @@ through the first round:
    eco: 6 misses
    eco: 391 nets with changed pins get new guides
 
-It was stopped at 01:43, in the second round's detailed route, to end the
-session with no run in progress. The changed revision's GDS, sign-off and
+It was stopped at 01:43, in the second round's detailed route, for lack
+of time. The changed revision's GDS, sign-off and
 own checks were not reached in it.
 
 Reports of release 1.2

@@ -174,7 +174,7 @@ Open:
   349.7 ps on the changed one, against its limit of 350 ps, at the three
   spare flip-flops behind the leaf buffer of the stage `sinks`.
 - The changed revision has not been rebuilt by one `make signoff` from an
-  empty folder; run 025 stopped in its ECO for the end of the session.
+  empty folder; run 025 was stopped in its ECO, before its route ended.
 - Power levers not tried: clock wires on layers with less capacitance,
   downsizing data cells with setup slack after routing, and RVT
   flip-flops. Standard-cell leakage is 0.31 mW, so threshold swaps would
