@@ -294,10 +294,10 @@ pixel that was in flight appears after the reset.
 The register logic, including a waiting commit, is in reset from cycle k + 2
 through cycle e + 1. A handshake on AW, W or AR can still be taken in cycle k
 or k + 1, depending on the phase of ``s_axil_aclk``. From cycle k + 2 none is
-taken until ``awready``, ``wready`` and ``arready`` are asserted again, four
-or five ``clk`` cycles after cycle e, again depending on that phase. A
-transfer offered in cycle e therefore waits for its handshake and is then
-served normally.
+taken until ``awready``, ``wready`` and ``arready`` are asserted again, in
+cycle e + 4 or e + 5 depending on that phase. After a reset of two or three
+cycles they can already be asserted in cycle e or e + 1. A transfer offered
+in cycle e therefore waits for its handshake and is then served normally.
 
 A register transfer outstanding in cycle k, or taken while ``rst_n`` is
 sampled low, completes with SLVERR and no effect. One that the core has

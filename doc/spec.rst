@@ -446,8 +446,9 @@ the address and registers the entry select, the bank and the merged value,
 and the second writes the register and raises the acknowledge. The write
 response therefore never leaves before the write has taken effect, and a
 read or a commit that the host issues after it sees the new value. At the
-ports one register write takes 12 ``clk`` cycles with ``bready`` high, from
-the AW and W handshake to the B handshake.
+ports one register write takes 10 ``clk`` cycles with ``bready`` high, from
+the AW and W handshake to the B handshake, and with ``bready`` high the
+engine takes the next write 12 cycles after the previous one.
 
 With stripes back to back, each start falls in the predecessor's flush, and
 the host can load the next set only in the last (H - 14) x W cycles of a
